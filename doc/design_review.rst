@@ -1,0 +1,225 @@
+======================
+Saar-PBM design review
+======================
+
+The plan of Saar-PBM was reviewed before any design work by reviewers who had
+only the requirements and the plan. Each finding below is a concrete case that
+failed on the plan as it stood, and each one changed the plan. The fixes are
+part of the Saar-PBM specification and the Saar-PBM interface. The last
+column gives the result of the test or run that covers the fix. None of them
+has been run yet.
+
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 1
+     - Port 0, the only subscriber of slot 42, takes it in cycle t, which
+       frees the slot and clears its window entry. In the same cycle port 1's
+       head for the same burst still matches the entry and joins. The slot is
+       given to another read in cycle t+1, and port 1 receives that read's
+       data.
+     - serious
+     - Each slot keeps a subscriber count that becomes count + joins - takes
+       in one cycle. The slot and its window entry are freed only at zero, so
+       a join in the cycle of the last take keeps the slot.
+     - Pipeline Murphi model with this interleaving, run ``join_offsets``
+       (two ports on one flow, offsets of 0 to 20 cycles)
+     - not run yet
+   * - 2
+     - ``head_`` had no handshake. A picked head stayed in its register for the
+       three cycles of the round trip and joined its own new window entry
+       three more times, so the burst went out four times. A head that was
+       neither matched nor picked was lost.
+     - serious
+     - ``head_`` is valid/ready with a two-entry head register per port at
+       the top. A head leaves the register in the cycle that it is joined or
+       picked.
+     - Run ``multicast``: each subscriber gets each burst once, and
+       ``reads_per_kburst`` is at most 1000
+     - not run yet
+   * - 3
+     - A 47-beat bundle is marked bad by ``tuser`` on its last beat, when
+       about 38 beats have already crossed the 8-beat FIFO. The partition
+       could drop only the tail, so two bundles went out wrong. A zero mask
+       leaked its descriptor, and 256 of them stopped the port. A bundle over
+       256 bursts wrote into the next descriptor's region.
+     - serious
+     - Every beat goes to the top with last and bad flags, and
+       ``pbm_desc_mgr`` drops bad, zero-mask and over-length bundles. No
+       descriptor is written, nothing is enqueued, and the descriptor is freed
+       once its writes are accepted.
+     - Run ``drops``: a bad 47-beat bundle at line rate, a zero-mask bundle and
+       a 257-burst bundle, then normal traffic with every descriptor returned
+     - not run yet
+   * - 4
+     - 64-byte bundles at line rate on port 0, each for all four ports, cost
+       13 accesses of descriptor bank 0 per bundle: one write, four
+       descriptor reads and four releases as read-modify-write. That is 2.6
+       accesses per cycle on a single-port macro, so port 0 fell below line
+       rate, and a lost update leaked descriptors.
+     - serious
+     - The enqueue carries the length, the queue entry stores it, and the
+       DRAM address follows from the index, so ports never read the
+       descriptor ring. Releases are merged in a reference-count cache of
+       flip-flops, and each bank is accessed at most once per cycle.
+     - Run ``small_multicast``: line rate held, every descriptor returned
+     - not run yet
+   * - 5
+     - Port 0's MAC holds ``tready`` low, or ``prst0_n`` is held. Its heads
+       keep winning picks, none of its slots are freed, and within about 3 us
+       it holds all 512 slots, so ports 1 to 3 stop. Its unreleased
+       descriptors then fill the ingress banks.
+     - serious
+     - A port with 64 pending slots gets neither a join nor a pick, and each
+       fan-out list holds 64 slots. While the pclk side is in reset, its slots
+       are taken at once and its queues are drained and released without
+       delivery.
+     - Run ``stall``: one MAC stalled for 20,000 mclk cycles and then reset,
+       the other three at line rate
+     - not run yet
+   * - 6
+     - ``prst0_n`` alone in mid-bundle reset the ingress write pointer from 13
+       to 0. Several Gray bits changed at once, the mclk side read old entries
+       again and took the next header as payload. ``mrst_n`` alone left the
+       read side out of step the same way, and a pclk reset of the egress FIFO
+       sent up to 8 beats again.
+     - serious
+     - Each FIFO side passes its reset to the other side through ``pbm_sync``,
+       and the pointers are cleared only after both sides have stopped.
+       ``tready`` stays low, receive resumes at a bundle start, transmit closes
+       an open bundle with ``tlast`` and ``tuser``, and the open descriptor is
+       freed. Each reset has a minimum length that covers the partner's
+       synchronizers.
+     - Runs ``reset_each`` and ``reset_random``: each reset alone in
+       mid-traffic and all together, at the minimum length, from a random
+       start state and in each cycle of a crossing, with an access in the first
+       cycle after each reset
+     - not run yet
+   * - 7
+     - A read with tag 37 is outstanding when ``mrst_n`` frees every slot. Slot
+       37 is issued again after the reset, and the old response writes stale
+       data into it, which reaches the new subscriber.
+     - serious
+     - The memory controller is reset by the same ``mrst_n``. During
+       ``mrst_n`` the block drives ``mc_cmd_valid`` low and ignores
+       ``mc_rsp_valid``.
+     - Run ``mrst_reads``: ``mrst_n`` alone with reads outstanding, the
+       controller model dropping its queue, no stale data delivered
+     - not run yet
+   * - 8
+     - The SRAM clock pins were planned 50 ps early inside a 590 +/- 50 ps
+       window. With the registers at 575 ps an SRAM lands at 525 ps, outside
+       the window. At the fast corner only about 12 ps of the offset is needed
+       for the 50 ps SRAM hold.
+     - serious
+     - The SRAMs are clocked about 40 ps early at the slow corner (about 20 ps
+       at the fast corner). The mean register insertion is 590 +/- 25 ps, and
+       every mclk sink lies in one 100 ps window. An SRAM input that still
+       misses hold gets a buffer.
+     - Flat clock-tree measurement at the slow and fast corners, hold at the
+       fast corner in both modes at both levels
+     - not run yet
+   * - 9
+     - The widths 96 + 18 + 89 um gave the partition 59.8% and the top 49.0%,
+       against 58% and 52%, with 1 um of core margin.
+     - serious
+     - Partition 99 x 74 um, stream-bus channel 14 um, top region 87.5 um,
+       core about 200.5 x 321 um. The outline is derived again from the first
+       synthesis.
+     - Floorplan check in CI: utilization of each level against its target
+     - not run yet
+   * - 10
+     - The return-buffer rows fill the north and south ends of the top
+       region, so the queue-entry SRAMs of ``u_port0`` and ``u_port3`` can't
+       sit opposite their partitions, and one pin position can't suit all
+       four.
+     - minor
+     - Those two SRAMs sit at the ends of the middle band, and the ``qram_``
+       pins take the middle of the partition's east edge.
+     - Flat timing of the ``qram_`` paths at the slow and fast corners
+     - not run yet
+   * - 11
+     - With ``pbm_stream_pipe`` reset by ``mrst_n``, the neighbour's beats
+       are dropped during this block's reset.
+     - minor
+     - The stream pipe has no reset.
+     - Run ``reset_each``: ``mrst_n`` alone during stream-bus traffic, two
+       cycles of latency, no beat lost
+     - not run yet
+
+
+Later findings
+==============
+
+Five more failing cases came up after the review, while the interfaces were
+fixed. Each one changed the architecture and is listed here in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 12
+     - Short bundles of one or two bursts all start at burst 0, so with a
+       bank function of the burst number alone they all land in one DRAM bank
+       group, and the four-command rule stalls the channel.
+     - serious
+     - The bank is ``(addr[2:0] + addr[10:8]) mod 8``, which adds the low
+       bits of the index to the low bits of the burst number.
+     - Run ``small_multicast``, with the controller model checking the bank
+       rule on every command
+     - not run yet
+   * - 13
+     - The byte length of a bundle was lost between ingress and egress. Only
+       the burst count reached the queue, so the last beat's ``tkeep`` on
+       egress could not be rebuilt.
+     - serious
+     - The byte count of the last burst travels with the bundle, in
+       ``enq_bytes``, in the queue entry and to ``pbm_tx_stream`` with the
+       delivered beats.
+     - Runs ``workload`` and ``small_multicast``: ``tkeep`` of every last beat
+       compared with the ingress bundle
+     - not run yet
+   * - 14
+     - With each port's descriptors in one SRAM, the releases of a busy port
+       all fell on one descriptor bank and built a backlog that nothing could
+       hold back.
+     - serious
+     - Each port's descriptors are spread over all four SRAMs by
+       ``index[1:0]``, and ``rel_`` has a ready, so a busy bank holds the
+       release back.
+     - Run ``small_multicast``: line rate held, every descriptor returned
+     - not run yet
+   * - 15
+     - A FIFO side reset its pointer while the other side was still running,
+       so the other side saw an old beat as valid.
+     - serious
+     - Stop and clear handshake between the sides. A pointer is cleared only
+       after the peer has stopped.
+     - Runs ``reset_each`` and ``reset_random``
+     - not run yet
+   * - 16
+     - An enqueue reached a port whose queue-entry SRAM was full, and could
+       neither wait without blocking every ingress port nor be dropped.
+     - serious
+     - Queue entries are reserved when the header is taken, from a credit
+       count of 256 per egress port. Only the ingress port whose bundle does
+       not fit waits.
+     - Run ``fill_qram``
+     - not run yet

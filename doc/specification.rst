@@ -1,0 +1,678 @@
+=======================
+Saar-PBM specification
+=======================
+
+Saar-PBM is the multicast packet buffer manager of one 400G quadrant. Four
+100GbE ports deliver bundles of bytes, each with a subscriber mask of up to 32
+egress queues (eight queues on each of the four ports). The block writes each
+bundle once into its DDR5-8000 channel and reads it back for each subscribing
+queue. When several ports want the same burst at about the same time, their
+requests are coalesced into one DRAM read and the data is fanned out from a
+return buffer.
+
+The block is built in ASAP7 as a hierarchy of two levels. The partition
+``pbm_port`` is hardened once and placed four times (``u_port0`` to
+``u_port3``). The top ``saar_pbm`` holds the shared logic and all 16 SRAMs.
+The ports, the bundle format and the registers are defined in the Saar-PBM
+interface, which you need beside this document.
+
+The figures in this document are plan estimates. The cell counts, the
+utilization and the outline are re-derived from the first synthesis. The SRAMs
+have typical-corner views only, so the figures that rest on SRAM timing or
+power are estimates as well. None of the figures comes from a run yet.
+
+
+Data flow
+=========
+
+A bundle moves through the block in these steps:
+
+1. ``pbm_rx_stream`` (pclk) takes 256-bit beats from the MAC, checks the
+   bundle rules and passes each beat with its last and bad flags into the
+   ingress ``pbm_async_fifo``.
+2. At the top, ``pbm_desc_mgr`` receives the beats on ``ing_``. At the
+   header beat it allocates a descriptor of the ingress port and reserves one
+   queue entry for each subscribing queue. It gathers pairs of beats into
+   512-bit bursts and offers them to ``pbm_scheduler`` as writes.
+3. When the controller has accepted all writes of the bundle, the bundle is
+   committed. A good bundle gets its descriptor word and one enqueue command
+   for each egress port that subscribes. A bad bundle, or one with a zero
+   mask, is dropped and its descriptor and reservations are returned.
+4. ``pbm_queue_mgr`` (mclk, in the partition) links the enqueued bundle into
+   its queues. It serves one bundle at a time, round robin over the non-empty
+   queues, and requests the bundle's bursts in order on ``head_``.
+5. ``pbm_matcher`` compares the front head of each port with a window of
+   recent reads. A matching head joins the read that is already under way. At
+   most one other head per cycle becomes a new read, with a return slot of its own.
+6. ``pbm_scheduler`` sends reads and writes to the memory controller, one per
+   cycle, under the controller's bank rule.
+7. Responses are written into ``pbm_return_buffer`` by tag. ``pbm_fanout``
+   delivers each slot to all ports whose oldest pending slot it is and that
+   has an egress credit, as two beats on ``egr_``.
+8. The egress ``pbm_async_fifo`` carries the beats into pclk, and
+   ``pbm_tx_stream`` sends them to the MAC. When the last burst of a bundle
+   has reached the egress FIFO, the queue manager releases the bundle on
+   ``rel_``. The descriptor is freed when its last subscriber has released it.
+
+The bundle is written to DRAM once. A queue entry carries the index,
+the length and the byte count of the last burst, and the DRAM address follows
+from the index, so no port ever reads the descriptor ring.
+
+Rates
+-----
+
+A burst is 64 bytes (512 bits). The memory interface carries one burst per
+mclk cycle, 512 bits at 1 GHz or 512 Gb/s. That is the full bandwidth of a
+DDR5-8000 channel with two 32-bit subchannels (8000 MT/s x 64 bits).
+
+A port carries 256 bits at 402.83 MHz, which is 103.1 Gb/s. Divided by
+512 Gb/s this is 0.201 bursts per mclk cycle, and a burst leaves a port once
+in two pclk cycles (4.97 ns). Four ports writing at line rate take 0.806 of the
+channel. Unicast traffic at line rate needs the same again for reads, which
+offers 1.61 times the channel's capacity, so the channel saturates and ingress
+is held back. The
+sustained workload measures this limit, and its target is one command
+accepted in each mclk cycle (1000 per 1000 cycles).
+
+With all four ports on the same flows, each burst should be read once, so
+reads per 1000 written bursts must stay at or below 1000.
+
+Units
+-----
+
+====================== ========= ====== ================================================
+unit                   level     clock  job
+====================== ========= ====== ================================================
+``pbm_rx_stream``      partition pclk   AXI4-Stream ingress, bundle checks, bad flag
+``pbm_async_fifo``     partition both   8-beat crossing, placed twice (``u_ing_fifo``,
+                                        ``u_egr_fifo``)
+``pbm_queue_mgr``      partition mclk   eight linked-list queues, ``head_`` and
+                                        ``rel_``, drain during a pclk reset
+``pbm_tx_stream``      partition pclk   AXI4-Stream egress, closing beat after
+                                        ``mrst_n``
+``pbm_port_regs``      partition mclk   ID, scratch and counters
+``pbm_desc_mgr``       top       mclk   gather, descriptor allocation, queue-entry
+                                        credits, commit, drop, reference counts
+``pbm_matcher``        top       mclk   head registers, window, joins, new reads,
+                                        slot counts
+``pbm_scheduler``      top       mclk   command register, bank rule
+``pbm_return_buffer``  top       mclk   512 slots in two banks
+``pbm_fanout``         top       mclk   per-port slot lists, delivery, credits
+``pbm_stream_pipe``    top       mclk   neighbour's stream bus, two stages, no reset
+``pbm_top_regs``       top       mclk   ID, scratch and counters
+``pbm_ring_node``      both      rclk   register ring stop, handshake into mclk
+====================== ========= ====== ================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``pbm_sram_256x64``, ``pbm_sram_256x32``, ``pbm_sram_256x128``,
+``pbm_clock_gate`` (``ICGx1_ASAP7_75t_R``, ``SE`` on ``scan_en``) and
+``pbm_sync`` (two flip-flops). All single-bit crossings and all Gray
+pointer bits go through ``pbm_sync``. The 256-bit registers of the FIFOs, the
+gather buffers and the fan-out are clock-gated by their write enables.
+
+
+Descriptors and DRAM regions
+============================
+
+There are 1024 descriptors. The index is ``{port[1:0], n[5:0], bank[1:0]}``.
+Ingress port p owns the 256 indices with ``index[9:8]`` = p, and they are
+spread over all four descriptor SRAMs by ``index[1:0]``. The SRAM word address
+is ``index[9:2]``. Spreading each port over all four banks keeps the commits
+and releases of one busy port from piling onto one macro.
+
+Descriptor i owns the DRAM bursts ``{i, 8'h00}`` to ``{i, 8'hFF}`` (16 KB). A
+bundle of B bytes uses its first ceil(B/64) bursts, so a bundle can be at most
+256 bursts (16,384 bytes) long.
+
+============ ============================================
+bits         descriptor word (64 bits)
+============ ============================================
+[17:0]       DRAM address of burst 0, ``{index, 8'd0}``
+[25:18]      length in bursts, minus 1
+[31:26]      valid bytes of the last burst (0 means 64)
+[37:32]      reference count
+[53:38]      flow sequence number
+[63:54]      zero
+============ ============================================
+
+The reference count starts at the number of subscribing queues (the popcount
+of the mask). Each release takes one off, and the descriptor is freed at zero.
+Releases are merged in a reference-count cache of flip-flops in front of the
+descriptor SRAMs, so that each bank is accessed at most once per cycle and no
+update is lost. When a bank is busy, ``rel_ready`` goes low for that cycle.
+
+Each partition keeps its queues in a 256-entry queue-entry SRAM at the
+top. The entry is 32 bits: ``[9:0]`` index, ``[17:10]`` link, ``[25:18]``
+length in bursts minus 1, ``[31:26]`` last-burst bytes. ``pbm_desc_mgr``
+keeps a credit count of 256 for each egress port and reserves one entry for
+each subscribing queue when it takes the header. A bundle whose reservation
+does not fit waits before its header is taken, and only that ingress port
+is held. The enqueue therefore does not wait for space.
+
+Controller banks
+----------------
+
+The controller's bank of a command is ``(addr[2:0] + addr[10:8]) mod 8``, the
+low bits of the burst number plus the low bits of the index. Consecutive
+bursts of one bundle walk through all eight banks, and short bundles of
+different descriptors start in different banks. Among any four consecutive
+accepted commands no two may use the same bank. ``pbm_scheduler`` does not load
+a command that would break this rule.
+
+
+Matching and return slots
+=========================
+
+The matcher keeps a two-entry head register for each port. In one mclk cycle
+it does the following:
+
+* each port whose front head matches a valid window entry joins that entry's
+  slot,
+* at most one non-matching head (round robin, its bank not busy, a free slot
+  available) is picked as a new read, gets a slot and enters the window in the
+  same cycle,
+* a head leaves its register in the cycle that it is joined or picked.
+
+A read enters the window before the controller accepts it, so a matched burst
+does not go out as a second read. The window holds ``WINDOW_DEPTH`` entries
+(16 planned, 8 to 32 allowed after trial synthesis), each ``{valid, addr,
+slot}``. A new entry overwrites the oldest, and an entry is cleared when its
+slot is freed. At one pick per cycle an entry stays in the window for 16
+picks, so ports on the same flow share reads as long as they drift apart by
+fewer than about 16 new reads.
+
+Each slot has a subscriber count. In one cycle it becomes count + joins -
+takes, and the slot and its window entry are freed only when the result is
+zero. A join in the cycle of the last take therefore keeps the slot.
+
+The return buffer holds 512 slots, two banks of 256 words of 512 bits. A port
+with 64 pending slots gets neither a join nor a pick. The cap is derived as
+follows:
+
+* A port drains 0.201 bursts per mclk cycle, so 64 outstanding bursts keep it
+  at line rate for a read latency of up to 64 / 0.201 = 318 mclk cycles.
+* Four ports hold at most 4 x 64 = 256 slots, half of the buffer, so a pick
+  does not wait for a free slot.
+* A stalled port holds at most 64 slots and can't block the other three.
+
+The queue manager keeps the same limit. It stops requesting at 64 outstanding
+bursts, and each fan-out list is 64 entries long.
+
+Egress credits
+--------------
+
+The egress FIFO holds 8 beats, which is 4 bursts. The top keeps a credit
+counter for each port, 4 after reset and while ``egr_drain`` is 1, and starts
+a burst only with a credit. The partition returns one credit for each burst
+that leaves its FIFO. The credit loop runs through the fan-out read, two
+``egr_`` beats, the write pointer's synchronizer into pclk, two pclk reads and
+the read pointer's synchronizer back into mclk. That is about 10 mclk and 5
+pclk cycles, or 20 to 22 ns. Four credits cover 4 x 4.97 = 19.9 ns of line
+rate, so a port whose queues stay full may run at about 90 to 100% of
+its line rate. The channel, not this loop, limits the sustained workload.
+
+The ingress FIFO needs no credits. Its pointer round trip is 1 pclk + 3 mclk +
+1 mclk + 3 pclk, about 13.9 ns or 5.6 pclk cycles, which 8 entries cover.
+
+
+Clocks and modes
+================
+
+=================== ============== =========== =================================
+clock (SDC name)    port           period      domain
+=================== ============== =========== =================================
+``mclk``            ``mclk``       1.000 ns    top logic, SRAMs, stream bus,
+                                               partition queue side
+``pclk0`` to        ``pclk0`` to   2.4824 ns   MAC side of each partition
+``pclk3``           ``pclk3``
+``rclk``            ``rclk``       10 ns       register ring
+``test_clk``        all clock      10 ns       all registers in shift
+                    port
+=================== ============== =========== =================================
+
+Inside the partition the MAC clock is called ``pclk``. The block has two
+modes. In ``func`` the clocks run as listed and are asynchronous to each
+other. In ``shift`` the chip drives all clock ports from one 100 MHz test
+clock, and ``test_clk`` is created on all of them. There is no clock mux in
+the block, so the mclk, pclk and rclk trees keep their insertion delays in
+shift and are not balanced against each other. ``scan_en`` is held at 0 in
+``func`` and at 1 in ``shift`` by case analysis.
+
+Setup uncertainty is 30 ps on mclk, 75 ps on pclk and 300 ps on rclk and
+test_clk. Hold uncertainty is 10 ps. A crossing between clocks is bounded
+by a maximum delay of 800 ps, and the bits of a Gray pointer arrive within
+150 ps of each other.
+
+
+Resets
+======
+
+Resets are synchronous and active low, one for each domain: ``mrst_n``,
+``prst0_n`` to ``prst3_n`` (``prst_n`` in the partition) and ``rrst_n``. The
+chip provides each one synchronous to its clock. No flip-flop has an
+asynchronous reset, because no ASAP7 scan flip-flop has one. Inside the block
+a reset is used only in its domain, and its effect on another domain
+travels through ``pbm_sync``. No port accepts a transfer while the logic
+behind it is in reset. The Saar-PBM interface, section Resets at the ports,
+gives the behaviour of each port.
+
+FIFO stop and clear handshake
+-----------------------------
+
+Each side of a ``pbm_async_fifo`` runs a small state machine and passes its
+``stop`` and ``clear`` flags to the other side through ``pbm_sync``:
+
+=========== ============= =====================================================
+state       flags         leaves when
+=========== ============= =====================================================
+RUN         stop 0,       own reset asserted or peer's stop seen: to STOP
+            clear 0
+STOP        stop 1        peer's stop seen: pointer set to 0, to CLEAR
+CLEAR       stop 1,       own reset released and peer's clear seen: to DONE
+            clear 1 one
+            cycle after
+            the pointer
+            is 0
+DONE        stop 0,       peer's stop seen at 0: to RUN
+            clear 1
+=========== ============= =====================================================
+
+The local reset forces STOP but does not touch the pointer. The pointer is
+cleared only after the peer has stopped, so the peer does not see a pointer
+jump while it reads, and an old entry is not taken as valid. No push or pop
+happens outside RUN.
+
+Each reset alone
+----------------
+
+``prstN_n`` alone resets the MAC side of partition N. ``macN_rx_tready`` is
+low during the reset and until the ingress FIFO's write side is back in RUN.
+The mclk side of the ingress FIFO leaves RUN because of the peer, and if a
+bundle is open on ``ing_`` it closes it with one beat that has last and bad
+set. The top drops that bundle and returns its descriptor and its
+reservations. ``egr_drain`` is 1 while the egress FIFO's mclk side is out of
+RUN. The top then takes the port's pending slots at once and sends it nothing,
+and the queue manager releases all queued bundles and outstanding
+requests without delivery, at full rate. When ``egr_drain`` falls, delivery
+resumes at the start of a bundle, and the bundle whose drain had begun is
+released without delivery. After the reset, the first beat that the MAC
+offers is taken as a header. The other ports, the top and the ring keep
+running.
+
+``mrst_n`` alone resets the mclk logic of both levels: descriptors, queues,
+window, slots, gather buffers and registers. The memory controller is reset by
+the same ``mrst_n``. During the reset the block drives ``mc_cmd_valid`` low
+and ignores ``mc_rsp_valid``, so no response crosses the reset and no stale
+data reaches a reused slot. The bundles that were stored are lost. On the MAC
+side, both FIFOs stop through the handshake. ``macN_rx_tready`` falls within
+about 5 pclk cycles, beats taken in those cycles are discarded, and after the
+FIFO is back in RUN ``pbm_rx_stream`` discards beats up to the end of the
+bundle that was open. ``pbm_tx_stream`` closes an egress bundle that was open
+with one extra beat (``tlast`` 1, ``tuser`` 1, ``tkeep`` ``32'h1``, data
+undefined). A register access in progress waits and completes after the reset
+ends. The stream bus has no reset and is not affected.
+
+``rrst_n`` alone resets the ring nodes. ``rring_out_valid`` is 0 during the
+reset, a frame in flight is lost, and a write that had already reached its
+node's mclk side may or may not be applied. The master sends the access again
+after the reset. Traffic is not affected.
+
+Resets together
+---------------
+
+When several resets are asserted together, as at power-up, each side of
+each FIFO reaches STOP, then CLEAR, and returns to RUN only after its
+reset is released and the peer is clear. The resets may be released in any
+order. The outcome does not depend on the state before the reset, so a reset
+from a random start state gives the same result as one from a clean state.
+
+Minimum lengths
+---------------
+
+A reset must stay asserted until the handshake it starts has come back, so
+that both sides are cleared before the reset ends and no acknowledge from
+before the reset is mistaken for a new one. Counting a synchronizer as up to
+3 cycles of the receiving clock (the sampling cycle and two flip-flops), the
+round trip from a side S to its slowest partner P and back is:
+
+* 1 cycle of S to register ``stop``,
+* 3 cycles of P to see it, and 3 more for P to stop, clear its pointer and
+  raise ``clear``,
+* 3 cycles of S to see P's ``clear``.
+
+That is 4 cycles of S plus 6 cycles of P. For the ring node the same count
+covers the request falling, the mclk side finishing an access already under
+way and the acknowledge falling.
+
+=========== ========== ======================== ================= ===========
+reset       own clock  slowest partner          round trip        minimum
+=========== ========== ======================== ================= ===========
+``mrst_n``  mclk       pclk (FIFOs)             4 x 1 + 6 x 2.48  32 mclk
+                                                = 18.9 ns         cycles
+``prstN_n`` pclk       mclk (FIFOs)             4 x 2.48 + 6 x 1  16 pclk
+                                                = 15.9 ns         cycles
+``rrst_n``  rclk       mclk (ring handshake)    4 x 10 + 6 x 1    8 rclk
+                                                = 46 ns           cycles
+=========== ========== ======================== ================= ===========
+
+The minimum lengths are 32 ns, 39.7 ns and 80 ns, at least 1.6 times the round
+trip. The margin also covers a register stage on each reset input. The
+``mrst_n`` length does not have to cover rclk, because a register access in
+progress simply waits for the mclk side.
+
+
+Memories
+========
+
+================== ==================== ===== ===================================
+function           macro                count instances and organisation
+================== ==================== ===== ===================================
+descriptor ring    ``fakeram_256x64``   4     ``u_desc.u_dram0`` to ``u_dram3``,
+                                              bank ``index[1:0]``, word
+                                              ``index[9:2]``
+queue entries      ``fakeram7_256x32``  4     ``u_qram0`` to ``u_qram3``, one
+                                              for each port, used only by that
+                                              port's ``pbm_queue_mgr``
+read return buffer ``fakeram_256x128``  8     ``u_retbuf.u_bank0_ram0`` to
+                                              ``ram3`` and ``u_bank1_ram0`` to
+                                              ``ram3``, bank ``slot[0]``, word
+                                              ``slot[8:1]``, macro k holds bits
+                                              ``[128k+127:128k]``
+================== ==================== ===== ===================================
+
+The macros read synchronously, one cycle after ``ce``, and write only with
+``ce`` and ``we``. Their read data is undefined after a cycle without ``ce``.
+In the return buffer the response write has priority, and the fan-out reads
+only from the other bank in that cycle. The macros have typical-corner views
+only, so SRAM timing carries a 10% derate and the figures that rest on it are
+estimates.
+
+
+Floorplan
+=========
+
+Utilization at a level is the area of its own standard cells and SRAMs over
+its core area, less the footprints of the partitions placed in it. The first
+estimate takes 0.17 um2 for each cell.
+
+============================= ==================================================
+item                          derivation
+============================= ==================================================
+partition cells               25,000 x 0.17 = 4,250 um2
+partition outline             99 x 74 = 7,326 um2, so 4,250 / 7,326 = 58.0%
+top cells                     18,000 x 0.17 = 3,060 um2
+SRAM footprints               8 x 16.72 x 84 + 4 x 16.72 x 42 + 4 x 8.36 x 42
+                              = 15,449 um2
+top area needed at 52%        (3,060 + 15,449) / 0.52 = 35,594 um2
+core height                   4 x 74 + 3 x 8 = 320 um, plus 0.5 um at each end
+                              = 321 um
+core width                    99 + 14 + 87.5 = 200.5 um
+top area available            200.5 x 321 - 4 x 7,326 = 35,057 um2, so 18,509 /
+                              35,057 = 52.8%
+aspect                        321 / 200.5 = 1.60
+============================= ==================================================
+
+The top starts at 52.8%, within a percent of its 52% target, and the
+partition at 58.0%. Both are re-derived from the first synthesis.
+
+From west to east the core holds three columns:
+
+* The partitions are stacked along the west edge, ``u_port0`` at the north
+  and ``u_port3`` at the south, all in R0, with 8 um channels between them
+  (the limit is 12 um). The channels carry the ring hop from one partition to
+  the next and a row of top cells.
+* A stream-bus channel 14 um wide runs the full height east of the
+  partitions. The 257 wires of the bus need about 14 um when they take one
+  track in two on M5 (48 nm pitch) and on M7 (64 nm pitch): 257 / (1/0.096 +
+  1/0.128) = 14.1 um. The first register stage sits about a third of the way
+  down and the second about two thirds down, so each of the three segments is
+  about 107 um long.
+* The top region is 87.5 um wide. It is set by the return-buffer rows,
+  four macros of 16.72 um and two pin channels of 10 um (86.9 um).
+
+Top region
+----------
+
+============================ ==================== ===================================
+area                         y range (um)         contents
+============================ ==================== ===================================
+north row                    237 to 321           return-buffer bank 0
+middle band                  84 to 237            matcher, scheduler, descriptor
+                                                  manager, fan-out, descriptor and
+                                                  queue-entry SRAMs
+south row                    0 to 84              return-buffer bank 1
+============================ ==================== ===================================
+
+Each return-buffer row is two mirrored pairs, MY on the west and R0 on the
+east, whose pins face a shared channel of about 10 um where the bank's logic
+sits. The four descriptor SRAMs form two mirrored pairs of the same kind in the
+middle band, beside the scheduler and the memory-controller pins.
+
+The queue-entry SRAMs are placed in R0 with their pins facing west. The four of
+them need 4 x 42 = 168 um of height, more than the 153 um of the middle band,
+so they take two columns. ``u_qram1`` and ``u_qram2`` sit at the west edge of
+the top region, opposite their partitions (about y 170 to 212 and 111 to 153).
+``u_qram0`` and ``u_qram3`` sit at the north and south ends of the middle
+band, set back about 10 um east of that column, and their partitions reach
+them along the stream-bus channel.
+
+Inside a partition the ingress lane runs west to east in the north half and
+the egress lane east to west in the south half, with the queue manager at the
+east edge.
+
+Pin sides
+---------
+
+================= ======== =====================================================
+level             edge     pins
+================= ======== =====================================================
+partition         west     ``mac_rx_*``, ``mac_tx_*``, ``pclk``, ``prst_n``
+                           (586 pins on M4)
+partition         east     north to south: ``ing_``, ``enq_``, ``qram_``,
+                           ``rel_``, ``head_``, ``egr_``, with ``mclk``,
+                           ``mrst_n`` and the scan ports (672 pins on M4,
+                           ``qram_`` at the middle)
+partition         north    ``rring_in_*``, ``rclk``, ``rrst_n``
+partition         south    ``rring_out_*``
+top               west     ``macN_*``, ``pclkN``, ``prstN_n`` at the height of
+                           ``u_portN``
+top               east     ``mc_cmd_*``, ``mc_rsp_*`` at the middle,
+                           ``mclk`` and ``mrst_n`` at the centre
+top               north    ``sbus_in_*`` in the stream-bus channel,
+                           ``rring_in_*``, ``rring_out_*``, ``rclk``,
+                           ``rrst_n`` and the scan ports above ``u_port0``
+top               south    ``sbus_out_*`` in the stream-bus channel, in the
+                           same order as ``sbus_in_*``
+================= ======== =====================================================
+
+The partition's east edge holds 672 pins over 74 um. At the M4 pitch of 48 nm
+that is one pin per 2.3 tracks. The memory-controller group at the top
+holds 1,066 pins and takes about 102 um of the east edge at one pin in two
+tracks. Signals use M1 to M5 in the partition and M1 to M7 at the top. M8 and
+M9 carry only power.
+
+
+Clock trees
+===========
+
+============ ================================================================
+tree         target at the slow corner in ``func``
+============ ================================================================
+``mclk``     mean insertion of the registers of both levels 590 +/- 25 ps,
+             and every sink (registers and SRAM clock pins of both levels)
+             within one 100 ps window
+``pclkN``    insertion at most 350 ps, skew at most 80 ps
+============ ================================================================
+
+The memory controller's clock tree has an insertion of 590 ps. Matching it makes
+the ``mc_`` boundary behave as if both sides were clocked at the same edge, and
+a 25 ps error in the mean moves that boundary by about 5% of its budget.
+
+Each partition's mclk latency comes from its abstract. The top tree reaches
+each partition's ``mclk`` pin that much earlier, and a delay at the top root
+brings the whole tree to 590 ps.
+
+The SRAM clock pins are taken off the tree before clock tree synthesis and
+hung on the register tree afterwards, about 40 ps early at the slow corner
+(about 20 ps at the fast corner). Their inputs need about 50 ps of hold, and
+the early clock covers most of it, so few hold buffers are needed on the wide
+SRAM buses. An SRAM input that still misses hold gets a buffer. Within the
+100 ps window the SRAM offset takes about 40 ps, which leaves about 60 ps for
+the spread of the registers of both levels.
+
+Insertion and skew are measured flat across the hierarchy by a script of the
+project, at the slow and the fast corner.
+
+
+Power
+=====
+
+The partition grid runs rails on M1 and M2 and straps on M3 and M5, with its
+power pins on M5. The top adds straps on M6 and M7 and a wide mesh on M8 and
+M9, which is joined to each partition's M5 pins and each SRAM's M4 pins by
+macro grids. The chip feeds each rail from bumps at a 50 um pitch. The grid
+analysis models them as ``power.sources`` points on the M9 straps under each
+bump.
+
+The static drop limit of 3% per rail is shared between the levels, because a
+partition's drop adds to the drop of the top grid that feeds it. A partition
+carries only its current, from M5 straps directly above its rows. The top
+carries the current of all four partitions, the 16 SRAMs and its logic
+from the bumps. It gets 2.5% (17.5 mV at the nominal 0.7 V) and the partition
+0.5% (3.5 mV).
+
+The SRAM power is at least 3, 2 and 1.2 mW for each ``fakeram_256x128``,
+``fakeram_256x64`` and ``fakeram7_256x32``. The kit's views already give about
+2.8 mW for each macro at 1 GHz, and ``power.macro_mw`` adds to that, so only
+the 256x128 needs 0.2 mW more. The SRAMs then draw about 8 x 3 + 8 x 2.8 =
+46.4 mW. This is an estimate from typical views.
+
+
+Scan
+====
+
+Scan flip-flops are swapped in after synthesis and the chains are stitched
+after placement by the project's own script. There are eight chains at the
+top. Chain c runs from ``scan_in[c]`` through top registers, then through chain
+c mod 2 of ``u_port(c/2)``, and back to ``scan_out[c]``. Until the chains are
+stitched, the RTL wires ``scan_in[2k+j]`` to ``u_portk.scan_in[j]`` and ties
+``scan_out`` to 0.
+
+Inside a chain the registers are ordered by domain, in this order:
+
+1. top mclk registers,
+2. top rclk registers,
+3. partition rclk registers,
+4. partition pclk registers,
+5. partition mclk registers.
+
+A lockup latch (``DLLx1_ASAP7_75t_R``, clocked by the domain it follows) is
+placed after the last register of each domain, before the next one. A domain
+that is missing from a chain is skipped. With this order each chain starts
+and ends on an mclk register and changes domain at most three times. The top
+and partition registers of one clock hang on one tree, so they need no latch
+between them. No chain starts or ends on the first stage of a
+synchronizer. The chains are balanced to about equal length.
+
+In shift, each chain is clocked by ``test_clk`` through three trees that were
+not balanced against each other. The half cycle that each lockup latch adds
+covers that difference, and hold on the remaining paths is repaired in
+``shift`` at both corners.
+
+
+Timing budgets
+==============
+
+Timing is closed at the slow corner (SS, 0.63 V, 100 C) for setup and at the
+slow and fast corners for hold, with 5% on-chip variation, in both modes at
+both levels and then flat across the hierarchy. Port budgets count from the
+mean clock arrival at the registers.
+
+========================== ================================================================
+path                       budget
+========================== ================================================================
+mclk register to register  1000 - 30 = 970 ps
+partition mclk boundary    500 ps on each side of the pin. Each partition port is driven
+                           by a flip-flop or feeds one through a few gates, so each side
+                           fits in half a cycle
+MAC streams                1.1 ns outside, 2482 - 1100 - 75 = 1307 ps inside
+memory controller          450 ps in (520 ps inside), 500 ps out (470 ps inside)
+stream bus                 400 ps each side, leaving 570 ps for the first and the last
+                           107 um segment
+register ring              4 ns outside, 5.7 ns inside
+crossings                  800 ps maximum delay, 150 ps skew between Gray pointer bits
+coalescing match           one mclk cycle for four heads against the window and the bank
+                           state
+========================== ================================================================
+
+The other timing targets are these:
+
+* hold buffers at most 8% of the cell area in the partition and 10% at the
+  top, reported by level and by cause (crossing, macro, scan),
+* SLVT cells at most 32% of all cells.
+
+The port budgets of each mode are listed in the Saar-PBM interface, section
+Port budgets.
+
+
+Protocol rules
+==============
+
+The matcher, fan-out and descriptor manager keep these rules:
+
+* A descriptor, its DRAM region and its return slots are reused only when no
+  queue, window entry, slot or controller tag still refers to them.
+* A bundle is enqueued only after the controller has accepted all of its
+  writes, and the controller returns read data that reflects all writes it
+  accepted earlier.
+* Each queue receives each bundle it subscribes to exactly once, with its
+  bursts in order.
+* A tag is issued again only after its slot is freed, so outstanding tags are
+  unique.
+
+Two Murphi models check ownership, data, order and deadlock at the smallest
+size at which requests collide (``make model``). One models the messages
+between the units, the other the matcher and fan-out pipeline cycle by cycle.
+Their results and counterexamples are recorded with the design review.
+
+
+Verification runs
+=================
+
+The self-checking top-level testbench is written from this specification and
+the interface by a different author than the RTL. The Python reference model
+gives the expected output. The bench's memory-controller model enforces the
+controller contract and reports a broken bank rule as an error.
+
+=================== ===========================================================
+run                 content
+=================== ===========================================================
+``workload``        four ports at line rate with unicast traffic. Prints
+                    ``FIGURE bursts_per_kcycle`` (commands accepted per 1000
+                    mclk cycles over a 10,000-cycle window, at least 1000) and
+                    gives the activity for power
+``multicast``       four ports on the same flows. Prints ``FIGURE
+                    reads_per_kburst`` (DRAM reads per 1000 bursts written, at
+                    most 1000), each subscriber gets each burst once
+``join_offsets``    two ports on one flow, offset by 0 to 20 cycles
+``drops``           a bad 47-beat bundle at line rate, a zero-mask bundle and a
+                    257-burst bundle, then normal traffic
+``small_multicast`` 64-byte bundles subscribed by all ports, at line rate on
+                    one port
+``stall``           one MAC stalled for 20,000 mclk cycles, then a pclk reset,
+                    while the other three run at line rate
+``reset_each``      each reset alone in mid-traffic at its minimum length, with
+                    an access in the first cycle after it, and stream-bus
+                    traffic during ``mrst_n``
+``reset_random``    all resets together and each alone, from a random start
+                    state and in each cycle of a crossing
+``mrst_reads``      ``mrst_n`` alone with reads outstanding
+``ring``            all registers of all nodes, with accesses during
+                    ``mrst_n`` and ``rrst_n``
+``fill_qram``       one port's queue-entry SRAM full while the other ports
+                    keep running
+=================== ===========================================================
+
+Each run stays within 40 seconds, checks the delivered bytes against the
+reference model and checks at the end that all descriptors have been
+returned.

@@ -1,0 +1,212 @@
+// Return data fan-out
+module pbm_fanout (
+  input  logic              mclk,
+  input  logic              mrst_n,
+  input  logic              scan_en,
+
+  input  logic [3:0]        push_valid,
+  input  logic [3:0][8:0]   push_slot,
+  input  logic              alloc_valid,
+  input  logic [8:0]        alloc_slot,
+
+  input  logic              rsp_valid,
+  input  logic [8:0]        rsp_tag,
+  input  logic              wr_bank,
+  output logic              rd_en,
+  output logic [8:0]        rd_slot,
+  input  logic [511:0]      rd_data,
+
+  output logic              take_valid,
+  output logic [8:0]        take_slot,
+  output logic [3:0]        take_ports,
+
+  output logic [3:0]        egr_valid,
+  output logic [3:0][255:0] egr_data,
+  input  logic [3:0]        egr_credit,
+  input  logic [3:0]        egr_drain
+);
+
+  localparam int SLOTS = 512;
+  localparam int DEPTH = 64;
+
+  logic [8:0]        list_slot [4][DEPTH];
+  logic [3:0][5:0]   list_head;
+  logic [3:0][5:0]   list_tail;
+  logic [3:0][6:0]   list_count;
+
+  logic [SLOTS-1:0]  data_ready;
+
+  logic [3:0][8:0]   front_slot;
+  logic [3:0]        front_seen;
+  logic [3:0]        front_valid;
+  logic [3:0]        front_ready;
+  logic [3:0][3:0]   front_same;
+
+  logic [3:0][2:0]   credit;
+  logic [3:0]        eligible;
+  logic [1:0]        serve_rr;
+  logic              serve;
+  logic [1:0]        serve_port;
+  logic [3:0]        taken;
+  logic [3:0]        deliver;
+  logic [3:0]        beat_low;
+  logic [3:0]        beat_high;
+  logic [255:0]      high_half;
+  logic              high_clock;
+  logic [3:0]        egr_clock;
+
+  // port lists
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      list_head  <= '0;
+      list_tail  <= '0;
+      list_count <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (push_valid[p]) begin
+          list_tail[p] <= list_tail[p] + 6'd1;
+        end
+        if (taken[p]) begin
+          list_head[p] <= list_head[p] + 6'd1;
+        end
+        list_count[p] <= list_count[p] + 7'(push_valid[p]) - 7'(taken[p]);
+      end
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (push_valid[p]) begin
+        list_slot[p][list_tail[p]] <= push_slot[p];
+      end
+    end
+  end
+
+  // data-ready bit per slot
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      data_ready <= '0;
+    end else begin
+      if (alloc_valid) begin
+        data_ready[alloc_slot] <= 1'b0;
+      end
+      if (rsp_valid) begin
+        data_ready[rsp_tag] <= 1'b1;
+      end
+    end
+  end
+
+  // Settle the oldest slot of each port over two cycles (slot, then ready bit and equality).
+  // A port waits three cycles between bursts, more than the two beats a burst needs.
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      front_seen  <= '0;
+      front_valid <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        front_seen[p]  <= (list_count[p] != 7'd0) && !taken[p];
+        front_valid[p] <= front_seen[p] && !taken[p];
+      end
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    for (int p = 0; p < 4; p++) begin
+      front_slot[p]  <= list_slot[p][list_head[p]];
+      front_ready[p] <= data_ready[front_slot[p]];
+      for (int q = 0; q < 4; q++) begin
+        front_same[p][q] <= front_slot[p] == front_slot[q];
+      end
+    end
+  end
+
+  // choose one slot
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      eligible[p] = front_valid[p] && front_ready[p]
+                    && (egr_drain[p] || ((credit[p] != 3'd0) && !(rsp_valid && (wr_bank == front_slot[p][0]))));
+    end
+    serve      = 1'b0;
+    serve_port = serve_rr;
+    for (int k = 3; k >= 0; k--) begin
+      if (eligible[2'(serve_rr + 2'(k))]) begin
+        serve      = 1'b1;
+        serve_port = 2'(serve_rr + 2'(k));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      taken[p] = serve && eligible[p] && front_same[serve_port][p];
+    end
+  end
+
+  assign deliver = taken & ~egr_drain;
+  assign rd_en   = deliver != 4'd0;
+  assign rd_slot = front_slot[serve_port];
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      serve_rr   <= 2'd0;
+      take_valid <= 1'b0;
+    end else begin
+      if (serve) begin
+        serve_rr <= serve_port + 2'd1;
+      end
+      take_valid <= serve;
+    end
+    take_slot  <= rd_slot;
+    take_ports <= taken;
+  end
+
+  // egress credits
+  always_ff @(posedge mclk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (!mrst_n || egr_drain[p]) begin
+        credit[p] <= 3'd4;
+      end else begin
+        credit[p] <= credit[p] + 3'(egr_credit[p]) - 3'(deliver[p]);
+      end
+    end
+  end
+
+  // beats: low half the cycle after the read data, high half from the holding register next
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      beat_low  <= '0;
+      beat_high <= '0;
+      egr_valid <= '0;
+    end else begin
+      beat_low  <= deliver;
+      beat_high <= beat_low;
+      egr_valid <= beat_low | beat_high;
+    end
+  end
+
+  pbm_clock_gate u_high_gate (
+    .clk     (mclk),
+    .enable  (beat_low != 4'd0),
+    .scan_en (scan_en),
+    .gclk    (high_clock)
+  );
+
+  always_ff @(posedge high_clock) begin
+    high_half <= rd_data[511:256];
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_egress
+    logic [255:0] word;
+
+    pbm_clock_gate u_data_gate (
+      .clk     (mclk),
+      .enable  (beat_low[p] || beat_high[p]),
+      .scan_en (scan_en),
+      .gclk    (egr_clock[p])
+    );
+
+    always_ff @(posedge egr_clock[p]) begin
+      word <= beat_low[p] ? rd_data[255:0] : high_half;
+    end
+
+    assign egr_data[p] = word;
+  end
+
+endmodule

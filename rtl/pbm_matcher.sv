@@ -1,0 +1,381 @@
+// Coalescing read matcher
+module pbm_matcher #(
+  parameter int WINDOW_DEPTH = 16
+) (
+  input  logic             mclk,
+  input  logic             mrst_n,
+
+  input  logic [3:0]       head_valid,
+  input  logic [3:0][17:0] head_addr,
+  output logic [3:0]       head_ready,
+
+  input  logic [7:0]       bank_busy,
+  input  logic [7:0]       bank_hold,
+  output logic             rd_valid,
+  output logic [17:0]      rd_addr,
+  output logic [8:0]       rd_slot,
+  input  logic             rd_take,
+
+  output logic [3:0]       push_valid,
+  output logic [3:0][8:0]  push_slot,
+  output logic             alloc_valid,
+  output logic [8:0]       alloc_slot,
+
+  input  logic             take_valid,
+  input  logic [8:0]       take_slot,
+  input  logic [3:0]       take_ports,
+
+  output logic [2:0]       join_count
+);
+
+  localparam int W = WINDOW_DEPTH;
+  localparam int WB = $clog2(W);
+  localparam int SLOTS = 512;
+  localparam int PORT_LIMIT = 64;
+
+  // head registers
+  logic [3:0]        front_valid;
+  logic [3:0][17:0]  front_addr;
+  logic [3:0][7:0]   front_bank;
+  logic [3:0]        back_valid;
+  logic [3:0][17:0]  back_addr;
+
+  // window
+  logic [W-1:0]      win_valid;
+  logic [17:0]       win_addr [W];
+  logic [8:0]        win_slot [W];
+  logic [2:0]        win_count [W];
+  logic [2:0]        win_joins [W];
+  logic [WB-1:0]     win_ptr;
+
+  // slot state
+  logic [2:0]        slot_count [SLOTS];
+  logic [SLOTS-1:0]  slot_free;
+  logic [1:0]        spare_valid;
+  logic [8:0]        spare_slot [2];
+  logic              spare_turn;
+
+  // write-back of an evicted window entry
+  logic              evict_valid;
+  logic [8:0]        evict_slot;
+  logic [2:0]        evict_count;
+  logic [2:0]        evict_joins;
+
+  // read queue
+  logic              queue_valid [2];
+  logic [17:0]       queue_addr [2];
+  logic [8:0]        queue_slot [2];
+  logic [7:0]        queue_bank [2];
+
+  logic [3:0][6:0]   pending;
+  logic [3:0]        port_full;
+  logic [1:0]        pick_rr;
+
+  logic [3:0][W-1:0] hit;
+  logic [W-1:0]      joinable;
+  logic [3:0]        matched;
+  logic [3:0]        join_now;
+  logic [3:0][8:0]   join_slot;
+  logic [7:0]        pick_mask;
+  logic [3:0]        candidate;
+  logic              pick_allowed;
+  logic              pick;
+  logic [1:0]        pick_port;
+  logic [3:0]        picked;
+  logic [3:0]        pop;
+  logic              alloc_bank;
+  logic [8:0]        new_slot;
+  logic [2:0]        takes;
+  logic [W-1:0]      take_hit;
+  logic              take_evict;
+  logic              take_array;
+  logic [2:0]        array_count;
+  logic [2:0]        array_left;
+  logic [2:0]        evict_left;
+  logic [2:0]        win_left [W];
+  logic [2:0]        win_join_add [W];
+  logic [W-1:0]      win_release;
+  logic              release_valid;
+  logic [8:0]        release_slot;
+  logic              evict_next;
+
+  function automatic logic [7:0] bank_of(input logic [2:0] burst, input logic [2:0] index);
+    logic [2:0] bank;
+    bank = burst + index;
+    return 8'b1 << bank;
+  endfunction
+
+  // compare front heads with the window
+  always_comb begin
+    for (int e = 0; e < W; e++) begin
+      joinable[e] = ({1'b0, win_count[e]} + {1'b0, win_joins[e]}) <= 4'd3;
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < W; e++) begin
+        hit[p][e] = win_valid[e] && (win_addr[e] == front_addr[p]);
+      end
+      matched[p]  = front_valid[p] && (hit[p] != '0);
+      join_now[p] = matched[p] && !port_full[p] && ((hit[p] & joinable) != '0);
+      join_slot[p] = '0;
+      for (int e = 0; e < W; e++) begin
+        join_slot[p] = join_slot[p] | (hit[p][e] ? win_slot[e] : 9'd0);
+      end
+    end
+  end
+
+  // pick one new read
+  assign pick_mask    = bank_busy | (queue_valid[0] ? queue_bank[0] : bank_hold);
+  assign alloc_bank   = spare_valid[spare_turn] ? spare_turn : !spare_turn;
+  assign new_slot     = spare_slot[alloc_bank];
+  assign pick_allowed = !queue_valid[1] && (spare_valid != 2'b00);
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      candidate[p] = front_valid[p] && !matched[p] && !port_full[p] && ((front_bank[p] & pick_mask) == 8'd0);
+    end
+    pick      = 1'b0;
+    pick_port = pick_rr;
+    for (int k = 3; k >= 0; k--) begin
+      if (candidate[2'(pick_rr + 2'(k))]) begin
+        pick      = pick_allowed;
+        pick_port = 2'(pick_rr + 2'(k));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      picked[p] = pick && (pick_port == 2'(p));
+      pop[p]    = join_now[p] || picked[p];
+    end
+  end
+
+  // head registers
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      front_valid <= '0;
+      back_valid  <= '0;
+      head_ready  <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (pop[p] || !front_valid[p]) begin
+          if (back_valid[p]) begin
+            front_valid[p] <= 1'b1;
+            front_addr[p]  <= back_addr[p];
+            front_bank[p]  <= bank_of(back_addr[p][2:0], back_addr[p][10:8]);
+            back_valid[p]  <= head_valid[p] && head_ready[p];
+            back_addr[p]   <= head_addr[p];
+          end else begin
+            front_valid[p] <= head_valid[p] && head_ready[p];
+            front_addr[p]  <= head_addr[p];
+            front_bank[p]  <= bank_of(head_addr[p][2:0], head_addr[p][10:8]);
+          end
+        end else if (head_valid[p] && head_ready[p]) begin
+          back_valid[p] <= 1'b1;
+          back_addr[p]  <= head_addr[p];
+        end
+        head_ready[p] <= !(front_valid[p] && !pop[p] && (back_valid[p] || (head_valid[p] && head_ready[p])));
+      end
+    end
+  end
+
+  // locate the taken slot
+  always_comb begin
+    takes = 3'd0;
+    for (int p = 0; p < 4; p++) begin
+      takes = takes + {2'd0, take_ports[p]};
+    end
+    for (int e = 0; e < W; e++) begin
+      take_hit[e] = take_valid && win_valid[e] && (win_slot[e] == take_slot);
+    end
+    take_evict  = take_valid && evict_valid && (evict_slot == take_slot);
+    take_array  = take_valid && !take_evict && (take_hit == '0);
+    array_count = slot_count[take_slot];
+    array_left  = array_count - takes;
+    evict_left  = evict_count + evict_joins - (take_evict ? takes : 3'd0);
+  end
+
+  // Count joins and takes per window entry. The slot is released only when nothing is left
+  // and no head joins in the same cycle, so a join in the cycle of the last take keeps it.
+  always_comb begin
+    release_valid = 1'b0;
+    release_slot  = take_slot;
+    for (int e = 0; e < W; e++) begin
+      win_left[e]     = win_count[e] + win_joins[e] - (take_hit[e] ? takes : 3'd0);
+      win_join_add[e] = 3'd0;
+      for (int p = 0; p < 4; p++) begin
+        win_join_add[e] = win_join_add[e] + {2'd0, join_now[p] && hit[p][e]};
+      end
+      win_release[e] = take_hit[e] && (win_left[e] == 3'd0) && (win_join_add[e] == 3'd0);
+    end
+    if (win_release != '0) begin
+      release_valid = 1'b1;
+    end
+    if (take_evict && (evict_left == 3'd0)) begin
+      release_valid = 1'b1;
+    end
+    if (take_array && (array_left == 3'd0)) begin
+      release_valid = 1'b1;
+    end
+    evict_next = pick && win_valid[win_ptr] && !win_release[win_ptr];
+  end
+
+  // window update
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      win_valid <= '0;
+      win_ptr   <= '0;
+    end else begin
+      for (int e = 0; e < W; e++) begin
+        win_count[e] <= win_left[e];
+        win_joins[e] <= win_join_add[e];
+        if (win_release[e]) begin
+          win_valid[e] <= 1'b0;
+        end
+      end
+      if (pick) begin
+        win_valid[win_ptr] <= 1'b1;
+        win_addr[win_ptr]  <= front_addr[pick_port];
+        win_slot[win_ptr]  <= new_slot;
+        win_count[win_ptr] <= 3'd1;
+        win_joins[win_ptr] <= 3'd0;
+        win_ptr            <= (win_ptr == WB'(W - 1)) ? '0 : win_ptr + 1'b1;
+      end
+    end
+  end
+
+  // evicted entry keeps counting outside the window
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      evict_valid <= 1'b0;
+    end else begin
+      evict_valid <= evict_next;
+    end
+    evict_slot  <= win_slot[win_ptr];
+    evict_count <= win_left[win_ptr];
+    evict_joins <= win_join_add[win_ptr];
+  end
+
+  always_ff @(posedge mclk) begin
+    if (evict_valid && !(take_evict && (evict_left == 3'd0))) begin
+      slot_count[evict_slot] <= evict_left;
+    end
+    if (take_array) begin
+      slot_count[take_slot] <= array_left;
+    end
+  end
+
+  logic [1:0]  spare_found;
+  logic [8:0]  spare_first [2];
+  logic [1:0][SLOTS/2-1:0] bank_free;
+  logic [1:0][7:0]         bank_first;
+
+  // first free slot of each bank
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      bank_free[s % 2][s / 2] = slot_free[s];
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_spare
+    pbm_find_first #(.WIDTH(SLOTS / 2)) u_first (
+      .bits  (bank_free[b]),
+      .found (spare_found[b]),
+      .index (bank_first[b])
+    );
+
+    assign spare_first[b] = {bank_first[b], 1'(b)};
+  end
+
+  // free slots and prefetch
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      slot_free   <= '1;
+      spare_valid <= 2'b00;
+      spare_turn  <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (!spare_valid[b]) begin
+          spare_valid[b] <= spare_found[b];
+          spare_slot[b]  <= spare_first[b];
+          if (spare_found[b]) begin
+            slot_free[spare_first[b]] <= 1'b0;
+          end
+        end else if (pick && (alloc_bank == b[0])) begin
+          spare_valid[b] <= 1'b0;
+        end
+      end
+      if (release_valid) begin
+        slot_free[release_slot] <= 1'b1;
+      end
+      if (pick) begin
+        spare_turn <= !alloc_bank;
+      end
+    end
+  end
+
+  // pick round robin
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      pick_rr <= 2'd0;
+    end else if (pick) begin
+      pick_rr <= pick_port + 2'd1;
+    end
+  end
+
+  // read queue towards the scheduler
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      queue_valid[0] <= 1'b0;
+      queue_valid[1] <= 1'b0;
+    end else begin
+      if (rd_take || !queue_valid[0]) begin
+        queue_valid[0] <= queue_valid[1] || pick;
+        queue_addr[0]  <= queue_valid[1] ? queue_addr[1] : front_addr[pick_port];
+        queue_slot[0]  <= queue_valid[1] ? queue_slot[1] : new_slot;
+        queue_bank[0]  <= queue_valid[1] ? queue_bank[1] : front_bank[pick_port];
+        queue_valid[1] <= queue_valid[1] && pick;
+        queue_addr[1]  <= front_addr[pick_port];
+        queue_slot[1]  <= new_slot;
+        queue_bank[1]  <= front_bank[pick_port];
+      end else if (pick) begin
+        queue_valid[1] <= 1'b1;
+        queue_addr[1]  <= front_addr[pick_port];
+        queue_slot[1]  <= new_slot;
+        queue_bank[1]  <= front_bank[pick_port];
+      end
+    end
+  end
+
+  assign rd_valid = queue_valid[0];
+  assign rd_addr  = queue_addr[0];
+  assign rd_slot  = queue_slot[0];
+
+  // pending slots per port
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      pending   <= '0;
+      port_full <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        pending[p]   <= pending[p] + 7'(pop[p]) - 7'(take_valid && take_ports[p]);
+        port_full[p] <= (pending[p] + 7'(pop[p]) - 7'(take_valid && take_ports[p])) >= 7'(PORT_LIMIT);
+      end
+    end
+  end
+
+  // outputs to the fan-out and the registers
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      push_valid  <= '0;
+      alloc_valid <= 1'b0;
+      join_count  <= '0;
+    end else begin
+      push_valid  <= pop;
+      alloc_valid <= pick;
+      join_count  <= 3'(join_now[0]) + 3'(join_now[1]) + 3'(join_now[2]) + 3'(join_now[3]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      push_slot[p] <= picked[p] ? new_slot : join_slot[p];
+    end
+    alloc_slot <= new_slot;
+  end
+
+endmodule

@@ -1,0 +1,571 @@
+// Egress queue manager
+module pbm_queue_mgr (
+  input  logic        mclk,
+  input  logic        mrst_n,
+
+  input  logic        enq_valid,
+  output logic        enq_ready,
+  input  logic [7:0]  enq_queues,
+  input  logic [9:0]  enq_index,
+  input  logic [7:0]  enq_length,
+  input  logic [5:0]  enq_bytes,
+
+  output logic        rel_valid,
+  input  logic        rel_ready,
+  output logic [9:0]  rel_index,
+
+  output logic        head_valid,
+  input  logic        head_ready,
+  output logic [17:0] head_addr,
+
+  input  logic        egr_valid,
+  output logic        egr_credit,
+  output logic        egr_drain,
+  input  logic        egr_run,
+  input  logic        egr_run_next,
+  input  logic [3:0]  egr_read_count,
+  output logic        beat_last,
+  output logic [5:0]  beat_bytes,
+
+  output logic        qram_ce,
+  output logic        qram_we,
+  output logic [7:0]  qram_addr,
+  output logic [31:0] qram_wdata,
+  input  logic [31:0] qram_rdata,
+
+  output logic        tx_bundle,
+  output logic [8:0]  queue_fill
+);
+
+  // Queue state
+  logic [7:0][8:0]  queue_count;
+  logic [7:0][7:0]  queue_head;
+  logic [7:0][7:0]  queue_tail;
+  logic [7:0][23:0] queue_tail_data;
+  logic [7:0]       queue_busy;
+
+  // Enqueue command
+  logic        enq_busy;
+  logic [7:0]  enq_mask;
+  logic [23:0] enq_content;
+  logic [2:0]  enq_queue;
+  logic [7:0]  enq_mask_next;
+  logic        enq_want;
+  logic        enq_go;
+  logic [23:0] enq_tail_data;
+
+  // Free entries
+  logic [255:0]     free_map;
+  logic             scan_half;
+  logic [7:0]       scan_any;
+  logic [7:0][3:0]  scan_first;
+  logic             scan_half_q;
+  logic [7:0]       scan_any_q;
+  logic [7:0][3:0]  scan_first_q;
+  logic [127:0]     half_map;
+  logic             claim;
+  logic [7:0]       claim_entry;
+  logic             release_entry;
+  logic [7:0]       released_entry;
+  logic [3:0][7:0]  pool_entry;
+  logic [1:0]       pool_wr;
+  logic [1:0]       pool_rd;
+  logic [2:0]       pool_count;
+  logic [7:0]       alloc_entry;
+
+  // Pop pipeline
+  logic [7:0]  pop_eligible;
+  logic        pop_want;
+  logic        pop_go;
+  logic [2:0]  pop_pick;
+  logic        pop_found;
+  logic [2:0]  pop_queue;
+  logic        pop_candidate;
+  logic [2:0]  rr_last;
+  logic        pop_from_tail;
+  logic        prio_pop;
+  logic [2:0]  pop_valid;
+  logic [2:0][2:0]  pop_queue_q;
+  logic [2:0]       pop_tail_q;
+  logic [2:0][23:0] pop_data_q;
+  logic [31:0] qram_rdata_q;
+  logic [23:0] pop_result;
+
+  // Popped bundles
+  logic [3:0][23:0] bundle_entry;
+  logic [1:0]  bundle_wr;
+  logic [1:0]  bundle_rd;
+  logic [2:0]  bundle_count;
+  logic [2:0]  bundle_reserved;
+  logic        bundle_take;
+  logic [23:0] bundle_next;
+
+  // Burst server
+  logic        cur_valid;
+  logic [9:0]  cur_index;
+  logic [7:0]  cur_length;
+  logic [5:0]  cur_bytes;
+  logic [7:0]  cur_burst;
+  logic        cur_last_burst;
+  logic        drain_next;
+  logic        room;
+  logic        head_load;
+  logic        drain_push;
+  logic [16:0] head_meta;
+
+  // Outstanding bursts
+  logic [63:0]      ost_last;
+  logic [63:0][5:0] ost_bytes;
+  logic [63:0][9:0] ost_index;
+  logic [6:0]  ost_wr;
+  logic [6:0]  ost_dlv;
+  logic [6:0]  ost_rel;
+  logic [6:0]  ost_wr_next;
+  logic [6:0]  ost_reserved;
+  logic        push_valid;
+  logic        push_drain;
+  logic [16:0] push_entry;
+  logic [6:0]  dlv_trailer;
+  logic        rel_last;
+  logic [9:0]  rel_entry_index;
+  logic        dlv_pending;
+  logic        rel_pending;
+  logic        rel_free;
+  logic        retire;
+  logic        rel_load;
+  logic        beat_accept;
+  logic        beat_phase;
+  logic        burst_done;
+
+  // Credits
+  logic [3:0]  credit_ptr;
+  logic [3:0]  credit_gap;
+  logic        credit_send;
+
+  // Accept enqueue command
+  always_comb begin
+    enq_queue = 3'd0;
+    for (int q = 7; q >= 0; q--) begin
+      if (enq_mask[q]) begin
+        enq_queue = 3'(q);
+      end
+    end
+  end
+
+  always_comb begin
+    enq_mask_next = enq_mask;
+    enq_mask_next[enq_queue] = 1'b0;
+  end
+
+  assign enq_want = enq_busy && (pool_count != 3'd0);
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      enq_busy <= 1'b0;
+      enq_ready <= 1'b0;
+    end else begin
+      if (enq_valid && enq_ready) begin
+        enq_busy <= (enq_queues != 8'd0);
+      end else if (enq_go && (enq_mask_next == 8'd0)) begin
+        enq_busy <= 1'b0;
+      end
+      enq_ready <= !(enq_busy && !(enq_go && (enq_mask_next == 8'd0))) && !(enq_valid && enq_ready);
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (enq_valid && enq_ready) begin
+      enq_mask <= enq_queues;
+      enq_content <= {enq_bytes, enq_length, enq_index};
+    end else if (enq_go) begin
+      enq_mask <= enq_mask_next;
+    end
+  end
+
+  // Pick a queue to pop
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      pop_eligible[q] = (queue_count[q] != 9'd0) && !queue_busy[q];
+    end
+  end
+
+  always_comb begin
+    pop_pick = 3'd0;
+    pop_found = 1'b0;
+    for (int k = 1; k <= 8; k++) begin
+      if (!pop_found && pop_eligible[3'(rr_last + 3'(k))]) begin
+        pop_pick = 3'(rr_last + 3'(k));
+        pop_found = 1'b1;
+      end
+    end
+  end
+
+  // Register the round-robin pick
+  // The pick is one cycle old, so it is checked again against the current
+  // queue state before it is used.
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      pop_candidate <= 1'b0;
+    end else begin
+      pop_candidate <= pop_found;
+    end
+    pop_queue <= pop_pick;
+  end
+
+  assign pop_want = pop_candidate && pop_eligible[pop_queue] && (bundle_reserved != 3'd4);
+  assign pop_from_tail = (queue_count[pop_queue] == 9'd1);
+
+  // Share the SRAM port
+  assign pop_go = pop_want && (prio_pop || !enq_want);
+  assign enq_go = enq_want && !pop_go;
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      prio_pop <= 1'b0;
+      rr_last <= 3'd7;
+    end else begin
+      if (pop_want && enq_want) begin
+        prio_pop <= !prio_pop;
+      end
+      if (pop_go) begin
+        rr_last <= pop_queue;
+      end
+    end
+  end
+
+  // Update queue lists
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      queue_count <= '0;
+      queue_busy <= '0;
+      queue_fill <= 9'd0;
+    end else begin
+      if (pop_go) begin
+        queue_count[pop_queue] <= queue_count[pop_queue] - 9'd1;
+        queue_busy[pop_queue] <= !pop_from_tail;
+        queue_fill <= queue_fill - 9'd1;
+      end
+      if (enq_go) begin
+        queue_count[enq_queue] <= queue_count[enq_queue] + 9'd1;
+        queue_fill <= queue_fill + 9'd1;
+      end
+      if (pop_valid[2] && !pop_tail_q[2]) begin
+        queue_busy[pop_queue_q[2]] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (enq_go) begin
+      queue_tail[enq_queue] <= alloc_entry;
+      queue_tail_data[enq_queue] <= enq_content;
+    end
+    if (enq_go && (queue_count[enq_queue] == 9'd0)) begin
+      queue_head[enq_queue] <= alloc_entry;
+    end
+    if (pop_valid[2] && !pop_tail_q[2]) begin
+      queue_head[pop_queue_q[2]] <= qram_rdata_q[17:10];
+    end
+  end
+
+  // Drive the SRAM
+  assign enq_tail_data = queue_tail_data[enq_queue];
+
+  // The tail entry lives in flops, so linking a new entry writes the old
+  // tail once with its final link and never needs a read.
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      qram_ce <= 1'b0;
+      qram_we <= 1'b0;
+      qram_addr <= 8'd0;
+      qram_wdata <= 32'd0;
+    end else begin
+      qram_ce <= (pop_go && !pop_from_tail) || (enq_go && (queue_count[enq_queue] != 9'd0));
+      qram_we <= enq_go;
+      if (pop_go) begin
+        qram_addr <= queue_head[pop_queue];
+      end else if (enq_go) begin
+        qram_addr <= queue_tail[enq_queue];
+      end
+      if (enq_go) begin
+        qram_wdata <= {enq_tail_data[23:10], alloc_entry, enq_tail_data[9:0]};
+      end
+    end
+  end
+
+  // Carry pops through the read latency
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      pop_valid <= 3'd0;
+    end else begin
+      pop_valid <= {pop_valid[1:0], pop_go};
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    pop_queue_q[0] <= pop_queue;
+    pop_tail_q[0] <= pop_from_tail;
+    pop_data_q[0] <= queue_tail_data[pop_queue];
+    pop_queue_q[2:1] <= pop_queue_q[1:0];
+    pop_tail_q[2:1] <= pop_tail_q[1:0];
+    pop_data_q[2:1] <= pop_data_q[1:0];
+    qram_rdata_q <= qram_rdata;
+  end
+
+  assign pop_result = pop_tail_q[2] ? pop_data_q[2] : {qram_rdata_q[31:18], qram_rdata_q[9:0]};
+
+  // Search free map in alternating halves
+  // Each half is searched every other cycle, so a claim has reached the
+  // map before that half is searched again.
+  assign half_map = scan_half ? free_map[255:128] : free_map[127:0];
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      scan_any[g] = |half_map[16*g +: 16];
+      scan_first[g] = 4'd0;
+      for (int b = 15; b >= 0; b--) begin
+        if (half_map[16*g + b]) begin
+          scan_first[g] = 4'(b);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    claim = 1'b0;
+    claim_entry = 8'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (scan_any_q[g]) begin
+        claim = 1'b1;
+        claim_entry = {scan_half_q, 3'(g), scan_first_q[g]};
+      end
+    end
+    if (pool_count == 3'd4) begin
+      claim = 1'b0;
+    end
+  end
+
+  assign release_entry = pop_go;
+  assign released_entry = queue_head[pop_queue];
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      free_map <= '1;
+      scan_half <= 1'b0;
+      scan_any_q <= 8'd0;
+    end else begin
+      scan_half <= !scan_half;
+      scan_half_q <= scan_half;
+      scan_any_q <= scan_any;
+      scan_first_q <= scan_first;
+      if (claim) begin
+        free_map[claim_entry] <= 1'b0;
+      end
+      if (release_entry) begin
+        free_map[released_entry] <= 1'b1;
+      end
+    end
+  end
+
+  // Hold claimed entries
+  assign alloc_entry = pool_entry[pool_rd];
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      pool_wr <= 2'd0;
+      pool_rd <= 2'd0;
+      pool_count <= 3'd0;
+    end else begin
+      if (claim) begin
+        pool_wr <= pool_wr + 2'd1;
+      end
+      if (enq_go) begin
+        pool_rd <= pool_rd + 2'd1;
+      end
+      pool_count <= pool_count + {2'd0, claim} - {2'd0, enq_go};
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (claim) begin
+      pool_entry[pool_wr] <= claim_entry;
+    end
+  end
+
+  // Queue popped bundles
+  assign bundle_take = !cur_valid && (bundle_count != 3'd0);
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      bundle_wr <= 2'd0;
+      bundle_rd <= 2'd0;
+      bundle_count <= 3'd0;
+      bundle_reserved <= 3'd0;
+    end else begin
+      if (pop_valid[2]) begin
+        bundle_wr <= bundle_wr + 2'd1;
+      end
+      if (bundle_take) begin
+        bundle_rd <= bundle_rd + 2'd1;
+      end
+      bundle_count <= bundle_count + {2'd0, pop_valid[2]} - {2'd0, bundle_take};
+      bundle_reserved <= bundle_reserved + {2'd0, pop_go} - {2'd0, bundle_take};
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (pop_valid[2]) begin
+      bundle_entry[bundle_wr] <= pop_result;
+    end
+  end
+
+  // Serve one bundle at a time
+  assign bundle_next = bundle_entry[bundle_rd];
+  assign drain_next = !egr_run_next;
+  assign cur_last_burst = (cur_burst == cur_length);
+  assign room = (ost_reserved != 7'd64);
+  assign head_load = !egr_drain && !drain_next && cur_valid && !head_valid && room;
+  assign drain_push = egr_drain && cur_valid && room;
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      cur_valid <= 1'b0;
+    end else if (bundle_take) begin
+      cur_valid <= 1'b1;
+    end else if ((head_load && cur_last_burst) || drain_push) begin
+      cur_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (bundle_take) begin
+      cur_index <= bundle_next[9:0];
+      cur_length <= bundle_next[17:10];
+      cur_bytes <= bundle_next[23:18];
+      cur_burst <= 8'd0;
+    end else if (head_load) begin
+      cur_burst <= cur_burst + 8'd1;
+    end
+  end
+
+  // Present burst requests
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      head_valid <= 1'b0;
+      head_addr <= 18'd0;
+      head_meta <= 17'd0;
+    end else begin
+      head_valid <= !drain_next && ((head_valid && !head_ready) || head_load);
+      if (head_load) begin
+        head_addr <= {cur_index, cur_burst};
+        head_meta <= {cur_last_burst, cur_bytes, cur_index};
+      end
+    end
+  end
+
+  // Record requests in order
+  // A request still waiting when drain starts is recorded as well, so its
+  // bundle is released with the others.
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      push_valid <= 1'b0;
+      push_drain <= 1'b0;
+    end else begin
+      push_valid <= (head_valid && (head_ready || drain_next)) || drain_push;
+      push_drain <= (head_valid && drain_next) || drain_push;
+    end
+    if (drain_push) begin
+      push_entry <= {1'b1, cur_bytes, cur_index};
+    end else begin
+      push_entry <= head_meta;
+    end
+  end
+
+  assign ost_wr_next = ost_wr + {6'd0, push_valid};
+
+  always_ff @(posedge mclk) begin
+    if (push_valid) begin
+      ost_last[ost_wr[5:0]] <= push_entry[16];
+      ost_bytes[ost_wr[5:0]] <= push_entry[15:10];
+      ost_index[ost_wr[5:0]] <= push_entry[9:0];
+    end
+  end
+
+  // Match delivered bursts
+  assign dlv_trailer = {ost_last[ost_dlv[5:0]], ost_bytes[ost_dlv[5:0]]};
+  assign dlv_pending = (ost_dlv != ost_wr);
+  assign beat_last = dlv_trailer[6];
+  assign beat_bytes = dlv_trailer[5:0];
+  assign beat_accept = egr_valid && egr_run;
+  assign burst_done = beat_accept && beat_phase && dlv_pending;
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      beat_phase <= 1'b0;
+      ost_wr <= 7'd0;
+      ost_dlv <= 7'd0;
+      tx_bundle <= 1'b0;
+    end else begin
+      ost_wr <= ost_wr_next;
+      if (!egr_run) begin
+        beat_phase <= 1'b0;
+      end else if (beat_accept) begin
+        beat_phase <= !beat_phase;
+      end
+      if (egr_drain || push_drain) begin
+        ost_dlv <= ost_wr_next;
+      end else if (burst_done) begin
+        ost_dlv <= ost_dlv + 7'd1;
+      end
+      tx_bundle <= burst_done && dlv_trailer[6];
+    end
+  end
+
+  // Release bundles in order
+  assign rel_last = ost_last[ost_rel[5:0]];
+  assign rel_entry_index = ost_index[ost_rel[5:0]];
+  assign rel_pending = (ost_rel != ost_dlv);
+  assign rel_free = !rel_valid || rel_ready;
+  assign retire = rel_pending && (!rel_last || rel_free);
+  assign rel_load = rel_pending && rel_last && rel_free;
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      ost_rel <= 7'd0;
+      ost_reserved <= 7'd0;
+      rel_valid <= 1'b0;
+      rel_index <= 10'd0;
+    end else begin
+      if (retire) begin
+        ost_rel <= ost_rel + 7'd1;
+      end
+      ost_reserved <= ost_reserved + {6'd0, head_load || drain_push} - {6'd0, retire};
+      rel_valid <= rel_load || (rel_valid && !rel_ready);
+      if (rel_load) begin
+        rel_index <= rel_entry_index;
+      end
+    end
+  end
+
+  // Return egress credits
+  assign credit_gap = egr_read_count - credit_ptr;
+  assign credit_send = egr_run && egr_run_next && (credit_gap >= 4'd2);
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n || !egr_run) begin
+      credit_ptr <= 4'd0;
+    end else if (credit_send) begin
+      credit_ptr <= credit_ptr + 4'd2;
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      egr_credit <= 1'b0;
+    end else begin
+      egr_credit <= credit_send;
+    end
+    egr_drain <= drain_next;
+  end
+
+endmodule

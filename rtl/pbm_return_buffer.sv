@@ -1,0 +1,76 @@
+// Read return buffer
+module pbm_return_buffer (
+  input  logic         mclk,
+  input  logic         mrst_n,
+
+  input  logic         mc_rsp_valid,
+  input  logic [8:0]   mc_rsp_tag,
+  input  logic [511:0] mc_rsp_data,
+
+  output logic         rsp_valid,
+  output logic [8:0]   rsp_tag,
+  output logic         wr_bank,
+
+  input  logic         rd_en,
+  input  logic [8:0]   rd_slot,
+  output logic [511:0] rd_data
+);
+
+  logic [511:0] rsp_data;
+  logic         rd_bank;
+  logic [1:0]   bank_write;
+  logic [1:0]   bank_ce;
+  logic [7:0]   bank_addr [2];
+  logic [511:0] bank_rdata [2];
+
+  // register the response
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= mc_rsp_valid;
+    end
+    rsp_tag  <= mc_rsp_tag;
+    rsp_data <= mc_rsp_data;
+  end
+
+  assign wr_bank = rsp_tag[0];
+
+  // write has priority, the fan-out reads only the other bank
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_write[b] = rsp_valid && (rsp_tag[0] == b[0]);
+      bank_ce[b]    = bank_write[b] || (rd_en && (rd_slot[0] == b[0]));
+      bank_addr[b]  = bank_write[b] ? rsp_tag[8:1] : rd_slot[8:1];
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (rd_en) begin
+      rd_bank <= rd_slot[0];
+    end
+  end
+
+  assign rd_data = rd_bank ? bank_rdata[1] : bank_rdata[0];
+
+  // bank 0 macros
+  pbm_sram_256x128 u_bank0_ram0 (.clk(mclk), .ce(bank_ce[0]), .we(bank_write[0]), .addr(bank_addr[0]),
+                                 .wdata(rsp_data[127:0]),   .rdata(bank_rdata[0][127:0]));
+  pbm_sram_256x128 u_bank0_ram1 (.clk(mclk), .ce(bank_ce[0]), .we(bank_write[0]), .addr(bank_addr[0]),
+                                 .wdata(rsp_data[255:128]), .rdata(bank_rdata[0][255:128]));
+  pbm_sram_256x128 u_bank0_ram2 (.clk(mclk), .ce(bank_ce[0]), .we(bank_write[0]), .addr(bank_addr[0]),
+                                 .wdata(rsp_data[383:256]), .rdata(bank_rdata[0][383:256]));
+  pbm_sram_256x128 u_bank0_ram3 (.clk(mclk), .ce(bank_ce[0]), .we(bank_write[0]), .addr(bank_addr[0]),
+                                 .wdata(rsp_data[511:384]), .rdata(bank_rdata[0][511:384]));
+
+  // bank 1 macros
+  pbm_sram_256x128 u_bank1_ram0 (.clk(mclk), .ce(bank_ce[1]), .we(bank_write[1]), .addr(bank_addr[1]),
+                                 .wdata(rsp_data[127:0]),   .rdata(bank_rdata[1][127:0]));
+  pbm_sram_256x128 u_bank1_ram1 (.clk(mclk), .ce(bank_ce[1]), .we(bank_write[1]), .addr(bank_addr[1]),
+                                 .wdata(rsp_data[255:128]), .rdata(bank_rdata[1][255:128]));
+  pbm_sram_256x128 u_bank1_ram2 (.clk(mclk), .ce(bank_ce[1]), .we(bank_write[1]), .addr(bank_addr[1]),
+                                 .wdata(rsp_data[383:256]), .rdata(bank_rdata[1][383:256]));
+  pbm_sram_256x128 u_bank1_ram3 (.clk(mclk), .ce(bank_ce[1]), .we(bank_write[1]), .addr(bank_addr[1]),
+                                 .wdata(rsp_data[511:384]), .rdata(bank_rdata[1][511:384]));
+
+endmodule

@@ -1,0 +1,177 @@
+// Memory command scheduler
+module pbm_scheduler (
+  input  logic              mclk,
+  input  logic              mrst_n,
+
+  input  logic [3:0]        wr_valid,
+  input  logic [3:0][17:0]  wr_addr,
+  input  logic [3:0][511:0] wr_data,
+  output logic [3:0]        wr_take,
+  output logic [3:0]        wr_done,
+
+  input  logic              rd_valid,
+  input  logic [17:0]       rd_addr,
+  input  logic [8:0]        rd_slot,
+  output logic              rd_take,
+  output logic [7:0]        bank_busy,
+  output logic [7:0]        bank_hold,
+
+  output logic              mc_cmd_valid,
+  input  logic              mc_cmd_ready,
+  output logic              mc_cmd_write,
+  output logic [17:0]       mc_cmd_addr,
+  output logic [8:0]        mc_cmd_tag,
+  output logic [511:0]      mc_cmd_wdata,
+
+  output logic              cmd_write_acc,
+  output logic              cmd_read_acc
+);
+
+  logic              cmd_valid;
+  logic [1:0]        cmd_port;
+  logic              load;
+  logic              accept;
+  logic [7:0]        accepted_bank [2];
+  logic [7:0]        cmd_bank;
+  logic [7:0]        read_bank;
+  logic [3:0][7:0]   write_bank;
+  logic              read_ok;
+  logic [3:0]        write_ok;
+  logic [1:0]        write_rr;
+  logic [1:0]        write_port;
+  logic              write_any;
+  logic              pick_read;
+  logic              pick_write;
+  logic [7:0]        load_bank;
+  logic              cmd_write;
+  logic              loaded;
+
+  function automatic logic [7:0] bank_of(input logic [2:0] burst, input logic [2:0] index);
+    logic [2:0] bank;
+    bank = burst + index;
+    return 8'b1 << bank;
+  endfunction
+
+  // candidate banks
+  always_comb begin
+    read_bank = bank_of(rd_addr[2:0], rd_addr[10:8]);
+    read_ok   = rd_valid && ((read_bank & bank_busy) == 8'd0);
+    for (int p = 0; p < 4; p++) begin
+      write_bank[p] = bank_of(wr_addr[p][2:0], wr_addr[p][10:8]);
+      write_ok[p]   = wr_valid[p] && ((write_bank[p] & bank_busy) == 8'd0);
+    end
+  end
+
+  // round robin over write ports
+  always_comb begin
+    write_any  = 1'b0;
+    write_port = write_rr;
+    for (int k = 3; k >= 0; k--) begin
+      if (write_ok[2'(write_rr + 2'(k))]) begin
+        write_any  = 1'b1;
+        write_port = 2'(write_rr + 2'(k));
+      end
+    end
+  end
+
+  // A read is loaded whenever one waits: the matcher only offers reads whose bank is free by then.
+  assign pick_read  = read_ok;
+  assign pick_write = !read_ok && write_any;
+  assign load       = !cmd_valid || mc_cmd_ready;
+  assign accept     = cmd_valid && mc_cmd_ready;
+
+  assign rd_take = load && pick_read;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      wr_take[p] = load && pick_write && (write_port == 2'(p));
+      wr_done[p] = accept && mc_cmd_write && (cmd_port == 2'(p));
+    end
+  end
+
+  always_comb begin
+    load_bank = 8'd0;
+    if (pick_read) begin
+      load_bank = read_bank;
+    end else if (pick_write) begin
+      load_bank = write_bank[write_port];
+    end
+  end
+
+  // banks a read picked now could meet when it reaches the command register
+  always_comb begin
+    bank_hold = 8'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (wr_valid[p]) begin
+        bank_hold = bank_hold | write_bank[p];
+      end
+    end
+  end
+
+  // command register
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      cmd_valid <= 1'b0;
+    end else if (load) begin
+      cmd_valid <= pick_read || pick_write;
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (load) begin
+      cmd_write <= pick_write;
+      cmd_port  <= write_port;
+      if (pick_read) begin
+        mc_cmd_addr  <= rd_addr;
+        mc_cmd_tag   <= rd_slot;
+        mc_cmd_wdata <= '0;
+      end else if (pick_write) begin
+        mc_cmd_addr  <= wr_addr[write_port];
+        mc_cmd_tag   <= '0;
+        mc_cmd_wdata <= wr_data[write_port];
+      end
+    end
+  end
+
+  assign mc_cmd_write = cmd_write;
+
+  // Gate valid with the reset so that no command is offered in the first cycle of mrst_n.
+  assign mc_cmd_valid = cmd_valid && mrst_n;
+
+  // Keep the banks of the last two accepted commands and of the command register. A bank
+  // accepted in cycle t is closed until t+3, idle cycles included, and a command loaded now is
+  // accepted in t+1 at the earliest, so these three cover the rule without using mc_cmd_ready.
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      accepted_bank[0] <= 8'd0;
+      accepted_bank[1] <= 8'd0;
+    end else begin
+      accepted_bank[0] <= accept ? cmd_bank : 8'd0;
+      accepted_bank[1] <= accepted_bank[0];
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (loaded) begin
+      cmd_bank <= load_bank;
+    end
+  end
+
+  assign bank_busy = accepted_bank[0] | accepted_bank[1] | (cmd_valid ? cmd_bank : 8'd0);
+
+  // write round robin
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      write_rr <= 2'd0;
+    end else if (load && pick_write) begin
+      write_rr <= write_port + 2'd1;
+    end
+  end
+
+  assign loaded = load && (pick_read || pick_write);
+
+  // register events
+  assign cmd_write_acc = accept && mc_cmd_write;
+  assign cmd_read_acc  = accept && !mc_cmd_write;
+
+endmodule

@@ -1,0 +1,20 @@
+# Port partition, physical flow
+
+# Find the shared pieces beside this file, or where the flow points
+set constraints_dir [file dirname [info script]]
+if {[info exists ::env(PBM_CONSTRAINTS_DIR)]} {
+    set constraints_dir $::env(PBM_CONSTRAINTS_DIR)
+}
+
+# Load both modes at once
+# scan_en stays free, and test_clk rides on the same roots, so that repair sees the shift paths
+# (scan inputs and the crossings between unbalanced trees) beside the functional ones.
+source $constraints_dir/pbm_port.clocks.sdc
+source $constraints_dir/pbm_port.test_clock.sdc
+
+# test_clk and the functional clocks are modes of the same roots and never run together.
+set_clock_groups -physically_exclusive -group test_clk -group {mclk pclk rclk}
+
+source $constraints_dir/electrical.sdc
+source $constraints_dir/pbm_port.ports.sdc
+source $constraints_dir/pbm_port.test_ports.sdc

@@ -1,0 +1,16 @@
+# Top level, functional mode
+
+# Find the shared pieces beside this file, or where the flow points
+set constraints_dir [file dirname [info script]]
+if {[info exists ::env(PBM_CONSTRAINTS_DIR)]} {
+    set constraints_dir $::env(PBM_CONSTRAINTS_DIR)
+}
+
+source $constraints_dir/saar_pbm.clocks.sdc
+
+# Hold scan off
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints_dir/electrical.sdc
+source $constraints_dir/saar_pbm.memories.sdc
+source $constraints_dir/saar_pbm.ports.sdc

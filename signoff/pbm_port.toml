@@ -1,0 +1,166 @@
+include = "signoff/pbm_port.limits.toml"
+design = "designs/pbm_port.json"
+
+[files]
+synth = "build/pbm_port/1_synth.v"
+odb = "build/pbm_port/6_final.odb"
+gds = "build/pbm_port/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pbm_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbm_port.shift.sdc"]
+
+# Port drive and load, both modes
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# MAC streams and their reset, west edge
+[[timing.port]]
+name = "mac_*"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "prst_n"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+
+# Top-side interfaces, east edge, half an mclk cycle each side
+[[timing.port]]
+name = "ing_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "enq_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rel_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "head_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "egr_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "qram_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "mrst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# Register ring and its reset, north and south edges
+[[timing.port]]
+name = "rring_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rrst_n"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+# Scan ports, idle in func
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Every port in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Ingress FIFO, pclk to mclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ing_fifo.w_gray"]
+reason = "Gray write pointer, one bit changes at a time, two-flop pbm_sync per bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ing_fifo.g_entry*"]
+reason = "FIFO words are written on gated clocks and read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ing_fifo.r_gray"]
+reason = "Gray read pointer, one bit changes at a time, two-flop pbm_sync per bit"
+
+# Egress FIFO, mclk to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egr_fifo.w_gray"]
+reason = "Gray write pointer, one bit changes at a time, two-flop pbm_sync per bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egr_fifo.g_entry*"]
+reason = "FIFO words are written on gated clocks and read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egr_fifo.r_gray"]
+reason = "Gray read pointer, one bit changes at a time, two-flop pbm_sync per bit"
+
+# Reset handshake of both FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ing_fifo.w_stop", "u_ing_fifo.w_clear", "u_ing_fifo.r_stop", "u_ing_fifo.r_clear", "u_egr_fifo.w_stop", "u_egr_fifo.w_clear", "u_egr_fifo.r_stop", "u_egr_fifo.r_clear"]
+modes = ["func"]
+reason = "stop and clear flags of the reset handshake, level signals through two-flop pbm_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ing_fifo.w_stop", "u_ing_fifo.w_clear", "u_ing_fifo.r_stop", "u_ing_fifo.r_clear", "u_egr_fifo.w_stop", "u_egr_fifo.w_clear", "u_egr_fifo.r_stop", "u_egr_fifo.r_clear"]
+modes = ["shift"]
+reason = "one test clock drives every root in shift and the flags are held by the reset while the chains move"
+
+# Register ring, rclk to mclk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_ring.ack"]
+reason = "four-phase req/ack handshake, level signals through two-flop pbm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_write", "u_ring.hold_addr", "u_ring.hold_data", "u_ring.read_data"]
+reason = "the request fields and the read data are held from before req or ack rises until the other side has seen it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,89 @@
+include = "signoff/saar_pbm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/saar_pbm/1_synth.v"
+odb = "build/saar_pbm/6_final.odb"
+gds = "build/saar_pbm/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/saar_pbm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/saar_pbm.shift.sdc"]
+
+# Port partition, hardened and placed four times
+[[macro]]
+name = "pbm_port"
+lef = "build/pbm_port/pbm_port.lef"
+gds = "build/pbm_port/pbm_port.gds"
+lib = { slow = "build/pbm_port/pbm_port_SS.lib", typical = "build/pbm_port/pbm_port_TT.lib", fast = "build/pbm_port/pbm_port_FF.lib" }
+
+# Descriptor ring, queue entries and return buffer
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Port drive and load, both modes
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Resets, each with its own interface's budget
+[[timing.port]]
+name = "prst*_n"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "mrst_n"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rrst_n"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+# Scan ports, idle in func
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Every port in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Register ring node, rclk to mclk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_ring.ack"]
+reason = "four-phase req/ack handshake, level signals through two-flop pbm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_write", "u_ring.hold_addr", "u_ring.hold_data", "u_ring.read_data"]
+reason = "the request fields and the read data are held from before req or ack rises until the other side has seen it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+[power]
+workload = "test=workload"
+macro_mw.fakeram_256x128 = 0.2

@@ -119,6 +119,7 @@
   "spec": "doc/specification.rst",
   "model": "model/pbm_model.py",
   "macros": [
+    "pbm_port",
     "fakeram_256x64",
     "fakeram7_256x32",
     "fakeram_256x128"

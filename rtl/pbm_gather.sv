@@ -11,6 +11,7 @@ module pbm_gather (
   input  logic            ing_bad,
   input  logic [4:0]      ing_bytes,
   output logic            wr_valid,
+  output logic            wr_urgent,
   output logic [15:0]     wr_addr,
   output logic [511:0]    wr_data,
   input  logic            wr_take,
@@ -324,6 +325,7 @@ module pbm_gather (
   end
 
   assign wr_valid = slot_full_q[read_slot_q];
+  assign wr_urgent = slot_full_q == 2'b11;
   assign wr_addr  = slot_addr_q[read_slot_q];
   assign wr_data  = {slot_high_q[read_slot_q], slot_low_q[read_slot_q]};
 

@@ -11,10 +11,10 @@ module pbm_matcher #(
 
   input  logic [7:0]       bank_busy,
   input  logic [7:0]       bank_hold,
-  output logic             rd_valid,
-  output logic [17:0]      rd_addr,
-  output logic [8:0]       rd_slot,
-  input  logic             rd_take,
+  output logic [1:0]       rd_valid,
+  output logic [1:0][17:0] rd_addr,
+  output logic [1:0][8:0]  rd_slot,
+  input  logic [1:0]       rd_take,
 
   output logic [3:0]       push_valid,
   output logic [3:0][8:0]  push_slot,
@@ -24,6 +24,9 @@ module pbm_matcher #(
   input  logic             take_valid,
   input  logic [8:0]       take_slot,
   input  logic [3:0]       take_ports,
+
+  input  logic [3:0]       egr_drain,
+  output logic [3:0]       egr_empty,
 
   output logic [2:0]       join_count
 );
@@ -67,6 +70,8 @@ module pbm_matcher #(
   logic [8:0]        queue_slot [2];
   logic [7:0]        queue_bank [2];
 
+  logic [3:0]        drain_q;
+  logic [3:0]        front_live;
   logic [3:0][6:0]   pending;
   logic [3:0]        port_full;
   logic [1:0]        pick_rr;
@@ -105,6 +110,9 @@ module pbm_matcher #(
     return 8'b1 << bank;
   endfunction
 
+  // A draining port's heads are dropped: they are never joined or picked.
+  assign front_live = front_valid & ~drain_q;
+
   // compare front heads with the window
   always_comb begin
     for (int e = 0; e < W; e++) begin
@@ -114,7 +122,7 @@ module pbm_matcher #(
       for (int e = 0; e < W; e++) begin
         hit[p][e] = win_valid[e] && (win_addr[e] == front_addr[p]);
       end
-      matched[p]  = front_valid[p] && (hit[p] != '0);
+      matched[p]  = front_live[p] && (hit[p] != '0);
       join_now[p] = matched[p] && !port_full[p] && ((hit[p] & joinable) != '0);
       join_slot[p] = '0;
       for (int e = 0; e < W; e++) begin
@@ -131,7 +139,7 @@ module pbm_matcher #(
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      candidate[p] = front_valid[p] && !matched[p] && !port_full[p] && ((front_bank[p] & pick_mask) == 8'd0);
+      candidate[p] = front_live[p] && !matched[p] && !port_full[p] && ((front_bank[p] & pick_mask) == 8'd0);
     end
     pick      = 1'b0;
     pick_port = pick_rr;
@@ -155,7 +163,10 @@ module pbm_matcher #(
       head_ready  <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (pop[p] || !front_valid[p]) begin
+        if (drain_q[p]) begin
+          front_valid[p] <= 1'b0;
+          back_valid[p]  <= 1'b0;
+        end else if (pop[p] || !front_valid[p]) begin
           if (back_valid[p]) begin
             front_valid[p] <= 1'b1;
             front_addr[p]  <= back_addr[p];
@@ -171,7 +182,7 @@ module pbm_matcher #(
           back_valid[p] <= 1'b1;
           back_addr[p]  <= head_addr[p];
         end
-        head_ready[p] <= !(front_valid[p] && !pop[p] && (back_valid[p] || (head_valid[p] && head_ready[p])));
+        head_ready[p] <= drain_q[p] || !(front_valid[p] && !pop[p] && (back_valid[p] || (head_valid[p] && head_ready[p])));
       end
     end
   end
@@ -326,7 +337,7 @@ module pbm_matcher #(
       queue_valid[0] <= 1'b0;
       queue_valid[1] <= 1'b0;
     end else begin
-      if (rd_take || !queue_valid[0]) begin
+      if (rd_take[0] || !queue_valid[0]) begin
         queue_valid[0] <= queue_valid[1] || pick;
         queue_addr[0]  <= queue_valid[1] ? queue_addr[1] : front_addr[pick_port];
         queue_slot[0]  <= queue_valid[1] ? queue_slot[1] : new_slot;
@@ -335,6 +346,8 @@ module pbm_matcher #(
         queue_addr[1]  <= front_addr[pick_port];
         queue_slot[1]  <= new_slot;
         queue_bank[1]  <= front_bank[pick_port];
+      end else if (rd_take[1]) begin
+        queue_valid[1] <= 1'b0;
       end else if (pick) begin
         queue_valid[1] <= 1'b1;
         queue_addr[1]  <= front_addr[pick_port];
@@ -344,9 +357,10 @@ module pbm_matcher #(
     end
   end
 
-  assign rd_valid = queue_valid[0];
-  assign rd_addr  = queue_addr[0];
-  assign rd_slot  = queue_slot[0];
+  // either queued read may go, the older one first
+  assign rd_valid = {queue_valid[1], queue_valid[0]};
+  assign rd_addr  = {queue_addr[1], queue_addr[0]};
+  assign rd_slot  = {queue_slot[1], queue_slot[0]};
 
   // pending slots per port
   always_ff @(posedge mclk) begin
@@ -357,6 +371,19 @@ module pbm_matcher #(
       for (int p = 0; p < 4; p++) begin
         pending[p]   <= pending[p] + 7'(pop[p]) - 7'(take_valid && take_ports[p]);
         port_full[p] <= (pending[p] + 7'(pop[p]) - 7'(take_valid && take_ports[p])) >= 7'(PORT_LIMIT);
+      end
+    end
+  end
+
+  // drain state of each port
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      drain_q   <= '0;
+      egr_empty <= '0;
+    end else begin
+      drain_q <= egr_drain;
+      for (int p = 0; p < 4; p++) begin
+        egr_empty[p] <= drain_q[p] && (pending[p] == 7'd0) && !front_valid[p] && !back_valid[p];
       end
     end
   end

@@ -68,6 +68,7 @@ module pbm_port (
   input  logic [255:0] egr_data,
   output logic         egr_credit,
   output logic         egr_drain,
+  input  logic         egr_empty,
 
   output logic         qram_ce,
   output logic         qram_we,
@@ -112,6 +113,7 @@ module pbm_port (
   logic         egr_run;
   logic         egr_run_next;
   logic [3:0]   egr_read_count;
+  logic         egr_write;
   logic         beat_last;
   logic [5:0]   beat_bytes;
   logic         tx_valid;
@@ -261,6 +263,7 @@ module pbm_port (
     .egr_valid      (egr_valid),
     .egr_credit     (egr_credit),
     .egr_drain      (egr_drain),
+    .egr_empty      (egr_empty),
     .egr_run        (egr_run),
     .egr_run_next   (egr_run_next),
     .egr_read_count (egr_read_count),
@@ -275,13 +278,16 @@ module pbm_port (
     .queue_fill     (queue_fill)
   );
 
+  // Ignore delivered beats while draining
+  assign egr_write = egr_valid && !egr_drain;
+
   pbm_async_fifo #(
     .WIDTH (263)
   ) u_egr_fifo (
     .scan_en      (scan_en),
     .wclk         (mclk),
     .wrst_n       (mrst_n),
-    .w_valid      (egr_valid),
+    .w_valid      (egr_write),
     .w_ready      (egr_ready),
     .w_ready_next (egr_ready_next),
     .w_data       ({egr_data, beat_last, beat_bytes}),

@@ -21,6 +21,7 @@ module pbm_queue_mgr (
   input  logic        egr_valid,
   output logic        egr_credit,
   output logic        egr_drain,
+  input  logic        egr_empty,
   input  logic        egr_run,
   input  logic        egr_run_next,
   input  logic [3:0]  egr_read_count,
@@ -108,6 +109,8 @@ module pbm_queue_mgr (
   logic [7:0]  cur_burst;
   logic        cur_last_burst;
   logic        drain_next;
+  logic [2:0]  drain_age;
+  logic        empty_seen;
   logic        room;
   logic        head_load;
   logic        drain_push;
@@ -133,6 +136,7 @@ module pbm_queue_mgr (
   logic        rel_free;
   logic        retire;
   logic        rel_load;
+  logic        rel_done;
   logic        beat_accept;
   logic        beat_phase;
   logic        burst_done;
@@ -238,20 +242,28 @@ module pbm_queue_mgr (
     if (!mrst_n) begin
       queue_count <= '0;
       queue_busy <= '0;
-      queue_fill <= 9'd0;
     end else begin
       if (pop_go) begin
         queue_count[pop_queue] <= queue_count[pop_queue] - 9'd1;
         queue_busy[pop_queue] <= !pop_from_tail;
-        queue_fill <= queue_fill - 9'd1;
       end
       if (enq_go) begin
         queue_count[enq_queue] <= queue_count[enq_queue] + 9'd1;
-        queue_fill <= queue_fill + 9'd1;
       end
       if (pop_valid[2] && !pop_tail_q[2]) begin
         queue_busy[pop_queue_q[2]] <= 1'b0;
       end
+    end
+  end
+
+  // Count entries in use
+  // A popped entry stays in use until its bundle is released, because the top
+  // holds the entry's credit until then.
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      queue_fill <= 9'd0;
+    end else begin
+      queue_fill <= queue_fill + {8'd0, enq_go} - {8'd0, rel_done};
     end
   end
 
@@ -421,7 +433,7 @@ module pbm_queue_mgr (
 
   // Serve one bundle at a time
   assign bundle_next = bundle_entry[bundle_rd];
-  assign drain_next = !egr_run_next;
+  assign drain_next = !egr_run_next || (egr_drain && !empty_seen);
   assign cur_last_burst = (cur_burst == cur_length);
   assign room = (ost_reserved != 7'd64);
   assign head_load = !egr_drain && !drain_next && cur_valid && !head_valid && room;
@@ -496,7 +508,7 @@ module pbm_queue_mgr (
   assign dlv_pending = (ost_dlv != ost_wr);
   assign beat_last = dlv_trailer[6];
   assign beat_bytes = dlv_trailer[5:0];
-  assign beat_accept = egr_valid && egr_run;
+  assign beat_accept = egr_valid && egr_run && !egr_drain;
   assign burst_done = beat_accept && beat_phase && dlv_pending;
 
   always_ff @(posedge mclk) begin
@@ -507,7 +519,7 @@ module pbm_queue_mgr (
       tx_bundle <= 1'b0;
     end else begin
       ost_wr <= ost_wr_next;
-      if (!egr_run) begin
+      if (!egr_run || egr_drain) begin
         beat_phase <= 1'b0;
       end else if (beat_accept) begin
         beat_phase <= !beat_phase;
@@ -535,7 +547,9 @@ module pbm_queue_mgr (
       ost_reserved <= 7'd0;
       rel_valid <= 1'b0;
       rel_index <= 10'd0;
+      rel_done <= 1'b0;
     end else begin
+      rel_done <= rel_valid && rel_ready;
       if (retire) begin
         ost_rel <= ost_rel + 7'd1;
       end
@@ -549,7 +563,7 @@ module pbm_queue_mgr (
 
   // Return egress credits
   assign credit_gap = egr_read_count - credit_ptr;
-  assign credit_send = egr_run && egr_run_next && (credit_gap >= 4'd2);
+  assign credit_send = egr_run && !drain_next && (credit_gap >= 4'd2);
 
   always_ff @(posedge mclk) begin
     if (!mrst_n || !egr_run) begin
@@ -566,6 +580,23 @@ module pbm_queue_mgr (
       egr_credit <= credit_send;
     end
     egr_drain <= drain_next;
+  end
+
+  // Wait for the top to empty the port
+  // Drain ends only on an empty flag sampled four cycles after it started,
+  // so a flag left over from before the drain can't end it.
+  always_ff @(posedge mclk) begin
+    if (!mrst_n || !egr_drain) begin
+      drain_age <= 3'd0;
+      empty_seen <= 1'b0;
+    end else begin
+      if (drain_age != 3'd4) begin
+        drain_age <= drain_age + 3'd1;
+      end
+      if ((drain_age == 3'd4) && egr_empty) begin
+        empty_seen <= 1'b1;
+      end
+    end
   end
 
 endmodule

@@ -32,7 +32,6 @@ module pbm_ring_node (
   localparam logic [1:0] REPLY = 2'd3;
 
   logic [1:0]  state;
-  logic        take;
   logic        req;
   logic        req_sync;
   logic        ack;
@@ -43,7 +42,14 @@ module pbm_ring_node (
   logic [7:0]  hold_addr;
   logic [31:0] hold_data;
 
-  assign take = rring_in_valid && !rring_in_ack && (rring_in_node == 3'd0) && (state == IDLE);
+  // Decide on a frame inside each flop block
+  // The take decision is made in every block that uses it and not on a shared
+  // net. A bench that drives the ring in the sampling edge then gives every
+  // flop the same view of the frame in a cycle-based simulator.
+  function automatic logic frame_taken(input logic frame_valid, input logic frame_ack, input logic [2:0] frame_node,
+                                       input logic [1:0] node_state);
+    return frame_valid && !frame_ack && (frame_node == 3'd0) && (node_state == IDLE);
+  endfunction
 
   // Forward or answer frames
   always_ff @(posedge rclk) begin
@@ -54,7 +60,7 @@ module pbm_ring_node (
       rring_out_node <= 3'd0;
       rring_out_addr <= 8'd0;
       rring_out_data <= 32'd0;
-    end else if (rring_in_valid && !take) begin
+    end else if (rring_in_valid && !frame_taken(rring_in_valid, rring_in_ack, rring_in_node, state)) begin
       rring_out_valid <= 1'b1;
       rring_out_write <= rring_in_write;
       rring_out_ack <= rring_in_ack;
@@ -83,7 +89,7 @@ module pbm_ring_node (
     end else begin
       case (state)
         IDLE: begin
-          if (take) begin
+          if (frame_taken(rring_in_valid, rring_in_ack, rring_in_node, state)) begin
             state <= ARM;
           end
         end
@@ -109,7 +115,7 @@ module pbm_ring_node (
   end
 
   always_ff @(posedge rclk) begin
-    if (take) begin
+    if (frame_taken(rring_in_valid, rring_in_ack, rring_in_node, state)) begin
       hold_write <= rring_in_write;
       hold_addr <= rring_in_addr;
       hold_data <= rring_in_data;

@@ -4,15 +4,16 @@ module pbm_scheduler (
   input  logic              mrst_n,
 
   input  logic [3:0]        wr_valid,
+  input  logic [3:0]        wr_urgent,
   input  logic [3:0][17:0]  wr_addr,
   input  logic [3:0][511:0] wr_data,
   output logic [3:0]        wr_take,
   output logic [3:0]        wr_done,
 
-  input  logic              rd_valid,
-  input  logic [17:0]       rd_addr,
-  input  logic [8:0]        rd_slot,
-  output logic              rd_take,
+  input  logic [1:0]        rd_valid,
+  input  logic [1:0][17:0]  rd_addr,
+  input  logic [1:0][8:0]   rd_slot,
+  output logic [1:0]        rd_take,
   output logic [7:0]        bank_busy,
   output logic [7:0]        bank_hold,
 
@@ -33,13 +34,17 @@ module pbm_scheduler (
   logic              accept;
   logic [7:0]        accepted_bank [2];
   logic [7:0]        cmd_bank;
-  logic [7:0]        read_bank;
+  logic [1:0][7:0]   read_bank;
+  logic [1:0]        read_ready;
+  logic              read_entry;
   logic [3:0][7:0]   write_bank;
   logic              read_ok;
   logic [3:0]        write_ok;
   logic [1:0]        write_rr;
   logic [1:0]        write_port;
   logic              write_any;
+  logic              urgent_any;
+  logic [3:0]        urgent_ok;
   logic              pick_read;
   logic              pick_write;
   logic [7:0]        load_bank;
@@ -54,17 +59,24 @@ module pbm_scheduler (
 
   // candidate banks
   always_comb begin
-    read_bank = bank_of(rd_addr[2:0], rd_addr[10:8]);
-    read_ok   = rd_valid && ((read_bank & bank_busy) == 8'd0);
+    for (int r = 0; r < 2; r++) begin
+      read_bank[r] = bank_of(rd_addr[r][2:0], rd_addr[r][10:8]);
+      read_ready[r] = rd_valid[r] && ((read_bank[r] & bank_busy) == 8'd0);
+    end
+    read_ok    = read_ready != 2'b00;
+    read_entry = !read_ready[0];
     for (int p = 0; p < 4; p++) begin
       write_bank[p] = bank_of(wr_addr[p][2:0], wr_addr[p][10:8]);
       write_ok[p]   = wr_valid[p] && ((write_bank[p] & bank_busy) == 8'd0);
     end
   end
 
-  // round robin over write ports
+  // round robin over write ports, full gather buffers first
+  assign urgent_ok = write_ok & wr_urgent;
+
   always_comb begin
     write_any  = 1'b0;
+    urgent_any = 1'b0;
     write_port = write_rr;
     for (int k = 3; k >= 0; k--) begin
       if (write_ok[2'(write_rr + 2'(k))]) begin
@@ -72,15 +84,23 @@ module pbm_scheduler (
         write_port = 2'(write_rr + 2'(k));
       end
     end
+    for (int k = 3; k >= 0; k--) begin
+      if (urgent_ok[2'(write_rr + 2'(k))]) begin
+        urgent_any = 1'b1;
+        write_port = 2'(write_rr + 2'(k));
+      end
+    end
   end
 
-  // A read is loaded whenever one waits: the matcher only offers reads whose bank is free by then.
-  assign pick_read  = read_ok;
-  assign pick_write = !read_ok && write_any;
+  // A port whose gather buffer is full goes ahead of reads, so ingress keeps its line rate and
+  // the backlog of committed bundles never runs dry. Reads go ahead of the other writes.
+  assign pick_write = urgent_any || (!read_ok && write_any);
+  assign pick_read  = !urgent_any && read_ok;
   assign load       = !cmd_valid || mc_cmd_ready;
   assign accept     = cmd_valid && mc_cmd_ready;
 
-  assign rd_take = load && pick_read;
+  assign rd_take[0] = load && pick_read && !read_entry;
+  assign rd_take[1] = load && pick_read && read_entry;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -92,7 +112,7 @@ module pbm_scheduler (
   always_comb begin
     load_bank = 8'd0;
     if (pick_read) begin
-      load_bank = read_bank;
+      load_bank = read_bank[read_entry];
     end else if (pick_write) begin
       load_bank = write_bank[write_port];
     end
@@ -122,8 +142,8 @@ module pbm_scheduler (
       cmd_write <= pick_write;
       cmd_port  <= write_port;
       if (pick_read) begin
-        mc_cmd_addr  <= rd_addr;
-        mc_cmd_tag   <= rd_slot;
+        mc_cmd_addr  <= rd_addr[read_entry];
+        mc_cmd_tag   <= rd_slot[read_entry];
         mc_cmd_wdata <= '0;
       end else if (pick_write) begin
         mc_cmd_addr  <= wr_addr[write_port];

@@ -117,6 +117,7 @@ module saar_pbm #(
   logic [3:0][255:0] egr_data;
   logic [3:0]        egr_credit;
   logic [3:0]        egr_drain;
+  logic [3:0]        port_egr_empty;
   logic [3:0]        qram_ce;
   logic [3:0]        qram_we;
   logic [3:0][7:0]   qram_addr;
@@ -149,14 +150,15 @@ module saar_pbm #(
 
   // Engine links
   logic [3:0]        wr_valid;
+  logic [3:0]        wr_urgent;
   logic [3:0][17:0]  wr_addr;
   logic [3:0][511:0] wr_data;
   logic [3:0]        wr_take;
   logic [3:0]        wr_done;
-  logic              rd_valid;
-  logic [17:0]       rd_addr;
-  logic [8:0]        rd_slot;
-  logic              rd_take;
+  logic [1:0]        rd_valid;
+  logic [1:0][17:0]  rd_addr;
+  logic [1:0][8:0]   rd_slot;
+  logic [1:0]        rd_take;
   logic [7:0]        bank_busy;
   logic [7:0]        bank_hold;
   logic [3:0]        push_valid;
@@ -320,6 +322,7 @@ module saar_pbm #(
     .egr_data        (egr_data[0]),
     .egr_credit      (egr_credit[0]),
     .egr_drain       (egr_drain[0]),
+    .egr_empty       (port_egr_empty[0]),
     .qram_ce         (qram_ce[0]),
     .qram_we         (qram_we[0]),
     .qram_addr       (qram_addr[0]),
@@ -384,6 +387,7 @@ module saar_pbm #(
     .egr_data        (egr_data[1]),
     .egr_credit      (egr_credit[1]),
     .egr_drain       (egr_drain[1]),
+    .egr_empty       (port_egr_empty[1]),
     .qram_ce         (qram_ce[1]),
     .qram_we         (qram_we[1]),
     .qram_addr       (qram_addr[1]),
@@ -448,6 +452,7 @@ module saar_pbm #(
     .egr_data        (egr_data[2]),
     .egr_credit      (egr_credit[2]),
     .egr_drain       (egr_drain[2]),
+    .egr_empty       (port_egr_empty[2]),
     .qram_ce         (qram_ce[2]),
     .qram_we         (qram_we[2]),
     .qram_addr       (qram_addr[2]),
@@ -512,6 +517,7 @@ module saar_pbm #(
     .egr_data        (egr_data[3]),
     .egr_credit      (egr_credit[3]),
     .egr_drain       (egr_drain[3]),
+    .egr_empty       (port_egr_empty[3]),
     .qram_ce         (qram_ce[3]),
     .qram_we         (qram_we[3]),
     .qram_addr       (qram_addr[3]),
@@ -578,6 +584,7 @@ module saar_pbm #(
     .rel_ready  (rel_ready),
     .rel_index  (rel_index),
     .wr_valid   (wr_valid),
+    .wr_urgent  (wr_urgent),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),
     .wr_take    (wr_take),
@@ -608,6 +615,8 @@ module saar_pbm #(
     .take_valid  (take_valid),
     .take_slot   (take_slot),
     .take_ports  (take_ports),
+    .egr_drain   (egr_drain),
+    .egr_empty   (port_egr_empty),
     .join_count  (join_count)
   );
 
@@ -616,6 +625,7 @@ module saar_pbm #(
     .mclk          (mclk),
     .mrst_n        (mrst_n),
     .wr_valid      (wr_valid),
+    .wr_urgent     (wr_urgent),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
     .wr_take       (wr_take),

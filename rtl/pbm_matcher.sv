@@ -24,11 +24,13 @@ module pbm_matcher #(
   input  logic             take_valid,
   input  logic [8:0]       take_slot,
   input  logic [3:0]       take_ports,
+  input  logic [8:0]       take_next_slot,
 
   input  logic [3:0]       egr_drain,
   output logic [3:0]       egr_empty,
 
-  output logic [2:0]       join_count
+  output logic [2:0]       join_count,
+  output logic [9:0]       slots_used
 );
 
   localparam int W = WINDOW_DEPTH;
@@ -95,6 +97,7 @@ module pbm_matcher #(
   logic              take_evict;
   logic              take_array;
   logic [2:0]        array_count;
+  logic [2:0]        array_count_q;
   logic [2:0]        array_left;
   logic [2:0]        evict_left;
   logic [2:0]        win_left [W];
@@ -198,7 +201,7 @@ module pbm_matcher #(
     end
     take_evict  = take_valid && evict_valid && (evict_slot == take_slot);
     take_array  = take_valid && !take_evict && (take_hit == '0);
-    array_count = slot_count[take_slot];
+    array_count = array_count_q;
     array_left  = array_count - takes;
     evict_left  = evict_count + evict_joins - (take_evict ? takes : 3'd0);
   end
@@ -264,6 +267,18 @@ module pbm_matcher #(
     evict_joins <= win_join_add[win_ptr];
   end
 
+  // Read the count of the slot that the fan-out takes next a cycle ahead, with this cycle's
+  // writes of that slot forwarded, so the 512-entry read is off the release path.
+  always_ff @(posedge mclk) begin
+    if (take_array && (take_slot == take_next_slot)) begin
+      array_count_q <= array_left;
+    end else if (evict_valid && !(take_evict && (evict_left == 3'd0)) && (evict_slot == take_next_slot)) begin
+      array_count_q <= evict_left;
+    end else begin
+      array_count_q <= slot_count[take_next_slot];
+    end
+  end
+
   always_ff @(posedge mclk) begin
     if (evict_valid && !(take_evict && (evict_left == 3'd0))) begin
       slot_count[evict_slot] <= evict_left;
@@ -319,6 +334,15 @@ module pbm_matcher #(
       if (pick) begin
         spare_turn <= !alloc_bank;
       end
+    end
+  end
+
+  // return slots in use
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      slots_used <= 10'd0;
+    end else begin
+      slots_used <= slots_used + 10'(pick) - 10'(release_valid);
     end
   end
 

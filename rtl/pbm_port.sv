@@ -77,6 +77,16 @@ module pbm_port (
   input  logic [31:0]  qram_rdata
 );
 
+  // mclk reset register
+  // The reset input reaches every mclk register a cycle later through a tree of its own,
+  // so its port budget does not have to cover that fan-out.
+  logic mclk_reset_n;
+
+  always_ff @(posedge mclk) begin
+    mclk_reset_n <= mrst_n;
+  end
+
+
   // Ingress FIFO
   logic         rx_valid;
   logic         rx_ready;
@@ -167,7 +177,7 @@ module pbm_port (
     .w_peer_stop  (rx_peer_stop),
     .w_read_count (rx_read_count),
     .rclk_i       (mclk),
-    .rrst_i_n     (mrst_n),
+    .rrst_i_n     (mclk_reset_n),
     .r_valid      (ing_fifo_valid),
     .r_ready      (ing_fifo_ready),
     .r_data       (ing_fifo_data),
@@ -193,7 +203,7 @@ module pbm_port (
   end
 
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mclk_reset_n) begin
       ing_valid <= 1'b0;
       ing_first <= 1'b0;
       ing_last <= 1'b0;
@@ -217,7 +227,7 @@ module pbm_port (
 
   // Close a bundle cut by a pclk reset
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mclk_reset_n) begin
       ing_open <= 1'b0;
       ing_close_pending <= 1'b0;
     end else begin
@@ -236,7 +246,7 @@ module pbm_port (
 
   // Count ingress bundles
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mclk_reset_n) begin
       rx_bundle <= 1'b0;
       rx_bad <= 1'b0;
     end else begin
@@ -247,7 +257,7 @@ module pbm_port (
 
   pbm_queue_mgr u_queue (
     .mclk           (mclk),
-    .mrst_n         (mrst_n),
+    .mrst_n         (mclk_reset_n),
     .enq_valid      (enq_valid),
     .enq_ready      (enq_ready),
     .enq_queues     (enq_queues),
@@ -286,7 +296,7 @@ module pbm_port (
   ) u_egr_fifo (
     .scan_en      (scan_en),
     .wclk         (mclk),
-    .wrst_n       (mrst_n),
+    .wrst_n       (mclk_reset_n),
     .w_valid      (egr_write),
     .w_ready      (egr_ready),
     .w_ready_next (egr_ready_next),
@@ -325,7 +335,7 @@ module pbm_port (
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .mclk            (mclk),
-    .mrst_n          (mrst_n),
+    .mrst_n          (mclk_reset_n),
     .rring_in_valid  (rring_in_valid),
     .rring_in_write  (rring_in_write),
     .rring_in_ack    (rring_in_ack),
@@ -347,7 +357,7 @@ module pbm_port (
 
   pbm_port_regs u_regs (
     .mclk       (mclk),
-    .mrst_n     (mrst_n),
+    .mrst_n     (mclk_reset_n),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),

@@ -13,7 +13,8 @@ module pbm_top_regs #(
   input  logic        cmd_read_acc,
   input  logic [2:0]  join_count,
   input  logic        drop_pulse,
-  input  logic [10:0] desc_used
+  input  logic [10:0] desc_used,
+  input  logic [9:0]  slots_used
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5042_4D54;
@@ -23,6 +24,7 @@ module pbm_top_regs #(
   logic [2:0]  join_event_q;
   logic        drop_event_q;
   logic [10:0] desc_used_q;
+  logic [9:0]  slots_used_q;
   logic [31:0] scratch_q;
   logic [31:0] writes_q;
   logic [31:0] reads_q;
@@ -37,12 +39,14 @@ module pbm_top_regs #(
       join_event_q  <= 3'd0;
       drop_event_q  <= 1'b0;
       desc_used_q   <= 11'd0;
+      slots_used_q  <= 10'd0;
     end else begin
       write_event_q <= cmd_write_acc;
       read_event_q  <= cmd_read_acc;
       join_event_q  <= join_count;
       drop_event_q  <= drop_pulse;
       desc_used_q   <= desc_used;
+      slots_used_q  <= slots_used;
     end
   end
 
@@ -84,6 +88,7 @@ module pbm_top_regs #(
         8'd5:    reg_rdata <= joins_q;
         8'd6:    reg_rdata <= drops_q;
         8'd7:    reg_rdata <= {21'd0, desc_used_q};
+        8'd8:    reg_rdata <= {22'd0, slots_used_q};
         default: reg_rdata <= 32'd0;
       endcase
     end

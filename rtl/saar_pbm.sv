@@ -92,6 +92,16 @@ module saar_pbm #(
   output logic [31:0]  rring_out_data
 );
 
+  // mclk reset register
+  // The reset input reaches every mclk register a cycle later through a tree of its own,
+  // so its port budget does not have to cover that fan-out.
+  logic mclk_reset_n;
+
+  always_ff @(posedge mclk) begin
+    mclk_reset_n <= mrst_n;
+  end
+
+
 
   // Partition links
   logic [3:0]        ing_valid;
@@ -186,6 +196,7 @@ module saar_pbm #(
   logic [2:0]        join_count;
   logic              drop_pulse;
   logic [10:0]       desc_used;
+  logic [9:0]        slots_used;
 
   // Scan chains
   logic [3:0][1:0]   port_scan_out;
@@ -269,7 +280,7 @@ module saar_pbm #(
     .pclk            (pclk[0]),
     .prst_n          (prst_n[0]),
     .mclk            (mclk),
-    .mrst_n          (mrst_n),
+    .mrst_n          (mclk_reset_n),
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .scan_en         (scan_en),
@@ -334,7 +345,7 @@ module saar_pbm #(
     .pclk            (pclk[1]),
     .prst_n          (prst_n[1]),
     .mclk            (mclk),
-    .mrst_n          (mrst_n),
+    .mrst_n          (mclk_reset_n),
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .scan_en         (scan_en),
@@ -399,7 +410,7 @@ module saar_pbm #(
     .pclk            (pclk[2]),
     .prst_n          (prst_n[2]),
     .mclk            (mclk),
-    .mrst_n          (mrst_n),
+    .mrst_n          (mclk_reset_n),
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .scan_en         (scan_en),
@@ -464,7 +475,7 @@ module saar_pbm #(
     .pclk            (pclk[3]),
     .prst_n          (prst_n[3]),
     .mclk            (mclk),
-    .mrst_n          (mrst_n),
+    .mrst_n          (mclk_reset_n),
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .scan_en         (scan_en),
@@ -565,7 +576,7 @@ module saar_pbm #(
   // Descriptors and ingress
   pbm_desc_mgr u_desc (
     .mclk       (mclk),
-    .mrst_n     (mrst_n),
+    .mrst_n     (mclk_reset_n),
     .scan_en    (scan_en),
     .ing_valid  (ing_valid),
     .ing_ready  (ing_ready),
@@ -598,7 +609,7 @@ module saar_pbm #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_match (
     .mclk        (mclk),
-    .mrst_n      (mrst_n),
+    .mrst_n      (mclk_reset_n),
     .head_valid  (head_valid),
     .head_addr   (head_addr),
     .head_ready  (head_ready),
@@ -615,15 +626,17 @@ module saar_pbm #(
     .take_valid  (take_valid),
     .take_slot   (take_slot),
     .take_ports  (take_ports),
+    .take_next_slot (buffer_rd_slot),
     .egr_drain   (egr_drain),
     .egr_empty   (port_egr_empty),
-    .join_count  (join_count)
+    .join_count  (join_count),
+    .slots_used  (slots_used)
   );
 
   // Memory commands
   pbm_scheduler u_sched (
     .mclk          (mclk),
-    .mrst_n        (mrst_n),
+    .mrst_n        (mclk_reset_n),
     .wr_valid      (wr_valid),
     .wr_urgent     (wr_urgent),
     .wr_addr       (wr_addr),
@@ -649,7 +662,7 @@ module saar_pbm #(
   // Read return
   pbm_return_buffer u_retbuf (
     .mclk         (mclk),
-    .mrst_n       (mrst_n),
+    .mrst_n       (mclk_reset_n),
     .mc_rsp_valid (mc_rsp_valid),
     .mc_rsp_tag   (mc_rsp_tag),
     .mc_rsp_data  (mc_rsp_data),
@@ -664,7 +677,7 @@ module saar_pbm #(
   // Delivery to the ports
   pbm_fanout u_fanout (
     .mclk        (mclk),
-    .mrst_n      (mrst_n),
+    .mrst_n      (mclk_reset_n),
     .scan_en     (scan_en),
     .push_valid  (push_valid),
     .push_slot   (push_slot),
@@ -699,7 +712,7 @@ module saar_pbm #(
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .mclk            (mclk),
-    .mrst_n          (mrst_n),
+    .mrst_n          (mclk_reset_n),
     .rring_in_valid  (ring_valid[4]),
     .rring_in_write  (ring_write[4]),
     .rring_in_ack    (ring_ack[4]),
@@ -724,7 +737,7 @@ module saar_pbm #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_regs (
     .mclk          (mclk),
-    .mrst_n        (mrst_n),
+    .mrst_n        (mclk_reset_n),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -734,7 +747,8 @@ module saar_pbm #(
     .cmd_read_acc  (cmd_read_acc),
     .join_count    (join_count),
     .drop_pulse    (drop_pulse),
-    .desc_used     (desc_used)
+    .desc_used     (desc_used),
+    .slots_used    (slots_used)
   );
 
 endmodule

@@ -638,6 +638,9 @@ module saar_pbm_tb;
       if (fill != 0)
         fail($sformatf("QUEUE_FILL of port %0d is %0d after traffic stopped", p, fill));
     end
+    ring_read(4, 8, used);
+    if (used != 0)
+      fail($sformatf("SLOTS_USED stays at %0d after traffic stopped", used));
     #(100.0);
     for (int p = 0; p < 4; p++)
       if (sink_open[p])
@@ -1078,6 +1081,7 @@ module saar_pbm_tb;
     check_reg(4, 5, "JOINS", sink_bursts_total - mc_reads);
     check_reg(4, 6, "DROPS", dropped_bundles());
     check_reg(4, 7, "DESC_USED", 0);
+    check_reg(4, 8, "SLOTS_USED", 0);
 
     // scratch registers
     for (int node = 0; node < 5; node++)
@@ -1097,8 +1101,10 @@ module saar_pbm_tb;
     ring_write(3, 6, 32'hdead_beef);
     check_reg(3, 6, "unused 6", 0);
     check_reg(1, 255, "unused 255", 0);
+    ring_write(4, 9, 32'hdead_beef);
+    check_reg(4, 9, "unused 9", 0);
     ring_write(4, 8, 32'hdead_beef);
-    check_reg(4, 8, "unused 8", 0);
+    check_reg(4, 8, "SLOTS_USED", 0);
     check_reg(4, 200, "unused 200", 0);
 
     // frames no node takes

@@ -77,89 +77,183 @@ module saar_pbm_tb;
   real watchdog_ns;
 
   // design
+  // Inputs reach the design 50 ps after the bench drives them, away from every sampling edge.
+  // Monitors that check behaviour in reset watch these delayed copies too.
+  logic [3:0] dut_prst_n;
+  logic dut_mrst_n;
+  logic dut_prst0_n;
+  logic dut_prst1_n;
+  logic dut_prst2_n;
+  logic dut_prst3_n;
+  logic dut_rrst_n;
+  logic dut_scan_en;
+  logic [7:0] dut_scan_in;
+  logic [255:0] dut_mac0_rx_tdata;
+  logic [31:0] dut_mac0_rx_tkeep;
+  logic dut_mac0_rx_tlast;
+  logic dut_mac0_rx_tuser;
+  logic dut_mac0_rx_tvalid;
+  logic dut_mac0_tx_tready;
+  logic [255:0] dut_mac1_rx_tdata;
+  logic [31:0] dut_mac1_rx_tkeep;
+  logic dut_mac1_rx_tlast;
+  logic dut_mac1_rx_tuser;
+  logic dut_mac1_rx_tvalid;
+  logic dut_mac1_tx_tready;
+  logic [255:0] dut_mac2_rx_tdata;
+  logic [31:0] dut_mac2_rx_tkeep;
+  logic dut_mac2_rx_tlast;
+  logic dut_mac2_rx_tuser;
+  logic dut_mac2_rx_tvalid;
+  logic dut_mac2_tx_tready;
+  logic [255:0] dut_mac3_rx_tdata;
+  logic [31:0] dut_mac3_rx_tkeep;
+  logic dut_mac3_rx_tlast;
+  logic dut_mac3_rx_tuser;
+  logic dut_mac3_rx_tvalid;
+  logic dut_mac3_tx_tready;
+  logic dut_mc_cmd_ready;
+  logic dut_mc_rsp_valid;
+  logic [8:0] dut_mc_rsp_tag;
+  logic [511:0] dut_mc_rsp_data;
+  logic dut_sbus_in_valid;
+  logic [255:0] dut_sbus_in_data;
+  logic dut_rring_in_valid;
+  logic dut_rring_in_write;
+  logic dut_rring_in_ack;
+  logic [2:0] dut_rring_in_node;
+  logic [7:0] dut_rring_in_addr;
+  logic [31:0] dut_rring_in_data;
+
+  assign #0.05 dut_mrst_n = mrst_n;
+  assign dut_prst_n = {dut_prst3_n, dut_prst2_n, dut_prst1_n, dut_prst0_n};
+  assign #0.05 dut_prst0_n = prst_n[0];
+  assign #0.05 dut_prst1_n = prst_n[1];
+  assign #0.05 dut_prst2_n = prst_n[2];
+  assign #0.05 dut_prst3_n = prst_n[3];
+  assign #0.05 dut_rrst_n = rrst_n;
+  assign #0.05 dut_scan_en = scan_en;
+  assign #0.05 dut_scan_in = scan_in;
+  assign #0.05 dut_mac0_rx_tdata = rx_tdata[0];
+  assign #0.05 dut_mac0_rx_tkeep = rx_tkeep[0];
+  assign #0.05 dut_mac0_rx_tlast = rx_tlast[0];
+  assign #0.05 dut_mac0_rx_tuser = rx_tuser[0];
+  assign #0.05 dut_mac0_rx_tvalid = rx_tvalid[0];
+  assign #0.05 dut_mac0_tx_tready = tx_tready[0];
+  assign #0.05 dut_mac1_rx_tdata = rx_tdata[1];
+  assign #0.05 dut_mac1_rx_tkeep = rx_tkeep[1];
+  assign #0.05 dut_mac1_rx_tlast = rx_tlast[1];
+  assign #0.05 dut_mac1_rx_tuser = rx_tuser[1];
+  assign #0.05 dut_mac1_rx_tvalid = rx_tvalid[1];
+  assign #0.05 dut_mac1_tx_tready = tx_tready[1];
+  assign #0.05 dut_mac2_rx_tdata = rx_tdata[2];
+  assign #0.05 dut_mac2_rx_tkeep = rx_tkeep[2];
+  assign #0.05 dut_mac2_rx_tlast = rx_tlast[2];
+  assign #0.05 dut_mac2_rx_tuser = rx_tuser[2];
+  assign #0.05 dut_mac2_rx_tvalid = rx_tvalid[2];
+  assign #0.05 dut_mac2_tx_tready = tx_tready[2];
+  assign #0.05 dut_mac3_rx_tdata = rx_tdata[3];
+  assign #0.05 dut_mac3_rx_tkeep = rx_tkeep[3];
+  assign #0.05 dut_mac3_rx_tlast = rx_tlast[3];
+  assign #0.05 dut_mac3_rx_tuser = rx_tuser[3];
+  assign #0.05 dut_mac3_rx_tvalid = rx_tvalid[3];
+  assign #0.05 dut_mac3_tx_tready = tx_tready[3];
+  assign #0.05 dut_mc_cmd_ready = mc_cmd_ready;
+  assign #0.05 dut_mc_rsp_valid = mc_rsp_valid;
+  assign #0.05 dut_mc_rsp_tag = mc_rsp_tag;
+  assign #0.05 dut_mc_rsp_data = mc_rsp_data;
+  assign #0.05 dut_sbus_in_valid = sbus_in_valid;
+  assign #0.05 dut_sbus_in_data = sbus_in_data;
+  assign #0.05 dut_rring_in_valid = rring_in_valid;
+  assign #0.05 dut_rring_in_write = rring_in_write;
+  assign #0.05 dut_rring_in_ack = rring_in_ack;
+  assign #0.05 dut_rring_in_node = rring_in_node;
+  assign #0.05 dut_rring_in_addr = rring_in_addr;
+  assign #0.05 dut_rring_in_data = rring_in_data;
+
   saar_pbm dut (
     .mclk           (mclk),
-    .mrst_n         (mrst_n),
+    .mrst_n         (dut_mrst_n),
     .pclk0          (pclk[0]),
     .pclk1          (pclk[1]),
     .pclk2          (pclk[2]),
     .pclk3          (pclk[3]),
-    .prst0_n        (prst_n[0]),
-    .prst1_n        (prst_n[1]),
-    .prst2_n        (prst_n[2]),
-    .prst3_n        (prst_n[3]),
+    .prst0_n        (dut_prst0_n),
+    .prst1_n        (dut_prst1_n),
+    .prst2_n        (dut_prst2_n),
+    .prst3_n        (dut_prst3_n),
     .rclk           (rclk),
-    .rrst_n         (rrst_n),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
+    .rrst_n         (dut_rrst_n),
+    .scan_en        (dut_scan_en),
+    .scan_in        (dut_scan_in),
     .scan_out       (scan_out),
-    .mac0_rx_tdata  (rx_tdata[0]),
-    .mac0_rx_tkeep  (rx_tkeep[0]),
-    .mac0_rx_tlast  (rx_tlast[0]),
-    .mac0_rx_tuser  (rx_tuser[0]),
-    .mac0_rx_tvalid (rx_tvalid[0]),
+    .mac0_rx_tdata  (dut_mac0_rx_tdata),
+    .mac0_rx_tkeep  (dut_mac0_rx_tkeep),
+    .mac0_rx_tlast  (dut_mac0_rx_tlast),
+    .mac0_rx_tuser  (dut_mac0_rx_tuser),
+    .mac0_rx_tvalid (dut_mac0_rx_tvalid),
     .mac0_rx_tready (rx_tready[0]),
     .mac0_tx_tdata  (tx_tdata[0]),
     .mac0_tx_tkeep  (tx_tkeep[0]),
     .mac0_tx_tlast  (tx_tlast[0]),
     .mac0_tx_tuser  (tx_tuser[0]),
     .mac0_tx_tvalid (tx_tvalid[0]),
-    .mac0_tx_tready (tx_tready[0]),
-    .mac1_rx_tdata  (rx_tdata[1]),
-    .mac1_rx_tkeep  (rx_tkeep[1]),
-    .mac1_rx_tlast  (rx_tlast[1]),
-    .mac1_rx_tuser  (rx_tuser[1]),
-    .mac1_rx_tvalid (rx_tvalid[1]),
+    .mac0_tx_tready (dut_mac0_tx_tready),
+    .mac1_rx_tdata  (dut_mac1_rx_tdata),
+    .mac1_rx_tkeep  (dut_mac1_rx_tkeep),
+    .mac1_rx_tlast  (dut_mac1_rx_tlast),
+    .mac1_rx_tuser  (dut_mac1_rx_tuser),
+    .mac1_rx_tvalid (dut_mac1_rx_tvalid),
     .mac1_rx_tready (rx_tready[1]),
     .mac1_tx_tdata  (tx_tdata[1]),
     .mac1_tx_tkeep  (tx_tkeep[1]),
     .mac1_tx_tlast  (tx_tlast[1]),
     .mac1_tx_tuser  (tx_tuser[1]),
     .mac1_tx_tvalid (tx_tvalid[1]),
-    .mac1_tx_tready (tx_tready[1]),
-    .mac2_rx_tdata  (rx_tdata[2]),
-    .mac2_rx_tkeep  (rx_tkeep[2]),
-    .mac2_rx_tlast  (rx_tlast[2]),
-    .mac2_rx_tuser  (rx_tuser[2]),
-    .mac2_rx_tvalid (rx_tvalid[2]),
+    .mac1_tx_tready (dut_mac1_tx_tready),
+    .mac2_rx_tdata  (dut_mac2_rx_tdata),
+    .mac2_rx_tkeep  (dut_mac2_rx_tkeep),
+    .mac2_rx_tlast  (dut_mac2_rx_tlast),
+    .mac2_rx_tuser  (dut_mac2_rx_tuser),
+    .mac2_rx_tvalid (dut_mac2_rx_tvalid),
     .mac2_rx_tready (rx_tready[2]),
     .mac2_tx_tdata  (tx_tdata[2]),
     .mac2_tx_tkeep  (tx_tkeep[2]),
     .mac2_tx_tlast  (tx_tlast[2]),
     .mac2_tx_tuser  (tx_tuser[2]),
     .mac2_tx_tvalid (tx_tvalid[2]),
-    .mac2_tx_tready (tx_tready[2]),
-    .mac3_rx_tdata  (rx_tdata[3]),
-    .mac3_rx_tkeep  (rx_tkeep[3]),
-    .mac3_rx_tlast  (rx_tlast[3]),
-    .mac3_rx_tuser  (rx_tuser[3]),
-    .mac3_rx_tvalid (rx_tvalid[3]),
+    .mac2_tx_tready (dut_mac2_tx_tready),
+    .mac3_rx_tdata  (dut_mac3_rx_tdata),
+    .mac3_rx_tkeep  (dut_mac3_rx_tkeep),
+    .mac3_rx_tlast  (dut_mac3_rx_tlast),
+    .mac3_rx_tuser  (dut_mac3_rx_tuser),
+    .mac3_rx_tvalid (dut_mac3_rx_tvalid),
     .mac3_rx_tready (rx_tready[3]),
     .mac3_tx_tdata  (tx_tdata[3]),
     .mac3_tx_tkeep  (tx_tkeep[3]),
     .mac3_tx_tlast  (tx_tlast[3]),
     .mac3_tx_tuser  (tx_tuser[3]),
     .mac3_tx_tvalid (tx_tvalid[3]),
-    .mac3_tx_tready (tx_tready[3]),
+    .mac3_tx_tready (dut_mac3_tx_tready),
     .mc_cmd_valid   (mc_cmd_valid),
-    .mc_cmd_ready   (mc_cmd_ready),
+    .mc_cmd_ready   (dut_mc_cmd_ready),
     .mc_cmd_write   (mc_cmd_write),
     .mc_cmd_addr    (mc_cmd_addr),
     .mc_cmd_tag     (mc_cmd_tag),
     .mc_cmd_wdata   (mc_cmd_wdata),
-    .mc_rsp_valid   (mc_rsp_valid),
-    .mc_rsp_tag     (mc_rsp_tag),
-    .mc_rsp_data    (mc_rsp_data),
-    .sbus_in_valid  (sbus_in_valid),
-    .sbus_in_data   (sbus_in_data),
+    .mc_rsp_valid   (dut_mc_rsp_valid),
+    .mc_rsp_tag     (dut_mc_rsp_tag),
+    .mc_rsp_data    (dut_mc_rsp_data),
+    .sbus_in_valid  (dut_sbus_in_valid),
+    .sbus_in_data   (dut_sbus_in_data),
     .sbus_out_valid (sbus_out_valid),
     .sbus_out_data  (sbus_out_data),
-    .rring_in_valid (rring_in_valid),
-    .rring_in_write (rring_in_write),
-    .rring_in_ack   (rring_in_ack),
-    .rring_in_node  (rring_in_node),
-    .rring_in_addr  (rring_in_addr),
-    .rring_in_data  (rring_in_data),
+    .rring_in_valid (dut_rring_in_valid),
+    .rring_in_write (dut_rring_in_write),
+    .rring_in_ack   (dut_rring_in_ack),
+    .rring_in_node  (dut_rring_in_node),
+    .rring_in_addr  (dut_rring_in_addr),
+    .rring_in_data  (dut_rring_in_data),
     .rring_out_valid(rring_out_valid),
     .rring_out_write(rring_out_write),
     .rring_out_ack  (rring_out_ack),
@@ -172,7 +266,7 @@ module saar_pbm_tb;
   for (genvar p = 0; p < 4; p++) begin : g_mac
     pbm_mac_source #(.PORT(p)) u_source (
       .pclk   (pclk[p]),
-      .prst_n (prst_n[p]),
+      .prst_n (dut_prst_n[p]),
       .tdata  (rx_tdata[p]),
       .tkeep  (rx_tkeep[p]),
       .tlast  (rx_tlast[p]),
@@ -183,7 +277,7 @@ module saar_pbm_tb;
 
     pbm_mac_sink #(.PORT(p)) u_sink (
       .pclk   (pclk[p]),
-      .prst_n (prst_n[p]),
+      .prst_n (dut_prst_n[p]),
       .tdata  (tx_tdata[p]),
       .tkeep  (tx_tkeep[p]),
       .tlast  (tx_tlast[p]),
@@ -196,7 +290,7 @@ module saar_pbm_tb;
   // memory controller model
   pbm_mem_model u_memory (
     .mclk      (mclk),
-    .mrst_n    (mrst_n),
+    .mrst_n    (dut_mrst_n),
     .cmd_valid (mc_cmd_valid),
     .cmd_ready (mc_cmd_ready),
     .cmd_write (mc_cmd_write),
@@ -317,7 +411,7 @@ module saar_pbm_tb;
   logic [31:0] ring_got_data;
 
   always @(posedge rclk) begin
-    if (!rrst_n) begin
+    if (!dut_rrst_n) begin
       if (ring_reset_seen && rring_out_valid)
         fail("rring_out_valid high while rrst_n is asserted");
       ring_reset_seen = 1;

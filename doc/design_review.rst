@@ -6,8 +6,14 @@ The plan of Saar-PBM was reviewed before any design work by reviewers who had
 only the requirements and the plan. Each finding below is a concrete case that
 failed on the plan as it stood, and each one changed the plan. The fixes are
 part of the Saar-PBM specification and the Saar-PBM interface. The last
-column gives the result of the test or run that covers the fix. None of them
-has been run yet.
+column gives the result of the test or run that covers the fix. The bench
+results are from the sign-off testbench on the first commit that passes all
+eleven runs (``workload``, ``multicast``, ``join_offsets``, ``drops``,
+``small_multicast``, ``stall``, ``reset_each``, ``reset_random``,
+``mrst_reads``, ``ring`` and ``fill_qram``). The two figures of these runs
+are ``FIGURE bursts_per_kcycle 1000`` and ``FIGURE reads_per_kburst 1000``.
+No result of the Murphi models is recorded, and the physical checks of
+findings 8, 9 and 10 have not been run yet.
 
 
 Findings on the plan
@@ -35,7 +41,8 @@ Findings on the plan
        a join in the cycle of the last take keeps the slot.
      - Pipeline Murphi model with this interleaving, run ``join_offsets``
        (two ports on one flow, offsets of 0 to 20 cycles)
-     - not run yet
+     - passes (run ``join_offsets``, sign-off bench). Murphi model: no
+       result recorded
    * - 2
      - ``head_`` had no handshake. A picked head stayed in its register for the
        three cycles of the round trip and joined its own new window entry
@@ -47,7 +54,7 @@ Findings on the plan
        picked.
      - Run ``multicast``: each subscriber gets each burst once, and
        ``reads_per_kburst`` is at most 1000
-     - not run yet
+     - passes (run ``multicast``, sign-off bench)
    * - 3
      - A 47-beat bundle is marked bad by ``tuser`` on its last beat, when
        about 38 beats have already crossed the 8-beat FIFO. The partition
@@ -61,7 +68,7 @@ Findings on the plan
        once its writes are accepted.
      - Run ``drops``: a bad 47-beat bundle at line rate, a zero-mask bundle and
        a 257-burst bundle, then normal traffic with every descriptor returned
-     - not run yet
+     - passes (run ``drops``, sign-off bench)
    * - 4
      - 64-byte bundles at line rate on port 0, each for all four ports, cost
        13 accesses of descriptor bank 0 per bundle: one write, four
@@ -74,7 +81,7 @@ Findings on the plan
        descriptor ring. Releases are merged in a reference-count cache of
        flip-flops, and each bank is accessed at most once per cycle.
      - Run ``small_multicast``: line rate held, every descriptor returned
-     - not run yet
+     - passes (run ``small_multicast``, sign-off bench)
    * - 5
      - Port 0's MAC holds ``tready`` low, or ``prst0_n`` is held. Its heads
        keep winning picks, none of its slots are freed, and within about 3 us
@@ -83,11 +90,11 @@ Findings on the plan
      - serious
      - A port with 64 pending slots gets neither a join nor a pick, and each
        fan-out list holds 64 slots. While the pclk side is in reset, its slots
-       are taken at once and its queues are drained and released without
-       delivery.
+       are taken as their data returns and its queues are drained and
+       released without delivery.
      - Run ``stall``: one MAC stalled for 20,000 mclk cycles and then reset,
-       the other three at line rate
-     - not run yet
+       the other three at 60% of line rate
+     - passes (run ``stall``, sign-off bench)
    * - 6
      - ``prst0_n`` alone in mid-bundle reset the ingress write pointer from 13
        to 0. Several Gray bits changed at once, the mclk side read old entries
@@ -105,7 +112,7 @@ Findings on the plan
        mid-traffic and all together, at the minimum length, from a random
        start state and in each cycle of a crossing, with an access in the first
        cycle after each reset
-     - not run yet
+     - passes (runs ``reset_each`` and ``reset_random``, sign-off bench)
    * - 7
      - A read with tag 37 is outstanding when ``mrst_n`` frees every slot. Slot
        37 is issued again after the reset, and the old response writes stale
@@ -116,7 +123,7 @@ Findings on the plan
        ``mc_rsp_valid``.
      - Run ``mrst_reads``: ``mrst_n`` alone with reads outstanding, the
        controller model dropping its queue, no stale data delivered
-     - not run yet
+     - passes (run ``mrst_reads``, sign-off bench)
    * - 8
      - The SRAM clock pins were planned 50 ps early inside a 590 +/- 50 ps
        window. With the registers at 575 ps an SRAM lands at 525 ps, outside
@@ -156,7 +163,7 @@ Findings on the plan
      - The stream pipe has no reset.
      - Run ``reset_each``: ``mrst_n`` alone during stream-bus traffic, two
        cycles of latency, no beat lost
-     - not run yet
+     - passes (run ``reset_each``, sign-off bench)
 
 
 Later findings
@@ -182,9 +189,9 @@ fixed. Each one changed the architecture and is listed here in the same way.
      - serious
      - The bank is ``(addr[2:0] + addr[10:8]) mod 8``, which adds the low
        bits of the index to the low bits of the burst number.
-     - Run ``small_multicast``, with the controller model checking the bank
-       rule on every command
-     - not run yet
+     - Run ``small_multicast`` (64-byte bundles from all ports), with the
+       controller model checking the bank rule on every command
+     - passes (run ``small_multicast``, sign-off bench)
    * - 13
      - The byte length of a bundle was lost between ingress and egress. Only
        the burst count reached the queue, so the last beat's ``tkeep`` on
@@ -193,9 +200,9 @@ fixed. Each one changed the architecture and is listed here in the same way.
      - The byte count of the last burst travels with the bundle, in
        ``enq_bytes``, in the queue entry and to ``pbm_tx_stream`` with the
        delivered beats.
-     - Runs ``workload`` and ``small_multicast``: ``tkeep`` of every last beat
-       compared with the ingress bundle
-     - not run yet
+     - Run ``drops`` (65-byte bundle): ``tkeep`` of every last beat compared
+       with the ingress bundle
+     - passes (run ``drops``, sign-off bench)
    * - 14
      - With each port's descriptors in one SRAM, the releases of a busy port
        all fell on one descriptor bank and built a backlog that nothing could
@@ -204,16 +211,18 @@ fixed. Each one changed the architecture and is listed here in the same way.
      - Each port's descriptors are spread over all four SRAMs by
        ``index[1:0]``, and ``rel_`` has a ready, so a busy bank holds the
        release back.
-     - Run ``small_multicast``: line rate held, every descriptor returned
-     - not run yet
+     - Run ``small_multicast``: releases spread over four banks, line rate
+       held, every descriptor returned
+     - passes (run ``small_multicast``, sign-off bench)
    * - 15
      - A FIFO side reset its pointer while the other side was still running,
        so the other side saw an old beat as valid.
      - serious
      - Stop and clear handshake between the sides. A pointer is cleared only
        after the peer has stopped.
-     - Runs ``reset_each`` and ``reset_random``
-     - not run yet
+     - Runs ``reset_each`` and ``reset_random``: FIFO stop and clear
+       handshake
+     - passes (runs ``reset_each`` and ``reset_random``, sign-off bench)
    * - 16
      - An enqueue reached a port whose queue-entry SRAM was full, and could
        neither wait without blocking every ingress port nor be dropped.
@@ -221,5 +230,62 @@ fixed. Each one changed the architecture and is listed here in the same way.
      - Queue entries are reserved when the header is taken, from a credit
        count of 256 per egress port. Only the ingress port whose bundle does
        not fit waits.
-     - Run ``fill_qram``
-     - not run yet
+     - Run ``fill_qram``: full queue-entry SRAM of port 3
+     - passes (run ``fill_qram``, sign-off bench)
+
+
+Found during implementation
+===========================
+
+Four more faults were found while the RTL was written and run. Each one is
+fixed in the RTL and in the Saar-PBM specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 17
+     - The bank rule counted commands, not cycles. A command whose bank one
+       of the last three commands had used waited for other commands to pass,
+       so two 128-byte bundles on one port from an idle start deadlocked.
+     - serious
+     - The rule is time based. A command accepted in cycle t closes its bank
+       for cycles t+1 to t+3, idle cycles included.
+     - Controller model checking the time-based rule in every run
+     - passes (all eleven runs, sign-off bench)
+   * - 18
+     - After ``prst_n`` the partition ended its drain while the top still
+       held slots of the port from before the drain. They were delivered
+       after the drain and taken as the start of a new bundle.
+     - serious
+     - The top reports ``egr_empty``, and the partition holds ``egr_drain``
+       until it sees ``egr_empty`` at least 4 cycles after the drain began.
+       The top takes a slot only after its read data has returned.
+     - Runs ``stall``, ``reset_each`` and ``reset_random``
+     - passes (runs ``stall``, ``reset_each`` and ``reset_random``, sign-off
+       bench)
+   * - 19
+     - With reads ahead of every write, the backlog of committed bundles ran
+       dry and line-rate ingress alone left the channel idle in some cycles,
+       992 commands per 1000 cycles.
+     - serious
+     - A write of a port whose gather buffer is full goes first, then a read,
+       then the other writes in round robin.
+     - Run ``workload``: ``FIGURE bursts_per_kcycle``
+     - passes (run ``workload``, sign-off bench),
+       ``FIGURE bursts_per_kcycle 1000``
+   * - 20
+     - A slot-count update was lost, and the slot was never freed. No data
+       check saw it, because a slot that is never freed loses no data.
+     - serious
+     - The matcher's slot-count update is fixed. ``SLOTS_USED`` (top
+       register 8) counts the allocated slots, so a leaked slot shows at the
+       end of a run.
+     - ``SLOTS_USED`` read as 0 at the end of every run
+     - passes (all eleven runs, sign-off bench)

@@ -84,6 +84,13 @@ its own clock. ``mrst_n`` is shared with the memory controller, which must be
 reset by the same signal, because the block relies on the controller dropping
 its commands and responses during the reset.
 
+The block registers ``mrst_n`` once at the top and once more in each
+partition, so its logic enters and leaves reset one or two mclk cycles after
+the pin. Connect the controller to the same pin signal, not to a delayed copy.
+A command that the block offers in the first cycle of ``mrst_n`` is dropped by
+the controller. The minimum lengths below already cover the two register
+stages.
+
 ============= ========= ====================
 reset         clock     minimum length
 ============= ========= ====================

@@ -14,7 +14,9 @@ All valid/ready interfaces follow the usual rule. A transfer happens in a
 cycle in which both valid and ready are 1, and once valid is 1 it stays 1 with
 a stable payload until the transfer. Every output of the block and of the
 partition is driven straight from a flip-flop, and every input reaches a
-flip-flop through at most a few gates.
+flip-flop through at most a few gates. The one exception is ``mc_cmd_valid``,
+which is the AND of the command register's valid flag and the registered
+``mrst_n``.
 
 
 Top ports
@@ -133,6 +135,9 @@ port                       dir width clock   edge  notes
 ``egr_data``               in  256   mclk    east
 ``egr_credit``             out 1     mclk    east  one pulse per burst of FIFO space
 ``egr_drain``              out 1     mclk    east  1 while the pclk side is stopped
+                                                   or the top is not yet empty
+``egr_empty``              in  1     mclk    east  the top holds nothing for the
+                                                   draining port
 ``qram_ce``                out 1     mclk    east  queue-entry SRAM enable
 ``qram_we``                out 1     mclk    east
 ``qram_addr``              out 8     mclk    east
@@ -167,8 +172,9 @@ A bundle is bad when any of these holds:
 * a beat other than the last has ``tkeep`` other than all ones,
 * the last beat's ``tkeep`` is zero or not contiguous from bit 0,
 * the length field differs from the number of bytes received,
-* it is longer than 256 bursts (16,384 bytes). Only its first 256 bursts are
-  written, and the rest is taken from the MAC and discarded.
+* it is longer than 256 bursts (16,384 bytes). The partition cuts it after
+  512 beats and marks it bad, and the rest is taken from the MAC and
+  discarded.
 
 The partition applies all of these rules and reports the result on
 ``ing_bad`` with the last beat. The top drops a bad bundle and a bundle with a
@@ -209,8 +215,9 @@ contract, and the testbench's controller model enforces it:
 * ``mc_cmd_addr`` is ``{index, burst}``. Descriptor i owns the bursts
   ``{i, 8'h00}`` to ``{i, 8'hFF}``.
 * The bank of a command is ``(mc_cmd_addr[2:0] + mc_cmd_addr[10:8]) mod 8``.
-  Among any four consecutive accepted commands, no two have the same bank. A
-  violation is a testbench error.
+  A command accepted in cycle t closes its bank for cycles t+1 to t+3, idle
+  cycles included, and the block sends no command to that bank in those
+  cycles. A violation is a testbench error.
 * Every read returns once on ``mc_rsp_*`` with its tag, in any order, at most
   one response per cycle and at least 8 cycles after it was accepted. There is
   no ready on the response.
@@ -237,16 +244,20 @@ These interfaces run on mclk between the partition and the top.
   One beat per transfer, as it arrived from the MAC. ``ing_first`` marks the
   header beat and ``ing_last`` the last beat. ``ing_bad`` and ``ing_bytes``
   are valid with ``ing_last``. ``ing_valid`` is 0 while the ingress FIFO's
-  mclk side is not running. The top lowers ``ing_ready`` before a header when
-  the port has no free descriptor or when the queue entries of the bundle
-  can't be reserved.
+  mclk side is not running. ``ing_ready`` comes from a flip-flop. The top
+  takes a header and then reserves the bundle's queue entries, and it holds
+  the port's next header with ``ing_ready`` 0 until that reservation is
+  granted and a free descriptor of the port is ready. A port starts at most
+  one bundle every 4 mclk cycles. ``ing_ready`` is also 0 while the port's
+  gather buffer is full.
 
 ``enq_``
   One command for each good bundle and each egress port with a nonzero mask
   byte. The partition appends the bundle to each queue in ``enq_queues``. An
   enqueue writes up to eight entries, one per cycle, so ``enq_ready`` can be 0
-  for several cycles. Entries were reserved when the header was taken, so
-  an enqueue never waits for space.
+  for several cycles. Entries are reserved before the bundle is committed,
+  so an enqueue never waits for space. An enqueue with ``enq_queues`` 0 is
+  accepted and ignored.
 
 ``rel_``
   One release for each bundle and queue, after the bundle's last burst has
@@ -254,9 +265,10 @@ These interfaces run on mclk between the partition and the top.
   can be 0 in a cycle in which the descriptor bank is busy.
 
 ``head_``
-  The bursts of the bundle being served, in order. ``head_ready`` comes from a
-  flip-flop. The partition stops requesting at 64 outstanding bursts, and
-  sends no request while ``egr_drain`` is 1.
+  The bursts of the bundle being served, in order, at most one every two
+  cycles. ``head_ready`` comes from a flip-flop. The partition stops
+  requesting at 64 outstanding bursts, and sends no request while
+  ``egr_drain`` is 1.
 
 ``egr_``
   Each delivered burst arrives as two beats on consecutive cycles, the low
@@ -264,8 +276,18 @@ These interfaces run on mclk between the partition and the top.
   the port after reset and while ``egr_drain`` is 1, and starts a burst only
   with a credit. The partition pulses ``egr_credit`` once for each burst that
   leaves its 8-beat egress FIFO. While ``egr_drain`` is 1 the partition ignores
-  ``egr_valid`` and sends no credit, and the top takes the port's pending
-  slots at once.
+  ``egr_valid`` and sends no credit. The top sends the port nothing, drops the
+  port's heads in its head register and takes the port's slots as their data
+  returns.
+
+``egr_drain`` and ``egr_empty``
+  The partition raises ``egr_drain`` when its pclk side stops. The top sets
+  ``egr_empty`` when it has seen ``egr_drain`` at 1 and holds no head, no
+  pending slot and no push in flight for the port. The partition holds
+  ``egr_drain`` at 1 until its pclk side is back in RUN and it has seen
+  ``egr_empty`` at 1 at least 4 mclk cycles after ``egr_drain`` rose, so a
+  value from before the drain can't end it. When ``egr_drain`` falls, the
+  top's credits for the port restart at 4.
 
 ``qram_``
   The partition's queue-entry SRAM (``fakeram7_256x32`` at the top). A read
@@ -307,7 +329,8 @@ A frame addressed to node 5 to 7 passes every node and leaves with ``ack`` 0
 and ``node`` reduced by 5. The master sends the next frame only after the
 previous one has come back. A node needs several rclk cycles for an access,
 because the access completes through a 4-phase handshake into mclk. A frame
-that reaches a node while it is busy may be lost.
+that reaches its node while the node is busy is not taken. It is passed on
+with ``node`` 0 and can be taken by the next node.
 
 The registers are in the mclk domain and are reset by ``mrst_n``. While
 ``mrst_n`` is low an access waits, and it completes after ``mrst_n`` is
@@ -328,7 +351,9 @@ addr name             access meaning
                              ones closed by a reset
 4    ``TX_BUNDLES``   RO     bundles delivered completely to the egress FIFO,
                              counted at the last burst, once per queue
-5    ``QUEUE_FILL``   RO     queue entries in use, 0 to 256
+5    ``QUEUE_FILL``   RO     queue entries in use, 0 to 256, counted from
+                             enqueue until release, which matches the
+                             credits that the top holds for the port
 ==== ================ ====== ==================================================
 
 Top registers (node 4)
@@ -344,7 +369,11 @@ addr name             access meaning
 4    ``READS``        RO     read commands accepted by the controller
 5    ``JOINS``        RO     heads joined to an existing read
 6    ``DROPS``        RO     bundles dropped (bad or zero mask)
-7    ``DESC_USED``    RO     descriptors allocated, 0 to 1024
+7    ``DESC_USED``    RO     descriptors allocated, 0 to 1024, not counting
+                             the one descriptor of each port that is held
+                             ready for its next header
+8    ``SLOTS_USED``   RO     return slots allocated, 0 to 512, and 0 when the
+                             traffic has drained
 ==== ================ ====== ==================================================
 
 
@@ -370,6 +399,11 @@ length: 32 mclk cycles for ``mrst_n``, 16 pclk cycles for ``prstN_n`` and 8
 rclk cycles for ``rrst_n``. The derivation is in the Saar-PBM specification,
 section Resets.
 
+``mrst_n`` is registered once at the top and once more in each partition, so
+the top logic enters and leaves reset one mclk cycle after the pin and the
+partition logic two cycles after it. The ports show no transfer while the
+logic behind them is in reset.
+
 =================== ============================================================
 port                behaviour during and after a reset
 =================== ============================================================
@@ -380,20 +414,25 @@ port                behaviour during and after a reset
 ``macN_tx_*``       ``tvalid`` 0 during ``prstN_n``. An open bundle is cut
                     without ``tlast``. After ``mrst_n`` an open bundle gets the
                     closing beat
-``mc_cmd_valid``    0 during ``mrst_n``
+``mc_cmd_valid``    0 from the second cycle of ``mrst_n`` until the top logic
+                    has left reset. A command offered in the first cycle is
+                    dropped by the controller, which is reset too
 ``mc_rsp_*``        ignored during ``mrst_n``
 ``rring_out_*``     ``valid`` 0 during ``rrst_n``. Frames that arrive during
                     ``rrst_n`` are ignored
 ``sbus_out_*``      not affected by any reset
-``ing_valid``,      0 during ``mrst_n``
+``ing_valid``,      0 while the partition's mclk logic is in reset
 ``rel_valid``,
 ``head_valid``
-``enq_ready``       0 during ``mrst_n``
+``enq_ready``       0 while the partition's mclk logic is in reset
 ``egr_drain``       1 while the port's pclk side is stopped, from a
-                    ``prst_n`` or from the handshake that follows ``mrst_n``
+                    ``prst_n`` or from the handshake that follows ``mrst_n``,
+                    and until the top reports ``egr_empty``
+``egr_empty``       0 while the top logic is in reset
 =================== ============================================================
 
-After ``prstN_n``, the first beat that the MAC offers is taken as a header.
+After ``prstN_n``, the first beat that the MAC offers is taken as a header,
+because the MAC shares the reset.
 After ``mrst_n`` alone, ``pbm_rx_stream`` discards the rest of a bundle that was
 open when the reset began and takes the next beat after its ``tlast`` as a
 header.
@@ -453,12 +492,15 @@ Response write and fan-out read of     The response write goes first. The
 one return-buffer bank                 fan-out reads a slot in the other bank or
                                        waits a cycle. A slot is read only after
                                        its response has been written.
-Two ports start bundles when the       One takes its header, and the other waits
-descriptors or queue entries cover     with ``ing_ready`` 0 before its header.
-only one                               Which one goes first is free. Credits are
-                                       never counted twice, and ports whose
-                                       bundles fit keep running.
-A queue-entry SRAM is full             Only the ingress ports whose next bundle
+Two ports start bundles when the       Both take their headers. One
+queue entries cover only one           reservation is granted, and the other
+                                       bundle is written but waits for its
+                                       reservation before it is committed, while
+                                       its port holds its next header. Which one
+                                       goes first is free. Credits are never
+                                       counted twice, and ports whose bundles
+                                       fit keep running.
+A queue-entry SRAM is full             Only the ingress ports whose bundle
                                        subscribes to that port wait.
 A command accepted in the first cycle  The controller drops it, because it is
 of ``mrst_n``                          reset too.
@@ -470,6 +512,9 @@ of ``mrst_n``                          reset too.
                                        drained while ``egr_drain`` is 1, and
                                        each is either released without delivery
                                        or delivered whole after the reset.
+                                       Slots with reads outstanding are taken
+                                       when their data returns, before
+                                       ``egr_drain`` falls.
 ``mrst_n`` during an ingress bundle    The bundle is lost, and the partition
                                        discards its remaining beats.
 ``mrst_n`` during an egress bundle     The bundle gets the closing beat.

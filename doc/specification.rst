@@ -16,10 +16,11 @@ The block is built in ASAP7 as a hierarchy of two levels. The partition
 The ports, the bundle format and the registers are defined in the Saar-PBM
 interface, which you need beside this document.
 
-The figures in this document are plan estimates. The cell counts, the
-utilization and the outline are re-derived from the first synthesis. The SRAMs
-have typical-corner views only, so the figures that rest on SRAM timing or
-power are estimates as well. None of the figures comes from a run yet.
+The physical figures in this document (cell counts, utilization, outline,
+clock trees and power) are estimates and are derived again from the first
+synthesis. The SRAMs have typical-corner views only, so the figures that rest
+on SRAM timing or power are estimates as well. The throughput figures come from
+runs of the sign-off testbench, and each one names its run.
 
 
 Data flow
@@ -30,10 +31,11 @@ A bundle moves through the block in these steps:
 1. ``pbm_rx_stream`` (pclk) takes 256-bit beats from the MAC, checks the
    bundle rules and passes each beat with its last and bad flags into the
    ingress ``pbm_async_fifo``.
-2. At the top, ``pbm_desc_mgr`` receives the beats on ``ing_``. At the
-   header beat it allocates a descriptor of the ingress port and reserves one
-   queue entry for each subscribing queue. It gathers pairs of beats into
-   512-bit bursts and offers them to ``pbm_scheduler`` as writes.
+2. At the top, ``pbm_desc_mgr`` receives the beats on ``ing_``. The header
+   beat takes the descriptor that is held ready for the ingress port, and the
+   descriptor manager then reserves one queue entry for each subscribing
+   queue. It gathers pairs of beats into 512-bit bursts and offers them to
+   ``pbm_scheduler`` as writes.
 3. When the controller has accepted all writes of the bundle, the bundle is
    committed. A good bundle gets its descriptor word and one enqueue command
    for each egress port that subscribes. A bad bundle, or one with a zero
@@ -43,7 +45,8 @@ A bundle moves through the block in these steps:
    queues, and requests the bundle's bursts in order on ``head_``.
 5. ``pbm_matcher`` compares the front head of each port with a window of
    recent reads. A matching head joins the read that is already under way. At
-   most one other head per cycle becomes a new read, with a return slot of its own.
+   most one other head per cycle becomes a new read, with a return slot of its
+   own, and waits in a two-entry read queue.
 6. ``pbm_scheduler`` sends reads and writes to the memory controller, one per
    cycle, under the controller's bank rule.
 7. Responses are written into ``pbm_return_buffer`` by tag. ``pbm_fanout``
@@ -72,10 +75,18 @@ channel. Unicast traffic at line rate needs the same again for reads, which
 offers 1.61 times the channel's capacity, so the channel saturates and ingress
 is held back. The
 sustained workload measures this limit, and its target is one command
-accepted in each mclk cycle (1000 per 1000 cycles).
+accepted in each mclk cycle (1000 per 1000 cycles). The ``workload`` run
+measures 1000 (``FIGURE bursts_per_kcycle``). Under saturation the egress
+ports share the reads that are left after the writes, as described in
+Command order.
 
 With all four ports on the same flows, each burst should be read once, so
-reads per 1000 written bursts must stay at or below 1000.
+reads per 1000 written bursts must stay at or below 1000. The ``multicast``
+run measures 1000 (``FIGURE reads_per_kburst``).
+
+A port starts at most one bundle every 4 mclk cycles. A 64-byte bundle takes
+4.97 ns at line rate, so 64-byte bundles hold line rate. Bundles of one beat
+(32 bytes or less) arrive every 2.48 ns and do not.
 
 Units
 -----
@@ -91,11 +102,16 @@ unit                   level     clock  job
 ``pbm_tx_stream``      partition pclk   AXI4-Stream egress, closing beat after
                                         ``mrst_n``
 ``pbm_port_regs``      partition mclk   ID, scratch and counters
-``pbm_desc_mgr``       top       mclk   gather, descriptor allocation, queue-entry
+``pbm_desc_mgr``       top       mclk   descriptor allocation, queue-entry
                                         credits, commit, drop, reference counts
+``pbm_gather``         top       mclk   one for each port in ``pbm_desc_mgr``,
+                                        gather buffer and bundle records
+``pbm_refcount``       top       mclk   one for each descriptor bank in
+                                        ``pbm_desc_mgr``, reference-count cache
 ``pbm_matcher``        top       mclk   head registers, window, joins, new reads,
-                                        slot counts
-``pbm_scheduler``      top       mclk   command register, bank rule
+                                        read queue, slot counts, ``egr_empty``
+``pbm_scheduler``      top       mclk   command register, command order, bank
+                                        rule
 ``pbm_return_buffer``  top       mclk   512 slots in two banks
 ``pbm_fanout``         top       mclk   per-port slot lists, delivery, credits
 ``pbm_stream_pipe``    top       mclk   neighbour's stream bus, two stages, no reset
@@ -138,16 +154,25 @@ bits         descriptor word (64 bits)
 The reference count starts at the number of subscribing queues (the popcount
 of the mask). Each release takes one off, and the descriptor is freed at zero.
 Releases are merged in a reference-count cache of flip-flops in front of the
-descriptor SRAMs, so that each bank is accessed at most once per cycle and no
-update is lost. When a bank is busy, ``rel_ready`` goes low for that cycle.
+descriptor SRAMs, 4 entries for each bank, so that each bank is accessed at
+most once per cycle and no update is lost. When a bank is busy, ``rel_ready``
+goes low for that cycle.
 
 Each partition keeps its queues in a 256-entry queue-entry SRAM at the
 top. The entry is 32 bits: ``[9:0]`` index, ``[17:10]`` link, ``[25:18]``
 length in bursts minus 1, ``[31:26]`` last-burst bytes. ``pbm_desc_mgr``
 keeps a credit count of 256 for each egress port and reserves one entry for
-each subscribing queue when it takes the header. A bundle whose reservation
-does not fit waits before its header is taken, and only that ingress port
-is held. The enqueue therefore does not wait for space.
+each subscribing queue of a bundle. The credit of an entry returns with its
+release.
+
+``ing_ready`` comes from a flip-flop, so the header is taken before its
+queue entries are counted. The reservation is made a few cycles later, and
+the port then holds its next header until that reservation is granted. The
+beats of a bundle whose entries don't fit are still taken and written, but
+the bundle is committed only after its reservation. Only that ingress port
+waits, and the enqueue never waits for space. A port also holds its header
+until a free descriptor of its own is ready. One such descriptor is kept ready
+for each port, so a header doesn't wait for the search of the free map.
 
 Controller banks
 ----------------
@@ -155,9 +180,31 @@ Controller banks
 The controller's bank of a command is ``(addr[2:0] + addr[10:8]) mod 8``, the
 low bits of the burst number plus the low bits of the index. Consecutive
 bursts of one bundle walk through all eight banks, and short bundles of
-different descriptors start in different banks. Among any four consecutive
-accepted commands no two may use the same bank. ``pbm_scheduler`` does not load
-a command that would break this rule.
+different descriptors start in different banks.
+
+A command accepted in cycle t closes its bank for cycles t+1 to t+3, and idle
+cycles count. At one command per cycle no two of any four consecutive
+commands share a bank. ``pbm_scheduler`` keeps the banks of the commands
+accepted in the last two cycles and of its command register closed to the
+next command it loads. A loaded command is accepted one cycle later at the
+earliest, so these three banks cover the rule without a path from
+``mc_cmd_ready``.
+
+Command order
+-------------
+
+When its command register is empty or accepted, ``pbm_scheduler`` loads one
+command whose bank is open, in this order:
+
+1. a write of a port whose gather buffer holds two full bursts,
+2. a read, either of the two in the matcher's read queue, the older one
+   first,
+3. any other write, round robin over the ports.
+
+Putting reads ahead of every write emptied the backlog of committed bundles,
+after which line-rate ingress alone left the channel idle in some cycles (992
+commands per 1000 cycles). A write goes first only when its port's gather
+buffer is full, so ingress keeps line rate and the backlog does not run dry.
 
 
 Matching and return slots
@@ -172,6 +219,12 @@ it does the following:
   available) is picked as a new read, gets a slot and enters the window in the
   same cycle,
 * a head leaves its register in the cycle that it is joined or picked.
+
+A picked read waits in a two-entry read queue until the scheduler takes it,
+and no head is picked while both entries are full. A pick avoids the banks
+that are closed in the scheduler and the bank of the read that waits ahead of
+it, or the banks of the waiting writes when no read waits. A head joins a slot
+only while the slot's count is 3 or less. Otherwise it waits.
 
 A read enters the window before the controller accepts it, so a matched burst
 does not go out as a second read. The window holds ``WINDOW_DEPTH`` entries
@@ -210,6 +263,10 @@ the read pointer's synchronizer back into mclk. That is about 10 mclk and 5
 pclk cycles, or 20 to 22 ns. Four credits cover 4 x 4.97 = 19.9 ns of line
 rate, so a port whose queues stay full may run at about 90 to 100% of
 its line rate. The channel, not this loop, limits the sustained workload.
+
+The fan-out reads one slot per cycle from the return buffer, and only a slot
+whose data has returned. A port takes a slot at most every three cycles,
+which is 0.33 bursts per cycle against the 0.201 that a port needs.
 
 The ingress FIFO needs no credits. Its pointer round trip is 1 pclk + 3 mclk +
 1 mclk + 3 pclk, about 13.9 ns or 5.6 pclk cycles, which 8 entries cover.
@@ -256,6 +313,11 @@ travels through ``pbm_sync``. No port accepts a transfer while the logic
 behind it is in reset. The Saar-PBM interface, section Resets at the ports,
 gives the behaviour of each port.
 
+``mrst_n`` is registered once at the top and once more in each partition
+before it fans out. The 450 ps budget of the pin leaves no room for a tree to
+every mclk register of the block. The top logic therefore enters and leaves reset one
+mclk cycle after the pin, and the partition logic two cycles after it.
+
 FIFO stop and clear handshake
 -----------------------------
 
@@ -291,13 +353,19 @@ The mclk side of the ingress FIFO leaves RUN because of the peer, and if a
 bundle is open on ``ing_`` it closes it with one beat that has last and bad
 set. The top drops that bundle and returns its descriptor and its
 reservations. ``egr_drain`` is 1 while the egress FIFO's mclk side is out of
-RUN. The top then takes the port's pending slots at once and sends it nothing,
-and the queue manager releases all queued bundles and outstanding
-requests without delivery, at full rate. When ``egr_drain`` falls, delivery
-resumes at the start of a bundle, and the bundle whose drain had begun is
-released without delivery. After the reset, the first beat that the MAC
-offers is taken as a header. The other ports, the top and the ring keep
-running.
+RUN. The queue manager then releases all queued bundles and outstanding
+requests without delivery, at full rate, and sends no ``head_`` request. The
+top sends the port nothing. It drops the port's heads in its head register and
+takes the port's slots as their data returns, so a slot is never freed while
+its read is outstanding. When the port has no head and no pending slot left,
+the top sets ``egr_empty``. The partition holds ``egr_drain`` at 1 until its
+pclk side is back in RUN and it has seen ``egr_empty`` at 1 at least 4 mclk
+cycles after ``egr_drain`` rose, so a value from before the drain can't end
+it. When ``egr_drain`` falls, the credits restart at 4, delivery resumes at
+the start of a bundle, and the bundle whose drain had begun is released
+without delivery. The MAC shares ``prst_n``, so the first beat that it offers
+after the reset is taken as a header. The other ports, the top and the ring
+keep running.
 
 ``mrst_n`` alone resets the mclk logic of both levels: descriptors, queues,
 window, slots, gather buffers and registers. The memory controller is reset by
@@ -356,7 +424,8 @@ reset       own clock  slowest partner          round trip        minimum
 =========== ========== ======================== ================= ===========
 
 The minimum lengths are 32 ns, 39.7 ns and 80 ns, at least 1.6 times the round
-trip. The margin also covers a register stage on each reset input. The
+trip. The margin also covers the two register stages of ``mrst_n`` and a
+register stage on each other reset input. The
 ``mrst_n`` length does not have to cover rclk, because a register access in
 progress simply waits for the mclk side.
 
@@ -628,21 +697,23 @@ The matcher, fan-out and descriptor manager keep these rules:
 * Each queue receives each bundle it subscribes to exactly once, with its
   bursts in order.
 * A tag is issued again only after its slot is freed, so outstanding tags are
-  unique.
+  unique. A slot is taken only after its read data has returned, during a
+  drain as well.
 
 Two Murphi models check ownership, data, order and deadlock at the smallest
-size at which requests collide (``make model``). One models the messages
-between the units, the other the matcher and fan-out pipeline cycle by cycle.
-Their results and counterexamples are recorded with the design review.
+size at which requests collide. One models the messages between the units,
+the other the matcher and fan-out pipeline cycle by cycle. They are not part
+of the build targets yet, and no result of them is recorded.
 
 
 Verification runs
 =================
 
 The self-checking top-level testbench is written from this specification and
-the interface by a different author than the RTL. The Python reference model
-gives the expected output. The bench's memory-controller model enforces the
-controller contract and reports a broken bank rule as an error.
+the interface. It records every bundle that it sends and checks each delivered
+copy byte for byte, its order within its flow and the number of copies. The
+bench's memory-controller model enforces the controller contract and reports
+a broken bank rule as an error.
 
 =================== ===========================================================
 run                 content
@@ -658,9 +729,11 @@ run                 content
 ``drops``           a bad 47-beat bundle at line rate, a zero-mask bundle and a
                     257-burst bundle, then normal traffic
 ``small_multicast`` 64-byte bundles subscribed by all ports, at line rate on
-                    one port
+                    one port, then short bundles from all ports
 ``stall``           one MAC stalled for 20,000 mclk cycles, then a pclk reset,
-                    while the other three run at line rate
+                    while the other three offer 60% of line rate each (three
+                    unicast ports at line rate would need 1.2 commands per
+                    cycle)
 ``reset_each``      each reset alone in mid-traffic at its minimum length, with
                     an access in the first cycle after it, and stream-bus
                     traffic during ``mrst_n``
@@ -673,6 +746,10 @@ run                 content
                     keep running
 =================== ===========================================================
 
-Each run stays within 40 seconds, checks the delivered bytes against the
-reference model and checks at the end that all descriptors have been
-returned.
+Each run must finish within 40 seconds. At the end of every run the bench
+lets the traffic drain and checks that ``DESC_USED``, ``SLOTS_USED`` and each port's
+``QUEUE_FILL`` read 0 and that no egress bundle is left open.
+
+From the first commit that passes all eleven runs, the runs print
+``FIGURE bursts_per_kcycle 1000`` and ``FIGURE reads_per_kburst 1000``. The
+result for each finding is listed in the Saar-PBM design review.

@@ -478,8 +478,9 @@ module saar_pbm_tb;
     end
   endtask
 
+  // A read frame carries a pattern in its data field, which a node must ignore.
   task automatic ring_read(input int node, input int addr, output bit [31:0] data);
-    ring_access(node, 0, addr, 32'h0, data);
+    ring_access(node, 0, addr, 32'h0f0f_0f0f, data);
   endtask
 
   task automatic ring_write(input int node, input int addr, input bit [31:0] data);
@@ -1184,6 +1185,8 @@ module saar_pbm_tb;
       ring_write(node, 1, 32'ha5a5_0000 | (node << 8) | node);
     for (int node = 0; node < 5; node++)
       check_reg(node, 1, "SCRATCH", 32'ha5a5_0000 | (node << 8) | node);
+    for (int node = 0; node < 5; node++)
+      check_reg(node, 1, "SCRATCH after a read", 32'ha5a5_0000 | (node << 8) | node);
     ring_write(4, 1, 32'hffff_ffff);
     check_reg(4, 1, "SCRATCH", 32'hffff_ffff);
 

@@ -22,7 +22,7 @@ which is the AND of the command register's valid flag and the registered
 Top ports
 =========
 
-The top has one parameter, ``WINDOW_DEPTH`` (16, allowed 8 to 32). N is 0 to
+The top has one parameter, ``WINDOW_DEPTH`` (8, allowed 8 to 32). N is 0 to
 3 in the MAC and pclk names.
 
 ========================== === ===== ======= ===== ==================================

@@ -227,12 +227,14 @@ it, or the banks of the waiting writes when no read waits. A head joins a slot
 only while the slot's count is 3 or less. Otherwise it waits.
 
 A read enters the window before the controller accepts it, so a matched burst
-does not go out as a second read. The window holds ``WINDOW_DEPTH`` entries
-(16 planned, 8 to 32 allowed after trial synthesis), each ``{valid, addr,
-slot}``. A new entry overwrites the oldest, and an entry is cleared when its
-slot is freed. At one pick per cycle an entry stays in the window for 16
-picks, so ports on the same flow share reads as long as they drift apart by
-fewer than about 16 new reads.
+does not go out as a second read. The window holds ``WINDOW_DEPTH`` entries,
+each ``{valid, addr, slot}``. The plan was 16, with 8 to 32 allowed after
+trial synthesis. The first synthesis gave about 220,000 cells in all against
+the 118,000 planned, so the window is set to 8, the value nearest that size.
+A new entry overwrites the oldest, and an entry is cleared when its slot is
+freed. At one pick per cycle an entry stays in the window for 8 picks, so
+ports on the same flow share reads as long as they drift apart by fewer than
+about 8 new reads. The multicast run still reads each burst once at this depth.
 
 Each slot has a subscriber count. In one cycle it becomes count + joins -
 takes, and the slot and its window entry are freed only when the result is

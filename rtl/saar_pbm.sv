@@ -1,6 +1,6 @@
 // Saar-PBM top level
 module saar_pbm #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 8
 ) (
   input  logic         mclk,
   input  logic         mrst_n,

@@ -1162,7 +1162,7 @@ module saar_pbm_tb;
     for (int node = 0; node < 4; node++)
       check_reg(node, 0, "ID", 32'h5042_4d50);
     check_reg(4, 0, "ID", 32'h5042_4d54);
-    check_reg(4, 2, "WINDOW_DEPTH", 16);
+    check_reg(4, 2, "WINDOW_DEPTH", 8);
 
     // counters against the bench's counts
     for (int node = 0; node < 4; node++) begin

@@ -105,6 +105,8 @@ module pbm_matcher #(
   logic [W-1:0]      win_release;
   logic              release_valid;
   logic [8:0]        release_slot;
+  logic              free_valid;
+  logic [8:0]        free_slot;
   logic              evict_next;
 
   function automatic logic [7:0] bank_of(input logic [2:0] burst, input logic [2:0] index);
@@ -310,6 +312,17 @@ module pbm_matcher #(
     assign spare_first[b] = {bank_first[b], 1'(b)};
   end
 
+  // Return a released slot to the free map a cycle later, off the match and take paths.
+  // Its window entry is cleared in the release cycle, so nothing can join it meanwhile.
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= release_valid;
+    end
+    free_slot <= release_slot;
+  end
+
   // free slots and prefetch
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
@@ -328,8 +341,8 @@ module pbm_matcher #(
           spare_valid[b] <= 1'b0;
         end
       end
-      if (release_valid) begin
-        slot_free[release_slot] <= 1'b1;
+      if (free_valid) begin
+        slot_free[free_slot] <= 1'b1;
       end
       if (pick) begin
         spare_turn <= !alloc_bank;

@@ -1,0 +1,239 @@
+# Saar-PBM physical flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+NUM_CORES ?= 4
+
+BUILD := $(CURDIR)/build
+PORT := $(BUILD)/pbm_port
+TOP := $(BUILD)/saar_pbm
+TOP_RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+PORT_RTL_FILES ?= $(foreach unit,pbm_sync pbm_clock_gate pbm_async_fifo pbm_rx_stream pbm_tx_stream \
+  pbm_queue_mgr pbm_ring_node pbm_port_regs pbm_port,$(CURDIR)/rtl/$(unit).sv)
+CONSTRAINTS ?= $(CURDIR)/constraints
+SDC_FILES = $(sort $(wildcard $(CONSTRAINTS)/*.sdc))
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, so every flavor of it is kept out.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL
+
+# Global placement targets
+PORT_PLACE_DENSITY := 0.70
+TOP_PLACE_DENSITY := 0.65
+
+COMMON_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PBM_CONSTRAINTS_DIR=$(CONSTRAINTS) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" PORT_VIEWS=$(PORT)
+PORT_ENV = $(COMMON_ENV) DESIGN=pbm_port BUILD_DIR=$(PORT) \
+  SDC_FILE=$(CONSTRAINTS)/pbm_port.flow.sdc PLACE_DENSITY=$(PORT_PLACE_DENSITY)
+TOP_ENV = $(COMMON_ENV) DESIGN=saar_pbm BUILD_DIR=$(TOP) \
+  SDC_FILE=$(CONSTRAINTS)/saar_pbm.flow.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+
+COMMON_TCL := flow/common.tcl
+
+.PHONY: all synth-port scan-port floorplan-port place-port-gpl place-port abstract-port \
+  synth-top scan-top floorplan-top place-top-gpl place-top check-floorplan clean-port clean-top FORCE
+
+all: place-port abstract-port place-top check-floorplan
+
+synth-port: $(PORT)/1_synth.v
+scan-port: $(PORT)/1_scan.odb
+floorplan-port: $(PORT)/2_pdn.odb
+place-port-gpl: $(PORT)/3_gpl.odb
+place-port: $(PORT)/3_place.odb $(PORT)/3_place.png
+abstract-port: $(PORT)/pbm_port.lef $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_TT.lib
+
+synth-top: $(TOP)/1_synth.v
+scan-top: $(TOP)/1_scan.odb
+floorplan-top: $(TOP)/2_pdn.odb
+place-top-gpl: $(TOP)/3_gpl.odb
+place-top: $(TOP)/3_place.odb $(TOP)/3_place.png
+
+# Record the content of a stage's inputs
+# The file is rewritten only when a hash or setting changes, so a stage reruns on new content, never on a new date.
+define record_inputs
+	@mkdir -p $(dir $@)
+	@{ md5sum $(filter-out FORCE,$^); echo "settings: $(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+endef
+
+# Run one OpenROAD stage with its log
+define openroad_stage
+	@mkdir -p $(dir $@)logs
+	$(1) openroad -threads $(NUM_CORES) -no_init -exit $(2) 2>&1 | tee $(dir $@)logs/$(3).log
+endef
+
+# Fail on a constraint that matched nothing
+define check_constraint_log
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(dir $@)logs/$(1).log; then \
+	  echo "a constraint matches nothing"; exit 1; fi
+endef
+
+# Synthesize with the stock flow and keep its netlist
+# Arguments: build folder, design, RTL files.
+define orfs_synthesis
+	@mkdir -p $(1)/logs
+	rm -rf $(1)/orfs
+	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(1)/orfs NUM_CORES=$(NUM_CORES) \
+	  RTL_FILES="$(3)" SYNTH_SDC=$(CONSTRAINTS)/$(2).flow.sdc PBM_CONSTRAINTS_DIR=$(CONSTRAINTS) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $(1)/orfs/results/asap7/$(2)/base/1_2_yosys.v 2>&1 | tee $(1)/logs/1_synth.log
+	cp $(1)/orfs/results/asap7/$(2)/base/1_2_yosys.v $(1)/1_synth.v
+	cp $(1)/orfs/reports/asap7/$(2)/base/synth_stat.txt $(1)/1_synth_stat.txt
+endef
+
+# Partition stages
+$(PORT)/stamps/synth.md5: $(PORT_RTL_FILES) flow/pbm_port/config.mk $(SDC_FILES) FORCE
+	$(call record_inputs,$(DONT_USE_CELLS) $(NUM_CORES))
+$(PORT)/1_synth.v: $(PORT)/stamps/synth.md5
+	$(call orfs_synthesis,$(PORT),pbm_port,$(PORT_RTL_FILES))
+
+$(PORT)/stamps/scan.md5: $(PORT)/1_synth.v flow/scan_swap.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,)
+$(PORT)/1_scan.odb: $(PORT)/stamps/scan.md5
+	$(call openroad_stage,$(PORT_ENV),flow/scan_swap.tcl,1_scan)
+
+$(PORT)/stamps/floorplan.md5: $(PORT)/1_scan.odb flow/pbm_port/floorplan.tcl flow/pins.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,)
+$(PORT)/2_floorplan.odb: $(PORT)/stamps/floorplan.md5
+	$(call openroad_stage,$(PORT_ENV),flow/pbm_port/floorplan.tcl,2_floorplan)
+
+$(PORT)/stamps/pdn.md5: $(PORT)/2_floorplan.odb flow/pbm_port/pdn.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,)
+$(PORT)/2_pdn.odb: $(PORT)/stamps/pdn.md5
+	$(call openroad_stage,$(PORT_ENV),flow/pbm_port/pdn.tcl,2_pdn)
+
+$(PORT)/stamps/gpl.md5: $(PORT)/2_pdn.odb flow/place_global.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,$(PORT_PLACE_DENSITY))
+$(PORT)/3_gpl.odb: $(PORT)/stamps/gpl.md5
+	$(call openroad_stage,$(PORT_ENV),flow/place_global.tcl,3_gpl)
+	$(call check_constraint_log,3_gpl)
+
+$(PORT)/stamps/place.md5: $(PORT)/3_gpl.odb flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(PORT)/3_place.odb: $(PORT)/stamps/place.md5
+	$(call openroad_stage,$(PORT_ENV),flow/place_detail.tcl,3_place)
+$(PORT)/3_place.def: $(PORT)/3_place.odb
+
+$(PORT)/stamps/image.md5: $(PORT)/3_place.def flow/layout_image.py FORCE
+	$(call record_inputs,)
+$(PORT)/3_place.png: $(PORT)/stamps/image.md5
+	$(PORT_ENV) $(PYTHON_EXE) flow/layout_image.py $(PORT)/3_place.def $@
+
+# Write the partition's views, one corner a session
+# They come from the functional constraints, since test_clk on every root would relate each input to
+# every clock pin of the model, and without set_driving_cell, whose delay would enter every arc.
+ABSTRACT_SDC := $(PORT)/abstract_sdc/pbm_port.func.sdc
+$(PORT)/stamps/abstract.md5: $(PORT)/3_place.odb flow/write_abstract.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,$(ABSTRACT_SDC))
+$(PORT)/pbm_port.lef: $(PORT)/stamps/abstract.md5
+	@mkdir -p $(PORT)/abstract_sdc
+	cp $(SDC_FILES) $(PORT)/abstract_sdc/
+	grep -v set_driving_cell $(CONSTRAINTS)/electrical.sdc > $(PORT)/abstract_sdc/electrical.sdc
+	$(call openroad_stage,$(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) CORNER=SS,flow/write_abstract.tcl,abstract_SS)
+	$(call openroad_stage,$(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) CORNER=FF,flow/write_abstract.tcl,abstract_FF)
+	$(call openroad_stage,$(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) CORNER=TT,flow/write_abstract.tcl,abstract_TT)
+$(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_TT.lib: $(PORT)/pbm_port.lef
+
+# Top stages
+$(TOP)/stamps/synth.md5: $(TOP_RTL_FILES) flow/saar_pbm/config.mk $(SDC_FILES) FORCE
+	$(call record_inputs,$(DONT_USE_CELLS) $(NUM_CORES))
+$(TOP)/1_synth.v: $(TOP)/stamps/synth.md5
+	$(call orfs_synthesis,$(TOP),saar_pbm,$(TOP_RTL_FILES))
+
+$(TOP)/stamps/scan.md5: $(TOP)/1_synth.v $(PORT)/pbm_port.lef flow/scan_swap.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,)
+$(TOP)/1_scan.odb: $(TOP)/stamps/scan.md5
+	$(call openroad_stage,$(TOP_ENV),flow/scan_swap.tcl,1_scan)
+
+$(TOP)/stamps/floorplan.md5: $(TOP)/1_scan.odb flow/saar_pbm/floorplan.tcl flow/pins.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,)
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan.md5
+	$(call openroad_stage,$(TOP_ENV),flow/saar_pbm/floorplan.tcl,2_floorplan)
+
+$(TOP)/stamps/pdn.md5: $(TOP)/2_floorplan.odb flow/saar_pbm/pdn.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,)
+$(TOP)/2_pdn.odb: $(TOP)/stamps/pdn.md5
+	$(call openroad_stage,$(TOP_ENV),flow/saar_pbm/pdn.tcl,2_pdn)
+
+$(TOP)/stamps/gpl.md5: $(TOP)/2_pdn.odb $(PORT)/pbm_port_SS.lib flow/place_global.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,$(TOP_PLACE_DENSITY))
+$(TOP)/3_gpl.odb: $(TOP)/stamps/gpl.md5
+	$(call openroad_stage,$(TOP_ENV),flow/place_global.tcl,3_gpl)
+	$(call check_constraint_log,3_gpl)
+
+$(TOP)/stamps/place.md5: $(TOP)/3_gpl.odb $(PORT)/pbm_port_SS.lib flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(TOP)/3_place.odb: $(TOP)/stamps/place.md5
+	$(call openroad_stage,$(TOP_ENV),flow/place_detail.tcl,3_place)
+$(TOP)/3_place.def: $(TOP)/3_place.odb
+
+$(TOP)/stamps/image.md5: $(TOP)/3_place.def flow/layout_image.py FORCE
+	$(call record_inputs,)
+$(TOP)/3_place.png: $(TOP)/stamps/image.md5
+	$(TOP_ENV) $(PYTHON_EXE) flow/layout_image.py $(TOP)/3_place.def $@
+
+# Hold both placed levels to the floorplan targets
+check-floorplan: $(PORT)/3_place.odb $(TOP)/3_place.odb
+	$(COMMON_ENV) PORT_DB=$(PORT)/3_place.odb TOP_DB=$(TOP)/3_place.odb \
+	  openroad -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+
+clean-port:
+	rm -rf $(PORT)
+
+clean-top:
+	rm -rf $(TOP)
+
+# Verification, models and continuous integration
+
+CI_CORES ?= 8
+SIGNOFF_OUT := $(BUILD)/signoff
+MODEL_BUILD := $(BUILD)/model
+MODEL_MURPHI := pbm_messages pbm_pipeline
+
+.PHONY: bench ci check-floorplan-ci model
+
+# Testbench runs of both levels
+bench:
+	signoff run signoff/saar_pbm.toml --only lock,design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.bench
+	signoff run signoff/pbm_port.toml --only lock,design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.bench
+
+# Hold the partition after global placement and the top floorplan to their targets
+check-floorplan-ci: $(PORT)/3_gpl.odb $(TOP)/2_pdn.odb
+	$(COMMON_ENV) PORT_DB=$(PORT)/3_gpl.odb TOP_DB=$(TOP)/2_pdn.odb \
+	  openroad -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan_ci.log
+
+# Landing checks
+ci:
+	signoff run signoff/saar_pbm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.ci
+	signoff run signoff/pbm_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.ci
+	$(MAKE) place-port-gpl
+	signoff run signoff/pbm_port.toml --early $(PORT)/3_gpl.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.early
+	$(MAKE) abstract-port floorplan-top
+	signoff run signoff/saar_pbm.toml --early $(TOP)/2_pdn.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.early
+	$(MAKE) check-floorplan-ci
+
+# Murphi protocol models and the reference model's own cases, outside CI
+model:
+	command -v rumur >/dev/null || apt-get install -y rumur
+	mkdir -p $(MODEL_BUILD)
+	python3 model/test_model.py
+	python3 model/pbm_model.py multicast
+	python3 model/pbm_model.py bus
+	for name in $(MODEL_MURPHI); do \
+	  rumur --threads 2 model/murphi/$$name.m --output $(MODEL_BUILD)/$$name.c || exit 1; \
+	  cc -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
+	  echo "checking $$name"; \
+	  if ! timeout 300 $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then tail -40 $(MODEL_BUILD)/$$name.log; exit 1; fi; \
+	  grep -q "No error found" $(MODEL_BUILD)/$$name.log || exit 1; \
+	  grep "states," $(MODEL_BUILD)/$$name.log; \
+	done
+
+FORCE:

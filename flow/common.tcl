@@ -1,0 +1,93 @@
+# Shared stage setup
+
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set port_views $::env(PORT_VIEWS)
+
+# Corner views of the three threshold flavors
+proc cell_libraries {corner} {
+  global platform
+  set libraries {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {kind stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      set base $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_${stamp}.lib
+      lappend libraries [lindex [glob $base $base.gz] 0]
+    }
+  }
+  return $libraries
+}
+
+# Read the Liberty views of one corner
+proc read_corner_libraries {corner} {
+  global platform design port_views
+  source $platform/liberty_suppressions.tcl
+  foreach library [cell_libraries $corner] {
+    read_liberty $library
+  }
+  if {$design eq "saar_pbm"} {
+    foreach sram {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
+      read_liberty $platform/lib/NLDM/$sram.lib
+    }
+    read_liberty $port_views/pbm_port_$corner.lib
+  }
+}
+
+# Read the physical views
+proc read_physical_views {} {
+  global platform design port_views
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  if {$design eq "saar_pbm"} {
+    foreach sram {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
+      read_lef $platform/lef/$sram.lef
+    }
+    read_lef $port_views/pbm_port.lef
+  }
+}
+
+# Load a stage database without timing
+proc open_stage {database} {
+  puts "loading $database"
+  read_db $database
+}
+
+# Load a stage database with slow-corner timing
+# The constraints carry the 5% OCV derates.
+proc load_stage {database} {
+  global platform
+  puts "loading $database"
+  read_db $database
+  read_corner_libraries SS
+  read_sdc $::env(SDC_FILE)
+  source $platform/setRC.tcl
+  # Give M8 and M9 the extraction rules' resistance, which the platform leaves out.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Write the stage database and say so
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  puts "wrote $build/$name.odb"
+}
+
+# Fail on any cell whose supply pins are not on a supply net
+proc check_supply_connections {block} {
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {$open ne {}} {
+    error "[llength $open] supply pins are unconnected: [lrange $open 0 4]"
+  }
+  puts "every supply pin is connected"
+}

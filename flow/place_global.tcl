@@ -1,0 +1,25 @@
+# Global placement
+
+source [file dirname [info script]]/common.tcl
+load_stage $build/2_pdn.odb
+
+# Remove synthesis buffers
+# Timing-driven placement and repair rebuild the buffering that the net lengths need.
+remove_buffers
+
+# Stop on unconstrained endpoints, unclocked registers and loops
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks
+set findings [string trim [sta::redirect_string_end]]
+if {$findings ne ""} {
+  puts $findings
+  error "constraint check failed"
+}
+puts "every endpoint is constrained"
+
+# Spread the cells with timing weights
+set density $::env(PLACE_DENSITY)
+puts "global placement at target density $density"
+global_placement -timing_driven -density $density
+
+save_stage 3_gpl

@@ -198,17 +198,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 MODEL_BUILD := $(BUILD)/model
 MODEL_MURPHI := pbm_messages pbm_pipeline
 
-.PHONY: bench ci check-floorplan-ci model
+.PHONY: bench ci model
 
 # Testbench runs of both levels
 bench:
 	signoff run signoff/saar_pbm.toml --only lock,design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.bench
 	signoff run signoff/pbm_port.toml --only lock,design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.bench
-
-# Hold the partition after global placement and the top floorplan to their targets
-check-floorplan-ci: $(PORT)/3_gpl.odb $(TOP)/2_pdn.odb
-	$(COMMON_ENV) PORT_DB=$(PORT)/3_gpl.odb TOP_DB=$(TOP)/2_pdn.odb \
-	  openroad -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan_ci.log
 
 # Landing checks
 ci:
@@ -216,9 +211,9 @@ ci:
 	signoff run signoff/pbm_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.ci
 	$(MAKE) place-port-gpl
 	signoff run signoff/pbm_port.toml --early $(PORT)/3_gpl.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.early
-	$(MAKE) abstract-port floorplan-top
-	signoff run signoff/saar_pbm.toml --early $(TOP)/2_pdn.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.early
-	$(MAKE) check-floorplan-ci
+	$(MAKE) place-port abstract-port place-top
+	signoff run signoff/saar_pbm.toml --early $(TOP)/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.early
+	$(MAKE) check-floorplan
 
 # Murphi protocol models and the reference model's own cases, outside CI
 model:

@@ -22,5 +22,5 @@ source $constraints_dir/saar_pbm.test_ports.sdc
 
 # scan_en is held by case analysis in both sign-off modes (0 in func, 1 in shift), so it never
 # switches at speed. The flow leaves it free only so that both the D and the SI arc of every scan
-# flop are timed and repaired; its own fan-out paths are not timed here.
-set_false_path -from [get_ports scan_en]
+# flop are timed and repaired; its own fan-out gets half a test clock period instead of a cycle.
+set_max_delay 5000 -from [get_ports scan_en]

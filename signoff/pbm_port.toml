@@ -6,6 +6,16 @@ synth = "build/pbm_port/1_synth.v"
 odb = "build/pbm_port/6_final.odb"
 gds = "build/pbm_port/6_final.gds"
 
+# The SRAMs of the top, which the partition's testbench instance runs beside
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pbm_port.func.sdc"]

@@ -12,8 +12,10 @@ eleven runs (``workload``, ``multicast``, ``join_offsets``, ``drops``,
 ``small_multicast``, ``stall``, ``reset_each``, ``reset_random``,
 ``mrst_reads``, ``ring`` and ``fill_qram``). The two figures of these runs
 are ``FIGURE bursts_per_kcycle 1000`` and ``FIGURE reads_per_kburst 1000``.
-No result of the Murphi models is recorded, and the physical checks of
-findings 8, 9 and 10 have not been run yet.
+The two Murphi models (``make model``) find no error: the message model
+explores 2,571,577 states in 59 s and the pipeline model 154,228 states in
+63 s, each on two threads. The physical checks of findings 8, 9 and 10 have
+not been run yet.
 
 
 Findings on the plan
@@ -41,8 +43,8 @@ Findings on the plan
        a join in the cycle of the last take keeps the slot.
      - Pipeline Murphi model with this interleaving, run ``join_offsets``
        (two ports on one flow, offsets of 0 to 20 cycles)
-     - passes (run ``join_offsets``, sign-off bench). Murphi model: no
-       result recorded
+     - passes (run ``join_offsets``, sign-off bench). The pipeline model
+       reaches this interleaving and finds no error
    * - 2
      - ``head_`` had no handshake. A picked head stayed in its register for the
        three cycles of the round trip and joined its own new window entry

@@ -704,8 +704,15 @@ The matcher, fan-out and descriptor manager keep these rules:
 
 Two Murphi models check ownership, data, order and deadlock at the smallest
 size at which requests collide. One models the messages between the units,
-the other the matcher and fan-out pipeline cycle by cycle. They are not part
-of the build targets yet, and no result of them is recorded.
+the other the matcher and fan-out pipeline cycle by cycle. ``make model`` runs
+both, outside CI. Neither finds an error (2,571,577 and 154,228 states, about a
+minute each on two threads). Each model's first comment says what it leaves out,
+and each was seen to catch a seeded fault, such as a slot freed at a take
+without counting the joins of that cycle. The decisions the models had to make
+are rules of this specification: the bank rule counts idle cycles, joins
+compare against the window at the start of the cycle, a freed slot is
+allocated from the next cycle, and a take reaches the matcher before the
+release of its bundle can free the descriptor.
 
 
 Verification runs

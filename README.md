@@ -1,0 +1,68 @@
+# Saar-PBM
+
+Saar-PBM is the multicast packet buffer manager of one 400G quadrant of a broadcast IP media router. Four 100GbE
+ports write each bundle once into the quadrant's DDR5-8000 channel, and every egress queue that subscribes to it
+reads it back, with reads that several ports want at about the same time coalesced into one. It is built in ASAP7 at
+a 1.0 GHz memory clock as two levels: the partition `pbm_port`, hardened once and placed four times, and the top
+`saar_pbm` with the shared logic and 16 SRAMs. The design is **not signed off**: both levels are placed, nothing is
+routed yet.
+
+![saar_pbm after placement](runs/saar_pbm_place_small.png)
+
+## Targets and results
+
+Figures come from the runs named in the last column, on the commit given there. `runs/runs.rst` has the run table.
+
+| target | limit | measured | commit, run |
+|---|---|---|---|
+| throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000 | COMMIT_BENCH, sign-off bench `workload` |
+| reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | COMMIT_BENCH, sign-off bench `multicast` |
+| testbench, eleven runs | all pass | all pass, 3.3 s of simulation | COMMIT_BENCH, `make ci` |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | COMMIT_BENCH, `make ci` |
+| line and branch coverage | 90% | passes | COMMIT_BENCH, `make ci` |
+| setup at SS, 5% OCV, after placement, partition | within 50 ps of met | PORT_WNS | COMMIT_FLOW, `make place-port` |
+| setup at SS, 5% OCV, after placement, top | within 50 ps of met | TOP_WNS | COMMIT_FLOW, `make place-top` |
+| hold at SS and FF | met | not run (no clock tree yet) | |
+| utilization, partition / top | 58% / 52% | PORT_UTIL / TOP_UTIL | COMMIT_FLOW, `make check-floorplan` |
+| channels between partitions | at most 12 um | 8.64 um | COMMIT_FLOW, `make check-floorplan` |
+| outline | about 1.6 tall to 1 wide | TOP_OUTLINE | COMMIT_FLOW, `make place-top` |
+| SLVT share, partition / top | at most 32% of cells | PORT_SLVT / TOP_SLVT | COMMIT_FLOW, placement reports |
+| signal layers, partition / top | M1-M5 / M1-M7 | met | COMMIT_FLOW, `make check-floorplan` |
+| cells, partition / top own | 25,000 / 18,000 planned | PORT_CELLS / TOP_CELLS | COMMIT_FLOW, first synthesis |
+| pclk and mclk trees, hold buffers, IR drop, DRC, LVS | see the specification | not run | |
+
+The planned size was an estimate: the block has about TOTAL_CELLS cells in all against the 118,000 planned. The
+top's own logic exceeds the sign-off size bar (1.5 times the locked 36,000), which stands in `signoff/pending`.
+
+## Running it
+
+The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts (`$FLOW_HOME`, ASAP7 platform),
+OpenROAD, Yosys, Verilator and Icarus Verilog, and `rumur` for the protocol models.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: testbench, coverage and mutants of both levels, partition through global placement with its early sign-off, both levels placed, the top's early sign-off and the floorplan check |
+| `make bench` | the eleven testbench runs at both levels |
+| `make all` | both levels through placement and the partition's LEF and Liberty views |
+| `make model` | the reference model's cases and the two Murphi models (outside CI) |
+
+Build results go to `build/`, which may be a link to a cache folder. Each flow stage records the content of its
+inputs and reruns only when they change.
+
+## Where things are
+
+`rtl/` the design, one module per file; `tb/` the top-level testbench, which also tests the partition where it
+stands; `model/` the Python reference model and the Murphi models; `constraints/` the SDC by level and mode;
+`flow/` the synthesis settings and the OpenROAD stages; `signoff/` the sign-off configurations, the
+specification's locked limits and the pending list; `doc/` the specification, the interface, the design review
+and the integration notes; `runs/` the run table, run records and layout pictures.
+
+## Status
+
+Closed: the specification, models, the full RTL of both levels, the testbench with every review finding covered by a
+passing run, constraints for both modes, synthesis, a designed floorplan, power grid, scan swap and placement of both
+levels, and the partition's abstract used at the top.
+
+Open: clock trees, scan stitching with lockup latches, routing, GDS, the whole sign-off run, the project's own
+scripts (flat timing, clock-tree measurement, hold-buffer report, Gray-pointer skew) and the RTL freeze. The known
+weaknesses are listed at the end of `runs/runs.rst`.

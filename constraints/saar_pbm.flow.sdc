@@ -22,5 +22,6 @@ source $constraints_dir/saar_pbm.test_ports.sdc
 
 # scan_en is held by case analysis in both sign-off modes (0 in func, 1 in shift), so it never
 # switches at speed. The flow leaves it free only so that both the D and the SI arc of every scan
-# flop are timed and repaired; its own fan-out gets half a test clock period instead of a cycle.
-set_max_delay 5000 -from [get_ports scan_en]
+# flop are timed and repaired. Its own fan-out gets one test clock period from the port, which
+# its shift-mode input delay already spends 4 ns of, instead of an mclk cycle.
+set_max_delay 10000 -from [get_ports scan_en]

@@ -10,6 +10,10 @@ estimate_parasitics -placement
 report_design_area
 repair_design
 
+# Repair setup by sizing, Vt swap and buffering
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+
 # Legalize
 detailed_placement
 optimize_mirroring

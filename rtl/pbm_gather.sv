@@ -13,6 +13,7 @@ module pbm_gather (
   output logic            wr_valid,
   output logic            wr_urgent,
   output logic [15:0]     wr_addr,
+  output logic [7:0]      wr_bank,
   output logic [511:0]    wr_data,
   input  logic            wr_take,
   input  logic            wr_done,
@@ -87,6 +88,7 @@ module pbm_gather (
   logic               write_slot_q;
   logic               read_slot_q;
   logic [1:0][15:0]   slot_addr_q;
+  logic [1:0][7:0]    slot_bank_q;
   logic [1:0][255:0]  slot_low_q;
   logic [1:0][255:0]  slot_high_q;
   logic [1:0]         low_enable;
@@ -306,12 +308,13 @@ module pbm_gather (
       write_slot_q <= 1'b0;
       read_slot_q  <= 1'b0;
       slot_addr_q  <= '0;
+      slot_bank_q  <= '0;
     end else begin
-      if (low_enable[0]) begin
-        slot_addr_q[0] <= {beat_index, burst_q};
-      end
-      if (low_enable[1]) begin
-        slot_addr_q[1] <= {beat_index, burst_q};
+      for (int s = 0; s < 2; s++) begin
+        if (low_enable[s]) begin
+          slot_addr_q[s] <= {beat_index, burst_q};
+          slot_bank_q[s] <= 8'b1 << (beat_index[2:0] + burst_q[2:0]);
+        end
       end
       if (beat_complete) begin
         slot_full_q[write_slot_q] <= 1'b1;
@@ -327,6 +330,7 @@ module pbm_gather (
   assign wr_valid = slot_full_q[read_slot_q];
   assign wr_urgent = slot_full_q == 2'b11;
   assign wr_addr  = slot_addr_q[read_slot_q];
+  assign wr_bank  = slot_bank_q[read_slot_q];
   assign wr_data  = {slot_high_q[read_slot_q], slot_low_q[read_slot_q]};
 
   // Register the last beat

@@ -6,6 +6,7 @@ module pbm_scheduler (
   input  logic [3:0]        wr_valid,
   input  logic [3:0]        wr_urgent,
   input  logic [3:0][17:0]  wr_addr,
+  input  logic [3:0][7:0]   wr_bank,
   input  logic [3:0][511:0] wr_data,
   output logic [3:0]        wr_take,
   output logic [3:0]        wr_done,
@@ -66,7 +67,7 @@ module pbm_scheduler (
     read_ok    = read_ready != 2'b00;
     read_entry = !read_ready[0];
     for (int p = 0; p < 4; p++) begin
-      write_bank[p] = bank_of(wr_addr[p][2:0], wr_addr[p][10:8]);
+      write_bank[p] = wr_bank[p];
       write_ok[p]   = wr_valid[p] && ((write_bank[p] & bank_busy) == 8'd0);
     end
   end

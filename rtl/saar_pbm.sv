@@ -162,6 +162,7 @@ module saar_pbm #(
   logic [3:0]        wr_valid;
   logic [3:0]        wr_urgent;
   logic [3:0][17:0]  wr_addr;
+  logic [3:0][7:0]   wr_bank;
   logic [3:0][511:0] wr_data;
   logic [3:0]        wr_take;
   logic [3:0]        wr_done;
@@ -597,6 +598,7 @@ module saar_pbm #(
     .wr_valid   (wr_valid),
     .wr_urgent  (wr_urgent),
     .wr_addr    (wr_addr),
+    .wr_bank    (wr_bank),
     .wr_data    (wr_data),
     .wr_take    (wr_take),
     .wr_done    (wr_done),
@@ -640,6 +642,7 @@ module saar_pbm #(
     .wr_valid      (wr_valid),
     .wr_urgent     (wr_urgent),
     .wr_addr       (wr_addr),
+    .wr_bank       (wr_bank),
     .wr_data       (wr_data),
     .wr_take       (wr_take),
     .wr_done       (wr_done),

@@ -15,23 +15,24 @@ Figures come from the runs named in the last column, on the commit given there. 
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000 | COMMIT_BENCH, sign-off bench `workload` |
-| reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | COMMIT_BENCH, sign-off bench `multicast` |
-| testbench, eleven runs | all pass | all pass, 3.3 s of simulation | COMMIT_BENCH, `make ci` |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | COMMIT_BENCH, `make ci` |
-| line and branch coverage | 90% | passes | COMMIT_BENCH, `make ci` |
-| setup at SS, 5% OCV, after placement, partition | within 50 ps of met | PORT_WNS | COMMIT_FLOW, `make place-port` |
-| setup at SS, 5% OCV, after placement, top | within 50 ps of met | TOP_WNS | COMMIT_FLOW, `make place-top` |
+| throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000 | 3dc5017, sign-off bench `workload` |
+| top-level size bar | at most 54,000 logic cells | 90,794: open, see `signoff/pending` | 3dc5017, `signoff run ... --only size` |
+| reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | 3dc5017, sign-off bench `multicast` |
+| testbench, eleven runs | all pass | all pass, 3.3 s of simulation | 3dc5017, `make ci` |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 3dc5017, `make ci` |
+| line and branch coverage | 90% | passes | 3dc5017, `make ci` |
+| setup at SS, 5% OCV, after placement, partition | within 50 ps of met | +79.5 ps | 3dc5017, `make place-port` |
+| setup at SS, 5% OCV, after placement, top | within 50 ps of met | +11.5 ps (+12.0 in the func constraints alone) | 3dc5017, `make place-top` |
 | hold at SS and FF | met | not run (no clock tree yet) | |
-| utilization, partition / top | 58% / 52% | PORT_UTIL / TOP_UTIL | COMMIT_FLOW, `make check-floorplan` |
-| channels between partitions | at most 12 um | 8.64 um | COMMIT_FLOW, `make check-floorplan` |
-| outline | about 1.6 tall to 1 wide | TOP_OUTLINE | COMMIT_FLOW, `make place-top` |
-| SLVT share, partition / top | at most 32% of cells | PORT_SLVT / TOP_SLVT | COMMIT_FLOW, placement reports |
-| signal layers, partition / top | M1-M5 / M1-M7 | met | COMMIT_FLOW, `make check-floorplan` |
-| cells, partition / top own | 25,000 / 18,000 planned | PORT_CELLS / TOP_CELLS | COMMIT_FLOW, first synthesis |
+| utilization, partition / top | 58% / 52% | 58.2% / 52.7% | 3dc5017, `make check-floorplan` |
+| channels between partitions | at most 12 um | 8.64 um | 3dc5017, `make check-floorplan` |
+| outline | about 1.6 tall to 1 wide | core 239.76 x 380.16 um (1.59 to 1); partition core 93.744 x 87.48 um | 3dc5017, `make place-top` |
+| SLVT share, partition / top | at most 32% of cells | 3.7% / 6.5% | 3dc5017, placement reports |
+| signal layers, partition / top | M1-M5 / M1-M7 | met | 3dc5017, `make check-floorplan` |
+| cells, partition / top own | 25,000 / 18,000 planned | 29,409 / 100,256 (90,794 less buffers and ties) | 3dc5017, first synthesis |
 | pclk and mclk trees, hold buffers, IR drop, DRC, LVS | see the specification | not run | |
 
-The planned size was an estimate: the block has about TOTAL_CELLS cells in all against the 118,000 planned. The
+The planned size was an estimate: the block has about 218,000 cells in all against the 118,000 planned. The
 top's own logic exceeds the sign-off size bar (1.5 times the locked 36,000), which stands in `signoff/pending`.
 
 ## Running it

@@ -486,6 +486,31 @@ aspect                        321 / 200.5 = 1.60
 The top starts at 52.8%, within a percent of its 52% target, and the
 partition at 58.0%. Both are re-derived from the first synthesis.
 
+Outline after the first synthesis
+---------------------------------
+
+The first synthesis gave 29,409 cells (4,185 um2) for the partition and
+100,256 cells (12,450 um2) for the top's own logic, far more than planned,
+mostly register state: gather buffers, fan-out slot lists, slot counts and the
+free-slot map. Scan adds about 13.6% to the partition's cell area, so its core
+is sized from the scan netlist:
+
+============================= ==================================================
+item                          derivation
+============================= ==================================================
+partition cells with scan     4,754 um2
+partition core                4,754 / 0.58 = 8,197 um2, built as 93.744 x 87.48
+                              um (rows and tracks of the kit), die 94.608 x 88.56
+top core                      239.76 x 380.16 um, aspect 1.59, with channels of
+                              8.64 um between the partitions and a 14 um
+                              stream-bus channel
+top utilization               own cells, taps and SRAMs over the core less the
+                              four partitions: 52.7% after placement
+============================= ==================================================
+
+The rest of this section keeps the plan's arrangement, which the flow builds at
+this larger size.
+
 From west to east the core holds three columns:
 
 * The partitions are stacked along the west edge, ``u_port0`` at the north
@@ -504,6 +529,10 @@ From west to east the core holds three columns:
 Top region
 ----------
 
+The y ranges below are those of the planned 321 um core. In the built
+380 um core the two return-buffer rows stay flush with the north and south
+edges and the middle band grows to about 212 um.
+
 ============================ ==================== ===================================
 area                         y range (um)         contents
 ============================ ==================== ===================================
@@ -519,13 +548,12 @@ east, whose pins face a shared channel of about 10 um where the bank's logic
 sits. The four descriptor SRAMs form two mirrored pairs of the same kind in the
 middle band, beside the scheduler and the memory-controller pins.
 
-The queue-entry SRAMs are placed in R0 with their pins facing west. The four of
-them need 4 x 42 = 168 um of height, more than the 153 um of the middle band,
-so they take two columns. ``u_qram1`` and ``u_qram2`` sit at the west edge of
-the top region, opposite their partitions (about y 170 to 212 and 111 to 153).
-``u_qram0`` and ``u_qram3`` sit at the north and south ends of the middle
-band, set back about 10 um east of that column, and their partitions reach
-them along the stream-bus channel.
+The queue-entry SRAMs are placed in R0 with their pins facing west, in one
+column at the west edge of the top region. At the built size the middle band is
+tall enough for all four: ``u_qram1`` and ``u_qram2`` sit opposite their
+partitions, and ``u_qram0`` and ``u_qram3`` at the north and south ends of the
+band. The descriptor SRAMs form two mirrored pairs at the east ends of the
+band, which leaves the middle of the east edge to the memory-controller pins.
 
 Inside a partition the ingress lane runs west to east in the north half and
 the egress lane east to west in the south half, with the queue manager at the

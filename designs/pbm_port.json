@@ -84,7 +84,8 @@
       "+test=reset_random",
       "+test=mrst_reads",
       "+test=ring",
-      "+test=fill_qram"
+      "+test=fill_qram",
+      "+test=release_backlog"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,9 +8,9 @@ failed on the plan as it stood, and each one changed the plan. The fixes are
 part of the Saar-PBM specification and the Saar-PBM interface. The last
 column gives the result of the test or run that covers the fix. The bench
 results are from the sign-off testbench on the first commit that passes all
-eleven runs (``workload``, ``multicast``, ``join_offsets``, ``drops``,
+twelve runs (``workload``, ``multicast``, ``join_offsets``, ``drops``,
 ``small_multicast``, ``stall``, ``reset_each``, ``reset_random``,
-``mrst_reads``, ``ring`` and ``fill_qram``). The two figures of these runs
+``mrst_reads``, ``ring``, ``fill_qram`` and ``release_backlog``). The two figures of these runs
 are ``FIGURE bursts_per_kcycle 1000`` and ``FIGURE reads_per_kburst 1000``.
 The two Murphi models (``make model``) find no error: the message model
 explores 2,571,577 states in 59 s and the pipeline model 154,228 states in
@@ -213,9 +213,12 @@ fixed. Each one changed the architecture and is listed here in the same way.
      - Each port's descriptors are spread over all four SRAMs by
        ``index[1:0]``, and ``rel_`` has a ready, so a busy bank holds the
        release back.
-     - Run ``small_multicast``: releases spread over four banks, line rate
-       held, every descriptor returned
-     - passes (run ``small_multicast``, sign-off bench)
+     - Run ``release_backlog``: 64-byte bundles from port 0 to a queue of
+       every port, egress held until each queue is about 100 bundles deep,
+       then ingress and all four egress ports at line rate while every
+       release misses the reference-count cache
+     - passes (run ``release_backlog``, sign-off bench): ingress 100%, egress
+       97.8 to 98.5% of line rate, every descriptor returned
    * - 15
      - A FIFO side reset its pointer while the other side was still running,
        so the other side saw an old beat as valid.
@@ -260,7 +263,7 @@ fixed in the RTL and in the Saar-PBM specification.
      - The rule is time based. A command accepted in cycle t closes its bank
        for cycles t+1 to t+3, idle cycles included.
      - Controller model checking the time-based rule in every run
-     - passes (all eleven runs, sign-off bench)
+     - passes (all twelve runs, sign-off bench)
    * - 18
      - After ``prst_n`` the partition ended its drain while the top still
        held slots of the port from before the drain. They were delivered
@@ -290,4 +293,4 @@ fixed in the RTL and in the Saar-PBM specification.
        register 8) counts the allocated slots, so a leaked slot shows at the
        end of a run.
      - ``SLOTS_USED`` read as 0 at the end of every run
-     - passes (all eleven runs, sign-off bench)
+     - passes (all twelve runs, sign-off bench)

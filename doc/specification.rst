@@ -781,12 +781,15 @@ run                 content
                     ``mrst_n`` and ``rrst_n``
 ``fill_qram``       one port's queue-entry SRAM full while the other ports
                     keep running
+``release_backlog`` egress held until each queue is about 100 bundles deep,
+                    then line rate in and out while releases miss the
+                    reference-count cache
 =================== ===========================================================
 
 Each run must finish within 40 seconds. At the end of every run the bench
 lets the traffic drain and checks that ``DESC_USED``, ``SLOTS_USED`` and each port's
 ``QUEUE_FILL`` read 0 and that no egress bundle is left open.
 
-From the first commit that passes all eleven runs, the runs print
+From the first commit that passes all eleven runs of the first set, the runs print
 ``FIGURE bursts_per_kcycle 1000`` and ``FIGURE reads_per_kburst 1000``. The
 result for each finding is listed in the Saar-PBM design review.

@@ -13,12 +13,30 @@ Cell counts
 The first synthesis (RTL of commit 9a281bd) gave these counts. Flip-flops are
 counted before the scan swap.
 
-========== ======= ====== ======= ======== ========= =====
-level      cells   flops  buffers  logic   cell area SLVT
-========== ======= ====== ======= ======== ========= =====
-pbm_port   29,644  7,798  2,259   19,587   4,186 um2 7.0%
-saar_pbm   99,955  18,633 9,563   71,759   12,913 um2 12.9%
-========== ======= ====== ======= ======== ========= =====
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - buffers
+     - logic
+     - cell area
+     - SLVT
+   * - pbm_port
+     - 29,644
+     - 7,798
+     - 2,259
+     - 19,587
+     - 4,186 um2
+     - 7.0%
+   * - saar_pbm
+     - 99,955
+     - 18,633
+     - 9,563
+     - 71,759
+     - 12,913 um2
+     - 12.9%
 
 With four partitions the block holds about 218,000 cells against the 118,000
 planned. Most of the top is register state that the estimate left out: gather
@@ -37,23 +55,33 @@ and a 14 um stream-bus channel.
 Worst paths and fixes
 ---------------------
 
-==================================================  =========  ===================================================
-path                                                slack      fix
-==================================================  =========  ===================================================
-``mrst_n`` to every mclk register of the top         -805 ps   register the reset once at the top and once in each
-                                                               partition before it fans out
-``u_fanout.take_slot`` to ``u_match.slot_free``      -82 ps    read the taken slot's count a cycle ahead, with
-(512-entry count read, release, free-map decode)               forwarding (commit 2c1deff)
-same path, after that change                         -183 ps   return a released slot to the free map a cycle
-                                                               later (commit 3b9b5ff)
-gather read slot to ``u_sched.mc_cmd_wdata``         -148 ps   one-hot bank kept with each gathered burst, setup
-(head address, bank add and decode, choice, select)            repair after placement (commit 3dc5017)
-``u_desc.commit_index_q`` to ``commit_mask_q``       -141 ps   setup repair after placement (commit 3dc5017)
-``mc_cmd_ready`` to ``u_sched.mc_cmd_wdata``         -49 ps    setup repair after placement
-``scan_en`` in the flow constraints                  -1,108 ps not a sign-off path: both modes hold ``scan_en``
-                                                               by case analysis; the flow now bounds it by one
-                                                               test clock period
-==================================================  =========  ===================================================
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack
+     - fix
+   * - ``mrst_n`` to every mclk register of the top
+     - -805 ps
+     - register the reset once at the top and once in each partition before it fans out
+   * - ``u_fanout.take_slot`` to ``u_match.slot_free`` (512-entry count read, release, free-map decode)
+     - -82 ps
+     - read the taken slot's count a cycle ahead, with forwarding (commit 2c1deff)
+   * - same path, after that change
+     - -183 ps
+     - return a released slot to the free map a cycle later (commit 3b9b5ff)
+   * - gather read slot to ``u_sched.mc_cmd_wdata`` (head address, bank add and decode, choice, select)
+     - -148 ps
+     - one-hot bank kept with each gathered burst, setup repair after placement (commit 3dc5017)
+   * - ``u_desc.commit_index_q`` to ``commit_mask_q``
+     - -141 ps
+     - setup repair after placement (commit 3dc5017)
+   * - ``mc_cmd_ready`` to ``u_sched.mc_cmd_wdata``
+     - -49 ps
+     - setup repair after placement
+   * - ``scan_en`` in the flow constraints
+     - -1,108 ps
+     - not a sign-off path: both modes hold ``scan_en`` by case analysis; the flow now bounds it by one test clock period
 
 The partition met timing once its reset was registered (+77 ps, worst path
 from the egress FIFO entries to ``mac_tx_tkeep``).

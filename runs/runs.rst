@@ -8,17 +8,89 @@ is no overflow or DRC figure yet. Area is the standard-cell area of the level's
 own cells, without macros and partitions. The records beside this table give
 the paths, causes and fixes.
 
-==========  ======== ============  =========  =======  ========  ========  =====  ==========  =================================
-commit      level    stage         WNS (ps)   TNS (ns) hold (ps) overflow  DRC    area (um2)  record
-==========  ======== ============  =========  =======  ========  ========  =====  ==========  =================================
-9a281bd     pbm_port placement     -185       n/a      -9.6      not run   not run 4,746      first placement (mrst_n)
-9a281bd     saar_pbm placement     -810       -828     -6.6      not run   not run 15,100     first placement (mrst_n)
-2c1deff     saar_pbm placement     -183       -178     -8.9      not run   not run 15,087     first placement (slot release)
-ee068cd     saar_pbm placement     -152       -20      -8.8      not run   not run 14,538     first placement (write data select)
-ee068cd     pbm_port placement     +77        0        -9.5      not run   not run 4,740      first placement
-3dc5017     pbm_port placement     +79.5      0        -9.5      not run   not run 4,739      first placement
-3dc5017     saar_pbm placement     +11.5      0        -8.9      not run   not run 14,635     first placement
-==========  ======== ============  =========  =======  ========  ========  =====  ==========  =================================
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 9a281bd
+     - pbm_port
+     - placement
+     - -185
+     - n/a
+     - -9.6
+     - not run
+     - not run
+     - 4,746
+     - first placement (mrst_n)
+   * - 9a281bd
+     - saar_pbm
+     - placement
+     - -810
+     - -828
+     - -6.6
+     - not run
+     - not run
+     - 15,100
+     - first placement (mrst_n)
+   * - 2c1deff
+     - saar_pbm
+     - placement
+     - -183
+     - -178
+     - -8.9
+     - not run
+     - not run
+     - 15,087
+     - first placement (slot release)
+   * - ee068cd
+     - saar_pbm
+     - placement
+     - -152
+     - -20
+     - -8.8
+     - not run
+     - not run
+     - 14,538
+     - first placement (write-data select)
+   * - ee068cd
+     - pbm_port
+     - placement
+     - +77
+     - 0
+     - -9.5
+     - not run
+     - not run
+     - 4,740
+     - first placement
+   * - 3dc5017
+     - pbm_port
+     - placement
+     - +79.5
+     - 0
+     - -9.5
+     - not run
+     - not run
+     - 4,739
+     - first placement
+   * - 3dc5017
+     - saar_pbm
+     - placement
+     - +11.5
+     - 0
+     - -8.9
+     - not run
+     - not run
+     - 14,635
+     - first placement
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The

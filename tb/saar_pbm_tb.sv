@@ -937,6 +937,48 @@ module saar_pbm_tb;
     check_counters();
   endtask
 
+  // run: release_backlog
+  // 64-byte bundles at line rate from port 0 to a queue of every port, with the egress MACs held until each queue
+  // is about 100 bundles deep. Releases then come for the oldest bundles, which the reference-count cache no
+  // longer holds, while ingress goes on at line rate.
+  task automatic run_release_backlog();
+    int flow;
+    int start_bundles [4];
+    real start_ns;
+    real window_ns;
+    real rate;
+    clear_flows();
+    flow = add_flow(0, 32'h0101_0101);
+    gen_len_min[0] = 64;
+    gen_len_max[0] = 64;
+    for (int p = 0; p < 4; p++)
+      sink_hold[p] = 1;
+    gen_on[0] = 1;
+    wait_mclk(600);
+    for (int p = 0; p < 4; p++) begin
+      sink_hold[p] = 0;
+      wait_mclk(20);
+    end
+    wait_mclk(300);
+    rate_start();
+    for (int p = 0; p < 4; p++)
+      start_bundles[p] = sink_bundles[p];
+    start_ns = $realtime;
+    wait_mclk(3000);
+    window_ns = $realtime - start_ns;
+    rate_check(0, 0.95, "release_backlog");
+    for (int p = 0; p < 4; p++) begin
+      rate = real'(sink_bundles[p] - start_bundles[p]) * 2.0 * 2.4824 / window_ns;
+      $display("release_backlog: port %0d delivered %0d bundles, %0.2f%% of line rate", p,
+               sink_bundles[p] - start_bundles[p], 100.0 * rate);
+      if (rate < 0.95)
+        fail($sformatf("release_backlog: mac%0d_tx below line rate, %0.2f%%", p, 100.0 * rate));
+    end
+    gen_on[0] = 0;
+    drain(20000.0);
+    check_counters();
+  endtask
+
   // run: stall
   task automatic run_stall();
     int to_zero [4];
@@ -1317,6 +1359,7 @@ module saar_pbm_tb;
       "mrst_reads":      run_mrst_reads();
       "ring":            run_ring();
       "fill_qram":       run_fill_qram();
+      "release_backlog": run_release_backlog();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -18,7 +18,7 @@ Figures come from the runs named in the last column, on the commit given there. 
 | throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000 | 3dc5017, sign-off bench `workload` |
 | top-level size bar | at most 54,000 logic cells | 90,794: open, see `signoff/pending` | 3dc5017, `signoff run ... --only size` |
 | reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | 3dc5017, sign-off bench `multicast` |
-| testbench, eleven runs | all pass | all pass, 3.3 s of simulation | 3dc5017, `make ci` |
+| testbench, twelve runs | all pass | all pass | COMMIT_NEW, `make ci` |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 3dc5017, `make ci` |
 | line and branch coverage | 90% | passes | 3dc5017, `make ci` |
 | setup at SS, 5% OCV, after placement, partition | within 50 ps of met | +79.5 ps | 3dc5017, `make place-port` |
@@ -43,7 +43,7 @@ OpenROAD, Yosys, Verilator and Icarus Verilog, and `rumur` for the protocol mode
 | command | what it does |
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants of both levels, partition through global placement with its early sign-off, both levels placed, the top's early sign-off and the floorplan check |
-| `make bench` | the eleven testbench runs at both levels |
+| `make bench` | the twelve testbench runs at both levels |
 | `make all` | both levels through placement and the partition's LEF and Liberty views |
 | `make model` | the reference model's cases and the two Murphi models (outside CI) |
 

@@ -18,7 +18,7 @@ Figures come from the runs named in the last column, on the commit given there. 
 | throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000 | 3dc5017, sign-off bench `workload` |
 | top-level size bar | at most 54,000 logic cells | 90,794: open, see `signoff/pending` | 3dc5017, `signoff run ... --only size` |
 | reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | 3dc5017, sign-off bench `multicast` |
-| testbench, twelve runs | all pass | all pass | COMMIT_NEW, `make ci` |
+| testbench, twelve runs | all pass | all pass | 43f73c8, `make ci` |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 3dc5017, `make ci` |
 | line and branch coverage | 90% | passes | 3dc5017, `make ci` |
 | setup at SS, 5% OCV, after placement, partition | within 50 ps of met | +79.5 ps | 3dc5017, `make place-port` |

@@ -170,7 +170,9 @@ the activity of the sustained workload run and is not yet available.
 Floorplan
 =========
 
-The core is about 200.5 x 321 um (aspect 1.6). The partitions are stacked on
+The core is 239.76 x 380.16 um (aspect 1.59) as placed now, larger than the
+planned 200.5 x 321 um because the first synthesis gave far more cells than
+estimated. The partitions (93.744 x 87.48 um cores) are stacked on
 the west edge, ``u_port0`` at the north, and each partition's MAC pins lie at
 the height of that partition. The memory-controller pins take the middle of
 the east edge, with ``mclk`` and ``mrst_n`` at its centre. The ring, the
@@ -183,8 +185,8 @@ Estimates
 These figures are estimates and are derived again from the first synthesis and
 the routed database:
 
-* the cell counts (25,000 per partition and 18,000 at the top) and the
-  utilization of 58% and 52.8% that follow from them,
+* the cell counts, planned at 25,000 per partition and 18,000 at the top and
+  measured at the first synthesis as 29,409 and 100,256,
 * the outline and the core size,
 * every timing and power figure that involves an SRAM, because the SRAM views
   are typical only,

@@ -126,7 +126,8 @@ Known weaknesses
   one access at a time on the ring prevents this.
 * The egress credit loop is about as long as the 8-beat FIFO, so a port that
   always has data may run slightly under line rate; no run measures it.
-* Mutant survivors: the reset value of the scheduler's bank history (closes
+* Mutant survivors (commit 6cbd250, ``make ci``: top draw 30 of 30 and 19 of
+  20, partition draw 27 of 30 and 20 of 20; earlier draws found the rest): the reset value of the scheduler's bank history (closes
   bank 0 for two cycles after reset), the flow sequence of the descriptor word
   (never read back), the ring's output data and ``ing_first`` while their valid
   is low, and an inverted clock on one FIFO entry's clock gate (invisible in a

@@ -19,8 +19,8 @@ Figures come from the runs named in the last column, on the commit given there. 
 | top-level size bar | at most 54,000 logic cells | 90,794: open, see `signoff/pending` | 3dc5017, `signoff run ... --only size` |
 | reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | 3dc5017, sign-off bench `multicast` |
 | testbench, twelve runs | all pass | all pass | 43f73c8, `make ci` |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 3dc5017, `make ci` |
-| line and branch coverage | 90% | passes | 3dc5017, `make ci` |
+| mutants caught, top draw / partition draw | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 / 27 of 30 and 20 of 20 | 6cbd250, `make ci` |
+| line and branch coverage | 90% | 99.7% of lines, 98.8% of branches | 6cbd250, `make ci` |
 | setup at SS, 5% OCV, after placement, partition | within 50 ps of met | +79.5 ps | 3dc5017, `make place-port` |
 | setup at SS, 5% OCV, after placement, top | within 50 ps of met | +11.5 ps (+12.0 in the func constraints alone) | 3dc5017, `make place-top` |
 | hold at SS and FF | met | not run (no clock tree yet) | |

@@ -132,5 +132,11 @@ Known weaknesses
   (never read back), the ring's output data and ``ing_first`` while their valid
   is low, and an inverted clock on one FIFO entry's clock gate (invisible in a
   zero-delay simulation).
+* The saturated unicast workload with 64-byte bundles only measured 970
+  commands per 1000 cycles (a scratch copy of the ``workload`` run with
+  ``set_lengths(64, 64, 64)``, RTL of commit 6cbd250); with one-burst bundles
+  each port offers a single write candidate and its bank is the index's, so
+  bank conflicts leave idle cycles. The committed ``workload`` run uses 2,048-byte
+  bundles and measures 1000. This case is open.
 * The stall run offers 60% of line rate on the three other ports, because three
   ports at line rate need 1.2 commands per cycle.

@@ -99,29 +99,33 @@ module pbm_async_fifo #(
   );
 
   // Write side handshake
-  // A local reset in CLEAR keeps CLEAR, because the pointer is already zero
-  // and the peer may be waiting for this side's clear flag.
+  // A local reset holds STOP from any state, so that the state and the pointer are known after
+  // reset however the side powered up. The pointer clears once the peer has stopped too.
   always_comb begin
-    case (w_state)
-      RUN: begin
-        w_state_next = (!wrst_n || r_stop_sync) ? STOP : RUN;
-      end
-      STOP: begin
-        w_state_next = r_stop_sync ? CLEAR : STOP;
-      end
-      CLEAR: begin
-        w_state_next = (wrst_n && r_clear_sync) ? DONE : CLEAR;
-      end
-      default: begin
-        if (!wrst_n || (r_stop_sync && !r_clear_sync)) begin
-          w_state_next = STOP;
-        end else if (!r_stop_sync) begin
-          w_state_next = RUN;
-        end else begin
-          w_state_next = DONE;
+    if (!wrst_n) begin
+      w_state_next = STOP;
+    end else begin
+      case (w_state)
+        RUN: begin
+          w_state_next = r_stop_sync ? STOP : RUN;
         end
-      end
-    endcase
+        STOP: begin
+          w_state_next = r_stop_sync ? CLEAR : STOP;
+        end
+        CLEAR: begin
+          w_state_next = r_clear_sync ? DONE : CLEAR;
+        end
+        default: begin
+          if (r_stop_sync && !r_clear_sync) begin
+            w_state_next = STOP;
+          end else if (!r_stop_sync) begin
+            w_state_next = RUN;
+          end else begin
+            w_state_next = DONE;
+          end
+        end
+      endcase
+    end
   end
 
   assign w_zero = (w_state == STOP) && r_stop_sync;
@@ -178,26 +182,30 @@ module pbm_async_fifo #(
 
   // Read side handshake
   always_comb begin
-    case (r_state)
-      RUN: begin
-        r_state_next = (!rrst_i_n || w_stop_sync) ? STOP : RUN;
-      end
-      STOP: begin
-        r_state_next = w_stop_sync ? CLEAR : STOP;
-      end
-      CLEAR: begin
-        r_state_next = (rrst_i_n && w_clear_sync) ? DONE : CLEAR;
-      end
-      default: begin
-        if (!rrst_i_n || (w_stop_sync && !w_clear_sync)) begin
-          r_state_next = STOP;
-        end else if (!w_stop_sync) begin
-          r_state_next = RUN;
-        end else begin
-          r_state_next = DONE;
+    if (!rrst_i_n) begin
+      r_state_next = STOP;
+    end else begin
+      case (r_state)
+        RUN: begin
+          r_state_next = w_stop_sync ? STOP : RUN;
         end
-      end
-    endcase
+        STOP: begin
+          r_state_next = w_stop_sync ? CLEAR : STOP;
+        end
+        CLEAR: begin
+          r_state_next = w_clear_sync ? DONE : CLEAR;
+        end
+        default: begin
+          if (w_stop_sync && !w_clear_sync) begin
+            r_state_next = STOP;
+          end else if (!w_stop_sync) begin
+            r_state_next = RUN;
+          end else begin
+            r_state_next = DONE;
+          end
+        end
+      endcase
+    end
   end
 
   assign r_zero = (r_state == STOP) && w_stop_sync;

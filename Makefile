@@ -8,7 +8,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 BUILD := $(CURDIR)/build
 PORT := $(BUILD)/pbm_port
@@ -47,13 +47,23 @@ scan-port: $(PORT)/1_scan.odb
 floorplan-port: $(PORT)/2_pdn.odb
 place-port-gpl: $(PORT)/3_gpl.odb
 place-port: $(PORT)/3_place.odb $(PORT)/3_place.png
-abstract-port: $(PORT)/pbm_port.lef $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_TT.lib
+cts-port: $(PORT)/4_cts.odb
+stitch-port: $(PORT)/4_scan.odb
+repair-port: $(PORT)/4_repair.odb
+route-port: $(PORT)/5_route.odb
+final-port: $(PORT)/6_final.odb $(PORT)/6_final.gds $(PORT)/pbm_port.gds
+abstract-port: $(PORT)/pbm_port.lef $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_TT.lib $(PORT)/pbm_port_clock.txt
 
 synth-top: $(TOP)/1_synth.v
 scan-top: $(TOP)/1_scan.odb
 floorplan-top: $(TOP)/2_pdn.odb
 place-top-gpl: $(TOP)/3_gpl.odb
 place-top: $(TOP)/3_place.odb $(TOP)/3_place.png
+cts-top: $(TOP)/4_cts.odb
+stitch-top: $(TOP)/4_scan.odb
+repair-top: $(TOP)/4_repair.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 # Record the content of a stage's inputs
 # The file is rewritten only when a hash or setting changes, so a stage reruns on new content, never on a new date.
@@ -89,6 +99,22 @@ define orfs_synthesis
 	cp $(1)/orfs/reports/asap7/$(2)/base/synth_stat.txt $(1)/1_synth_stat.txt
 endef
 
+# Stream the final layout with the cells' and blocks' GDS
+# Arguments: build folder, design, extra LEF and GDS files. The SRAMs have no layout, so their cells stay empty.
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_LEFS := $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lef/$(m).lef)
+define stream_gds
+	@mkdir -p $(1)/logs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(3) --reference-dir $(1) \
+	  --map-files $(wildcard $(PLATFORM_DIR)/*map) 2>&1 | tee $(1)/logs/6_gds.log
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file="" -rd out_file=$(1)/6_final.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(1)/logs/6_gds.log
+endef
+
 # Partition stages
 $(PORT)/stamps/synth.md5: $(PORT_RTL_FILES) flow/pbm_port/config.mk $(SDC_FILES) FORCE
 	$(call record_inputs,$(DONT_USE_CELLS) $(NUM_CORES))
@@ -122,6 +148,46 @@ $(PORT)/3_place.odb: $(PORT)/stamps/place.md5
 	$(call openroad_stage,$(PORT_ENV),flow/place_detail.tcl,3_place)
 $(PORT)/3_place.def: $(PORT)/3_place.odb
 
+
+$(PORT)/stamps/cts.md5: $(PORT)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(PORT)/4_cts.odb: $(PORT)/stamps/cts.md5
+	$(call openroad_stage,$(PORT_ENV),flow/cts.tcl,4_cts)
+
+$(PORT)/stamps/stitch.md5: $(PORT)/4_cts.odb flow/scan_stitch.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,)
+$(PORT)/4_scan.odb: $(PORT)/stamps/stitch.md5
+	$(call openroad_stage,$(PORT_ENV),flow/scan_stitch.tcl,4_scan)
+$(PORT)/4_scan.v: $(PORT)/4_scan.odb
+
+$(PORT)/stamps/repair.md5: $(PORT)/4_scan.odb flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(PORT)/4_repair.odb: $(PORT)/stamps/repair.md5
+	$(call openroad_stage,$(PORT_ENV),flow/repair_cts.tcl,4_repair)
+
+$(PORT)/stamps/grt.md5: $(PORT)/4_repair.odb flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(PORT)/5_grt.odb: $(PORT)/stamps/grt.md5
+	$(call openroad_stage,$(PORT_ENV),flow/route_global.tcl,5_grt)
+
+$(PORT)/stamps/route.md5: $(PORT)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,)
+$(PORT)/5_route.odb: $(PORT)/stamps/route.md5
+	$(call openroad_stage,$(PORT_ENV),flow/route_detail.tcl,5_route)
+
+$(PORT)/stamps/final.md5: $(PORT)/5_route.odb flow/final.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(PORT)/6_final.odb: $(PORT)/stamps/final.md5
+	$(call openroad_stage,$(PORT_ENV),flow/final.tcl,6_final)
+$(PORT)/6_final.def $(PORT)/6_final.v: $(PORT)/6_final.odb
+
+$(PORT)/stamps/gds.md5: $(PORT)/6_final.def FORCE
+	$(call record_inputs,)
+$(PORT)/6_final.gds: $(PORT)/stamps/gds.md5
+	$(call stream_gds,$(PORT),pbm_port,,)
+$(PORT)/pbm_port.gds: $(PORT)/6_final.gds
+	cp $< $@
+
 $(PORT)/stamps/image.md5: $(PORT)/3_place.def flow/layout_image.py FORCE
 	$(call record_inputs,)
 $(PORT)/3_place.png: $(PORT)/stamps/image.md5
@@ -131,16 +197,18 @@ $(PORT)/3_place.png: $(PORT)/stamps/image.md5
 # They come from the functional constraints, since test_clk on every root would relate each input to
 # every clock pin of the model, and without set_driving_cell, whose delay would enter every arc.
 ABSTRACT_SDC := $(PORT)/abstract_sdc/pbm_port.func.sdc
-$(PORT)/stamps/abstract.md5: $(PORT)/3_place.odb flow/write_abstract.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
-	$(call record_inputs,$(ABSTRACT_SDC))
+ABSTRACT_STAGE ?= 6_final
+ABSTRACT_ENV = $(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
+$(PORT)/stamps/abstract.md5: $(PORT)/$(ABSTRACT_STAGE).odb flow/write_abstract.tcl flow/clock_balance.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,$(ABSTRACT_SDC) $(ABSTRACT_STAGE))
 $(PORT)/pbm_port.lef: $(PORT)/stamps/abstract.md5
 	@mkdir -p $(PORT)/abstract_sdc
 	cp $(SDC_FILES) $(PORT)/abstract_sdc/
 	grep -v set_driving_cell $(CONSTRAINTS)/electrical.sdc > $(PORT)/abstract_sdc/electrical.sdc
-	$(call openroad_stage,$(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) CORNER=SS,flow/write_abstract.tcl,abstract_SS)
-	$(call openroad_stage,$(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) CORNER=FF,flow/write_abstract.tcl,abstract_FF)
-	$(call openroad_stage,$(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) CORNER=TT,flow/write_abstract.tcl,abstract_TT)
-$(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_TT.lib: $(PORT)/pbm_port.lef
+	$(call openroad_stage,$(ABSTRACT_ENV) CORNER=SS,flow/write_abstract.tcl,abstract_SS)
+	$(call openroad_stage,$(ABSTRACT_ENV) CORNER=FF,flow/write_abstract.tcl,abstract_FF)
+	$(call openroad_stage,$(ABSTRACT_ENV) CORNER=TT,flow/write_abstract.tcl,abstract_TT)
+$(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_TT.lib $(PORT)/pbm_port_clock.txt: $(PORT)/pbm_port.lef
 
 # Top stages
 $(TOP)/stamps/synth.md5: $(TOP_RTL_FILES) flow/saar_pbm/config.mk $(SDC_FILES) FORCE
@@ -174,6 +242,46 @@ $(TOP)/stamps/place.md5: $(TOP)/3_gpl.odb $(PORT)/pbm_port_SS.lib flow/place_det
 $(TOP)/3_place.odb: $(TOP)/stamps/place.md5
 	$(call openroad_stage,$(TOP_ENV),flow/place_detail.tcl,3_place)
 $(TOP)/3_place.def: $(TOP)/3_place.odb
+
+PORT_VIEW_FILES := $(PORT)/pbm_port.lef $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_clock.txt
+
+
+$(TOP)/stamps/cts.md5: $(TOP)/3_place.odb $(PORT_VIEW_FILES) flow/cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts.md5
+	$(call openroad_stage,$(TOP_ENV),flow/cts.tcl,4_cts)
+
+$(TOP)/stamps/stitch.md5: $(TOP)/4_cts.odb flow/scan_stitch.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,)
+$(TOP)/4_scan.odb: $(TOP)/stamps/stitch.md5
+	$(call openroad_stage,$(TOP_ENV),flow/scan_stitch.tcl,4_scan)
+$(TOP)/4_scan.v: $(TOP)/4_scan.odb
+
+$(TOP)/stamps/repair.md5: $(TOP)/4_scan.odb $(PORT_VIEW_FILES) flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(TOP)/4_repair.odb: $(TOP)/stamps/repair.md5
+	$(call openroad_stage,$(TOP_ENV),flow/repair_cts.tcl,4_repair)
+
+$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PORT_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(TOP)/5_grt.odb: $(TOP)/stamps/grt.md5
+	$(call openroad_stage,$(TOP_ENV),flow/route_global.tcl,5_grt)
+
+$(TOP)/stamps/route.md5: $(TOP)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,)
+$(TOP)/5_route.odb: $(TOP)/stamps/route.md5
+	$(call openroad_stage,$(TOP_ENV),flow/route_detail.tcl,5_route)
+
+$(TOP)/stamps/final.md5: $(TOP)/5_route.odb $(PORT_VIEW_FILES) flow/final.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(TOP)/6_final.odb: $(TOP)/stamps/final.md5
+	$(call openroad_stage,$(TOP_ENV),flow/final.tcl,6_final)
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+$(TOP)/stamps/gds.md5: $(TOP)/6_final.def $(PORT)/pbm_port.gds $(PORT)/pbm_port.lef FORCE
+	$(call record_inputs,)
+$(TOP)/6_final.gds: $(TOP)/stamps/gds.md5
+	$(call stream_gds,$(TOP),saar_pbm,$(SRAM_LEFS) $(PORT)/pbm_port.lef,$(PORT)/pbm_port.gds)
 
 $(TOP)/stamps/image.md5: $(TOP)/3_place.def flow/layout_image.py FORCE
 	$(call record_inputs,)
@@ -211,7 +319,7 @@ ci:
 	signoff run signoff/pbm_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.ci
 	$(MAKE) place-port-gpl
 	signoff run signoff/pbm_port.toml --early $(PORT)/3_gpl.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.early
-	$(MAKE) place-port abstract-port place-top
+	$(MAKE) place-port abstract-port place-top ABSTRACT_STAGE=3_place
 	signoff run signoff/saar_pbm.toml --early $(TOP)/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.early
 	$(MAKE) check-floorplan
 

@@ -91,3 +91,54 @@ proc check_supply_connections {block} {
   }
   puts "every supply pin is connected"
 }
+
+# Load a stage database with slow and fast timing
+# Hold repair then sees the fast corner and setup repair the slow one.
+proc load_stage_corners {database} {
+  global platform design port_views
+  puts "loading $database"
+  read_db $database
+  define_corners SS FF
+  source $platform/liberty_suppressions.tcl
+  foreach corner {SS FF} {
+    foreach library [cell_libraries $corner] {
+      read_liberty -corner $corner $library
+    }
+    if {$design eq "saar_pbm"} {
+      foreach sram {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
+        read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+      }
+      read_liberty -corner $corner $port_views/pbm_port_$corner.lib
+    }
+  }
+  read_sdc $::env(SDC_FILE)
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Read the constraints again with the clocks propagated
+# The port budgets then count from the mean clock arrival that the tree gives.
+proc propagate_clocks {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}
+
+# Mean, least and greatest arrival over a list of pins, in ps
+proc arrival_figures {pins} {
+  set sum 0.0
+  set least 1e9
+  set greatest -1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    set least [expr {min($least, $arrival)}]
+    set greatest [expr {max($greatest, $arrival)}]
+  }
+  set count [llength $pins]
+  if {$count == 0} {
+    error "no pins to measure"
+  }
+  return [dict create mean [expr {$sum / $count}] min $least max $greatest count $count]
+}

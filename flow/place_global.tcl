@@ -7,6 +7,10 @@ load_stage $build/2_pdn.odb
 # Timing-driven placement and repair rebuild the buffering that the net lengths need.
 remove_buffers
 
+# Buffer the ports
+# Each switching port gets its own buffer, which placement then pulls to its pin.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # Stop on unconstrained endpoints, unclocked registers and loops
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks

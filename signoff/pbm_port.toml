@@ -172,5 +172,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
 
+# Scan lockups
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches after the last register of each clock domain on every scan chain, transparent while their clock is low"
+
 [power]
 workload = "test=workload"

@@ -84,6 +84,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
 
+# Scan lockups
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches after the last register of each clock domain on every scan chain, transparent while their clock is low"
+
 [power]
 workload = "test=workload"
 macro_mw.fakeram_256x128 = 0.2
+
+# Supply bumps
+# One feed point under each bump, on the M9 strap of its rail. Each rail's bumps are 50 um apart
+# along its straps, which the grid sets 50 um apart (VDD at x = 38.796 + 50k, VSS at 13.796 + 50k).
+sources.VDD = [["M9", 38.796, 25.0], ["M9", 38.796, 75.0], ["M9", 38.796, 125.0], ["M9", 38.796, 175.0], ["M9", 38.796, 225.0], ["M9", 38.796, 275.0], ["M9", 38.796, 325.0], ["M9", 38.796, 375.0], ["M9", 88.796, 25.0], ["M9", 88.796, 75.0], ["M9", 88.796, 125.0], ["M9", 88.796, 175.0], ["M9", 88.796, 225.0], ["M9", 88.796, 275.0], ["M9", 88.796, 325.0], ["M9", 88.796, 375.0], ["M9", 138.796, 25.0], ["M9", 138.796, 75.0], ["M9", 138.796, 125.0], ["M9", 138.796, 175.0], ["M9", 138.796, 225.0], ["M9", 138.796, 275.0], ["M9", 138.796, 325.0], ["M9", 138.796, 375.0], ["M9", 188.796, 25.0], ["M9", 188.796, 75.0], ["M9", 188.796, 125.0], ["M9", 188.796, 175.0], ["M9", 188.796, 225.0], ["M9", 188.796, 275.0], ["M9", 188.796, 325.0], ["M9", 188.796, 375.0], ["M9", 238.796, 25.0], ["M9", 238.796, 75.0], ["M9", 238.796, 125.0], ["M9", 238.796, 175.0], ["M9", 238.796, 225.0], ["M9", 238.796, 275.0], ["M9", 238.796, 325.0], ["M9", 238.796, 375.0]]
+sources.VSS = [["M9", 13.796, 25.0], ["M9", 13.796, 75.0], ["M9", 13.796, 125.0], ["M9", 13.796, 175.0], ["M9", 13.796, 225.0], ["M9", 13.796, 275.0], ["M9", 13.796, 325.0], ["M9", 13.796, 375.0], ["M9", 63.796, 25.0], ["M9", 63.796, 75.0], ["M9", 63.796, 125.0], ["M9", 63.796, 175.0], ["M9", 63.796, 225.0], ["M9", 63.796, 275.0], ["M9", 63.796, 325.0], ["M9", 63.796, 375.0], ["M9", 113.796, 25.0], ["M9", 113.796, 75.0], ["M9", 113.796, 125.0], ["M9", 113.796, 175.0], ["M9", 113.796, 225.0], ["M9", 113.796, 275.0], ["M9", 113.796, 325.0], ["M9", 113.796, 375.0], ["M9", 163.796, 25.0], ["M9", 163.796, 75.0], ["M9", 163.796, 125.0], ["M9", 163.796, 175.0], ["M9", 163.796, 225.0], ["M9", 163.796, 275.0], ["M9", 163.796, 325.0], ["M9", 163.796, 375.0], ["M9", 213.796, 25.0], ["M9", 213.796, 75.0], ["M9", 213.796, 125.0], ["M9", 213.796, 175.0], ["M9", 213.796, 225.0], ["M9", 213.796, 275.0], ["M9", 213.796, 325.0], ["M9", 213.796, 375.0]]

@@ -1,0 +1,30 @@
+# Fill, final database and reports
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/clock_balance.tcl
+load_stage_corners $build/5_route.odb
+propagate_clocks
+set block [ord::get_db_block]
+
+# Fill the gaps between cells
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_supply_connections $block
+check_placement -verbose
+
+# Write the final views
+# Extraction drops the router's patches, so the views are written first.
+save_stage 6_final
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# Report timing with extracted wires
+# The fill is taken out again first, since the area figures count cells only.
+remove_fillers
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_clock_arrivals SS
+report_clock_arrivals FF
+write_stage_reports $block 6_final

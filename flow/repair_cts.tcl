@@ -1,0 +1,27 @@
+# Timing repair after the clock trees and scan
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/clock_balance.tcl
+load_stage_corners $build/4_scan.odb
+propagate_clocks
+set block [ord::get_db_block]
+
+# Fix slew, capacitance and fanout of the new nets
+estimate_parasitics -placement
+repair_design
+
+# Repair setup at the slow corner, then hold at both
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing and density
+estimate_parasitics -placement
+report_clock_arrivals SS
+report_clock_arrivals FF
+write_stage_reports $block 4_repair
+save_stage 4_repair

@@ -1,0 +1,24 @@
+# Detailed routing
+
+source [file dirname [info script]]/common.tcl
+open_stage $build/5_grt.odb
+
+if {$design eq "pbm_port"} {
+  set top_layer M5
+} else {
+  set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+
+# Route with the global guides
+detailed_route -output_drc $build/reports/5_route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -droute_end_iter 64 -verbose 1
+
+# Stop on routing markers
+set markers [detailed_route_num_drvs]
+puts "router markers $markers"
+save_stage 5_route
+if {$markers > 0} {
+  error "$markers routing markers are left"
+}

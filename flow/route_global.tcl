@@ -1,0 +1,46 @@
+# Global routing and repair
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/clock_balance.tcl
+load_stage_corners $build/4_repair.odb
+propagate_clocks
+set block [ord::get_db_block]
+
+# Route signals up to M5 in the partition and M7 at the top
+# M1 carries the cell pins and rails only.
+if {$design eq "pbm_port"} {
+  set top_layer M5
+} else {
+  set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+# Keep a fifth of each layer back for the detailed router
+# A quarter overflowed the partition's west edge, where a MAC pin sits on every third M4 track.
+set_global_routing_layer_adjustment M2-$top_layer 0.20
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_grt_congestion.rpt
+
+# Repair slew and capacitance on the routed lengths
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_design.rpt
+
+# Repair setup, then hold at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_timing.rpt
+check_placement -verbose
+
+# Report timing and density
+estimate_parasitics -global_routing
+report_clock_arrivals SS
+report_clock_arrivals FF
+write_stage_reports $block 5_grt
+save_stage 5_grt

@@ -24,6 +24,10 @@ SDC_FILES = $(sort $(wildcard $(CONSTRAINTS)/*.sdc))
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL
 
+# Database that the final stage fills: the routed one, or the timing ECO on it
+PORT_FINAL_SOURCE ?= 5_route
+TOP_FINAL_SOURCE ?= 5_route
+
 # Global placement targets
 PORT_PLACE_DENSITY := 0.70
 TOP_PLACE_DENSITY := 0.65
@@ -40,7 +44,7 @@ COMMON_TCL := flow/common.tcl
 .PHONY: all synth-port scan-port floorplan-port place-port-gpl place-port abstract-port \
   synth-top scan-top floorplan-top place-top-gpl place-top check-floorplan clean-port clean-top FORCE
 
-all: place-port abstract-port place-top check-floorplan
+all: final-port abstract-port final-top check-floorplan
 
 synth-port: $(PORT)/1_synth.v
 scan-port: $(PORT)/1_scan.odb
@@ -175,10 +179,15 @@ $(PORT)/stamps/route.md5: $(PORT)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) 
 $(PORT)/5_route.odb: $(PORT)/stamps/route.md5
 	$(call openroad_stage,$(PORT_ENV),flow/route_detail.tcl,5_route)
 
-$(PORT)/stamps/final.md5: $(PORT)/5_route.odb flow/final.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(PORT)/stamps/eco.md5: $(PORT)/5_route.odb flow/eco.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(PORT)/5_eco.odb: $(PORT)/stamps/eco.md5
+	$(call openroad_stage,$(PORT_ENV),flow/eco.tcl,5_eco)
+
+$(PORT)/stamps/final.md5: $(PORT)/$(PORT_FINAL_SOURCE).odb flow/final.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(PORT)/6_final.odb: $(PORT)/stamps/final.md5
-	$(call openroad_stage,$(PORT_ENV),flow/final.tcl,6_final)
+	$(call openroad_stage,$(PORT_ENV) FINAL_SOURCE=$(PORT_FINAL_SOURCE),flow/final.tcl,6_final)
 $(PORT)/6_final.def $(PORT)/6_final.v: $(PORT)/6_final.odb
 
 $(PORT)/stamps/gds.md5: $(PORT)/6_final.def FORCE
@@ -246,7 +255,7 @@ $(TOP)/3_place.def: $(TOP)/3_place.odb
 PORT_VIEW_FILES := $(PORT)/pbm_port.lef $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_clock.txt
 
 
-$(TOP)/stamps/cts.md5: $(TOP)/3_place.odb $(PORT_VIEW_FILES) flow/cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/cts.md5: $(TOP)/3_place.odb $(PORT_VIEW_FILES) flow/cts.tcl flow/clock_balance.tcl flow/saar_pbm/mclk_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts.md5
 	$(call openroad_stage,$(TOP_ENV),flow/cts.tcl,4_cts)
@@ -272,10 +281,15 @@ $(TOP)/stamps/route.md5: $(TOP)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) FO
 $(TOP)/5_route.odb: $(TOP)/stamps/route.md5
 	$(call openroad_stage,$(TOP_ENV),flow/route_detail.tcl,5_route)
 
-$(TOP)/stamps/final.md5: $(TOP)/5_route.odb $(PORT_VIEW_FILES) flow/final.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/eco.md5: $(TOP)/5_route.odb $(PORT_VIEW_FILES) flow/eco.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(TOP)/5_eco.odb: $(TOP)/stamps/eco.md5
+	$(call openroad_stage,$(TOP_ENV),flow/eco.tcl,5_eco)
+
+$(TOP)/stamps/final.md5: $(TOP)/$(TOP_FINAL_SOURCE).odb $(PORT_VIEW_FILES) flow/final.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/6_final.odb: $(TOP)/stamps/final.md5
-	$(call openroad_stage,$(TOP_ENV),flow/final.tcl,6_final)
+	$(call openroad_stage,$(TOP_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE),flow/final.tcl,6_final)
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 $(TOP)/stamps/gds.md5: $(TOP)/6_final.def $(PORT)/pbm_port.gds $(PORT)/pbm_port.lef FORCE
@@ -322,6 +336,55 @@ ci:
 	$(MAKE) place-port abstract-port place-top ABSTRACT_STAGE=3_place
 	signoff run signoff/saar_pbm.toml --early $(TOP)/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.early
 	$(MAKE) check-floorplan
+
+# Sign-off of both levels from the committed files
+# signoff judges each level, the partition first since the top's levels check reads its run. The own
+# checks measure what signoff does not, and their misses stand in signoff/pending like its own.
+SIGNOFF_JOBS ?= 8
+CHECKS := $(BUILD)/checks
+OWN_CHECKS := flat_timing clock_tree gray_skew scan_shift x_after_reset hold_buffers slvt_share floorplan_use
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECKS_DIR=$(CHECKS) \
+  FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/saar_pbm/layout/final.v FLAT_PORT_NETLIST=$(SIGNOFF_OUT)/pbm_port/layout/final.v \
+  FLAT_TOP_PARASITICS=$(SIGNOFF_OUT)/saar_pbm/parasitics FLAT_PORT_PARASITICS=$(SIGNOFF_OUT)/pbm_port/parasitics
+DB_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PORT_DB=$(PORT)/6_final.odb TOP_DB=$(TOP)/6_final.odb RESULT_DIR=$(CHECKS)
+
+.PHONY: signoff signoff-port signoff-top own-checks checks-self-test
+
+signoff: signoff-port signoff-top
+	$(MAKE) own-checks
+
+signoff-port: $(PORT)/6_final.odb $(PORT)/6_final.gds
+	signoff run signoff/pbm_port.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbm_port
+
+signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds abstract-port
+	signoff run signoff/saar_pbm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/saar_pbm
+
+# Run every own check, then judge them together
+# A check exits 0 when it judged and 2 when it could not, so each runs to the end and the summary decides.
+own-checks:
+	@mkdir -p $(CHECKS)
+	rm -f $(foreach key,$(OWN_CHECKS),$(CHECKS)/$(key).result)
+	-$(FLAT_ENV) sta -no_init -no_splash -exit checks/flat_timing.tcl
+	-$(FLAT_ENV) sta -no_init -no_splash -exit checks/clock_tree.tcl
+	-PLATFORM_DIR=$(PLATFORM_DIR) tclsh checks/gray_skew.tcl
+	-PLATFORM_DIR=$(PLATFORM_DIR) checks/scan_shift.sh --top $(TOP)/6_final.v --port $(PORT)/6_final.v
+	-PLATFORM_DIR=$(PLATFORM_DIR) RESULT_DIR=$(CHECKS) checks/x_after_reset.sh --top $(TOP)/6_final.v --port $(PORT)/6_final.v
+	-$(DB_ENV) openroad -threads 2 -no_init -exit checks/hold_buffers.tcl
+	-$(DB_ENV) openroad -threads 2 -no_init -exit checks/slvt_share.tcl
+	-$(DB_ENV) openroad -threads 2 -no_init -exit checks/floorplan_use.tcl
+	python3 checks/summary.py $(CHECKS) signoff/pending $(OWN_CHECKS)
+
+# Show each own check failing on a bad input
+checks-self-test:
+	$(FLAT_ENV) FLAT_SELF_TEST=1 sta -no_init -no_splash -exit checks/flat_timing.tcl
+	$(FLAT_ENV) FLAT_SELF_TEST=1 sta -no_init -no_splash -exit checks/clock_tree.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) tclsh checks/gray_skew.tcl -self-test
+	PLATFORM_DIR=$(PLATFORM_DIR) checks/x_after_reset.sh --self-test --top $(TOP)/6_final.v --port $(PORT)/6_final.v
+	for name in hold_buffers slvt_share floorplan_use; do \
+	  SELF_TEST=1 $(DB_ENV) openroad -no_init -exit checks/$$name.tcl || exit 1; \
+	done
+	mkdir -p $(BUILD)/summary_self_test
+	! python3 checks/summary.py $(BUILD)/summary_self_test signoff/pending missing_check
 
 # Murphi protocol models and the reference model's own cases, outside CI
 model:

@@ -242,7 +242,7 @@ fixed. Each one changed the architecture and is listed here in the same way.
 Found during implementation
 ===========================
 
-Four more faults were found while the RTL was written and run. Each one is
+Five more faults were found while the RTL was written and run. Each one is
 fixed in the RTL and in the Saar-PBM specification.
 
 .. list-table::
@@ -294,3 +294,14 @@ fixed in the RTL and in the Saar-PBM specification.
        end of a run.
      - ``SLOTS_USED`` read as 0 at the end of every run
      - passes (all twelve runs, sign-off bench)
+   * - 21
+     - The FIFO stop/clear state had no reset, and a local reset kept CLEAR.
+       A side that powered up in CLEAR kept its random pointer through reset,
+       and a directed run popped three entries that were never written.
+     - serious
+     - A local reset holds STOP from any state. The pointer clears in STOP
+       once the peer has stopped.
+     - Own four-state gate-level check ``x_after_reset``, runs
+       ``reset_each`` and ``reset_random``
+     - runs pass (sign-off bench). The gate-level check gave 18 of 25 control
+       outputs unknown before the fix.

@@ -329,10 +329,10 @@ Each side of a ``pbm_async_fifo`` runs a small state machine and passes its
 =========== ============= =====================================================
 state       flags         leaves when
 =========== ============= =====================================================
-RUN         stop 0,       own reset asserted or peer's stop seen: to STOP
+RUN         stop 0,       peer's stop seen: to STOP
             clear 0
 STOP        stop 1        peer's stop seen: pointer set to 0, to CLEAR
-CLEAR       stop 1,       own reset released and peer's clear seen: to DONE
+CLEAR       stop 1,       peer's clear seen: to DONE
             clear 1 one
             cycle after
             the pointer
@@ -341,10 +341,11 @@ DONE        stop 0,       peer's stop seen at 0: to RUN
             clear 1
 =========== ============= =====================================================
 
-The local reset forces STOP but does not touch the pointer. The pointer is
-cleared only after the peer has stopped, so the peer does not see a pointer
-jump while it reads, and an old entry is not taken as valid. No push or pop
-happens outside RUN.
+The local reset holds STOP from any state, so the state is known after reset
+whatever state the side powered up in. The reset does not touch the pointer
+itself. The pointer is cleared in STOP only after the peer has stopped, so the
+peer does not see a pointer jump while it reads, and an old entry is not taken
+as valid. No push or pop happens outside RUN.
 
 Each reset alone
 ----------------

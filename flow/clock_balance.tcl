@@ -138,25 +138,47 @@ proc pin_arrival {pin_name} {
 }
 
 # Bring a pin's arrival up to a target with delay buffers in front of it
+# Buffers go in several at a time while the gap is wide, since each look costs a full estimate.
 proc delay_pin_to {block inst_name pin_name target tag} {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set step 0
-  while {[pin_arrival $inst_name/$pin_name] < $target - 6.0} {
-    set location [iterm_location $iterm]
-    insert_clock_buffer $block [$iterm getNet] [list $iterm] BUFx4_ASAP7_75t_R \
-      "clock_delay_${tag}_[incr step]" $location
+  while {1} {
+    set gap [expr {$target - 6.0 - [pin_arrival $inst_name/$pin_name]}]
+    if {$gap <= 0} {
+      break
+    }
+    set count [expr {max(1, int($gap / 30.0))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_clock_buffer $block [$iterm getNet] [list $iterm] BUFx4_ASAP7_75t_R \
+        "clock_delay_${tag}_[incr step]" [iterm_location $iterm]
+    }
     estimate_parasitics -placement
-    if {$step > 40} {
+    if {$step > 60} {
       error "$inst_name/$pin_name did not reach $target ps"
     }
   }
   return $step
 }
 
+# Run a repeated branch from a net to a pin
+proc clock_branch {block net iterm from tag} {
+  lassign [iterm_location $iterm] x_pin y_pin
+  lassign $from x_from y_from
+  set distance [expr {abs($x_pin - $x_from) + abs($y_pin - $y_from)}]
+  set stages [expr {max(1, int(ceil($distance / 60000.0)))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$x_from + ($x_pin - $x_from) * $stage / $stages}]
+    set y [expr {$y_from + ($y_pin - $y_from) * $stage / $stages}]
+    set buffer [insert_clock_buffer $block $net {} BUFx12_ASAP7_75t_L "clock_${tag}_$stage" [list $x $y]]
+    set net [[$buffer findITerm Y] getNet]
+  }
+  $iterm connect $net
+}
+
 # Balance the top's mclk sinks
-# Each partition pin gets its own branch from the root, early by the partition's own insertion, and each
-# SRAM hangs on the nearest register-tree net that arrives about 40 ps before the registers. A delay at the
-# root then brings the registers of both levels to the planned mean.
+# Each partition pin and each SRAM gets its own branch from the root. A partition's branch arrives early by
+# the partition's own insertion, an SRAM's about 40 ps before the registers, and a delay at the root brings
+# the registers of both levels to the planned mean.
 proc balance_top_mclk {block held} {
   set target_mean 590.0
   set sram_lead 40.0
@@ -173,22 +195,9 @@ proc balance_top_mclk {block held} {
   # Run a repeated branch from the root to each partition
   foreach entry $held {
     lassign $entry inst_name pin_name kind
-    if {$kind ne "partition"} {
-      continue
+    if {$kind eq "partition"} {
+      clock_branch $block $root_net [[$block findInst $inst_name] findITerm $pin_name] $root_location $inst_name
     }
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [iterm_location $iterm] x_pin y_pin
-    lassign $root_location x_root y_root
-    set distance [expr {abs($x_pin - $x_root) + abs($y_pin - $y_root)}]
-    set stages [expr {max(1, int(ceil($distance / 60000.0)))}]
-    set net $root_net
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      set x [expr {$x_root + ($x_pin - $x_root) * $stage / $stages}]
-      set y [expr {$y_root + ($y_pin - $y_root) * $stage / $stages}]
-      set buffer [insert_clock_buffer $block $net {} BUFx12_ASAP7_75t_L "clock_${inst_name}_$stage" [list $x $y]]
-      set net [[$buffer findITerm Y] getNet]
-    }
-    $iterm connect $net
   }
   estimate_parasitics -placement
 
@@ -223,17 +232,15 @@ proc balance_top_mclk {block held} {
     delay_pin_to $block clock_root_delay A [expr {[pin_arrival clock_root_delay/A] + $target_mean - $all_mean}] root
   }
 
-  # Hang each SRAM on the tree net nearest to its lead
+  # Give each SRAM a branch of its own from the register tree's root
+  # Hung inside the register tree, an SRAM's wire slowed the registers on its leaf.
   set top_mean [dict get [clock_pin_arrivals mclk SS] mean]
-  set tree_nets [clock_tree_nets $block clock_tree_root]
+  set tree_input [[[$block findInst clock_tree_root] findITerm A] getNet]
   foreach entry $held {
     lassign $entry inst_name pin_name kind
-    if {$kind ne "sram"} {
-      continue
+    if {$kind eq "sram"} {
+      clock_branch $block $tree_input [[$block findInst $inst_name] findITerm $pin_name] $root_location $inst_name
     }
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set net [nearest_tree_net $tree_nets [iterm_location $iterm] [expr {$top_mean - $sram_lead - 20.0}]]
-    $iterm connect $net
   }
   estimate_parasitics -placement
   foreach entry $held {
@@ -285,62 +292,4 @@ proc partition_register_count {} {
   }
   close $file
   return $count
-}
-
-# Nets of the register tree below a buffer, each with its driver's output arrival and place
-proc clock_tree_nets {block root_name} {
-  set nets {}
-  set queue [list [[[$block findInst $root_name] findITerm Y] getNet]]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[regexp {^(BUF|CKINV|INV)} $master]} {
-          lappend queue [[[$iterm getInst] findITerm Y] getNet]
-        }
-      }
-    }
-    set inst [$driver getInst]
-    set box [$inst getBBox]
-    lappend nets [list $net [get_property [get_pins [$inst getName]/Y] arrival_max_rise] [$box xMin] [$box yMin]]
-  }
-  return $nets
-}
-
-# Pick the tree net whose arrival and distance best suit a sink
-# About 1 ps a micron is charged for the wire to the sink. Without a net early enough, the earliest
-# one is taken, and the sink then stays late.
-proc nearest_tree_net {nets location target} {
-  lassign $location x y
-  set best ""
-  set best_cost 1e18
-  set earliest ""
-  set earliest_arrival 1e18
-  foreach entry $nets {
-    lassign $entry net arrival x_net y_net
-    set distance [expr {(abs($x - $x_net) + abs($y - $y_net)) / 1000.0}]
-    set arrival_there [expr {$arrival + $distance}]
-    if {$arrival_there < $earliest_arrival} {
-      set earliest_arrival $arrival_there
-      set earliest $net
-    }
-    if {$arrival_there > $target} {
-      continue
-    }
-    set cost [expr {($target - $arrival_there) + $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $net
-    }
-  }
-  if {$best eq ""} {
-    puts [format "no tree net arrives before %.1f ps at %s, taking one at %.1f ps" $target $location $earliest_arrival]
-    return $earliest
-  }
-  return $best
 }

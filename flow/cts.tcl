@@ -31,6 +31,7 @@ report_clock_arrivals SS
 
 # Balance the mclk sinks of both levels
 if {$design eq "saar_pbm"} {
+  source [file dirname [info script]]/saar_pbm/mclk_balance.tcl
   balance_top_mclk $block $held_pins
   detailed_placement
   estimate_parasitics -placement

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_balance.tcl
-load_stage_corners $build/5_route.odb
+load_stage_corners $build/$::env(FINAL_SOURCE).odb
 propagate_clocks
 set block [ord::get_db_block]
 

@@ -11,9 +11,7 @@ if {$design eq "pbm_port"} {
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
 # Route with the global guides
-detailed_route -output_drc $build/reports/5_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Stop on routing markers
 set markers [detailed_route_num_drvs]

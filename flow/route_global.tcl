@@ -15,12 +15,13 @@ if {$design eq "pbm_port"} {
   set top_layer M7
 }
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
-# Keep a fifth of each layer back for the detailed router
-# A quarter overflowed the partition's west edge, where a MAC pin sits on every third M4 track.
-set_global_routing_layer_adjustment M2-$top_layer 0.20
+# Keep some of each layer back for the detailed router
+# A quarter, and even a fifth, overflowed the partition's west edge, where a MAC pin sits on every
+# third M4 track.
+set_global_routing_layer_adjustment M2-$top_layer 0.15
 
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_grt_congestion.rpt
+global_route -verbose -congestion_iterations 50 -congestion_report_file $build/reports/5_grt_congestion.rpt
 
 # Repair slew and capacitance on the routed lengths
 estimate_parasitics -global_routing
@@ -29,13 +30,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_design.rpt
 
-# Repair setup, then hold at both corners
-estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_timing.rpt
+# Leave timing repair to the placed stage and the routed database
+# An incremental route after hold repair here overflowed the partition (GRT-0232), while timing at the
+# repair stage had closed.
 check_placement -verbose
 
 # Report timing and density

@@ -1,0 +1,77 @@
+# Timing repair on the routed database
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/clock_balance.tcl
+load_stage_corners $build/5_route.odb
+propagate_clocks
+set block [ord::get_db_block]
+
+if {$design eq "pbm_port"} {
+  set top_layer M5
+} else {
+  set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.15
+
+# Time the routed wires at both corners
+# The one extraction model serves both, so one SPEF is read into each corner.
+proc read_routed_parasitics {} {
+  global build platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco.spef
+  read_spef -corner SS $build/eco.spef
+  read_spef -corner FF $build/eco.spef
+}
+read_routed_parasitics
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Record the cells and the nets before the repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair hold at both corners, then setup
+global_route -start_incremental
+repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+repair_timing -setup -skip_pin_swap
+
+# Legalize only the new and resized cells
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "[llength $changed] cells are new or resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Reroute the nets of the changed cells
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set markers [detailed_route_num_drvs]
+puts "router markers $markers"
+save_stage 5_eco
+if {$markers > 0} {
+  error "$markers routing markers are left"
+}

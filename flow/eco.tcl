@@ -36,7 +36,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold at both corners, then setup
-global_route -start_incremental
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 repair_timing -setup -skip_pin_swap
 
@@ -58,16 +57,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Reroute the nets of the changed cells
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# Route the whole block again
+# Rerouting only the touched nets in an incremental global route left the router with guides that
+# missed the pins of over a thousand untouched nets, and it crashed. Every signal wire is taken out
+# and the block is routed again from a fresh global route.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
+pin_access
+global_route -verbose -congestion_iterations 50 -congestion_report_file $build/reports/5_eco_congestion.rpt
 detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 puts "router markers $markers"

@@ -8,8 +8,14 @@ propagate_clocks
 set block [ord::get_db_block]
 
 # Fill the gaps between cells
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavor has its own implant, so each gets fill of its own flavor.
+set fill_masters {}
+foreach flavor {R L SL} {
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${kind}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_supply_connections $block
 check_placement -verbose

@@ -140,10 +140,22 @@ Scan
 The top has eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]`` on the north
 edge. Chain c passes through top registers and then through one of the two
 chains of ``u_port(c/2)``. Each chain starts and ends on an mclk register, and
-a lockup latch sits at each change of clock domain, so you can shift all
-chains from one test clock although the block's trees are not balanced against
-each other. Shift at 100 MHz with ``scan_en`` at 1. The chain lengths are
-reported by the stitching step.
+every change of clock domain is to or from mclk, with a DLLx1 lockup latch
+after the last register of each domain piece. So you can shift all chains
+from one test clock although the block's trees are not balanced against each
+other. The order inside a chain is:
+
+============ ==========================================================
+level        segments, each followed by a lockup
+============ ==========================================================
+top          mclk, rclk, mclk
+partition    mclk, pclk, mclk, rclk, mclk (the last without a lockup)
+============ ==========================================================
+
+The flip-flops are ``SDFHx1`` with only an inverted output, so the data is
+inverted at every flip-flop and passes the lockups unchanged. The stitching
+step writes each chain's order and length to ``reports/scan_chains.txt`` of
+each level. Shift at 100 MHz with ``scan_en`` at 1.
 
 In ``func`` the scan ports are timed on mclk with 500 ps on each side, and in
 ``shift`` every port of the block has 4 ns on each side of the 10 ns test

@@ -7,6 +7,12 @@ load_stage_corners $build/5_route.odb
 propagate_clocks
 set block [ord::get_db_block]
 
+# Time the scan lockups from their clock pin only
+# The flow loads both modes on the same roots, and the timer then lent a lockup latch a whole phase of
+# its functional clock and reported a crossing miss of about 450 ps that neither sign-off mode has. In
+# shift their data arrives before they open, so they lend no time there either.
+set_disable_timing -from D -to Q [get_cells scan_lockup_*]
+
 if {$design eq "pbm_port"} {
   set top_layer M5
 } else {

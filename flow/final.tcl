@@ -7,6 +7,12 @@ load_stage_corners $build/$::env(FINAL_SOURCE).odb
 propagate_clocks
 set block [ord::get_db_block]
 
+# Time the scan lockups from their clock pin only
+# The flow loads both modes on the same roots, and the timer then lent a lockup latch a whole phase of
+# its functional clock and reported a crossing miss of about 450 ps that neither sign-off mode has. In
+# shift their data arrives before they open, so they lend no time there either.
+set_disable_timing -from D -to Q [get_cells scan_lockup_*]
+
 # Fill the gaps between cells
 # Each threshold flavor has its own implant, so each gets fill of its own flavor.
 set fill_masters {}

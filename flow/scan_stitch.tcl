@@ -6,15 +6,19 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]
 
-# Chain counts and domain order
-# At the top each chain ends in one partition chain, so the top's registers go first and mclk comes last.
+# Chain counts and segment order
+# The scan ports are timed on mclk in func, and the crossings between clocks carry a maximum delay that
+# counts a port's input delay from the mclk tree, so every chain starts and ends on mclk, and every
+# change of domain is to or from mclk. mclk is cut into pieces between the other domains, and at the
+# top each chain hands over to its partition chain from mclk.
 if {$design eq "pbm_port"} {
   set chain_count 2
-  set domain_order {pclk mclk rclk}
+  set segment_order {mclk pclk mclk rclk mclk}
 } else {
   set chain_count 8
-  set domain_order {pclk0 pclk1 pclk2 pclk3 rclk mclk}
+  set segment_order {mclk rclk mclk}
 }
+set domain_order [lsort -unique $segment_order]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set band_height [expr {round(2.7 * $dbu)}]
@@ -248,16 +252,29 @@ dict for {domain cells} $domains {
   puts [format "domain %-6s %6d scan flops" $domain [llength $cells]]
 }
 
-# Deal each domain's bands out over the chains
-set segments [dict create]
+# Deal each domain's leaves out over the chains and their segments
+# A domain that appears several times in the order is cut into that many pieces in each chain.
+set pieces [dict create]
 foreach domain $domain_order {
+  set uses [llength [lsearch -all -exact $segment_order $domain]]
   if {![dict exists $domains $domain]} {
     continue
   }
-  set pieces [split_even [leaf_order [dict get $domains $domain] $band_height] $chain_count]
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    if {[llength [lindex $pieces $chain]] > 0} {
-      dict lappend segments $chain [list $domain [lindex $pieces $chain]]
+  dict set pieces $domain [split_even [leaf_order [dict get $domains $domain] $band_height] [expr {$chain_count * $uses}]]
+}
+set segments [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set used [dict create]
+  foreach domain $segment_order {
+    if {![dict exists $pieces $domain]} {
+      continue
+    }
+    set uses [llength [lsearch -all -exact $segment_order $domain]]
+    dict incr used $domain
+    set index [expr {$chain * $uses + [dict get $used $domain] - 1}]
+    set cells [lindex [dict get $pieces $domain] $index]
+    if {[llength $cells] > 0} {
+      dict lappend segments $chain [list $domain $cells]
     }
   }
 }
@@ -284,8 +301,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set net [chain_start_net $block $scan_input]
   set position 0
+  set last_segment [expr {[llength $chain_segments] - 1}]
+  set segment_index -1
   foreach segment $chain_segments {
     lassign $segment domain cells
+    incr segment_index
     foreach inst $cells {
       set serial_input [$inst findITerm SI]
       $serial_input disconnect
@@ -295,11 +315,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # Hold the last value of the domain for half a cycle
+    # A partition chain ends on mclk with no lockup, since its scan_out has the full mclk budget.
+    if {$design eq "pbm_port" && $segment_index == $last_segment} {
+      continue
+    }
     set last_inst [lindex $cells end]
-    set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$domain"]
+    set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_${segment_index}_$domain"]
     [$lockup findITerm D] connect $net
     [$lockup findITerm CLK] connect [[$last_inst findITerm CLK] getNet]
-    set net [odb::dbNet_create $block "scan_lockup_${chain}_${domain}_q"]
+    set net [odb::dbNet_create $block "scan_lockup_${chain}_${segment_index}_${domain}_q"]
     [$lockup findITerm Q] connect $net
     place_at $lockup [$last_inst getBBox]
     puts $report "chain $chain $position [$lockup getName] lockup $domain"

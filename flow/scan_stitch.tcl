@@ -161,6 +161,8 @@ proc chain_start_net {block bterm} {
 
 # Drive an output port from the chain's last net
 # A port that synthesis tied low, alone or with others on one net, gets a net and a buffer of its own.
+# Synthesis also used such a port's net as the tie of unrelated pins, so that net keeps its loads under
+# a new name, and the port's name stays with the port.
 proc finish_chain {block bterm net} {
   global port_buffer_master
   set port_net [$bterm getNet]
@@ -176,7 +178,10 @@ proc finish_chain {block bterm net} {
   }
   set name [$bterm getName]
   $bterm disconnect
-  set new_port_net [odb::dbNet_create $block "${name}_port"]
+  if {[$port_net getName] eq $name} {
+    $port_net rename "${name}_tied"
+  }
+  set new_port_net [odb::dbNet_create $block $name]
   $bterm connect $new_port_net
   remove_if_dead $port_net
   set buffer [odb::dbInst_create $block $port_buffer_master "scan_output_buffer_$name"]

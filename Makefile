@@ -367,7 +367,8 @@ own-checks:
 	-$(FLAT_ENV) sta -no_init -no_splash -exit checks/flat_timing.tcl
 	-$(FLAT_ENV) sta -no_init -no_splash -exit checks/clock_tree.tcl
 	-PLATFORM_DIR=$(PLATFORM_DIR) tclsh checks/gray_skew.tcl
-	-PLATFORM_DIR=$(PLATFORM_DIR) checks/scan_shift.sh --top $(TOP)/6_final.v --port $(PORT)/6_final.v
+	-PLATFORM_DIR=$(PLATFORM_DIR) python3 checks/scan_shift.py --port-netlist $(PORT)/6_final.v --top-netlist $(TOP)/6_final.v \
+	  --port-chains $(PORT)/reports/scan_chains.txt --top-chains $(TOP)/reports/scan_chains.txt
 	-PLATFORM_DIR=$(PLATFORM_DIR) RESULT_DIR=$(CHECKS) checks/x_after_reset.sh --top $(TOP)/6_final.v --port $(PORT)/6_final.v
 	-$(DB_ENV) openroad -threads 2 -no_init -exit checks/hold_buffers.tcl
 	-$(DB_ENV) openroad -threads 2 -no_init -exit checks/slvt_share.tcl
@@ -379,6 +380,8 @@ checks-self-test:
 	$(FLAT_ENV) FLAT_SELF_TEST=1 sta -no_init -no_splash -exit checks/flat_timing.tcl
 	$(FLAT_ENV) FLAT_SELF_TEST=1 sta -no_init -no_splash -exit checks/clock_tree.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) tclsh checks/gray_skew.tcl -self-test
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 checks/scan_shift.py --self-test both --port-netlist $(PORT)/6_final.v \
+	  --top-netlist $(TOP)/6_final.v
 	PLATFORM_DIR=$(PLATFORM_DIR) checks/x_after_reset.sh --self-test --top $(TOP)/6_final.v --port $(PORT)/6_final.v
 	for name in hold_buffers slvt_share floorplan_use; do \
 	  SELF_TEST=1 $(DB_ENV) openroad -no_init -exit checks/$$name.tcl || exit 1; \

@@ -25,8 +25,11 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL
 
 # Database that the final stage fills: the routed one, or the timing ECO on it
-PORT_FINAL_SOURCE ?= 5_eco
+PORT_FINAL_SOURCE ?= 5_route
 TOP_FINAL_SOURCE ?= 5_route
+
+# The top leaves setup repair after the tree to the routed database
+TOP_SKIP_SETUP_REPAIR := 1
 
 # Global placement targets
 PORT_PLACE_DENSITY := 0.70
@@ -37,7 +40,8 @@ COMMON_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PBM_CONSTRAINTS_DIR=$(CONSTRAINTS) \
 PORT_ENV = $(COMMON_ENV) DESIGN=pbm_port BUILD_DIR=$(PORT) \
   SDC_FILE=$(CONSTRAINTS)/pbm_port.flow.sdc PLACE_DENSITY=$(PORT_PLACE_DENSITY)
 TOP_ENV = $(COMMON_ENV) DESIGN=saar_pbm BUILD_DIR=$(TOP) \
-  SDC_FILE=$(CONSTRAINTS)/saar_pbm.flow.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+  SDC_FILE=$(CONSTRAINTS)/saar_pbm.flow.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  SKIP_SETUP_REPAIR=$(TOP_SKIP_SETUP_REPAIR)
 
 COMMON_TCL := flow/common.tcl
 
@@ -267,7 +271,7 @@ $(TOP)/4_scan.odb: $(TOP)/stamps/stitch.md5
 $(TOP)/4_scan.v: $(TOP)/4_scan.odb
 
 $(TOP)/stamps/repair.md5: $(TOP)/4_scan.odb $(PORT_VIEW_FILES) flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
-	$(call record_inputs,)
+	$(call record_inputs,$(TOP_SKIP_SETUP_REPAIR))
 $(TOP)/4_repair.odb: $(TOP)/stamps/repair.md5
 	$(call openroad_stage,$(TOP_ENV),flow/repair_cts.tcl,4_repair)
 

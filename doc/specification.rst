@@ -509,6 +509,23 @@ top utilization               own cells, taps and SRAMs over the core less the
                               four partitions: 52.7% after placement
 ============================= ==================================================
 
+Die outline at the RTL freeze
+-----------------------------
+
+The outline follows from the utilization targets applied to the frozen RTL's
+synthesis: 58% in the partition, 52% at the top, an aspect of about 1.6 and
+channels of at most 12 um between the partitions.
+
+=============== ========================= ========================= ===========
+level           core (um)                 die (um)                  die area
+=============== ========================= ========================= ===========
+``pbm_port``    93.744 x 87.48            94.608 x 88.56            8,378.5 um2
+``saar_pbm``    239.76 x 380.16           242.352 x 384.48          93,179.5 um2
+=============== ========================= ========================= ===========
+
+The top's core holds the four partitions with 8.64 um channels, and its
+aspect is 380.16 / 239.76 = 1.59.
+
 The rest of this section keeps the plan's arrangement, which the flow builds at
 this larger size.
 

@@ -24,6 +24,14 @@ puts "every endpoint is constrained"
 # Spread the cells with timing weights
 set density $::env(PLACE_DENSITY)
 puts "global placement at target density $density"
-global_placement -timing_driven -density $density
+# A placement that diverges (GPL-0307) is placed again with a smaller step. The top diverged so with the
+# partition views of its placed stage.
+if {[catch {global_placement -timing_driven -density $density} message]} {
+  if {![string match *GPL-0307* $message]} {
+    error $message
+  }
+  puts "global placement diverged, placing again with a smaller step"
+  global_placement -timing_driven -density $density -max_phi_cof 1.03
+}
 
 save_stage 3_gpl

@@ -18,8 +18,12 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup at the slow corner, then hold at both
+# A level may leave setup to a later stage: at the top, setup repair on 1,154 endpoints had not finished
+# its first 49 moves in half an hour, with or without buffering moves.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+if {![info exists ::env(SKIP_SETUP_REPAIR)] || !$::env(SKIP_SETUP_REPAIR)} {
+  repair_timing -setup -skip_pin_swap
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring

@@ -25,7 +25,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL
 
 # Database that the final stage fills: the routed one, or the timing ECO on it
-PORT_FINAL_SOURCE ?= 5_route
+PORT_FINAL_SOURCE ?= 5_eco
 TOP_FINAL_SOURCE ?= 5_route
 
 # The top leaves setup repair after the tree to the routed database

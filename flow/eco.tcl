@@ -73,7 +73,9 @@ foreach net [$block getNets] {
   }
 }
 pin_access
-global_route -verbose -congestion_iterations 50 -congestion_report_file $build/reports/5_eco_congestion.rpt
+# The repair's new buffers left a few gcells over capacity, so the detailed router, whose markers stop the
+# stage, is left to clear them.
+global_route -verbose -allow_congestion -congestion_iterations 50 -congestion_report_file $build/reports/5_eco_congestion.rpt
 detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 puts "router markers $markers"

@@ -13,6 +13,34 @@ set block [ord::get_db_block]
 # shift their data arrives before they open, so they lend no time there either.
 set_disable_timing -from D -to Q [get_cells scan_lockup_*]
 
+# Escape the brackets of the names that the stitcher made
+# Synthesis escapes the brackets in its names, and a bare one reads as a bus bit in the SPEF, which left
+# the stitched scan nets without parasitics at sign-off. A port's own net takes the port's name.
+proc escape_brackets {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![regexp {(^|[^\\])\[} $name]} {
+    continue
+  }
+  set bterms [$net getBTerms]
+  if {[llength $bterms] == 1} {
+    set port [[lindex $bterms 0] getName]
+    if {$name ne $port && [$block findNet $port] eq "NULL"} {
+      $net rename $port
+    }
+  } elseif {[llength $bterms] == 0} {
+    $net rename [escape_brackets $name]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {(^|[^\\])\[} $name]} {
+    $inst rename [escape_brackets $name]
+  }
+}
+
 # Fill the gaps between cells
 # Each threshold flavor has its own implant, so each gets fill of its own flavor.
 set fill_masters {}

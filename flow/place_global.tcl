@@ -31,7 +31,7 @@ if {[catch {global_placement -timing_driven -density $density} message]} {
     error $message
   }
   puts "global placement diverged, placing again with a smaller step"
-  global_placement -timing_driven -density $density -max_phi_cof 1.03
+  global_placement -timing_driven -density $density -max_phi_coef 1.03
 }
 
 save_stage 3_gpl

@@ -113,8 +113,8 @@ output_ns = [0.0, 4.0]
 # Ingress FIFO, pclk to mclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ing_fifo.w_gray"]
-reason = "Gray write pointer, one bit changes at a time, two-flop pbm_sync per bit"
+from = ["u_ing_fifo.w_gray", "u_ing_fifo.w_bin[3]"]
+reason = "Gray write pointer, one bit changes at a time, two-flop pbm_sync per bit; its top bit equals the binary top bit, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "qualified"
@@ -123,14 +123,14 @@ reason = "FIFO words are written on gated clocks and read only below the synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ing_fifo.r_gray"]
-reason = "Gray read pointer, one bit changes at a time, two-flop pbm_sync per bit"
+from = ["u_ing_fifo.r_gray", "u_ing_fifo.r_bin[3]"]
+reason = "Gray read pointer, one bit changes at a time, two-flop pbm_sync per bit; its top bit equals the binary top bit, and synthesis keeps one register for both"
 
 # Egress FIFO, mclk to pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_egr_fifo.w_gray"]
-reason = "Gray write pointer, one bit changes at a time, two-flop pbm_sync per bit"
+from = ["u_egr_fifo.w_gray", "u_egr_fifo.w_bin[3]"]
+reason = "Gray write pointer, one bit changes at a time, two-flop pbm_sync per bit; its top bit equals the binary top bit, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "qualified"
@@ -139,8 +139,8 @@ reason = "FIFO words are written on gated clocks and read only below the synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_egr_fifo.r_gray"]
-reason = "Gray read pointer, one bit changes at a time, two-flop pbm_sync per bit"
+from = ["u_egr_fifo.r_gray", "u_egr_fifo.r_bin[3]"]
+reason = "Gray read pointer, one bit changes at a time, two-flop pbm_sync per bit; its top bit equals the binary top bit, and synthesis keeps one register for both"
 
 # Reset handshake of both FIFOs
 [[crossing]]
@@ -148,12 +148,6 @@ scheme = "synchroniser"
 from = ["u_ing_fifo.w_stop", "u_ing_fifo.w_clear", "u_ing_fifo.r_stop", "u_ing_fifo.r_clear", "u_egr_fifo.w_stop", "u_egr_fifo.w_clear", "u_egr_fifo.r_stop", "u_egr_fifo.r_clear"]
 modes = ["func"]
 reason = "stop and clear flags of the reset handshake, level signals through two-flop pbm_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ing_fifo.w_stop", "u_ing_fifo.w_clear", "u_ing_fifo.r_stop", "u_ing_fifo.r_clear", "u_egr_fifo.w_stop", "u_egr_fifo.w_clear", "u_egr_fifo.r_stop", "u_egr_fifo.r_clear"]
-modes = ["shift"]
-reason = "one test clock drives every root in shift and the flags are held by the reset while the chains move"
 
 # Register ring, rclk to mclk and back
 [[crossing]]
@@ -163,7 +157,7 @@ reason = "four-phase req/ack handshake, level signals through two-flop pbm_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.hold_write", "u_ring.hold_addr", "u_ring.hold_data", "u_ring.read_data"]
+from = ["u_ring.reg_write", "u_ring.reg_addr", "u_ring.reg_wdata", "u_ring.read_data"]
 reason = "the request fields and the read data are held from before req or ack rises until the other side has seen it"
 
 [[inserted]]

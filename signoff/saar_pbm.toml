@@ -75,7 +75,7 @@ reason = "four-phase req/ack handshake, level signals through two-flop pbm_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.hold_write", "u_ring.hold_addr", "u_ring.hold_data", "u_ring.read_data"]
+from = ["u_ring.reg_write", "u_ring.reg_addr", "u_ring.reg_wdata", "u_ring.read_data"]
 reason = "the request fields and the read data are held from before req or ack rises until the other side has seen it"
 
 [[inserted]]

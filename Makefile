@@ -337,7 +337,7 @@ ci:
 	signoff run signoff/pbm_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.ci
 	$(MAKE) place-port-gpl
 	signoff run signoff/pbm_port.toml --early $(PORT)/3_gpl.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.early
-	$(MAKE) place-port abstract-port place-top ABSTRACT_STAGE=3_place
+	$(MAKE) place-port cts-port abstract-port place-top ABSTRACT_STAGE=4_cts
 	signoff run signoff/saar_pbm.toml --early $(TOP)/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.early
 	$(MAKE) check-floorplan
 

@@ -24,14 +24,14 @@ puts "every endpoint is constrained"
 # Spread the cells with timing weights
 set density $::env(PLACE_DENSITY)
 puts "global placement at target density $density"
-# A placement that diverges (GPL-0307) is placed again with a smaller step. The top diverged so with the
-# partition views of its placed stage.
+# A placement that diverges (GPL-0307) is placed again without timing weights. The top diverged so with
+# the partition views of its placed stage, also with a smaller step.
 if {[catch {global_placement -timing_driven -density $density} message]} {
   if {![string match *GPL-0307* $message]} {
     error $message
   }
-  puts "global placement diverged, placing again with a smaller step"
-  global_placement -timing_driven -density $density -max_phi_coef 1.03
+  puts "global placement diverged, placing again without timing weights"
+  global_placement -density $density
 }
 
 save_stage 3_gpl

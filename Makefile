@@ -87,6 +87,16 @@ define openroad_stage
 	$(1) openroad -threads $(NUM_CORES) -no_init -exit $(2) 2>&1 | tee $(dir $@)logs/$(3).log
 endef
 
+# Place globally, and again without timing weights when the timed placement diverged (status 3)
+define global_placement
+	@mkdir -p $(dir $@)logs
+	status=0; $(1) openroad -threads $(NUM_CORES) -no_init -exit flow/place_global.tcl > $(dir $@)logs/3_gpl.log 2>&1 || status=$$?; \
+	cat $(dir $@)logs/3_gpl.log; \
+	if [ $$status -eq 3 ]; then \
+	  $(1) PLACE_TIMING_DRIVEN=0 openroad -threads $(NUM_CORES) -no_init -exit flow/place_global.tcl 2>&1 | tee $(dir $@)logs/3_gpl_untimed.log; \
+	elif [ $$status -ne 0 ]; then exit $$status; fi
+endef
+
 # Fail on a constraint that matched nothing
 define check_constraint_log
 	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(dir $@)logs/$(1).log; then \
@@ -147,7 +157,7 @@ $(PORT)/2_pdn.odb: $(PORT)/stamps/pdn.md5
 $(PORT)/stamps/gpl.md5: $(PORT)/2_pdn.odb flow/place_global.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,$(PORT_PLACE_DENSITY))
 $(PORT)/3_gpl.odb: $(PORT)/stamps/gpl.md5
-	$(call openroad_stage,$(PORT_ENV),flow/place_global.tcl,3_gpl)
+	$(call global_placement,$(PORT_ENV))
 	$(call check_constraint_log,3_gpl)
 
 $(PORT)/stamps/place.md5: $(PORT)/3_gpl.odb flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
@@ -247,7 +257,7 @@ $(TOP)/2_pdn.odb: $(TOP)/stamps/pdn.md5
 $(TOP)/stamps/gpl.md5: $(TOP)/2_pdn.odb $(PORT)/pbm_port_SS.lib flow/place_global.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,$(TOP_PLACE_DENSITY))
 $(TOP)/3_gpl.odb: $(TOP)/stamps/gpl.md5
-	$(call openroad_stage,$(TOP_ENV),flow/place_global.tcl,3_gpl)
+	$(call global_placement,$(TOP_ENV))
 	$(call check_constraint_log,3_gpl)
 
 $(TOP)/stamps/place.md5: $(TOP)/3_gpl.odb $(PORT)/pbm_port_SS.lib flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE

@@ -24,14 +24,19 @@ puts "every endpoint is constrained"
 # Spread the cells with timing weights
 set density $::env(PLACE_DENSITY)
 puts "global placement at target density $density"
-# A placement that diverges (GPL-0307) is placed again without timing weights. The top diverged so with
-# the partition views of its placed stage, also with a smaller step.
-if {[catch {global_placement -timing_driven -density $density} message]} {
-  if {![string match *GPL-0307* $message]} {
-    error $message
-  }
-  puts "global placement diverged, placing again without timing weights"
+# Place with timing weights unless told not to
+# A timing-driven placement that diverges (GPL-0307) leaves the placer's state behind, so the stage
+# stops with status 3 and the Makefile runs it again in a fresh session without timing weights. The
+# top diverged so in a clean build, also with a smaller step.
+if {[info exists ::env(PLACE_TIMING_DRIVEN)] && !$::env(PLACE_TIMING_DRIVEN)} {
+  puts "placing without timing weights"
   global_placement -density $density
+} elseif {[catch {global_placement -timing_driven -density $density} message]} {
+  if {[string match *GPL-0307* $message]} {
+    puts "global placement diverged"
+    exit 3
+  }
+  error $message
 }
 
 save_stage 3_gpl

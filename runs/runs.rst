@@ -1,12 +1,16 @@
 Saar-PBM runs
 =============
 
-Timing is setup at SS with the constraints' 5% OCV and uncertainty, ideal
-clocks and placement parasitics. Hold is at SS with ideal clocks, so it says
-little before a clock tree exists. No run has reached global routing, so there
-is no overflow or DRC figure yet. Area is the standard-cell area of the level's
-own cells, without macros and partitions. The records beside this table give
-the paths, causes and fixes.
+Timing is the flow's own stage report with the constraints' 5% OCV and
+uncertainty: setup at SS, hold at the worse of SS and FF. Up to placement the
+clocks are ideal and hold says little; from the tree on they are propagated.
+Parasitics are the placement estimate, then the global route's, then RC
+extraction of the routed wires. The flow's constraints load both modes on the
+same roots. Area is the standard-cell area of the level's own cells, without
+macros, partitions and fill. The records beside this table give the paths,
+causes and fixes. ``signoff.csv`` holds sign-off's main figures of the
+partition's whole run on commit 36a663c, written by ``signoff run ... --record``
+and compared by its check ``record``.
 
 .. list-table::
    :header-rows: 1
@@ -91,10 +95,40 @@ the paths, causes and fixes.
      - not run
      - 14,635
      - first placement
+   * - cf07de4
+     - pbm_port
+     - tree, scan, repair
+     - +3.8
+     - 0
+     - +1.2
+     - not run
+     - not run
+     - 5,130
+     - first routing
+   * - cf07de4
+     - pbm_port
+     - global route
+     - -7.6
+     - -0.010
+     - -32.8
+     - 0
+     - not run
+     - 5,130
+     - first routing
+   * - cf07de4
+     - pbm_port
+     - routed
+     - +102.2
+     - 0
+     - -14.3
+     - 0
+     - 0 markers
+     - 5,130
+     - first routing
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
-last row, read again in the ``func`` constraints alone, gives +12.0 ps at the
+3dc5017 top row, read again in the ``func`` constraints alone, gives +12.0 ps at the
 top (worst path ``u_desc`` reference-count cache to ``enq_space_q``).
 
 Records
@@ -104,11 +138,17 @@ Records
   mutants and coverage.
 * ``2026-12-25-first-placement.rst``: cell counts, outline, worst paths and
   their fixes.
+* ``2026-12-25-first-routing.rst``: clock trees, scan order, routing
+  congestion, the FIFO reset found by the four-state check, and why the top
+  is not routed yet.
 
 Layout pictures
 ---------------
 
-``saar_pbm_place.png``, ``saar_pbm_place_small.png`` and
+``pbm_port_final.png`` is the partition's final database (routed, ECO and
+fill) of commit 36a663c, drawn by ``flow/layout_image.py`` from
+``build/pbm_port/6_final.def`` and reduced to 700 pixels and 64 colours with
+ImageMagick's ``convert``. ``saar_pbm_place.png``, ``saar_pbm_place_small.png`` and
 ``pbm_port_place.png`` are the placed databases of commit 3dc5017, drawn by
 ``flow/layout_image.py`` (``make place-top``, ``make place-port``) and scaled
 down with ImageMagick's ``convert -resize``.

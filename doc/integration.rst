@@ -206,4 +206,6 @@ the routed database:
 * the clock insertion and skew figures, until the trees are built and
   measured.
 
-Nothing in these notes has been measured on a routed database yet.
+Only the partition has been measured on a routed database so far (pclk
+insertion 210.9 ps at SS, static drop 0.21% of its share of 0.5%). The top's
+figures are still flow estimates from its clock tree stage.

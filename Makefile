@@ -18,6 +18,8 @@ PORT_RTL_FILES ?= $(foreach unit,pbm_sync pbm_clock_gate pbm_async_fifo pbm_rx_s
   pbm_queue_mgr pbm_ring_node pbm_port_regs pbm_port,$(CURDIR)/rtl/$(unit).sv)
 CONSTRAINTS ?= $(CURDIR)/constraints
 SDC_FILES = $(sort $(wildcard $(CONSTRAINTS)/*.sdc))
+# The partition's stages read only its own constraints and the shared electrical ones.
+PORT_SDC_FILES = $(sort $(wildcard $(CONSTRAINTS)/pbm_port.*.sdc) $(CONSTRAINTS)/electrical.sdc)
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, so every flavor of it is kept out.
@@ -134,7 +136,7 @@ define stream_gds
 endef
 
 # Partition stages
-$(PORT)/stamps/synth.md5: $(PORT_RTL_FILES) flow/pbm_port/config.mk $(SDC_FILES) FORCE
+$(PORT)/stamps/synth.md5: $(PORT_RTL_FILES) flow/pbm_port/config.mk $(PORT_SDC_FILES) FORCE
 	$(call record_inputs,$(DONT_USE_CELLS) $(NUM_CORES))
 $(PORT)/1_synth.v: $(PORT)/stamps/synth.md5
 	$(call orfs_synthesis,$(PORT),pbm_port,$(PORT_RTL_FILES))
@@ -154,20 +156,20 @@ $(PORT)/stamps/pdn.md5: $(PORT)/2_floorplan.odb flow/pbm_port/pdn.tcl $(COMMON_T
 $(PORT)/2_pdn.odb: $(PORT)/stamps/pdn.md5
 	$(call openroad_stage,$(PORT_ENV),flow/pbm_port/pdn.tcl,2_pdn)
 
-$(PORT)/stamps/gpl.md5: $(PORT)/2_pdn.odb flow/place_global.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(PORT)/stamps/gpl.md5: $(PORT)/2_pdn.odb flow/place_global.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
 	$(call record_inputs,$(PORT_PLACE_DENSITY))
 $(PORT)/3_gpl.odb: $(PORT)/stamps/gpl.md5
 	$(call global_placement,$(PORT_ENV))
 	$(call check_constraint_log,3_gpl)
 
-$(PORT)/stamps/place.md5: $(PORT)/3_gpl.odb flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(PORT)/stamps/place.md5: $(PORT)/3_gpl.odb flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
 	$(call record_inputs,)
 $(PORT)/3_place.odb: $(PORT)/stamps/place.md5
 	$(call openroad_stage,$(PORT_ENV),flow/place_detail.tcl,3_place)
 $(PORT)/3_place.def: $(PORT)/3_place.odb
 
 
-$(PORT)/stamps/cts.md5: $(PORT)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(PORT)/stamps/cts.md5: $(PORT)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
 	$(call record_inputs,)
 $(PORT)/4_cts.odb: $(PORT)/stamps/cts.md5
 	$(call openroad_stage,$(PORT_ENV),flow/cts.tcl,4_cts)
@@ -178,12 +180,12 @@ $(PORT)/4_scan.odb: $(PORT)/stamps/stitch.md5
 	$(call openroad_stage,$(PORT_ENV),flow/scan_stitch.tcl,4_scan)
 $(PORT)/4_scan.v: $(PORT)/4_scan.odb
 
-$(PORT)/stamps/repair.md5: $(PORT)/4_scan.odb flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(PORT)/stamps/repair.md5: $(PORT)/4_scan.odb flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
 	$(call record_inputs,)
 $(PORT)/4_repair.odb: $(PORT)/stamps/repair.md5
 	$(call openroad_stage,$(PORT_ENV),flow/repair_cts.tcl,4_repair)
 
-$(PORT)/stamps/grt.md5: $(PORT)/4_repair.odb flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(PORT)/stamps/grt.md5: $(PORT)/4_repair.odb flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
 	$(call record_inputs,)
 $(PORT)/5_grt.odb: $(PORT)/stamps/grt.md5
 	$(call openroad_stage,$(PORT_ENV),flow/route_global.tcl,5_grt)
@@ -193,12 +195,12 @@ $(PORT)/stamps/route.md5: $(PORT)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) 
 $(PORT)/5_route.odb: $(PORT)/stamps/route.md5
 	$(call openroad_stage,$(PORT_ENV),flow/route_detail.tcl,5_route)
 
-$(PORT)/stamps/eco.md5: $(PORT)/5_route.odb flow/eco.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(PORT)/stamps/eco.md5: $(PORT)/5_route.odb flow/eco.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
 	$(call record_inputs,)
 $(PORT)/5_eco.odb: $(PORT)/stamps/eco.md5
 	$(call openroad_stage,$(PORT_ENV),flow/eco.tcl,5_eco)
 
-$(PORT)/stamps/final.md5: $(PORT)/$(PORT_FINAL_SOURCE).odb flow/final.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(PORT)/stamps/final.md5: $(PORT)/$(PORT_FINAL_SOURCE).odb flow/final.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
 	$(call record_inputs,)
 $(PORT)/6_final.odb: $(PORT)/stamps/final.md5
 	$(call openroad_stage,$(PORT_ENV) FINAL_SOURCE=$(PORT_FINAL_SOURCE),flow/final.tcl,6_final)
@@ -222,11 +224,11 @@ $(PORT)/3_place.png: $(PORT)/stamps/image.md5
 ABSTRACT_SDC := $(PORT)/abstract_sdc/pbm_port.func.sdc
 ABSTRACT_STAGE ?= 6_final
 ABSTRACT_ENV = $(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
-$(PORT)/stamps/abstract.md5: $(PORT)/$(ABSTRACT_STAGE).odb flow/write_abstract.tcl flow/clock_balance.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(PORT)/stamps/abstract.md5: $(PORT)/$(ABSTRACT_STAGE).odb flow/write_abstract.tcl flow/clock_balance.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
 	$(call record_inputs,$(ABSTRACT_SDC) $(ABSTRACT_STAGE))
 $(PORT)/pbm_port.lef: $(PORT)/stamps/abstract.md5
 	@mkdir -p $(PORT)/abstract_sdc
-	cp $(SDC_FILES) $(PORT)/abstract_sdc/
+	cp $(PORT_SDC_FILES) $(PORT)/abstract_sdc/
 	grep -v set_driving_cell $(CONSTRAINTS)/electrical.sdc > $(PORT)/abstract_sdc/electrical.sdc
 	$(call openroad_stage,$(ABSTRACT_ENV) CORNER=SS,flow/write_abstract.tcl,abstract_SS)
 	$(call openroad_stage,$(ABSTRACT_ENV) CORNER=FF,flow/write_abstract.tcl,abstract_FF)

@@ -24,3 +24,14 @@ source $constraints_dir/pbm_port.test_ports.sdc
 # flop are timed and repaired. Its own fan-out gets one test clock period from the port, which
 # its shift-mode input delay already spends 4 ns of, instead of an mclk cycle.
 set_max_delay 10000 -from [get_ports scan_en]
+
+# The scan flops' functional input is not timed in the test clock
+# Sign-off has a functional mode, which times the D input in the functional clocks, and a shift mode,
+# which holds scan_en at 1 by case analysis. With SE at 1 the scan flop passes SI and ignores D (the
+# cell's function), so the D input under test_clk is a capture path that neither mode has. Timed here, it
+# asked for hold buffers across the unbalanced roots (up to 334 ps at the top) that no mode needs. The
+# scan shift simulation of the final netlists flushes every chain with scan_en held at 1.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+    set_false_path -from [get_clocks test_clk] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}

@@ -142,3 +142,30 @@ proc arrival_figures {pins} {
   }
   return [dict create mean [expr {$sum / $count}] min $least max $greatest count $count]
 }
+
+# Extract the routed wires with the kit's via resistance
+# The technology LEF gives the cut layers no resistance, so the extractor left every via out; the kit
+# states it in its setRC.tcl (kilohms a cut), which is read here into the database's cut layers.
+proc extract_routed_parasitics {} {
+  global platform
+  set tech [ord::get_db_tech]
+  set count 0
+  set file [open $platform/setRC.tcl]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+      set layer [$tech findLayer $cut]
+      if {$layer eq "NULL"} {
+        error "the kit's setRC.tcl names a cut layer $cut that the technology lacks"
+      }
+      $layer setResistance [expr {$kilohms * 1000.0}]
+      incr count
+    }
+  }
+  close $file
+  if {$count == 0} {
+    error "no via resistance found in $platform/setRC.tcl"
+  }
+  puts "via resistance set on $count cut layers"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}

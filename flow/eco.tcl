@@ -25,8 +25,7 @@ set_global_routing_layer_adjustment M2-$top_layer 0.15
 # The one extraction model serves both, so one SPEF is read into each corner.
 proc read_routed_parasitics {} {
   global build platform
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_routed_parasitics
   write_spef $build/eco.spef
   read_spef -corner SS $build/eco.spef
   read_spef -corner FF $build/eco.spef
@@ -41,8 +40,11 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair hold at both corners, then setup
-repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+# Repair slew and capacitance, hold at both corners, then setup
+# A margin of 5% on slew and load keeps the limits met under sign-off's extraction; the hold margin leaves
+# room for the few picoseconds that a block loses when timed flat with its top.
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -hold -hold_margin 6 -max_buffer_percent 10
 repair_timing -setup -skip_pin_swap
 
 # Legalize only the new and resized cells

@@ -63,8 +63,7 @@ write_verilog $build/6_final.v
 # Report timing with extracted wires
 # The fill is taken out again first, since the area figures count cells only.
 remove_fillers
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed_parasitics
 report_clock_arrivals SS
 report_clock_arrivals FF
 write_stage_reports $block 6_final

@@ -13,8 +13,7 @@ set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 if {$stage eq "6_final"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_routed_parasitics
 } else {
   estimate_parasitics -placement
 }

@@ -34,7 +34,9 @@ TOP_FINAL_SOURCE ?= 5_route
 TOP_SKIP_SETUP_REPAIR := 1
 
 # Global placement targets
-PORT_PLACE_DENSITY := 0.70
+# The partition spreads its cells near evenly (59% of the rows are used), leaving room along the west
+# edge for the hold buffers of the MAC inputs; at 0.70 they packed the edge and global routing overflowed.
+PORT_PLACE_DENSITY := 0.62
 TOP_PLACE_DENSITY := 0.65
 
 COMMON_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PBM_CONSTRAINTS_DIR=$(CONSTRAINTS) \
@@ -43,7 +45,9 @@ PORT_ENV = $(COMMON_ENV) DESIGN=pbm_port BUILD_DIR=$(PORT) \
   SDC_FILE=$(CONSTRAINTS)/pbm_port.flow.sdc PLACE_DENSITY=$(PORT_PLACE_DENSITY)
 TOP_ENV = $(COMMON_ENV) DESIGN=saar_pbm BUILD_DIR=$(TOP) \
   SDC_FILE=$(CONSTRAINTS)/saar_pbm.flow.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
-  SKIP_SETUP_REPAIR=$(TOP_SKIP_SETUP_REPAIR)
+  SKIP_SETUP_REPAIR=$(TOP_SKIP_SETUP_REPAIR) PORT_VIEWS=$(PORT)/views_4_repair
+# The top's ECO and final stage time the routed partition
+TOP_ROUTED_ENV = $(TOP_ENV) PORT_VIEWS=$(PORT)
 
 COMMON_TCL := flow/common.tcl
 
@@ -235,13 +239,31 @@ $(PORT)/pbm_port.lef: $(PORT)/stamps/abstract.md5
 	$(call openroad_stage,$(ABSTRACT_ENV) CORNER=TT,flow/write_abstract.tcl,abstract_TT)
 $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_TT.lib $(PORT)/pbm_port_clock.txt: $(PORT)/pbm_port.lef
 
+# Write the repaired partition's views for the top's placement, tree, repair and routing
+# The top need not wait for the partition's routing: the pins stand from the floorplan on, and the port
+# timing moves little from here. The clock insertion is an estimate, as the top's own is until it is
+# routed; the top's ECO and final stage time the routed views.
+EARLY_VIEWS := $(PORT)/views_4_repair
+EARLY_VIEW_FILES := $(EARLY_VIEWS)/pbm_port.lef $(EARLY_VIEWS)/pbm_port_SS.lib $(EARLY_VIEWS)/pbm_port_FF.lib $(EARLY_VIEWS)/pbm_port_clock.txt
+EARLY_ENV = $(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) ABSTRACT_STAGE=4_repair ABSTRACT_DIR=$(EARLY_VIEWS)
+$(PORT)/stamps/early_views.md5: $(PORT)/4_repair.odb flow/write_abstract.tcl flow/clock_balance.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
+	$(call record_inputs,$(ABSTRACT_SDC))
+$(EARLY_VIEWS)/pbm_port.lef: $(PORT)/stamps/early_views.md5
+	@mkdir -p $(PORT)/abstract_sdc
+	cp $(PORT_SDC_FILES) $(PORT)/abstract_sdc/
+	grep -v set_driving_cell $(CONSTRAINTS)/electrical.sdc > $(PORT)/abstract_sdc/electrical.sdc
+	$(call openroad_stage,$(EARLY_ENV) CORNER=SS,flow/write_abstract.tcl,early_views_SS)
+	$(call openroad_stage,$(EARLY_ENV) CORNER=FF,flow/write_abstract.tcl,early_views_FF)
+	$(call openroad_stage,$(EARLY_ENV) CORNER=TT,flow/write_abstract.tcl,early_views_TT)
+$(EARLY_VIEWS)/pbm_port_SS.lib $(EARLY_VIEWS)/pbm_port_FF.lib $(EARLY_VIEWS)/pbm_port_TT.lib $(EARLY_VIEWS)/pbm_port_clock.txt: $(EARLY_VIEWS)/pbm_port.lef
+
 # Top stages
 $(TOP)/stamps/synth.md5: $(TOP_RTL_FILES) flow/saar_pbm/config.mk $(SDC_FILES) FORCE
 	$(call record_inputs,$(DONT_USE_CELLS) $(NUM_CORES))
 $(TOP)/1_synth.v: $(TOP)/stamps/synth.md5
 	$(call orfs_synthesis,$(TOP),saar_pbm,$(TOP_RTL_FILES))
 
-$(TOP)/stamps/scan.md5: $(TOP)/1_synth.v $(PORT)/pbm_port.lef flow/scan_swap.tcl $(COMMON_TCL) FORCE
+$(TOP)/stamps/scan.md5: $(TOP)/1_synth.v $(EARLY_VIEWS)/pbm_port.lef flow/scan_swap.tcl $(COMMON_TCL) FORCE
 	$(call record_inputs,)
 $(TOP)/1_scan.odb: $(TOP)/stamps/scan.md5
 	$(call openroad_stage,$(TOP_ENV),flow/scan_swap.tcl,1_scan)
@@ -256,13 +278,13 @@ $(TOP)/stamps/pdn.md5: $(TOP)/2_floorplan.odb flow/saar_pbm/pdn.tcl $(COMMON_TCL
 $(TOP)/2_pdn.odb: $(TOP)/stamps/pdn.md5
 	$(call openroad_stage,$(TOP_ENV),flow/saar_pbm/pdn.tcl,2_pdn)
 
-$(TOP)/stamps/gpl.md5: $(TOP)/2_pdn.odb $(PORT)/pbm_port_SS.lib flow/place_global.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/gpl.md5: $(TOP)/2_pdn.odb $(EARLY_VIEWS)/pbm_port_SS.lib flow/place_global.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,$(TOP_PLACE_DENSITY))
 $(TOP)/3_gpl.odb: $(TOP)/stamps/gpl.md5
 	$(call global_placement,$(TOP_ENV))
 	$(call check_constraint_log,3_gpl)
 
-$(TOP)/stamps/place.md5: $(TOP)/3_gpl.odb $(PORT)/pbm_port_SS.lib flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/place.md5: $(TOP)/3_gpl.odb $(EARLY_VIEWS)/pbm_port_SS.lib flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/3_place.odb: $(TOP)/stamps/place.md5
 	$(call openroad_stage,$(TOP_ENV),flow/place_detail.tcl,3_place)
@@ -271,7 +293,7 @@ $(TOP)/3_place.def: $(TOP)/3_place.odb
 PORT_VIEW_FILES := $(PORT)/pbm_port.lef $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_clock.txt
 
 
-$(TOP)/stamps/cts.md5: $(TOP)/3_place.odb $(PORT_VIEW_FILES) flow/cts.tcl flow/clock_balance.tcl flow/saar_pbm/mclk_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/cts.md5: $(TOP)/3_place.odb $(EARLY_VIEW_FILES) flow/cts.tcl flow/clock_balance.tcl flow/saar_pbm/mclk_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts.md5
 	$(call openroad_stage,$(TOP_ENV),flow/cts.tcl,4_cts)
@@ -282,12 +304,12 @@ $(TOP)/4_scan.odb: $(TOP)/stamps/stitch.md5
 	$(call openroad_stage,$(TOP_ENV),flow/scan_stitch.tcl,4_scan)
 $(TOP)/4_scan.v: $(TOP)/4_scan.odb
 
-$(TOP)/stamps/repair.md5: $(TOP)/4_scan.odb $(PORT_VIEW_FILES) flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/repair.md5: $(TOP)/4_scan.odb $(EARLY_VIEW_FILES) flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,$(TOP_SKIP_SETUP_REPAIR))
 $(TOP)/4_repair.odb: $(TOP)/stamps/repair.md5
 	$(call openroad_stage,$(TOP_ENV),flow/repair_cts.tcl,4_repair)
 
-$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PORT_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(EARLY_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/5_grt.odb: $(TOP)/stamps/grt.md5
 	$(call openroad_stage,$(TOP_ENV),flow/route_global.tcl,5_grt)
@@ -300,12 +322,12 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route.md5
 $(TOP)/stamps/eco.md5: $(TOP)/5_route.odb $(PORT_VIEW_FILES) flow/eco.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco.md5
-	$(call openroad_stage,$(TOP_ENV),flow/eco.tcl,5_eco)
+	$(call openroad_stage,$(TOP_ROUTED_ENV),flow/eco.tcl,5_eco)
 
 $(TOP)/stamps/final.md5: $(TOP)/$(TOP_FINAL_SOURCE).odb $(PORT_VIEW_FILES) flow/final.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/6_final.odb: $(TOP)/stamps/final.md5
-	$(call openroad_stage,$(TOP_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE),flow/final.tcl,6_final)
+	$(call openroad_stage,$(TOP_ROUTED_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE),flow/final.tcl,6_final)
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 $(TOP)/stamps/gds.md5: $(TOP)/6_final.def $(PORT)/pbm_port.gds $(PORT)/pbm_port.lef FORCE
@@ -351,7 +373,7 @@ ci:
 	signoff run signoff/pbm_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.ci
 	$(MAKE) place-port-gpl
 	signoff run signoff/pbm_port.toml --early $(PORT)/3_gpl.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.early
-	$(MAKE) place-port cts-port abstract-port place-top ABSTRACT_STAGE=4_cts
+	$(MAKE) place-top
 	signoff run signoff/saar_pbm.toml --early $(TOP)/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.early
 
 # Sign-off of both levels from the committed files

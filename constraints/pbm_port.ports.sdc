@@ -7,7 +7,19 @@ set outside [at_mean_arrival pclk]
 set mac_inputs [get_ports {mac_rx_* mac_tx_*} -filter "direction == input"]
 set mac_outputs [get_ports {mac_rx_* mac_tx_*} -filter "direction == output"]
 set_input_delay {*}$outside -max 1100 [concat $mac_inputs [get_ports prst_n]]
-set_input_delay {*}$outside -min 0 [concat $mac_inputs [get_ports prst_n]]
+# The MAC inputs' hold counts from the pclk pin
+# The top sees this partition through its timing model, and has no pclk register of its own, so its
+# budgets count from pclk at the pin: a MAC input may change right after the edge reaches the pin. Here
+# the minimum delay takes the mean insertion off again, so that the hold repair inside the partition
+# covers the whole insertion and the model asks the top for none. With one corner loaded (sign-off) that
+# corner's insertion is taken; with both (the flow) the fast corner's, where hold binds.
+proc pclk_insertion {} {
+    if {[catch {mean_clock_arrival pclk} insertion]} {
+        set insertion [mean_clock_arrival pclk FF]
+    }
+    return $insertion
+}
+set_input_delay {*}$outside -min [expr {-[pclk_insertion]}] [concat $mac_inputs [get_ports prst_n]]
 set_output_delay {*}$outside -max 1100 $mac_outputs
 set_output_delay {*}$outside -min 0 $mac_outputs
 

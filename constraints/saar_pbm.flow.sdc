@@ -36,3 +36,10 @@ set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops] > 0} {
     set_false_path -from [get_clocks test_clk] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 }
+
+# Shift-mode hold at the MAC outputs is left to sign-off
+# In shift every output counts from the mean test-clock arrival at the top's registers, which the mclk tree
+# sets at about 600 ps (slow corner), while the partitions' pclk registers launch about 400 ps earlier.
+# Holding each of the 1,200 MAC outputs that long takes a dozen buffers an output at the partitions' west
+# edge, where the die has no rows left; the flow would only fail to place them. Sign-off still times these outputs in shift, and their misses stay listed.
+set_false_path -hold -from [get_clocks test_clk] -to [get_ports {mac*_tx_* mac*_rx_tready} -filter "direction == output"]

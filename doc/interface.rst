@@ -537,7 +537,14 @@ Port budgets
 ============
 
 The budgets are the external delays outside the pin, counted from the mean
-clock arrival at the registers. Every minimum delay is 0. In ``shift`` every
+clock arrival at the registers. Every minimum delay is 0, with one exception
+at the partition: its MAC inputs and ``prst_n`` count their hold from the
+``pclk`` pin, so that their minimum delay is the mean ``pclk`` insertion inside
+the partition, taken off (about -80 ps at the fast corner). The top reaches the
+partition through its timing model, has no ``pclk`` register of its own, and so
+counts the MAC budgets from ``pclkN`` at the pin; the partition covers the
+whole insertion with its own hold repair, and its model asks the top for no
+more. In ``shift`` every
 port is timed against ``test_clk`` (10 ns), and each side of a boundary keeps
 40% of the period, because the registers on the two sides hang on test-clock
 trees that are not balanced against each other.

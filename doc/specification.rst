@@ -675,21 +675,32 @@ c mod 2 of ``u_port(c/2)``, and back to ``scan_out[c]``. Until the chains are
 stitched, the RTL wires ``scan_in[2k+j]`` to ``u_portk.scan_in[j]`` and ties
 ``scan_out`` to 0.
 
-Inside a chain the registers are ordered by domain, in this order:
+Inside a chain the registers are ordered by domain. Each chain starts and ends
+on an mclk register, and every change of domain is to or from mclk, because the
+scan ports are timed on mclk in ``func`` and the crossings' maximum delays count
+a port's input delay from the mclk tree:
 
-1. top mclk registers,
-2. top rclk registers,
-3. partition rclk registers,
-4. partition pclk registers,
-5. partition mclk registers.
+============ ==========================================================
+level        order of the domain pieces
+============ ==========================================================
+top          mclk, rclk, mclk, then the partition's chain
+partition    mclk, pclk, mclk, rclk, mclk (the last without a lockup)
+============ ==========================================================
 
 A lockup latch (``DLLx1_ASAP7_75t_R``, clocked by the domain it follows) is
-placed after the last register of each domain, before the next one. A domain
-that is missing from a chain is skipped. With this order each chain starts
-and ends on an mclk register and changes domain at most three times. The top
-and partition registers of one clock hang on one tree, so they need no latch
-between them. No chain starts or ends on the first stage of a
-synchronizer. The chains are balanced to about equal length.
+placed after the last register of each domain piece, before the next one, at
+both levels, and also where a top chain hands over to its partition's chain.
+A partition's chain ends on mclk with no latch, since its ``scan_out`` has the
+full mclk budget. Within a domain the registers are chained leaf by leaf of the
+clock tree. No chain starts or ends on the first stage of a synchronizer. The
+chains are balanced to about equal length.
+
+In ``func`` the hand-over from the top's lockup latch into the partition's
+``scan_in`` is a false path: ``scan_in`` reaches only the SI input of the
+partition's first scan flop, which takes D while ``scan_en`` is 0, and the
+project's scan check traces each of these links in the final netlists. Timed,
+the half cycle that the latch leaves would be held to the partition's full
+``scan_in`` budget.
 
 In shift, each chain is clocked by ``test_clk`` through three trees that were
 not balanced against each other. The half cycle that each lockup latch adds
@@ -730,6 +741,27 @@ The other timing targets are these:
 
 The port budgets of each mode are listed in the Saar-PBM interface, section
 Port budgets.
+
+The physical flow times both modes in one session: the functional clocks and
+``test_clk`` on the same roots, as physically exclusive groups, with
+``scan_en`` left free, so that repair sees the functional paths and the shift
+paths together. Two of the paths that this timing has are in neither sign-off
+mode, and the flow's constraints leave them out, each with its reason:
+
+* the D input of every scan flop under ``test_clk``. In ``shift`` the flop
+  takes SI, and ``func`` times D in the functional clocks. Timed, these capture
+  paths asked for about 26,000 hold buffers at the top across the unbalanced
+  roots.
+* hold at the MAC outputs in ``shift`` at the top. They count from the mean
+  ``test_clk`` arrival at the top's registers, which the mclk tree sets about
+  400 ps after the partitions' pclk registers launch. Holding the 1,200 outputs
+  that long takes a dozen buffers each at the partitions' west edge, where the
+  die has no rows. Sign-off still times them, and the misses are listed.
+
+Every flow stage before routing estimates clock wires on M5, the layer that the
+tree is built for. With the platform's stock figure the long wires behind the
+clock gates read up to 95 ps late after the tree, and hold repair buffered a
+skew that the tree did not have.
 
 
 Protocol rules

@@ -66,7 +66,16 @@ proc load_stage {database} {
   # Give M8 and M9 the extraction rules' resistance, which the platform leaves out.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  estimate_clock_wires
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Estimate clock wires on M5
+# The platform's clock estimate is 51 ohm/um and M5 has 19. The tree is built on the M5 estimate, and every
+# later stage estimates the same way: with the stock figure, the long wires of the branches behind the
+# clock gates read up to 95 ps late, and hold repair buffered a skew that the tree did not have.
+proc estimate_clock_wires {} {
+  set_wire_rc -clock -layer M5
 }
 
 # Write the stage database and say so
@@ -115,6 +124,7 @@ proc load_stage_corners {database} {
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  estimate_clock_wires
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
@@ -168,4 +178,17 @@ proc extract_routed_parasitics {} {
   puts "via resistance set on $count cut layers"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
+# Free the kit's hold buffers for hold repair
+# The platform bars every *xp* cell, and with it the HB delay cells. HB4xp67 gives about 34 ps at the fast
+# corner for 1.4 times the area of BUFx2, which gives 13, so a hold fix takes a third of the cells and of
+# the nets: the MAC inputs' 80 ps of hold took eight buffers each and overflowed the partition's west edge.
+# They are freed only for hold repair, after slew repair and setup repair have chosen their buffers.
+proc allow_hold_delay_cells {} {
+  set cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  if {[llength $cells] == 0} {
+    error "no HB delay cells in the libraries"
+  }
+  unset_dont_use $cells
 }

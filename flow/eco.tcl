@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
 # A margin of 5% on slew and load keeps the limits met under sign-off's extraction; the hold margin leaves
 # room for the few picoseconds that a block loses when timed flat with its top.
 repair_design -slew_margin 5 -cap_margin 5
+allow_hold_delay_cells
 repair_timing -hold -hold_margin 6 -max_buffer_percent 10
 repair_timing -setup -skip_pin_swap
 

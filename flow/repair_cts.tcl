@@ -24,6 +24,7 @@ estimate_parasitics -placement
 if {![info exists ::env(SKIP_SETUP_REPAIR)] || !$::env(SKIP_SETUP_REPAIR)} {
   repair_timing -setup -skip_pin_swap
 }
+allow_hold_delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring

@@ -1,6 +1,7 @@
 # Top mclk balancing
 
 set ::clock_delay_count 0
+set ::gate_count 0
 
 # Bring a pin's arrival up to a target with delay buffers in front of it
 # Buffers go in several at a time while the gap is wide, since each look costs a full estimate.
@@ -27,6 +28,152 @@ proc delay_pin_to {block inst_name pin_name target tag} {
   return $step
 }
 
+# Registers behind a clock gate, found by following its output through the tree's buffers
+# Each is given as {instance pin}, with the database's instance name.
+proc gated_register_pins {inst} {
+  set pins {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[string match SDFH* $master] || [string match DLL* $master]} {
+        lappend pins [list [$load getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# The timer's pin for a database instance and pin name
+# The database escapes the brackets in its names and the timer's names have none, while a bracket in a
+# pattern reads as a bus index, so the pins are found by their cells' exact names.
+proc timer_pin {inst_name pin_name} {
+  set plain [string map {\\ ""} $inst_name]
+  if {![dict exists $::timer_cells $plain]} {
+    error "no timer cell for $inst_name"
+  }
+  return [get_pins -of_objects [dict get $::timer_cells $plain] -filter "lib_pin_name == $pin_name"]
+}
+proc index_timer_cells {} {
+  set ::timer_cells [dict create]
+  foreach cell [get_cells -hierarchical *] {
+    dict set ::timer_cells [get_full_name $cell] $cell
+  }
+}
+
+proc mean_arrival_of {pins} {
+  set sum 0.0
+  foreach entry $pins {
+    set sum [expr {$sum + [get_property [timer_pin {*}$entry] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Hang each clock gate earlier in the tree by the lateness of its registers
+# The tree builder balances the branch behind a gate coarsely against the free branches: the gates' 256
+# registers each came out up to 95 ps after the others, which cost hold wherever a free register feeds a
+# gated one. Each gate moves up the tree, past the buffers that lead to it, to a net early enough, and
+# delay buffers then bring it to the arrival that puts its registers at the free registers' mean.
+proc pull_gated_branches {block} {
+  index_timer_cells
+  set gated [dict create]
+  set gated_names [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set pins [gated_register_pins $inst]
+      dict set gated [$inst getName] $pins
+      foreach entry $pins {
+        dict set gated_names [string map {\\ ""} [join $entry /]] 1
+      }
+    }
+  }
+  set free {}
+  foreach pin [all_registers -clock mclk -clock_pins] {
+    set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram* $cell_name] || $cell_name eq "pbm_port"} {
+      continue
+    }
+    if {![dict exists $gated_names [get_full_name $pin]]} {
+      lappend free $pin
+    }
+  }
+  set free_mean [dict get [arrival_figures_of $free arrival_max_rise] mean]
+  puts [format "free registers: %d, mean %.1f ps at SS; gated: %d" [llength $free] $free_mean [dict size $gated_names]]
+
+  # Move each late gate up the tree
+  set targets [dict create]
+  dict for {name pins} $gated {
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set excess [expr {[mean_arrival_of $pins] - $free_mean}]
+    if {$excess < 15.0} {
+      puts [format "%-52s registers %+.1f ps, left" $name $excess]
+      continue
+    }
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set target [expr {[get_property [timer_pin $name CLK] arrival_max_rise] - $excess}]
+    set net [$clock_pin getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      if {[get_property [timer_pin [$driver getName] A] arrival_max_rise] <= $target - 25.0} {
+        break
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    dict set targets $name [list $target $excess [$net getName]]
+  }
+
+  # Bring every moved gate to its target with delay buffers, all gates at once in each round
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    index_timer_cells
+    set added 0
+    dict for {name entry} $targets {
+      lassign $entry target
+      set gap [expr {$target - 6.0 - [get_property [timer_pin $name CLK] arrival_max_rise]}]
+      if {$gap <= 0} {
+        continue
+      }
+      set iterm [[$block findInst $name] findITerm CLK]
+      for {set index 0} {$index < max(1, int($gap / 30.0))} {incr index} {
+        insert_clock_buffer $block [$iterm getNet] [list $iterm] BUFx4_ASAP7_75t_R \
+          "clock_delay_gate_[incr ::gate_count]" [iterm_location $iterm]
+        incr added
+      }
+    }
+    puts "gate delay round $round: $added buffers"
+    if {$added == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  index_timer_cells
+  dict for {name entry} $targets {
+    lassign $entry target excess net_name
+    set after [expr {[mean_arrival_of [dict get $gated $name]] - $free_mean}]
+    puts [format "%-52s registers %+.1f ps, hung on %s, now %+.1f ps" $name $excess $net_name $after]
+  }
+}
+
 # Balance the top's mclk sinks
 # Each partition pin and each SRAM gets its own branch from the root. A partition's branch arrives early by
 # the partition's own insertion, an SRAM's about 40 ps before the registers, and a delay at the root brings
@@ -37,6 +184,8 @@ proc balance_top_mclk {block held} {
   set target_mean [expr {590.0 * 1.05}]
   set sram_lead [expr {40.0 * 1.05}]
   set root_net [$block findNet mclk]
+  pull_gated_branches $block
+  settle_placement
   set partition_latency [partition_latency]
   puts [format "partition mclk insertion %.1f ps at SS" $partition_latency]
 

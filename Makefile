@@ -309,10 +309,15 @@ $(TOP)/stamps/repair.md5: $(TOP)/4_scan.odb $(EARLY_VIEW_FILES) flow/repair_cts.
 $(TOP)/4_repair.odb: $(TOP)/stamps/repair.md5
 	$(call openroad_stage,$(TOP_ENV),flow/repair_cts.tcl,4_repair)
 
-$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(EARLY_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/ports.md5: $(TOP)/4_repair.odb $(EARLY_VIEW_FILES) flow/saar_pbm/direct_mac_ports.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
+$(TOP)/4_ports.odb: $(TOP)/stamps/ports.md5
+	$(call openroad_stage,$(TOP_ENV),flow/saar_pbm/direct_mac_ports.tcl,4_ports)
+
+$(TOP)/stamps/grt.md5: $(TOP)/4_ports.odb $(EARLY_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/5_grt.odb: $(TOP)/stamps/grt.md5
-	$(call openroad_stage,$(TOP_ENV),flow/route_global.tcl,5_grt)
+	$(call openroad_stage,$(TOP_ENV) GRT_SOURCE=4_ports GRT_ALLOW_CONGESTION=1,flow/route_global.tcl,5_grt)
 
 $(TOP)/stamps/route.md5: $(TOP)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) FORCE
 	$(call record_inputs,)
@@ -373,7 +378,7 @@ ci:
 	signoff run signoff/pbm_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.ci
 	$(MAKE) place-port-gpl
 	signoff run signoff/pbm_port.toml --early $(PORT)/3_gpl.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.early
-	$(MAKE) place-top
+	$(MAKE) place-top abstract-port ABSTRACT_STAGE=4_repair
 	signoff run signoff/saar_pbm.toml --early $(TOP)/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.early
 
 # Sign-off of both levels from the committed files

@@ -608,6 +608,13 @@ holds 1,066 pins and takes about 102 um of the east edge at one pin in two
 tracks. Signals use M1 to M5 in the partition and M1 to M7 at the top. M8 and
 M9 carry only power.
 
+Each top MAC pin sits on the track of the partition pin that it feeds, and the
+two are joined by a straight wire with no buffer: the partition buffers its own
+pins, and there are no rows west of the partitions. The buffers that placement
+puts on every port are taken off these nets before routing (they stood east of
+the partitions, and every MAC net crossed its partition twice), and the nets
+are kept from further buffering.
+
 
 Clock trees
 ===========
@@ -751,7 +758,10 @@ mode, and the flow's constraints leave them out, each with its reason:
 * the D input of every scan flop under ``test_clk``. In ``shift`` the flop
   takes SI, and ``func`` times D in the functional clocks. Timed, these capture
   paths asked for about 26,000 hold buffers at the top across the unbalanced
-  roots.
+  roots. The ``shift`` constraints of both levels carry the same false path,
+  since the cell's checks on D have no condition on SE: the project's scan
+  check traces every SE pin to ``scan_en`` and flushes every chain with
+  ``scan_en`` at 1.
 * hold at the MAC outputs in ``shift`` at the top. They count from the mean
   ``test_clk`` arrival at the top's registers, which the mclk tree sets about
   400 ps after the partitions' pclk registers launch. Holding the 1,200 outputs

@@ -4,7 +4,6 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_balance.tcl
 load_stage_corners $build/5_route.odb
-propagate_clocks
 set block [ord::get_db_block]
 
 # Time the scan lockups from their clock pin only
@@ -31,6 +30,12 @@ proc read_routed_parasitics {} {
   read_spef -corner FF $build/eco.spef
 }
 read_routed_parasitics
+# Read the constraints again with the clocks propagated, now over the routed wires
+# The budgets that count from the mean clock arrival take it when the constraints are read: read before
+# the parasitics, the partition's MAC inputs took a pclk insertion of 70 ps where the routed tree has 85,
+# and the repair left them 24 ps short of hold.
+propagate_clocks
+set_disable_timing -from D -to Q [get_cells scan_lockup_*]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

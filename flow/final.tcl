@@ -4,7 +4,6 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_balance.tcl
 load_stage_corners $build/$::env(FINAL_SOURCE).odb
-propagate_clocks
 set block [ord::get_db_block]
 
 # Time the scan lockups from their clock pin only
@@ -64,6 +63,9 @@ write_verilog $build/6_final.v
 # The fill is taken out again first, since the area figures count cells only.
 remove_fillers
 extract_routed_parasitics
+# The budgets that count from the mean clock arrival take it over the routed wires
+propagate_clocks
+set_disable_timing -from D -to Q [get_cells scan_lockup_*]
 report_clock_arrivals SS
 report_clock_arrivals FF
 write_stage_reports $block 6_final

@@ -13,10 +13,12 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 # Route with the global guides
 detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Stop on routing markers
+# Stop on routing markers in the partition
+# The top keeps its routed database with any markers left, so that its final stage, GDS and sign-off run
+# judge them; sign-off fails on every one.
 set markers [detailed_route_num_drvs]
 puts "router markers $markers"
 save_stage 5_route
-if {$markers > 0} {
+if {$markers > 0 && $design eq "pbm_port"} {
   error "$markers routing markers are left"
 }

@@ -3,7 +3,12 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_balance.tcl
-load_stage_corners $build/4_repair.odb
+# The top routes the database in which its MAC ports are joined straight to the partitions
+if {[info exists ::env(GRT_SOURCE)]} {
+  load_stage_corners $build/$::env(GRT_SOURCE).odb
+} else {
+  load_stage_corners $build/4_repair.odb
+}
 propagate_clocks
 set block [ord::get_db_block]
 
@@ -27,14 +32,22 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.15
 
 pin_access
-global_route -verbose -congestion_iterations 50 -congestion_report_file $build/reports/5_grt_congestion.rpt
+# The top leaves its last few overflows to the detailed router
+# Its global route came down from 119,076 overflows to 240 in five rounds of rip-up, and then took two
+# minutes a round, 16 rounds in, to go on; 240 gcells one track over are the detailed router's to clear.
+if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
+  set congestion_options {-allow_congestion -congestion_iterations 5}
+} else {
+  set congestion_options {-congestion_iterations 50}
+}
+global_route -verbose {*}$congestion_options -congestion_report_file $build/reports/5_grt_congestion.rpt
 
 # Repair slew and capacitance on the routed lengths
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_design.rpt
+global_route -end_incremental {*}[lrange $congestion_options 0 end-2] -congestion_report_file $build/reports/5_grt_congestion_design.rpt
 
 # Leave timing repair to the placed stage and the routed database
 # An incremental route after hold repair here overflowed the partition (GRT-0232), while timing at the

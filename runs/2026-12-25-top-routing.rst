@@ -90,3 +90,69 @@ joins each MAC port straight to its partition pin, on the track that the
 floorplan lines them up on. A trial global route then came down to 240
 overflows in five rounds, and went on at two minutes a round; the top's global
 route stops there and leaves the rest to the detailed router.
+
+The top's detailed routing started from that global route (269 overflows)
+and had 38,586 markers at 80% of its first pass after 22 minutes; it was
+stopped there for the session, so the top has no routed database, GDS or
+sign-off run yet.
+
+Shift constraints: the scan flops' D input
+------------------------------------------
+
+The partition's sign-off run with the flow change above showed what the
+flow's exception had hidden: sign-off's ``shift`` mode times the D input of
+every scan flop too, since the cell's setup and hold checks on D carry no
+condition on SE. Its shift hold then missed at 33 to 65 endpoints (-107 ps at
+SS, ``u_ring.req`` into ``u_ring.u_req_sync.capture``: D inputs across the
+trees). The ``shift`` constraints of both levels now make D a false path, with
+its proof: SE at 1 selects SI, and the scan check traces every SE pin to
+``scan_en`` and flushes the chains with it at 1. The first version, without a
+guard for the netlist from before the scan swap, failed the ``exceptions``
+check (the exception matched no path in that netlist); with the guard it
+passes.
+
+Partition sign-off, commit a56b0c8
+----------------------------------
+
+``signoff run signoff/pbm_port.toml --record`` (func and shift at SS, TT and
+FF): SIGNOFF OPEN, 24 checks pass; open are ``slack`` and ``electrical``:
+
+================================ ================================================
+item                             figure
+================================ ================================================
+setup, worst                     +1.8 ps (func, SS)
+hold, func FF                    -17.8 ps, 10 endpoints (MAC inputs), 69 ps in all
+output hold, shift               -3.1 ps SS, -7.7 ps TT, -14.5 ps FF, 1 to 3 of
+                                 680 ports (``rring_out_data``)
+slew                             20 pins over 320 ps, worst 370.8 ps (SI of
+                                 ``u_rx.in_data[2]``), behind weak HB cells
+pclk insertion (sign-off)        218.1 ps SS, 127.2 ps FF
+static IR drop                   0.17%
+power                            8.47 mW
+utilization                      66.6%
+DRC, router markers, LVS trace   0, 0, pass
+================================ ================================================
+
+Own checks on the partition (the top's parts cannot judge without its final
+database): Gray-pointer skew 67.4 ps and delay 162.2 ps at SS (33.0 and 82.0
+ps at FF) against 150 and 800, pass; scan shift 2 of 2 chains with 8 lockups,
+pass; hold buffers 3.54% of the cell area (1,882: scan 571, other 1,311),
+against 8%; SLVT 2.85% of the cells; utilization 66.6% against 58% +/- 5,
+listed.
+
+What is open
+------------
+
+* The top's detailed routing, GDS, sign-off run, flat timing and the own
+  checks that read its final database.
+* The top's setup: -450 ps and -864 ns at global route, with no setup repair
+  after the tree. The worst paths run from ``u_fanout.take_slot`` into the
+  write decode of the matcher's 512-entry ``slot_count`` (188 endpoints at
+  placement). An RTL change is called for: register the decoded write enables
+  (or replicate ``take_slot`` beside each group of entries), so that no net
+  fans out to all 512 entries in the cycle that writes them. The RTL is not
+  frozen until then.
+* The partition's last hold and slew misses: one more ECO round with slew
+  repair after hold repair, so that no HB cell drives a loaded net.
+* The top's utilization (55.0% against 52% +/- 3) and the partition's (66.6%
+  against 58% +/- 5).

@@ -9,7 +9,7 @@ extraction of the routed wires. The flow's constraints load both modes on the
 same roots. Area is the standard-cell area of the level's own cells, without
 macros, partitions and fill. The records beside this table give the paths,
 causes and fixes. ``signoff.csv`` holds sign-off's main figures of the
-partition's whole run on commit 36a663c, written by ``signoff run ... --record``
+partition's whole run on commit a56b0c8, written by ``signoff run ... --record``
 and compared by its check ``record``.
 
 .. list-table::
@@ -125,11 +125,65 @@ and compared by its check ``record``.
      - 0 markers
      - 5,130
      - first routing
+   * - a56b0c8
+     - pbm_port
+     - repair
+     - +5.6
+     - 0
+     - +1.0
+     - not run
+     - not run
+     - 5,385
+     - top routing (HB hold cells)
+   * - a56b0c8
+     - pbm_port
+     - final (after ECO)
+     - +96.4
+     - 0
+     - -10.5
+     - 0
+     - 0 markers
+     - 5,429
+     - top routing (sign-off +1.8 and -17.8)
+   * - cf93fa1
+     - saar_pbm
+     - placement
+     - -240.0
+     - -410.5
+     - +21.2
+     - not run
+     - not run
+     - 15,991
+     - top routing
+   * - cf93fa1
+     - saar_pbm
+     - repair
+     - -319.8
+     - -587.0
+     - -0.7
+     - not run
+     - not run
+     - 16,759
+     - top routing
+   * - a56b0c8
+     - saar_pbm
+     - global route
+     - -450.3
+     - -863.9
+     - -45.0
+     - 269
+     - not run
+     - 16,643
+     - top routing
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
 3dc5017 top row, read again in the ``func`` constraints alone, gives +12.0 ps at the
-top (worst path ``u_desc`` reference-count cache to ``enq_space_q``).
+top (worst path ``u_desc`` reference-count cache to ``enq_space_q``). The
+partition's final row is the flow's own report; sign-off's figures of the same
+database (``signoff.csv``, commit a56b0c8) are +1.8 ps of setup and -17.8 ps of
+hold. The top's detailed routing was stopped in its first pass (38,586 markers
+at 80%) and has no row.
 
 Records
 -------
@@ -141,6 +195,9 @@ Records
 * ``2026-12-25-first-routing.rst``: clock trees, scan order, routing
   congestion, the FIFO reset found by the four-state check, and why the top
   is not routed yet.
+* ``2026-12-25-top-routing.rst``: the top's hold by cause, the clock-wire
+  estimate, the partition's hold buffers and HB cells, the top's placement
+  and the MAC nets that overflowed its global route.
 
 Layout pictures
 ---------------

@@ -203,12 +203,14 @@ Layout pictures
 ---------------
 
 ``pbm_port_final.png`` is the partition's final database (routed, ECO and
-fill) of commit 36a663c, drawn by ``flow/layout_image.py`` from
+fill) of commit a56b0c8, drawn by ``flow/layout_image.py`` from
 ``build/pbm_port/6_final.def`` and reduced to 700 pixels and 64 colours with
-ImageMagick's ``convert``. ``saar_pbm_place.png``, ``saar_pbm_place_small.png`` and
-``pbm_port_place.png`` are the placed databases of commit 3dc5017, drawn by
-``flow/layout_image.py`` (``make place-top``, ``make place-port``) and scaled
-down with ImageMagick's ``convert -resize``.
+ImageMagick's ``convert``. ``saar_pbm_place.png`` and
+``saar_pbm_place_small.png`` are the top's placed database of commit cf93fa1
+(``make place-top``, before the MAC port buffers came off), drawn the same way
+and reduced with ``convert -resize`` to 64 colours; the partitions show as their
+outlines. ``pbm_port_place.png`` is the partition's placed database of commit
+3dc5017.
 
 Known weaknesses
 ----------------

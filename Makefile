@@ -17,9 +17,14 @@ TOP_RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 PORT_RTL_FILES ?= $(foreach unit,pbm_sync pbm_clock_gate pbm_async_fifo pbm_rx_stream pbm_tx_stream \
   pbm_queue_mgr pbm_ring_node pbm_port_regs pbm_port,$(CURDIR)/rtl/$(unit).sv)
 CONSTRAINTS ?= $(CURDIR)/constraints
-SDC_FILES = $(sort $(wildcard $(CONSTRAINTS)/*.sdc))
-# The partition's stages read only its own constraints and the shared electrical ones.
-PORT_SDC_FILES = $(sort $(wildcard $(CONSTRAINTS)/pbm_port.*.sdc) $(CONSTRAINTS)/electrical.sdc)
+# Constraint files that each kind of stage reads
+# A stage is keyed to the files that its constraints source, so that an edit of a sign-off mode's own
+# file (func or shift) reruns only the views that read it. The flow's file sources the clocks, the test
+# clock, the electrical limits, the port budgets and the test ports; the views read the functional file.
+FLOW_SDC_PARTS := clocks test_clock ports test_ports
+PORT_SDC_FILES = $(sort $(foreach f,flow $(FLOW_SDC_PARTS),$(CONSTRAINTS)/pbm_port.$(f).sdc) $(CONSTRAINTS)/electrical.sdc)
+PORT_VIEW_SDC_FILES = $(sort $(foreach f,func clocks ports,$(CONSTRAINTS)/pbm_port.$(f).sdc) $(CONSTRAINTS)/electrical.sdc)
+SDC_FILES = $(sort $(foreach f,flow $(FLOW_SDC_PARTS) memories,$(CONSTRAINTS)/saar_pbm.$(f).sdc) $(CONSTRAINTS)/electrical.sdc)
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, so every flavor of it is kept out.
@@ -228,11 +233,11 @@ $(PORT)/3_place.png: $(PORT)/stamps/image.md5
 ABSTRACT_SDC := $(PORT)/abstract_sdc/pbm_port.func.sdc
 ABSTRACT_STAGE ?= 6_final
 ABSTRACT_ENV = $(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
-$(PORT)/stamps/abstract.md5: $(PORT)/$(ABSTRACT_STAGE).odb flow/write_abstract.tcl flow/clock_balance.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
+$(PORT)/stamps/abstract.md5: $(PORT)/$(ABSTRACT_STAGE).odb flow/write_abstract.tcl flow/clock_balance.tcl $(COMMON_TCL) $(PORT_VIEW_SDC_FILES) FORCE
 	$(call record_inputs,$(ABSTRACT_SDC) $(ABSTRACT_STAGE))
 $(PORT)/pbm_port.lef: $(PORT)/stamps/abstract.md5
 	@mkdir -p $(PORT)/abstract_sdc
-	cp $(PORT_SDC_FILES) $(PORT)/abstract_sdc/
+	cp $(PORT_VIEW_SDC_FILES) $(PORT)/abstract_sdc/
 	grep -v set_driving_cell $(CONSTRAINTS)/electrical.sdc > $(PORT)/abstract_sdc/electrical.sdc
 	$(call openroad_stage,$(ABSTRACT_ENV) CORNER=SS,flow/write_abstract.tcl,abstract_SS)
 	$(call openroad_stage,$(ABSTRACT_ENV) CORNER=FF,flow/write_abstract.tcl,abstract_FF)
@@ -246,11 +251,11 @@ $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_TT.lib $(PORT)/
 EARLY_VIEWS := $(PORT)/views_4_repair
 EARLY_VIEW_FILES := $(EARLY_VIEWS)/pbm_port.lef $(EARLY_VIEWS)/pbm_port_SS.lib $(EARLY_VIEWS)/pbm_port_FF.lib $(EARLY_VIEWS)/pbm_port_clock.txt
 EARLY_ENV = $(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) ABSTRACT_STAGE=4_repair ABSTRACT_DIR=$(EARLY_VIEWS)
-$(PORT)/stamps/early_views.md5: $(PORT)/4_repair.odb flow/write_abstract.tcl flow/clock_balance.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
+$(PORT)/stamps/early_views.md5: $(PORT)/4_repair.odb flow/write_abstract.tcl flow/clock_balance.tcl $(COMMON_TCL) $(PORT_VIEW_SDC_FILES) FORCE
 	$(call record_inputs,$(ABSTRACT_SDC))
 $(EARLY_VIEWS)/pbm_port.lef: $(PORT)/stamps/early_views.md5
 	@mkdir -p $(PORT)/abstract_sdc
-	cp $(PORT_SDC_FILES) $(PORT)/abstract_sdc/
+	cp $(PORT_VIEW_SDC_FILES) $(PORT)/abstract_sdc/
 	grep -v set_driving_cell $(CONSTRAINTS)/electrical.sdc > $(PORT)/abstract_sdc/electrical.sdc
 	$(call openroad_stage,$(EARLY_ENV) CORNER=SS,flow/write_abstract.tcl,early_views_SS)
 	$(call openroad_stage,$(EARLY_ENV) CORNER=FF,flow/write_abstract.tcl,early_views_FF)

@@ -318,7 +318,11 @@ gives the behaviour of each port.
 ``mrst_n`` is registered once at the top and once more in each partition
 before it fans out. The 450 ps budget of the pin leaves no room for a tree to
 every mclk register of the block. The top logic therefore enters and leaves reset one
-mclk cycle after the pin, and the partition logic two cycles after it.
+mclk cycle after the pin, and the partition logic two cycles after it. The top's
+register is not one flip-flop but a copy for each unit (each gather buffer and
+each reference-count bank has its own), one for each partition and one for the
+top's ring node, kept apart in synthesis, so that each copy drives only the
+registers near it.
 
 FIFO stop and clear handshake
 -----------------------------
@@ -361,7 +365,10 @@ requests without delivery, at full rate, and sends no ``head_`` request. The
 top sends the port nothing. It drops the port's heads in its head register and
 takes the port's slots as their data returns, so a slot is never freed while
 its read is outstanding. When the port has no head and no pending slot left,
-the top sets ``egr_empty``. The partition holds ``egr_drain`` at 1 until its
+the top sets ``egr_empty``. The top's fan-out takes ``egr_drain`` through a
+register of its own, so it stops delivering one cycle into the drain, a burst
+that the partition ignores as it does one that straddles the drain's start.
+The partition holds ``egr_drain`` at 1 until its
 pclk side is back in RUN and it has seen ``egr_empty`` at 1 at least 4 mclk
 cycles after ``egr_drain`` rose, so a value from before the drain can't end
 it. When ``egr_drain`` falls, the credits restart at 4, delivery resumes at

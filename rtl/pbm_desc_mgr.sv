@@ -30,6 +30,17 @@ module pbm_desc_mgr (
   output logic [10:0]       desc_used
 );
 
+  // Local mclk reset register
+  // mrst_n comes to each unit from the pin, and the unit registers it once for its own registers
+  // only: one top register for the whole block fanned out to over 4,000 registers, and the buffer
+  // chain that repair built along them missed the cycle by 370 ps after placement. The attribute
+  // keeps synthesis from merging the units' copies back into one.
+  logic mrst_unit_n;
+
+  (* keep *) always_ff @(posedge mclk) begin
+    mrst_unit_n <= mrst_n;
+  end
+
   localparam int ENQ_DEPTH = 4;
 
   function automatic logic [3:0] count_byte(input logic [7:0] value);
@@ -210,7 +221,7 @@ module pbm_desc_mgr (
   assign rel_ready = release_ready_q;
 
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       release_used_q   <= '0;
       release_read_q   <= '0;
       release_write_q  <= '0;
@@ -264,7 +275,7 @@ module pbm_desc_mgr (
   end
 
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       bank_turn_q <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
@@ -326,7 +337,7 @@ module pbm_desc_mgr (
   end
 
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       op_valid_q   <= 1'b0;
       op_sub_q     <= 1'b0;
       op_amount_q  <= '0;
@@ -383,7 +394,7 @@ module pbm_desc_mgr (
   end
 
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       commit_valid_q    <= 1'b0;
       commit_turn_q     <= 2'd0;
       drop_free_valid_q <= 1'b0;
@@ -496,7 +507,7 @@ module pbm_desc_mgr (
   end
 
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       enq_read_q  <= '0;
       enq_write_q <= '0;
       enq_used_q  <= '0;
@@ -537,7 +548,7 @@ module pbm_desc_mgr (
   end
 
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       alloc_q <= '0;
       free_q  <= '0;
       used_q  <= 11'd0;

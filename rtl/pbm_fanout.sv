@@ -26,6 +26,17 @@ module pbm_fanout (
   input  logic [3:0]        egr_drain
 );
 
+  // Local mclk reset register
+  // mrst_n comes to each unit from the pin, and the unit registers it once for its own registers
+  // only: one top register for the whole block fanned out to over 4,000 registers, and the buffer
+  // chain that repair built along them missed the cycle by 370 ps after placement. The attribute
+  // keeps synthesis from merging the units' copies back into one.
+  logic mrst_unit_n;
+
+  (* keep *) always_ff @(posedge mclk) begin
+    mrst_unit_n <= mrst_n;
+  end
+
   localparam int SLOTS = 512;
   localparam int DEPTH = 64;
 
@@ -44,6 +55,7 @@ module pbm_fanout (
 
   logic [3:0][2:0]   credit;
   logic [3:0]        eligible;
+  logic [3:0]        drain_q;
   logic [1:0]        serve_rr;
   logic              serve;
   logic [1:0]        serve_port;
@@ -57,7 +69,7 @@ module pbm_fanout (
 
   // port lists
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       list_head  <= '0;
       list_tail  <= '0;
       list_count <= '0;
@@ -84,7 +96,7 @@ module pbm_fanout (
 
   // data-ready bit per slot
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       data_ready <= '0;
     end else begin
       if (alloc_valid) begin
@@ -99,7 +111,7 @@ module pbm_fanout (
   // Settle the oldest slot of each port over two cycles (slot, then ready bit and equality).
   // A port waits three cycles between bursts, more than the two beats a burst needs.
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       front_seen  <= '0;
       front_valid <= '0;
     end else begin
@@ -120,11 +132,25 @@ module pbm_fanout (
     end
   end
 
+  // Register the partitions' drain flags
+  // egr_drain leaves the partition late in the cycle (its budget is half the cycle), and the choice
+  // below and the read address behind it took the rest and 320 ps more after placement. The flag is
+  // taken a cycle later: a burst delivered in the first cycle of a drain is one that the partition
+  // ignores, as one that straddles the drain's start already is, and the port's heads and lists
+  // empty only many cycles after the drain falls.
+  always_ff @(posedge mclk) begin
+    if (!mrst_unit_n) begin
+      drain_q <= '0;
+    end else begin
+      drain_q <= egr_drain;
+    end
+  end
+
   // choose one slot
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       eligible[p] = front_valid[p] && front_ready[p]
-                    && (egr_drain[p] || ((credit[p] != 3'd0) && !(rsp_valid && (wr_bank == front_slot[p][0]))));
+                    && (drain_q[p] || ((credit[p] != 3'd0) && !(rsp_valid && (wr_bank == front_slot[p][0]))));
     end
     serve      = 1'b0;
     serve_port = serve_rr;
@@ -139,12 +165,12 @@ module pbm_fanout (
     end
   end
 
-  assign deliver = taken & ~egr_drain;
+  assign deliver = taken & ~drain_q;
   assign rd_en   = deliver != 4'd0;
   assign rd_slot = front_slot[serve_port];
 
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       serve_rr   <= 2'd0;
       take_valid <= 1'b0;
     end else begin
@@ -160,7 +186,7 @@ module pbm_fanout (
   // egress credits
   always_ff @(posedge mclk) begin
     for (int p = 0; p < 4; p++) begin
-      if (!mrst_n || egr_drain[p]) begin
+      if (!mrst_unit_n || drain_q[p]) begin
         credit[p] <= 3'd4;
       end else begin
         credit[p] <= credit[p] + 3'(egr_credit[p]) - 3'(deliver[p]);
@@ -170,7 +196,7 @@ module pbm_fanout (
 
   // beats: low half the cycle after the read data, high half from the holding register next
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       beat_low  <= '0;
       beat_high <= '0;
       egr_valid <= '0;
@@ -194,6 +220,7 @@ module pbm_fanout (
 
   for (genvar p = 0; p < 4; p++) begin : g_egress
     logic [255:0] word;
+    logic [7:0]   low_select;
 
     pbm_clock_gate u_data_gate (
       .clk     (mclk),
@@ -202,8 +229,24 @@ module pbm_fanout (
       .gclk    (egr_clock[p])
     );
 
+    // Copies of beat_low for the word's select, each for 32 bits
+    // One register drove the select of all 256 bits and the gate's enable, and the buffer chain
+    // along the spread word registers missed the cycle by 370 ps after placement. Each copy is
+    // loaded as beat_low is; the attribute keeps synthesis from merging them.
+    for (genvar k = 0; k < 8; k++) begin : g_select
+      (* keep *) always_ff @(posedge mclk) begin
+        if (!mrst_unit_n) begin
+          low_select[k] <= 1'b0;
+        end else begin
+          low_select[k] <= deliver[p];
+        end
+      end
+    end
+
     always_ff @(posedge egr_clock[p]) begin
-      word <= beat_low[p] ? rd_data[255:0] : high_half;
+      for (int k = 0; k < 8; k++) begin
+        word[32 * k +: 32] <= low_select[k] ? rd_data[32 * k +: 32] : high_half[32 * k +: 32];
+      end
     end
 
     assign egr_data[p] = word;

@@ -35,6 +35,17 @@ module pbm_gather (
   input  logic            commit_pop
 );
 
+  // Local mclk reset register
+  // mrst_n comes to each unit from the pin, and the unit registers it once for its own registers
+  // only: one top register for the whole block fanned out to over 4,000 registers, and the buffer
+  // chain that repair built along them missed the cycle by 370 ps after placement. The attribute
+  // keeps synthesis from merging the units' copies back into one.
+  logic mrst_unit_n;
+
+  (* keep *) always_ff @(posedge mclk) begin
+    mrst_unit_n <= mrst_n;
+  end
+
   localparam int RECORDS = 4;
 
   function automatic logic [3:0] count_byte(input logic [7:0] value);
@@ -184,7 +195,7 @@ module pbm_gather (
 
   // Update free map and prefetch register
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       free_map_q       <= {256{1'b1}};
       group_valid_q    <= 1'b0;
       group_q          <= 4'd0;
@@ -226,7 +237,7 @@ module pbm_gather (
 
   // Track the open bundle
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       ready_q       <= 1'b0;
       open_q        <= 1'b0;
       cut_q         <= 1'b0;
@@ -303,7 +314,7 @@ module pbm_gather (
 
   // Offer bursts in order
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       slot_full_q  <= 2'b00;
       write_slot_q <= 1'b0;
       read_slot_q  <= 1'b0;
@@ -335,7 +346,7 @@ module pbm_gather (
 
   // Register the last beat
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       close_valid_q    <= 1'b0;
       close_position_q <= 9'd0;
       close_bytes_q    <= 5'd0;
@@ -367,7 +378,7 @@ module pbm_gather (
 
   // Count queue entries of the header
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       reserve_stage_q <= 1'b0;
       reserve_mask_q  <= 32'd0;
       reserve_slot_q  <= 2'd0;
@@ -395,7 +406,7 @@ module pbm_gather (
 
   // Keep bundle records
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       record_bad_q      <= '0;
       record_closed_q   <= '0;
       record_reserved_q <= '0;
@@ -432,7 +443,7 @@ module pbm_gather (
                     & (done_count_q > {3'd0, record_length_q[record_head_q]}) & ~popped_q;
 
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       commit_ready_q  <= 1'b0;
       popped_q        <= 1'b0;
       popped_bursts_q <= 9'd0;

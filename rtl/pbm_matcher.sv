@@ -33,6 +33,17 @@ module pbm_matcher #(
   output logic [9:0]       slots_used
 );
 
+  // Local mclk reset register
+  // mrst_n comes to each unit from the pin, and the unit registers it once for its own registers
+  // only: one top register for the whole block fanned out to over 4,000 registers, and the buffer
+  // chain that repair built along them missed the cycle by 370 ps after placement. The attribute
+  // keeps synthesis from merging the units' copies back into one.
+  logic mrst_unit_n;
+
+  (* keep *) always_ff @(posedge mclk) begin
+    mrst_unit_n <= mrst_n;
+  end
+
   localparam int W = WINDOW_DEPTH;
   localparam int WB = $clog2(W);
   localparam int SLOTS = 512;
@@ -162,7 +173,7 @@ module pbm_matcher #(
 
   // head registers
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       front_valid <= '0;
       back_valid  <= '0;
       head_ready  <= '0;
@@ -235,7 +246,7 @@ module pbm_matcher #(
 
   // window update
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       win_valid <= '0;
       win_ptr   <= '0;
     end else begin
@@ -259,7 +270,7 @@ module pbm_matcher #(
 
   // evicted entry keeps counting outside the window
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       evict_valid <= 1'b0;
     end else begin
       evict_valid <= evict_next;
@@ -269,24 +280,55 @@ module pbm_matcher #(
     evict_joins <= win_join_add[win_ptr];
   end
 
-  // Read the count of the slot that the fan-out takes next a cycle ahead, with this cycle's
-  // writes of that slot forwarded, so the 512-entry read is off the release path.
+  // Write the slot counts a cycle late, from registers
+  // The take's slot and count come from the fan-out's take_slot through the window compare, and
+  // decoding them straight into the 512-entry array put the decode and its 1,536 enables on that
+  // path (450 ps short of the cycle at placement). The writes are registered first, and the read
+  // below forwards them until they land.
+  logic              evict_wr_valid;
+  logic [8:0]        evict_wr_slot;
+  logic [2:0]        evict_wr_count;
+  logic              take_wr_valid;
+  logic [8:0]        take_wr_slot;
+  logic [2:0]        take_wr_count;
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_unit_n) begin
+      evict_wr_valid <= 1'b0;
+      take_wr_valid  <= 1'b0;
+    end else begin
+      evict_wr_valid <= evict_valid && !(take_evict && (evict_left == 3'd0));
+      take_wr_valid  <= take_array;
+    end
+    evict_wr_slot  <= evict_slot;
+    evict_wr_count <= evict_left;
+    take_wr_slot   <= take_slot;
+    take_wr_count  <= array_left;
+  end
+
+  // Read the count of the slot that the fan-out takes next a cycle ahead, with this cycle's writes
+  // and the registered writes not yet in the array forwarded, newest first, so the 512-entry read
+  // is off the release path.
   always_ff @(posedge mclk) begin
     if (take_array && (take_slot == take_next_slot)) begin
       array_count_q <= array_left;
     end else if (evict_valid && !(take_evict && (evict_left == 3'd0)) && (evict_slot == take_next_slot)) begin
       array_count_q <= evict_left;
+    end else if (take_wr_valid && (take_wr_slot == take_next_slot)) begin
+      array_count_q <= take_wr_count;
+    end else if (evict_wr_valid && (evict_wr_slot == take_next_slot)) begin
+      array_count_q <= evict_wr_count;
     end else begin
       array_count_q <= slot_count[take_next_slot];
     end
   end
 
   always_ff @(posedge mclk) begin
-    if (evict_valid && !(take_evict && (evict_left == 3'd0))) begin
-      slot_count[evict_slot] <= evict_left;
+    if (evict_wr_valid) begin
+      slot_count[evict_wr_slot] <= evict_wr_count;
     end
-    if (take_array) begin
-      slot_count[take_slot] <= array_left;
+    if (take_wr_valid) begin
+      slot_count[take_wr_slot] <= take_wr_count;
     end
   end
 
@@ -315,7 +357,7 @@ module pbm_matcher #(
   // Return a released slot to the free map a cycle later, off the match and take paths.
   // Its window entry is cleared in the release cycle, so nothing can join it meanwhile.
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       free_valid <= 1'b0;
     end else begin
       free_valid <= release_valid;
@@ -325,7 +367,7 @@ module pbm_matcher #(
 
   // free slots and prefetch
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       slot_free   <= '1;
       spare_valid <= 2'b00;
       spare_turn  <= 1'b0;
@@ -352,7 +394,7 @@ module pbm_matcher #(
 
   // return slots in use
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       slots_used <= 10'd0;
     end else begin
       slots_used <= slots_used + 10'(pick) - 10'(release_valid);
@@ -361,7 +403,7 @@ module pbm_matcher #(
 
   // pick round robin
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       pick_rr <= 2'd0;
     end else if (pick) begin
       pick_rr <= pick_port + 2'd1;
@@ -370,7 +412,7 @@ module pbm_matcher #(
 
   // read queue towards the scheduler
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       queue_valid[0] <= 1'b0;
       queue_valid[1] <= 1'b0;
     end else begin
@@ -401,7 +443,7 @@ module pbm_matcher #(
 
   // pending slots per port
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       pending   <= '0;
       port_full <= '0;
     end else begin
@@ -414,7 +456,7 @@ module pbm_matcher #(
 
   // drain state of each port
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       drain_q   <= '0;
       egr_empty <= '0;
     end else begin
@@ -427,7 +469,7 @@ module pbm_matcher #(
 
   // outputs to the fan-out and the registers
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       push_valid  <= '0;
       alloc_valid <= 1'b0;
       join_count  <= '0;

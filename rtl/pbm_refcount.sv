@@ -24,6 +24,17 @@ module pbm_refcount #(
   input  logic [63:0] ram_rdata
 );
 
+  // Local mclk reset register
+  // mrst_n comes to each unit from the pin, and the unit registers it once for its own registers
+  // only: one top register for the whole block fanned out to over 4,000 registers, and the buffer
+  // chain that repair built along them missed the cycle by 370 ps after placement. The attribute
+  // keeps synthesis from merging the units' copies back into one.
+  logic mrst_unit_n;
+
+  (* keep *) always_ff @(posedge mclk) begin
+    mrst_unit_n <= mrst_n;
+  end
+
   localparam int ENTRIES = 4;
 
   function automatic logic [63:0] descriptor_word(input logic [7:0] tag, input logic [5:0] count, input logic [7:0] length,
@@ -149,7 +160,7 @@ module pbm_refcount #(
   assign queue_used_next = queue_used_q + {1'b0, rel_push} - {1'b0, release_exec};
 
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       queue_used_q  <= 2'd0;
       queue_read_q  <= 1'b0;
       queue_write_q <= 1'b0;
@@ -175,7 +186,7 @@ module pbm_refcount #(
   // Update entries
   // While an entry waits for its SRAM word, its count holds the releases seen so far, and the fill subtracts them.
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       entry_valid_q <= '0;
       entry_fill_q  <= '0;
       entry_read_q  <= '0;
@@ -244,7 +255,7 @@ module pbm_refcount #(
 
   // Drive the SRAM from flops
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       ram_ce    <= 1'b0;
       ram_we    <= 1'b0;
       ram_addr  <= 8'd0;
@@ -267,7 +278,7 @@ module pbm_refcount #(
 
   // Return read data three cycles after the decision
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       read1_valid_q <= 1'b0;
       read1_entry_q <= 2'd0;
       read2_valid_q <= 1'b0;
@@ -292,7 +303,7 @@ module pbm_refcount #(
 
   // Report freed descriptors
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       free_valid <= 1'b0;
       free_tag   <= 8'd0;
     end else begin

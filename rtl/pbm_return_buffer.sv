@@ -16,6 +16,17 @@ module pbm_return_buffer (
   output logic [511:0] rd_data
 );
 
+  // Local mclk reset register
+  // mrst_n comes to each unit from the pin, and the unit registers it once for its own registers
+  // only: one top register for the whole block fanned out to over 4,000 registers, and the buffer
+  // chain that repair built along them missed the cycle by 370 ps after placement. The attribute
+  // keeps synthesis from merging the units' copies back into one.
+  logic mrst_unit_n;
+
+  (* keep *) always_ff @(posedge mclk) begin
+    mrst_unit_n <= mrst_n;
+  end
+
   logic [511:0] rsp_data;
   logic         rd_bank;
   logic [1:0]   bank_write;
@@ -25,7 +36,7 @@ module pbm_return_buffer (
 
   // register the response
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       rsp_valid <= 1'b0;
     end else begin
       rsp_valid <= mc_rsp_valid;

@@ -29,6 +29,17 @@ module pbm_scheduler (
   output logic              cmd_read_acc
 );
 
+  // Local mclk reset register
+  // mrst_n comes to each unit from the pin, and the unit registers it once for its own registers
+  // only: one top register for the whole block fanned out to over 4,000 registers, and the buffer
+  // chain that repair built along them missed the cycle by 370 ps after placement. The attribute
+  // keeps synthesis from merging the units' copies back into one.
+  logic mrst_unit_n;
+
+  (* keep *) always_ff @(posedge mclk) begin
+    mrst_unit_n <= mrst_n;
+  end
+
   logic              cmd_valid;
   logic [1:0]        cmd_port;
   logic              load;
@@ -131,7 +142,7 @@ module pbm_scheduler (
 
   // command register
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       cmd_valid <= 1'b0;
     end else if (load) begin
       cmd_valid <= pick_read || pick_write;
@@ -163,7 +174,7 @@ module pbm_scheduler (
   // accepted in cycle t is closed until t+3, idle cycles included, and a command loaded now is
   // accepted in t+1 at the earliest, so these three cover the rule without using mc_cmd_ready.
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       accepted_bank[0] <= 8'd0;
       accepted_bank[1] <= 8'd0;
     end else begin
@@ -182,7 +193,7 @@ module pbm_scheduler (
 
   // write round robin
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       write_rr <= 2'd0;
     end else if (load && pick_write) begin
       write_rr <= write_port + 2'd1;

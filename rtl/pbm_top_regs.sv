@@ -17,6 +17,17 @@ module pbm_top_regs #(
   input  logic [9:0]  slots_used
 );
 
+  // Local mclk reset register
+  // mrst_n comes to each unit from the pin, and the unit registers it once for its own registers
+  // only: one top register for the whole block fanned out to over 4,000 registers, and the buffer
+  // chain that repair built along them missed the cycle by 370 ps after placement. The attribute
+  // keeps synthesis from merging the units' copies back into one.
+  logic mrst_unit_n;
+
+  (* keep *) always_ff @(posedge mclk) begin
+    mrst_unit_n <= mrst_n;
+  end
+
   localparam logic [31:0] ID_VALUE = 32'h5042_4D54;
 
   logic        write_event_q;
@@ -33,7 +44,7 @@ module pbm_top_regs #(
 
   // Register unit events
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       write_event_q <= 1'b0;
       read_event_q  <= 1'b0;
       join_event_q  <= 3'd0;
@@ -52,7 +63,7 @@ module pbm_top_regs #(
 
   // Count events
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       writes_q <= 32'd0;
       reads_q  <= 32'd0;
       joins_q  <= 32'd0;
@@ -67,7 +78,7 @@ module pbm_top_regs #(
 
   // Write scratch
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       scratch_q <= 32'd0;
     end else if (reg_req && reg_write && reg_addr == 8'd1) begin
       scratch_q <= reg_wdata;
@@ -76,7 +87,7 @@ module pbm_top_regs #(
 
   // Capture read data
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
+    if (!mrst_unit_n) begin
       reg_rdata <= 32'd0;
     end else if (reg_req) begin
       case (reg_addr)

@@ -92,13 +92,23 @@ module saar_pbm #(
   output logic [31:0]  rring_out_data
 );
 
-  // mclk reset register
-  // The reset input reaches every mclk register a cycle later through a tree of its own,
-  // so its port budget does not have to cover that fan-out.
-  logic mclk_reset_n;
+  // mclk reset registers
+  // The reset input reaches every mclk register a cycle later, so its port budget does not have to
+  // cover the fan-out. Each top unit registers mrst_n itself; each partition and the top's ring node
+  // get a register of their own here. With one register for the whole block, the buffer chain that
+  // repair built along its 4,000 registers missed the cycle by 370 ps after placement. The
+  // attribute keeps synthesis from merging the copies back into one.
+  logic [3:0] port_reset_n;
+  logic       ring_reset_n;
 
-  always_ff @(posedge mclk) begin
-    mclk_reset_n <= mrst_n;
+  for (genvar p = 0; p < 4; p++) begin : g_port_reset
+    (* keep *) always_ff @(posedge mclk) begin
+      port_reset_n[p] <= mrst_n;
+    end
+  end
+
+  (* keep *) always_ff @(posedge mclk) begin
+    ring_reset_n <= mrst_n;
   end
 
 
@@ -281,7 +291,7 @@ module saar_pbm #(
     .pclk            (pclk[0]),
     .prst_n          (prst_n[0]),
     .mclk            (mclk),
-    .mrst_n          (mclk_reset_n),
+    .mrst_n          (port_reset_n[0]),
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .scan_en         (scan_en),
@@ -346,7 +356,7 @@ module saar_pbm #(
     .pclk            (pclk[1]),
     .prst_n          (prst_n[1]),
     .mclk            (mclk),
-    .mrst_n          (mclk_reset_n),
+    .mrst_n          (port_reset_n[1]),
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .scan_en         (scan_en),
@@ -411,7 +421,7 @@ module saar_pbm #(
     .pclk            (pclk[2]),
     .prst_n          (prst_n[2]),
     .mclk            (mclk),
-    .mrst_n          (mclk_reset_n),
+    .mrst_n          (port_reset_n[2]),
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .scan_en         (scan_en),
@@ -476,7 +486,7 @@ module saar_pbm #(
     .pclk            (pclk[3]),
     .prst_n          (prst_n[3]),
     .mclk            (mclk),
-    .mrst_n          (mclk_reset_n),
+    .mrst_n          (port_reset_n[3]),
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .scan_en         (scan_en),
@@ -577,7 +587,7 @@ module saar_pbm #(
   // Descriptors and ingress
   pbm_desc_mgr u_desc (
     .mclk       (mclk),
-    .mrst_n     (mclk_reset_n),
+    .mrst_n     (mrst_n),
     .scan_en    (scan_en),
     .ing_valid  (ing_valid),
     .ing_ready  (ing_ready),
@@ -611,7 +621,7 @@ module saar_pbm #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_match (
     .mclk        (mclk),
-    .mrst_n      (mclk_reset_n),
+    .mrst_n      (mrst_n),
     .head_valid  (head_valid),
     .head_addr   (head_addr),
     .head_ready  (head_ready),
@@ -638,7 +648,7 @@ module saar_pbm #(
   // Memory commands
   pbm_scheduler u_sched (
     .mclk          (mclk),
-    .mrst_n        (mclk_reset_n),
+    .mrst_n        (mrst_n),
     .wr_valid      (wr_valid),
     .wr_urgent     (wr_urgent),
     .wr_addr       (wr_addr),
@@ -665,7 +675,7 @@ module saar_pbm #(
   // Read return
   pbm_return_buffer u_retbuf (
     .mclk         (mclk),
-    .mrst_n       (mclk_reset_n),
+    .mrst_n       (mrst_n),
     .mc_rsp_valid (mc_rsp_valid),
     .mc_rsp_tag   (mc_rsp_tag),
     .mc_rsp_data  (mc_rsp_data),
@@ -680,7 +690,7 @@ module saar_pbm #(
   // Delivery to the ports
   pbm_fanout u_fanout (
     .mclk        (mclk),
-    .mrst_n      (mclk_reset_n),
+    .mrst_n      (mrst_n),
     .scan_en     (scan_en),
     .push_valid  (push_valid),
     .push_slot   (push_slot),
@@ -715,7 +725,7 @@ module saar_pbm #(
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .mclk            (mclk),
-    .mrst_n          (mclk_reset_n),
+    .mrst_n          (ring_reset_n),
     .rring_in_valid  (ring_valid[4]),
     .rring_in_write  (ring_write[4]),
     .rring_in_ack    (ring_ack[4]),
@@ -740,7 +750,7 @@ module saar_pbm #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_regs (
     .mclk          (mclk),
-    .mrst_n        (mclk_reset_n),
+    .mrst_n        (mrst_n),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

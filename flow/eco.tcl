@@ -46,14 +46,21 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew and capacitance, hold at both corners, then setup
-# A margin of 5% on slew and load keeps the limits met under sign-off's extraction. The hold margin covers
-# what the block moves when it is routed again below and timed by sign-off: with 6 ps, the partition's
-# MAC inputs came out 10.5 ps short after the reroute and 17.8 ps short in sign-off (commit a56b0c8), and
-# a block loses a few more when timed flat with its top. Design rules are repaired again after hold,
-# since the weak delay cells that hold repair inserts left 20 pins over the slew limit.
+# A margin of 5% on slew and load keeps the limits met under sign-off's extraction; the hold margin leaves
+# room for the few picoseconds that a block loses when timed flat with its top. Design rules are repaired
+# again after hold, since the weak delay cells that hold repair inserts left 20 pins over the slew limit.
 repair_design -slew_margin 5 -cap_margin 5
 allow_hold_delay_cells
-repair_timing -hold -hold_margin 20 -max_buffer_percent 10
+# The partition's MAC inputs get 15 ps more for this repair only
+# With the common 6 ps, they came out 10.5 ps short after the reroute below and 17.8 ps short in sign-off
+# (commit a56b0c8): their first registers hang on the latest pclk leaves, which the reroute moves. A
+# margin of 20 ps for every path asked for more than 3,400 buffers and stopped the repair (RSZ-0060).
+# The constraints are read again after the reroute, so the budget itself stands as written.
+if {$design eq "pbm_port"} {
+  set mac_inputs [concat [get_ports {mac_rx_* mac_tx_*} -filter "direction == input"] [get_ports prst_n]]
+  set_input_delay {*}[at_mean_arrival pclk] -min [expr {-[pclk_insertion] - 15}] $mac_inputs
+}
+repair_timing -hold -hold_margin 6 -max_buffer_percent 10
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -skip_pin_swap
 

@@ -38,6 +38,12 @@ TOP_FINAL_SOURCE ?= 5_route
 # The top leaves setup repair after the tree to the routed database
 TOP_SKIP_SETUP_REPAIR := 1
 
+# Detailed-routing rounds at the top
+# The top's first routing pass took 28 minutes and left 60,038 markers, and its first round of repair
+# took about half an hour more; the router stops after its first pass, so that the top reaches its final
+# stage, GDS and sign-off run, which judge the markers left. Empty runs the router's 64 rounds.
+TOP_DROUTE_END_ITER := 1
+
 # Global placement targets
 # The partition spreads its cells near evenly (59% of the rows are used), leaving room along the west
 # edge for the hold buffers of the MAC inputs; at 0.70 they packed the edge and global routing overflowed.
@@ -325,9 +331,9 @@ $(TOP)/5_grt.odb: $(TOP)/stamps/grt.md5
 	$(call openroad_stage,$(TOP_ENV) GRT_SOURCE=4_ports GRT_ALLOW_CONGESTION=1,flow/route_global.tcl,5_grt)
 
 $(TOP)/stamps/route.md5: $(TOP)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) FORCE
-	$(call record_inputs,)
+	$(call record_inputs,$(TOP_DROUTE_END_ITER))
 $(TOP)/5_route.odb: $(TOP)/stamps/route.md5
-	$(call openroad_stage,$(TOP_ENV),flow/route_detail.tcl,5_route)
+	$(call openroad_stage,$(TOP_ENV) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),flow/route_detail.tcl,5_route)
 
 $(TOP)/stamps/eco.md5: $(TOP)/5_route.odb $(PORT_VIEW_FILES) flow/eco.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)

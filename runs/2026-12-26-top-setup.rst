@@ -1,0 +1,103 @@
+Top setup by cause, and the top taken to GDS
+============================================
+
+The top's setup was far from met after its tree (-320 ps, -587 ns at the repair
+stage of commit cf93fa1) and at global route (-450 ps, -864 ns). This record
+gives the causes found in that database, the RTL changes that they called for,
+the figures before and after, and the state in which the top reached its final
+stage. Stage figures are the flow's own reports under ``build/LEVEL/reports``
+and ``build/LEVEL/logs``; sign-off figures name their run in the run table.
+
+Setup after the tree, by cause
+------------------------------
+
+The repair-stage database of commit cf93fa1 (``4_repair.odb``) was timed again
+in a scratch session with the flow's constraints, the clocks propagated,
+``scan_en`` held at 0 and wires estimated from the placement, and the violating
+endpoints were grouped by the register that starts their worst path. 4,464
+endpoints missed; the five groups below held most of the total:
+
+================================== ============ ===================================================
+start of the worst paths           worst, ends  cause and fix (commit 17aed3d)
+================================== ============ ===================================================
+``u_fanout.take_slot``             -284 ps,     the take's slot went through the window compare and
+                                   1,533        the 512-entry decode into the slot counts' 1,536
+                                                enables: the writes are registered first, and the
+                                                read a cycle ahead forwards them until they land
+``mclk_reset_n``                   -305 ps,     one register fed over 4,000 registers and the four
+                                   748          partitions' pins, and repair strung a 30-buffer
+                                                chain along them (-450 ps into ``u_port0``): each
+                                                top unit, each gather buffer and reference-count
+                                                bank, each partition and the ring node registers
+                                                ``mrst_n`` itself, kept apart in synthesis (the
+                                                latency stays one cycle)
+``u_portN/egr_drain``              -320 ps,     the drain flag leaves the partition late in the
+                                   123          cycle and steered the fan-out's choice and the
+                                                read address behind it: the fan-out registers it,
+                                                as the matcher already did
+``u_fanout.beat_low``              -300 ps,     one register selected all 256 bits of an egress
+                                   21           word and the gate's enable: eight kept copies,
+                                                32 bits each
+``u_desc...slot_full_q`` and other  -266 ps and  logic depth inside the descriptor manager and the
+descriptor-manager registers       less         scheduler: not changed in this pass
+================================== ============ ===================================================
+
+The testbench passes on the new RTL (20 of 20 items), as do coverage and the
+mutants (``signoff run signoff/saar_pbm.toml --only lock,design,bench,coverage,mutants``).
+
+Effect by stage
+---------------
+
+Same flow, same constraints and the same partition views (the partition's
+repair stage), before and after the RTL change:
+
+================= ========================= =========================
+top stage         commit cf93fa1 / a56b0c8  commit 17aed3d
+================= ========================= =========================
+placement         -240 ps, -410.5 ns,       -62.4 ps, -0.12 ns, one
+                  3,754 endpoints after     endpoint after setup
+                  setup repair              repair (``mc_cmd_valid``)
+repair (tree)     -319.8 ps, -587.0 ns;     -196.5 ps, -27.2 ns;
+                  2,059 hold buffers        1,430 hold buffers
+global route      -450.3 ps, -863.9 ns;     -246.0 ps, -74.7 ns;
+                  269 overflows             238 overflows
+================= ========================= =========================
+
+The top still has no setup repair after its tree (``TOP_SKIP_SETUP_REPAIR``).
+A scratch run of the repair stage with it, on commit 17aed3d's database and two
+threads, found 925 endpoints (-202.7 ps) and had not finished its first round
+after 28 minutes; it was stopped.
+
+What stands at global route
+---------------------------
+
+* ``scan_out[6]`` and the other scan outputs in func: the chain ends in the
+  partition, as the plan orders it, and the partition's ``scan_out`` uses its
+  whole 500 ps budget, so the top's wire to its port and the port's own 500 ps
+  do not fit (-246 ps). A tighter ``scan_out`` budget inside the partition is
+  the fix to try.
+* ``u_portN/ing_valid`` into the gather buffers' clock-gate enables (-219 ps):
+  the partition's half of the cycle and the gate's 65 ps setup leave the top's
+  decode too little.
+* ``u_fanout.drain_q`` to the return buffer's SRAM address (-140 ps): the
+  choice of the port and the slot multiplexer ahead of the SRAM pins.
+
+Detailed routing
+----------------
+
+The top's first detailed-routing pass took 28 minutes (8 threads) and left
+60,038 markers; its first round of repair then went at about half an hour a
+round (47,446 markers at 30% of it). The top's router now stops after the first
+pass (``TOP_DROUTE_END_ITER`` in the ``Makefile``), so that its final stage,
+GDS and sign-off run judge the markers left; the partition keeps the router's
+64 rounds.
+
+The partition's ECO
+-------------------
+
+The partition's ECO had repaired hold with a 6 ps margin and then routed every
+signal again: its MAC inputs came out 10.5 ps short in the final stage and
+17.8 ps short in sign-off (commit a56b0c8). A 20 ps margin on every path asked
+for more than 3,400 delay cells and stopped the repair (RSZ-0060, commit
+84487aa). The MAC inputs now get 15 ps more for the repair only (commit
+4d7bddd), and design rules are repaired again after hold.

@@ -40,8 +40,9 @@ TOP_SKIP_SETUP_REPAIR := 1
 
 # Detailed-routing rounds at the top
 # The top's first routing pass took 28 minutes and left 60,038 markers, and its first round of repair
-# took about half an hour more; the router stops after its first pass, so that the top reaches its final
-# stage, GDS and sign-off run, which judge the markers left. Empty runs the router's 64 rounds.
+# 45 minutes more (13,936 left, commit 41c76eb). The router stops after that round (an end iteration
+# of 1 runs the first pass and one round), so that the top reaches its final stage, GDS and sign-off
+# run, which judge the markers left. Empty runs the router's 64 rounds.
 TOP_DROUTE_END_ITER := 1
 
 # Global placement targets
@@ -382,8 +383,8 @@ bench:
 	signoff run signoff/pbm_port.toml --only lock,design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.bench
 
 # Landing checks
-# The floorplan check is not among them while a clean build's top placement falls back to an untimed
-# run (GPL-0307), after which the top measures 55.0% against 52% +/- 3; see signoff/pending.
+# The floorplan check is not among them while the top places above its utilization target (54.9%
+# against 52% +/- 3 on the RTL of commit 17aed3d); see signoff/pending.
 ci:
 	signoff run signoff/saar_pbm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.ci
 	signoff run signoff/pbm_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.ci

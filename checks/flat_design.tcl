@@ -174,17 +174,54 @@ proc partition_exceptions {file} {
   return $found
 }
 
+# Read a constraint file with the files it sources, as one text
+proc read_constraint_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set all $text
+  foreach line [split $text \n] {
+    if {[regexp {^\s*source \$constraints_dir/(\S+)$} $line -> name]} {
+      append all \n [read_constraint_text [file join [file dirname $file] $name]]
+    }
+  }
+  return $all
+}
+
+# Tell whether every variable that an exception line uses is set from get_cells -hierarchical
+proc hierarchical_objects {line text} {
+  set names [regexp -all -inline {\$([A-Za-z_]+)} $line]
+  if {[llength $names] == 0} {
+    return 0
+  }
+  foreach {match name} $names {
+    if {![regexp "(^|\n)\\s*set $name \\\[get_cells -hierarchical " $text]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Apply the partition's clock exceptions to every instance
 # The top's constraints see the partition through its timing model, which holds no path between the
 # partition's own clocks, so they carry no bound for those crossings. Flat, the crossings appear as
 # paths between mclk and pclkN with no common period, so the partition's bounds are applied here, with
 # pclk renamed to each instance's clock. An exception that names pins, cells, ports or nets can't be
-# mapped this way and stops the session.
+# mapped this way and stops the session, unless the top's constraints of the mode hold the same line
+# on objects that they gather through the whole hierarchy: read flat, the top's line then covers the
+# partitions' instances as well (the scan flops' D inputs in shift).
 proc promote_partition_exceptions {mode} {
   global repository
   set count 0
+  set top_file $repository/constraints/saar_pbm.$mode.sdc
+  set top_lines [partition_exceptions $top_file]
+  set top_text [read_constraint_text $top_file]
   foreach line [partition_exceptions $repository/constraints/pbm_port.$mode.sdc] {
     if {[regexp {get_(pins|cells|ports|nets)} $line]} {
+      if {[lsearch -exact $top_lines $line] >= 0 && [hierarchical_objects $line $top_text]} {
+        puts "partition exception already in the top's constraints, through the hierarchy: $line"
+        continue
+      }
       give_up "partition exception names design objects: $line"
     }
     if {[regexp {\mpclk\M} $line]} {

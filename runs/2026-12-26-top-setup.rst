@@ -87,10 +87,29 @@ Detailed routing
 
 The top's first detailed-routing pass took 28 minutes (8 threads) and left
 60,038 markers; its first round of repair then went at about half an hour a
-round (47,446 markers at 30% of it). The top's router now stops after the first
-pass (``TOP_DROUTE_END_ITER`` in the ``Makefile``), so that its final stage,
-GDS and sign-off run judge the markers left; the partition keeps the router's
-64 rounds.
+round. The top's router now stops after the first pass and one round
+(``TOP_DROUTE_END_ITER`` in the ``Makefile``), so that its final stage, GDS and
+sign-off run judge the markers left; the partition keeps the router's 64
+rounds. On commit 41c76eb that took 93 minutes beside other runs and left
+13,936 markers (``build/saar_pbm/reports/5_route_drc.rpt``, counted by rule,
+layer and 20 um square):
+
+* rules: end-of-line keep-out 6,912, metal spacing 2,511, shorts 1,782,
+  end-of-line spacing 1,593, cut spacing 514, recheck 557, cut shorts 67;
+* layers: M2 6,956, M3 4,330, M4 1,704, the rest 946;
+* place: all in the top's own logic east of the partitions, x from 100 to
+  200 um and y from 80 to 260 um; the worst 20 um square (x 100 to 120, y 180
+  to 200) holds 1,255. The placement density there is 60 to 80% of the free
+  area in 5 um bins (``build/saar_pbm/reports/6_final.summary.rpt``).
+
+The top's placement density target (0.65) and the global router's 15% margin
+on M2 to M7 leave M2 and M3 too full in that band for the detailed router; a
+lower density there, or more of M2 and M3 held back at global route, is what
+the next pass has to try, judged at global route.
+
+The final stage (fill, extraction with via resistance, both corners) then read
+setup -40.6 ps (one endpoint) and hold -57.0 ps on the routed wires, against
+-246.0 ps and -21.7 ps estimated at global route.
 
 The partition's ECO
 -------------------

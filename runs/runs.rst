@@ -9,7 +9,8 @@ extraction of the routed wires. The flow's constraints load both modes on the
 same roots. Area is the standard-cell area of the level's own cells, without
 macros, partitions and fill. The records beside this table give the paths,
 causes and fixes. ``signoff.csv`` holds sign-off's main figures of the
-partition's whole run on commit a56b0c8, written by ``signoff run ... --record``
+partition's whole run on commit 41c76eb and the top's on commit 742595a,
+written by ``signoff run ... --record``
 and compared by its check ``record``.
 
 .. list-table::
@@ -175,6 +176,56 @@ and compared by its check ``record``.
      - not run
      - 16,643
      - top routing
+   * - 17aed3d
+     - saar_pbm
+     - placement
+     - -62.4
+     - -0.1
+     - +21.9
+     - not run
+     - not run
+     - 15,945
+     - top setup
+   * - 17aed3d
+     - saar_pbm
+     - repair
+     - -196.5
+     - -27.2
+     - +3.8
+     - not run
+     - not run
+     - 16,638
+     - top setup
+   * - 17aed3d
+     - saar_pbm
+     - global route
+     - -246.0
+     - -74.7
+     - -21.7
+     - 238
+     - not run
+     - 16,470
+     - top setup
+   * - 41c76eb
+     - saar_pbm
+     - final (routed, markers left)
+     - -40.6
+     - -0.04
+     - -57.0
+     - 238
+     - 13,936 markers
+     - 16,470
+     - top setup (sign-off -216.9)
+   * - 41c76eb
+     - pbm_port
+     - final (after ECO)
+     - +96.4
+     - 0
+     - -10.5
+     - 0
+     - 0 markers
+     - 5,445
+     - top setup (sign-off -0.8 and -11.8)
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
@@ -182,8 +233,10 @@ then timed at mclk speed although both sign-off modes hold it constant. The
 top (worst path ``u_desc`` reference-count cache to ``enq_space_q``). The
 partition's final row is the flow's own report; sign-off's figures of the same
 database (``signoff.csv``, commit a56b0c8) are +1.8 ps of setup and -17.8 ps of
-hold. The top's detailed routing was stopped in its first pass (38,586 markers
-at 80%) and has no row.
+hold; on commit 41c76eb sign-off reads -0.8 ps and -11.8 ps. The top's final
+row is the flow's extraction of a layout whose router ran its first pass and
+one round only; sign-off's run of it (commit 742595a) reads -216.9 ps of setup
+at SS, and flat timing reads -301.1 ps.
 
 Records
 -------
@@ -198,11 +251,17 @@ Records
 * ``2026-12-25-top-routing.rst``: the top's hold by cause, the clock-wire
   estimate, the partition's hold buffers and HB cells, the top's placement
   and the MAC nets that overflowed its global route.
+* ``2026-12-26-top-setup.rst``: the top's setup by cause and the RTL changes
+  for it, the partition's ECO margins, the top's routing markers by place and
+  rule, and both levels' sign-off runs.
 
 Layout pictures
 ---------------
 
-``pbm_port_final.png`` is the partition's final database (routed, ECO and
+``saar_pbm_final.png`` is the top's final database of commit 41c76eb (routed
+with markers left, and filled), drawn by ``flow/layout_image.py`` from
+``build/saar_pbm/6_final.def`` and reduced with ``convert -resize 700x700
+-colors 64``. ``pbm_port_final.png`` is the partition's final database (routed, ECO and
 fill) of commit a56b0c8, drawn by ``flow/layout_image.py`` from
 ``build/pbm_port/6_final.def`` and reduced to 700 pixels and 64 colours with
 ImageMagick's ``convert``. ``saar_pbm_place.png`` and

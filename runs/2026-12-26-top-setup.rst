@@ -120,3 +120,54 @@ signal again: its MAC inputs came out 10.5 ps short in the final stage and
 for more than 3,400 delay cells and stopped the repair (RSZ-0060, commit
 84487aa). The MAC inputs now get 15 ps more for the repair only (commit
 4d7bddd), and design rules are repaired again after hold.
+
+Sign-off runs
+-------------
+
+``signoff run signoff/pbm_port.toml --record`` on commit 41c76eb (the partition
+of the ECO with the MAC inputs' own margin): SIGNOFF OPEN, 24 checks pass. The
+MAC inputs now meet hold (-17.8 ps before). Open: setup -0.8 ps at SS (2
+endpoints, ``u_queue.pop_queue`` to ``queue_head``), hold -4.8 ps func at FF
+(8 ``egr_data`` inputs into egress FIFO entries on gated clocks), -4.7 ps shift
+at FF (4 SI hops), shift output hold -11.8 ps at FF (5 ``rring_out_data``
+ports), and 47 pins over the 320 ps slew limit (worst 420.3 ps), at chains of
+HB delay cells. The flow's repair of design rules after hold repair did not see
+them over the limit before the reroute.
+
+``signoff run signoff/saar_pbm.toml --record`` on commit 742595a (the top of
+commit 41c76eb): run whole in both modes at SS, TT and FF. It passes lock,
+placement, design, grid, structure, bench, crossings, coverage, macros,
+gatesim (24 of 24), parasitics, corners, mutants and power, and fails on:
+
+* routing (the markers above), DRC (13 of 16 rule groups, in the same band),
+  LVS (970 shorts, VDD to VSS among them);
+* IR drop: VDD 4.94% and VSS 11.76% against 2.5% on a grid with those shorts;
+* slack: setup -216.9 ps func at SS (1,906 endpoints; worst
+  ``u_retbuf.rd_bank`` to the fan-out's egress words), hold -25.1 ps func at FF
+  (782 endpoints, the partitions' ``ing_data`` into the gather buffers), shift
+  output hold -280.9 ps at the 1,168 MAC outputs;
+* electrical: 1,476 pins over the slew limit at SS, and the 2,340 MAC ports,
+  which meet the partitions with no buffer between;
+* equiv: the partitions' ``scan_in`` pins, which the stitched chains drive;
+* rtl: 966 registers whose next state differs from the RTL, with 66 RTL
+  registers that synthesis merged left without a partner. The gate-level bench
+  passes and the comparison with the synthesised netlist holds for every
+  register; the cause is not settled.
+
+Own checks
+----------
+
+Run as ``make own-checks`` runs them, on the final databases and netlists of
+commit 41c76eb and the sign-off runs' netlists and parasitics: Gray skew
+(57.6 ps, 155.2 ps at SS), hold buffers (3.81% and 0.89%), SLVT share (2.84%
+and 6.29%) and unknown control outputs after reset (0 of 25) pass. Open: flat
+timing (setup -301.1 ps func at SS, hold -220.4 ps shift at SS), the mclk
+window (110.1 ps at SS over 100; mean 593.0 ps, SRAMs 42.5 ps early),
+utilization (66.8% and 55.9%) and scan shift: repair resized six lockup latches
+from DLLx1 to DLLx2, one in the partition and five at the top, and the check
+holds every lockup to DLLx1. The flat check's shift sessions first stopped on
+the partition's false path to its scan flops' D inputs, which names design
+objects; the top's shift constraints hold the same line on all scan flops of
+the hierarchy, so the check now takes it as covered (a scratch probe of the two
+helper procedures gave 1 for that line and 0 for a variable not gathered
+through the hierarchy and for a line with no variable).

@@ -154,6 +154,14 @@ gatesim (24 of 24), parasitics, corners, mutants and power, and fails on:
   passes and the comparison with the synthesised netlist holds for every
   register; the cause is not settled.
 
+The verdict is SIGNOFF FAIL (15 checks pass). sdc, exceptions, constrained and
+clocks did not judge: their audit session at func SS (one thread on the
+240,000-instance flat layout) had not finished after 60 minutes at the default
+patience of 3; ``signoff/saar_pbm.toml`` now sets patience 8, not yet run. The
+levels check is open on the partition's own open run. The top's figures
+(power 131.25 mW at TT with the workload's activity, 98,573 synthesised cells,
+wire length 1.57 m) stand in ``signoff.csv``.
+
 Own checks
 ----------
 

@@ -14,3 +14,14 @@ pbm_port,setup_slack_ns,-0.000788
 pbm_port,synth_cells,29435
 pbm_port,timed_endpoints,24826
 pbm_port,wire_length_um,210265
+saar_pbm,bench_bursts_per_kcycle,1000
+saar_pbm,bench_reads_per_kburst,1000
+saar_pbm,cell_area_um2,16469.6
+saar_pbm,core_area_um2,91147.2
+saar_pbm,die_area_um2,93179.5
+saar_pbm,hold_slack_ns,-0.280923
+saar_pbm,period_ns,1
+saar_pbm,power_mw,131.254
+saar_pbm,setup_slack_ns,-0.216885
+saar_pbm,synth_cells,98573
+saar_pbm,wire_length_um,1.5723e+06

@@ -1,5 +1,8 @@
 include = "signoff/saar_pbm.limits.toml"
 design = "design.json"
+# The flat top (240,000 instances) took more than the 60 minutes that patience 3 gives its one-thread
+# constraint audit (sign-off run on commit 742595a).
+patience = 8
 
 [files]
 synth = "build/saar_pbm/1_synth.v"

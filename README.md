@@ -7,8 +7,8 @@ a 1.0 GHz memory clock as two levels: the partition `pbm_port`, hardened once an
 `saar_pbm` with the shared logic and 16 SRAMs. The design is **not signed off**. Both levels are routed and streamed
 to GDS, and both have had a whole sign-off run in both modes at three corners: the partition is SIGNOFF OPEN (its
 misses in `signoff/pending`), and the top's run, on a layout whose detailed routing stopped with 13,936 markers,
-fails on routing, DRC, LVS, IR drop, slack, slew, equivalence and the RTL comparison, each listed in
-`signoff/pending`. The RTL is not frozen.
+fails on routing, DRC, LVS, IR drop, slack, slew, equivalence and the RTL comparison, and four checks whose audit
+timed out did not judge; each is listed in `signoff/pending`. The RTL is not frozen.
 
 ![saar_pbm routed and filled, with markers left](runs/saar_pbm_final.png)
 
@@ -47,7 +47,7 @@ Figures come from the runs named in the last column, on the commit given there. 
 | top setup | met | -62.4 ps after placement, -196.5 ps after the tree, -246.0 ps, -74.7 ns at global route (flow estimates; no setup repair after the tree): open | 17aed3d, `make route-top` reports |
 | top global route | no overflow | 238 overflows left to the detailed router | 17aed3d, `make route-top` |
 | top detailed routing | no markers | 13,936 markers after the first pass and one round (`TOP_DROUTE_END_ITER`), all in the top's logic band: open | 41c76eb, `make route-top` |
-| top sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | run whole; fails on routing (13,936 markers), DRC, LVS (970 shorts), IR drop (VDD 4.94%, VSS 11.76% against 2.5%), slack, slew (1,476 pins at SS) and port buffers, equivalence (8 partition scan_in pins) and the RTL comparison; each in `signoff/pending` | 742595a, `signoff run signoff/saar_pbm.toml --record` |
+| top sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | run whole, SIGNOFF FAIL: 15 checks pass; fails on routing (13,936 markers), DRC, LVS (970 shorts), IR drop (VDD 4.94%, VSS 11.76% against 2.5%), slack, slew (1,476 pins at SS) and port buffers, equivalence (8 partition scan_in pins) and the RTL comparison; sdc, exceptions, constrained and clocks not judged (their one-thread audit timed out after 60 minutes); each in `signoff/pending` | 742595a, `signoff run signoff/saar_pbm.toml --record` |
 | top setup and hold in sign-off | met | setup -216.9 ps (func, SS, 1,906 endpoints); hold -25.1 ps (func, FF), -280.9 ps (shift output hold at the MAC outputs, SS): open | 742595a, top sign-off run |
 | flat timing across both levels | met | setup -301.1 ps (func, SS), hold -18.8 ps (func, FF) and -220.4 ps (shift, SS, MAC outputs): open | 742595a, `checks/flat_timing.tcl` on the sign-off runs' netlists and parasitics |
 

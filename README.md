@@ -25,7 +25,7 @@ Figures come from the runs named in the last column, on the commit given there. 
 | testbench, twelve runs | all pass | all pass | 41c76eb, partition sign-off run; 17aed3d, `signoff run signoff/saar_pbm.toml --only lock,design,bench,coverage,mutants` |
 | line and branch coverage | 90% | 99.3% of lines, 97.7% of branches | 41c76eb, partition sign-off run |
 | mutants caught, partition draw | 85% of 30, 70% of 20 in control | 90% and 100% | 41c76eb, partition sign-off run |
-| top-level size bar | at most 54,000 logic cells | 90,794: open, see `signoff/pending` | 3dc5017, `signoff run ... --only size` |
+| top-level size bar | at most 54,000 logic cells | 89,012: open, see `signoff/pending` | 742595a, top sign-off run |
 | partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, slack and slew stand in `signoff/pending` | 41c76eb, `signoff run signoff/pbm_port.toml --record` |
 | partition setup, worst corner | met | -0.8 ps (func, SS, 2 endpoints): open | 41c76eb, partition sign-off run |
 | partition hold, worst corner | met | -4.8 ps func at FF (8 `egr_data` inputs), -4.7 ps shift at FF (4 SI hops), -11.8 ps shift output hold at FF (5 `rring_out_data` ports): open; the MAC inputs meet | 41c76eb, partition sign-off run |

@@ -276,7 +276,8 @@ These interfaces run on mclk between the partition and the top.
   the port after reset and while ``egr_drain`` is 1, and starts a burst only
   with a credit. The partition pulses ``egr_credit`` once for each burst that
   leaves its 8-beat egress FIFO. While ``egr_drain`` is 1 the partition ignores
-  ``egr_valid`` and sends no credit. The top sends the port nothing, drops the
+  ``egr_valid`` and sends no credit. From the cycle after it registers
+  ``egr_drain`` at 1, the top sends the port nothing, drops the
   port's heads in its head register and takes the port's slots as their data
   returns.
 

@@ -49,7 +49,10 @@ TOP_DROUTE_END_ITER := 1
 # The partition spreads its cells near evenly (59% of the rows are used), leaving room along the west
 # edge for the hold buffers of the MAC inputs; at 0.70 they packed the edge and global routing overflowed.
 PORT_PLACE_DENSITY := 0.62
-TOP_PLACE_DENSITY := 0.65
+# The top's logic between its SRAMs filled 60 to 80% of the free area in 5 um bins at 0.65, and its
+# detailed routing left 13,936 markers there (commit 41c76eb), while its cells fill 39% of the free
+# area overall: 0.55 spreads them over more of it.
+TOP_PLACE_DENSITY := 0.55
 
 COMMON_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PBM_CONSTRAINTS_DIR=$(CONSTRAINTS) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" PORT_VIEWS=$(PORT)
@@ -57,9 +60,8 @@ PORT_ENV = $(COMMON_ENV) DESIGN=pbm_port BUILD_DIR=$(PORT) \
   SDC_FILE=$(CONSTRAINTS)/pbm_port.flow.sdc PLACE_DENSITY=$(PORT_PLACE_DENSITY)
 TOP_ENV = $(COMMON_ENV) DESIGN=saar_pbm BUILD_DIR=$(TOP) \
   SDC_FILE=$(CONSTRAINTS)/saar_pbm.flow.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
-  SKIP_SETUP_REPAIR=$(TOP_SKIP_SETUP_REPAIR) PORT_VIEWS=$(PORT)/views_4_repair
-# The top's ECO and final stage time the routed partition
-TOP_ROUTED_ENV = $(TOP_ENV) PORT_VIEWS=$(PORT)
+  SKIP_SETUP_REPAIR=$(TOP_SKIP_SETUP_REPAIR)
+TOP_ROUTED_ENV = $(TOP_ENV)
 
 COMMON_TCL := flow/common.tcl
 
@@ -251,23 +253,12 @@ $(PORT)/pbm_port.lef: $(PORT)/stamps/abstract.md5
 	$(call openroad_stage,$(ABSTRACT_ENV) CORNER=TT,flow/write_abstract.tcl,abstract_TT)
 $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_TT.lib $(PORT)/pbm_port_clock.txt: $(PORT)/pbm_port.lef
 
-# Write the repaired partition's views for the top's placement, tree, repair and routing
-# The top need not wait for the partition's routing: the pins stand from the floorplan on, and the port
-# timing moves little from here. The clock insertion is an estimate, as the top's own is until it is
-# routed; the top's ECO and final stage time the routed views.
-EARLY_VIEWS := $(PORT)/views_4_repair
-EARLY_VIEW_FILES := $(EARLY_VIEWS)/pbm_port.lef $(EARLY_VIEWS)/pbm_port_SS.lib $(EARLY_VIEWS)/pbm_port_FF.lib $(EARLY_VIEWS)/pbm_port_clock.txt
-EARLY_ENV = $(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) ABSTRACT_STAGE=4_repair ABSTRACT_DIR=$(EARLY_VIEWS)
-$(PORT)/stamps/early_views.md5: $(PORT)/4_repair.odb flow/write_abstract.tcl flow/clock_balance.tcl $(COMMON_TCL) $(PORT_VIEW_SDC_FILES) FORCE
-	$(call record_inputs,$(ABSTRACT_SDC))
-$(EARLY_VIEWS)/pbm_port.lef: $(PORT)/stamps/early_views.md5
-	@mkdir -p $(PORT)/abstract_sdc
-	cp $(PORT_VIEW_SDC_FILES) $(PORT)/abstract_sdc/
-	grep -v set_driving_cell $(CONSTRAINTS)/electrical.sdc > $(PORT)/abstract_sdc/electrical.sdc
-	$(call openroad_stage,$(EARLY_ENV) CORNER=SS,flow/write_abstract.tcl,early_views_SS)
-	$(call openroad_stage,$(EARLY_ENV) CORNER=FF,flow/write_abstract.tcl,early_views_FF)
-	$(call openroad_stage,$(EARLY_ENV) CORNER=TT,flow/write_abstract.tcl,early_views_TT)
-$(EARLY_VIEWS)/pbm_port_SS.lib $(EARLY_VIEWS)/pbm_port_FF.lib $(EARLY_VIEWS)/pbm_port_TT.lib $(EARLY_VIEWS)/pbm_port_clock.txt: $(EARLY_VIEWS)/pbm_port.lef
+# The top times the partition's routed views from its placement on
+# Views written from the repaired partition gave it 50 ps more mclk insertion at SS and clock-to-output
+# up to 240 ps later than the routed partition's (ing_valid), and a top balanced and repaired against
+# them missed hold at FF by 25 ps in sign-off (commit 742595a). A placement-only build, as the landing
+# checks run, may write the views from the repaired partition (ABSTRACT_STAGE=4_repair).
+PORT_VIEW_FILES := $(PORT)/pbm_port.lef $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_clock.txt
 
 # Top stages
 $(TOP)/stamps/synth.md5: $(TOP_RTL_FILES) flow/saar_pbm/config.mk $(SDC_FILES) FORCE
@@ -275,7 +266,7 @@ $(TOP)/stamps/synth.md5: $(TOP_RTL_FILES) flow/saar_pbm/config.mk $(SDC_FILES) F
 $(TOP)/1_synth.v: $(TOP)/stamps/synth.md5
 	$(call orfs_synthesis,$(TOP),saar_pbm,$(TOP_RTL_FILES))
 
-$(TOP)/stamps/scan.md5: $(TOP)/1_synth.v $(EARLY_VIEWS)/pbm_port.lef flow/scan_swap.tcl $(COMMON_TCL) FORCE
+$(TOP)/stamps/scan.md5: $(TOP)/1_synth.v $(PORT)/pbm_port.lef flow/scan_swap.tcl $(COMMON_TCL) FORCE
 	$(call record_inputs,)
 $(TOP)/1_scan.odb: $(TOP)/stamps/scan.md5
 	$(call openroad_stage,$(TOP_ENV),flow/scan_swap.tcl,1_scan)
@@ -290,22 +281,19 @@ $(TOP)/stamps/pdn.md5: $(TOP)/2_floorplan.odb flow/saar_pbm/pdn.tcl $(COMMON_TCL
 $(TOP)/2_pdn.odb: $(TOP)/stamps/pdn.md5
 	$(call openroad_stage,$(TOP_ENV),flow/saar_pbm/pdn.tcl,2_pdn)
 
-$(TOP)/stamps/gpl.md5: $(TOP)/2_pdn.odb $(EARLY_VIEWS)/pbm_port_SS.lib flow/place_global.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/gpl.md5: $(TOP)/2_pdn.odb $(PORT)/pbm_port_SS.lib flow/place_global.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,$(TOP_PLACE_DENSITY))
 $(TOP)/3_gpl.odb: $(TOP)/stamps/gpl.md5
 	$(call global_placement,$(TOP_ENV))
 	$(call check_constraint_log,3_gpl)
 
-$(TOP)/stamps/place.md5: $(TOP)/3_gpl.odb $(EARLY_VIEWS)/pbm_port_SS.lib flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/place.md5: $(TOP)/3_gpl.odb $(PORT)/pbm_port_SS.lib flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/3_place.odb: $(TOP)/stamps/place.md5
 	$(call openroad_stage,$(TOP_ENV),flow/place_detail.tcl,3_place)
 $(TOP)/3_place.def: $(TOP)/3_place.odb
 
-PORT_VIEW_FILES := $(PORT)/pbm_port.lef $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_clock.txt
-
-
-$(TOP)/stamps/cts.md5: $(TOP)/3_place.odb $(EARLY_VIEW_FILES) flow/cts.tcl flow/clock_balance.tcl flow/saar_pbm/mclk_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/cts.md5: $(TOP)/3_place.odb $(PORT_VIEW_FILES) flow/cts.tcl flow/clock_balance.tcl flow/saar_pbm/mclk_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts.md5
 	$(call openroad_stage,$(TOP_ENV),flow/cts.tcl,4_cts)
@@ -316,17 +304,17 @@ $(TOP)/4_scan.odb: $(TOP)/stamps/stitch.md5
 	$(call openroad_stage,$(TOP_ENV),flow/scan_stitch.tcl,4_scan)
 $(TOP)/4_scan.v: $(TOP)/4_scan.odb
 
-$(TOP)/stamps/repair.md5: $(TOP)/4_scan.odb $(EARLY_VIEW_FILES) flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/repair.md5: $(TOP)/4_scan.odb $(PORT_VIEW_FILES) flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,$(TOP_SKIP_SETUP_REPAIR))
 $(TOP)/4_repair.odb: $(TOP)/stamps/repair.md5
 	$(call openroad_stage,$(TOP_ENV),flow/repair_cts.tcl,4_repair)
 
-$(TOP)/stamps/ports.md5: $(TOP)/4_repair.odb $(EARLY_VIEW_FILES) flow/saar_pbm/direct_mac_ports.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/ports.md5: $(TOP)/4_repair.odb $(PORT_VIEW_FILES) flow/saar_pbm/direct_mac_ports.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/4_ports.odb: $(TOP)/stamps/ports.md5
 	$(call openroad_stage,$(TOP_ENV),flow/saar_pbm/direct_mac_ports.tcl,4_ports)
 
-$(TOP)/stamps/grt.md5: $(TOP)/4_ports.odb $(EARLY_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/grt.md5: $(TOP)/4_ports.odb $(PORT_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/5_grt.odb: $(TOP)/stamps/grt.md5
 	$(call openroad_stage,$(TOP_ENV) GRT_SOURCE=4_ports GRT_ALLOW_CONGESTION=1,flow/route_global.tcl,5_grt)

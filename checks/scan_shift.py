@@ -507,6 +507,14 @@ class Design:
             if cell_kind == "icg" and through_gates:
                 net = self.pins[name].get("CLK", "<constx>")
                 continue
+            # The AND with scan_en that passes a chain into a partition only while shifting
+            if (self.cell(name) or "").startswith("AND2x"):
+                inputs = (self.pins[name].get("A"), self.pins[name].get("B"))
+                passed = [this for this, other in (inputs, inputs[::-1])
+                          if this and other and self.trace(other)[:2] == ("port", "scan_en")]
+                if len(passed) == 1:
+                    net = passed[0]
+                    continue
             return ("cell", name, pin, inversions)
         raise CannotJudge(f"{self.module.name}: loop while tracing {net}")
 

@@ -31,13 +31,21 @@ set_input_delay {*}$outside -max 500 [concat $top_inputs [get_ports mrst_n]]
 set_input_delay {*}$outside -min 0 [concat $top_inputs [get_ports mrst_n]]
 set_output_delay {*}$outside -max 500 $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
+# The ingress handshake leaves the partition early
+# At the top, ing_valid, ing_first and ing_last feed the gather buffers' write decode and their clock
+# gates' enables, and the partition's half cycle left that decode 219 ps short at the top's global
+# route (commit 17aed3d); ing_valid came 140 ps after ing_data in the partition's timing view, since it
+# also feeds the partition's own logic. They leave the partition within 350 ps.
+set_output_delay {*}$outside -max 650 [get_ports {ing_valid ing_first ing_last}]
 
 # Scan ports, idle in this mode
 # Time them on mclk with the top-side budget, so that a stitched chain leaves no port unconstrained.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 500 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+# scan_out leaves within 350 ps, so that the top's wire to its own scan_out port fits in the top's
+# budget of that port: with 500 ps here the top missed it by 74 ps (sign-off run on commit 742595a).
+set_output_delay {*}$outside -max 650 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Register ring and its reset

@@ -387,9 +387,11 @@ its 100 MHz test clock. The top has eight chains. Chain c starts at
 ``u_port(c/2)``, and ends at ``scan_out[c]``. A lockup latch sits at every
 change of clock domain along a chain. In ``func``, ``scan_en`` must be 0.
 
-Until the chains are stitched, ``scan_in[2k+j]`` is wired to
-``u_portk.scan_in[j]`` and ``scan_out`` is tied to 0, so an RTL testbench sees
-``scan_out`` at 0.
+Until the chains are stitched, ``scan_in[2k+j]`` reaches
+``u_portk.scan_in[j]`` through an AND with ``scan_en`` and ``scan_out`` is tied
+to 0, so an RTL testbench sees ``scan_out`` at 0. The stitched chains keep
+that gate: each partition's ``scan_in`` is the top's last lockup latch ANDed
+with ``scan_en``, so it stays at 0 in ``func``.
 
 
 Resets at the ports
@@ -581,11 +583,16 @@ ports                       clock   func in    func out    shift in   shift out
 ``mrst_n``                  mclk    500 ps                 4 ns
 ``rring_*``                 rclk    4 ns       4 ns        4 ns       4 ns
 ``rrst_n``                  rclk    4 ns                   4 ns
-``scan_in``, ``scan_out``   mclk    500 ps     500 ps      4 ns       4 ns
+``scan_in``, ``scan_out``   mclk    500 ps     650 ps      4 ns       4 ns
 ``scan_en``                         held at 0              held at 1
 =========================== ======= ========== =========== ========== ===========
 
-The partition's mclk ports take half a cycle on each side of the pin. The
+The partition's mclk ports take half a cycle on each side of the pin, except
+``ing_valid``, ``ing_first``, ``ing_last`` and ``scan_out``, whose func output
+budget is 650 ps (they leave the partition within 350 ps): at the top the first
+three feed the gather buffers' write decode and clock-gate enables, and
+``scan_out`` runs on to the top's own ``scan_out`` port, which has a 500 ps
+budget of its own. The
 ``prst_n`` and ``mrst_n`` budgets follow the interface that provides the
 reset: the MAC for ``prstN_n`` and the memory controller, which shares the
 reset, for ``mrst_n``. In ``func`` the scan ports are timed on mclk, so that a

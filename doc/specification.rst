@@ -704,8 +704,8 @@ partition    mclk, pclk, mclk, rclk, mclk (the last without a lockup)
 A lockup latch (``DLLx1_ASAP7_75t_R``, clocked by the domain it follows) is
 placed after the last register of each domain piece, before the next one, at
 both levels, and also where a top chain hands over to its partition's chain.
-A partition's chain ends on mclk with no latch, since its ``scan_out`` has the
-full mclk budget. Within a domain the registers are chained leaf by leaf of the
+A partition's chain ends on mclk with no latch, since its ``scan_out`` is timed
+on mclk (350 ps inside the partition, the rest for the top's wire and port). Within a domain the registers are chained leaf by leaf of the
 clock tree. No chain starts or ends on the first stage of a synchronizer. The
 chains are balanced to about equal length.
 
@@ -736,7 +736,8 @@ path                       budget
 mclk register to register  1000 - 30 = 970 ps
 partition mclk boundary    500 ps on each side of the pin. Each partition port is driven
                            by a flip-flop or feeds one through a few gates, so each side
-                           fits in half a cycle
+                           fits in half a cycle; ``ing_valid``, ``ing_first``,
+                           ``ing_last`` and ``scan_out`` leave within 350 ps
 MAC streams                1.1 ns outside, 2482 - 1100 - 75 = 1307 ps inside
 memory controller          450 ps in (520 ps inside), 500 ps out (470 ps inside)
 stream bus                 400 ps each side, leaving 570 ps for the first and the last

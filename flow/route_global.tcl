@@ -30,6 +30,15 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 # A quarter, and even a fifth, overflowed the partition's west edge, where a MAC pin sits on every
 # third M4 track.
 set_global_routing_layer_adjustment M2-$top_layer 0.15
+# Hold back more of M2 and M3 at the top
+# With 15% on every layer the top's global route used M2 28%, M3 53%, M4 27% and M6 12% of their
+# tracks, and the detailed router then left 13,936 markers, 81% of them on M2 and M3 in the densest
+# logic (commit 41c76eb): pin access takes much of those two layers there, which the global router
+# does not count. Holding back 40% of M2 and 30% of M3 moves the longer wires up.
+if {$design eq "saar_pbm"} {
+  set_global_routing_layer_adjustment M2 0.40
+  set_global_routing_layer_adjustment M3 0.30
+}
 
 pin_access
 # The top leaves its last few overflows to the detailed router

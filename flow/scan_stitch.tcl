@@ -21,6 +21,7 @@ if {$design eq "pbm_port"} {
 set domain_order [lsort -unique $segment_order]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set scan_gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 set band_height [expr {round(2.7 * $dbu)}]
 
 # Find the port that clocks a pin
@@ -214,6 +215,44 @@ proc remove_if_dead {net} {
   }
 }
 
+# Remove the cells that drove only a net that lost its last reader
+# Each cell whose outputs are then all unread goes too, back through its inputs.
+proc remove_dead_cone {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      return 0
+    }
+  }
+  odb::dbNet_destroy $net
+  set removed 0
+  foreach inst $drivers {
+    set inputs {}
+    set read 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set read 1
+      } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {$read} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    foreach input $inputs {
+      incr removed [remove_dead_cone $input]
+    }
+  }
+  return $removed
+}
+
 # Put a new cell at a point for legalization
 proc place_at {inst box} {
   set block [ord::get_db_block]
@@ -302,7 +341,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$design eq "saar_pbm"} {
     set partition [$block findInst "u_port[expr {$chain / 2}]"]
     set partition_input [$partition findITerm "scan_in\[[expr {$chain % 2}]\]"]
+    # The RTL gates the partition's scan_in with scan_en; that gate is rebuilt on the chain below
+    set gated_net [$partition_input getNet]
     $partition_input disconnect
+    puts "removed [remove_dead_cone $gated_net] cells that gated the unstitched scan_in\[$chain\]"
   }
   set net [chain_start_net $block $scan_input]
   set position 0
@@ -331,6 +373,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [odb::dbNet_create $block "scan_lockup_${chain}_${segment_index}_${domain}_q"]
     [$lockup findITerm Q] connect $net
     place_at $lockup [$last_inst getBBox]
+    # Keep the lockup as drawn
+    # Repair after stitching resized lockups to DLLx2, and the plan and the scan check ask for DLLx1;
+    # repair buffers after a lockup instead.
+    $lockup setDoNotTouch 1
     puts $report "chain $chain $position [$lockup getName] lockup $domain"
     incr position
     incr lockups
@@ -338,6 +384,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # At the top, pass through the partition's chain
   if {$design eq "saar_pbm"} {
+    # Gate the chain into the partition with scan_en, as the RTL does
+    set scan_enable [[$partition findITerm scan_en] getNet]
+    set gate [odb::dbInst_create $block $scan_gate_master "scan_gate_${chain}_partition"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable
+    set net [odb::dbNet_create $block "scan_chain${chain}_partition_in"]
+    [$gate findITerm Y] connect $net
+    place_at $gate [$partition_input getBBox]
     $partition_input connect $net
     set net [output_net $block [$partition findITerm "scan_out\[[expr {$chain % 2}]\]"] "scan_chain${chain}_partition_out"]
     puts $report "chain $chain $position [$partition getName]/scan_in\[[expr {$chain % 2}]\] partition -"

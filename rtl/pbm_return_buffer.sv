@@ -28,7 +28,7 @@ module pbm_return_buffer (
   end
 
   logic [511:0] rsp_data;
-  logic         rd_bank;
+  logic [15:0]  rd_bank;
   logic [1:0]   bank_write;
   logic [1:0]   bank_ce;
   logic [7:0]   bank_addr [2];
@@ -56,13 +56,19 @@ module pbm_return_buffer (
     end
   end
 
-  always_ff @(posedge mclk) begin
-    if (rd_en) begin
-      rd_bank <= rd_slot[0];
+  // Copies of the read bank for the output select, each for 32 bits
+  // One register selected all 512 bits between the two banks, and its buffer tree took 400 ps of the
+  // cycle into the fan-out's egress words in the top's sign-off run. Each copy is loaded as the one
+  // register was; the attribute keeps synthesis from merging them.
+  for (genvar k = 0; k < 16; k++) begin : g_bank_select
+    (* keep *) always_ff @(posedge mclk) begin
+      if (rd_en) begin
+        rd_bank[k] <= rd_slot[0];
+      end
     end
-  end
 
-  assign rd_data = rd_bank ? bank_rdata[1] : bank_rdata[0];
+    assign rd_data[32 * k +: 32] = rd_bank[k] ? bank_rdata[1][32 * k +: 32] : bank_rdata[0][32 * k +: 32];
+  end
 
   // bank 0 macros
   pbm_sram_256x128 u_bank0_ram0 (.clk(mclk), .ce(bank_ce[0]), .we(bank_write[0]), .addr(bank_addr[0]),

@@ -210,12 +210,21 @@ module saar_pbm #(
   logic [9:0]        slots_used;
 
   // Scan chains
+  logic [3:0][1:0]   port_scan_in;
   logic [3:0][1:0]   port_scan_out;
   logic              unused_scan;
 
   // Tie the scan outputs until the chains are stitched after placement
   assign scan_out    = 8'd0;
   assign unused_scan = ^port_scan_out;
+
+  // Pass scan data into the partitions only while shifting
+  // The stitched chains reach each partition's scan_in from a lockup latch at the top, and the same
+  // gate with scan_en keeps that pin at 0 in functional mode, as it is here, so that the partitions'
+  // scan inputs do not toggle with functional data.
+  for (genvar k = 0; k < 4; k++) begin : g_port_scan
+    assign port_scan_in[k] = scan_in[2 * k +: 2] & {2{scan_en}};
+  end
 
   // Connect the MAC ports
   assign pclk[0]       = pclk0;
@@ -295,7 +304,7 @@ module saar_pbm #(
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[2*0 +: 2]),
+    .scan_in         (port_scan_in[0]),
     .scan_out        (port_scan_out[0]),
     .mac_rx_tdata    (rx_tdata[0]),
     .mac_rx_tkeep    (rx_tkeep[0]),
@@ -360,7 +369,7 @@ module saar_pbm #(
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[2*1 +: 2]),
+    .scan_in         (port_scan_in[1]),
     .scan_out        (port_scan_out[1]),
     .mac_rx_tdata    (rx_tdata[1]),
     .mac_rx_tkeep    (rx_tkeep[1]),
@@ -425,7 +434,7 @@ module saar_pbm #(
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[2*2 +: 2]),
+    .scan_in         (port_scan_in[2]),
     .scan_out        (port_scan_out[2]),
     .mac_rx_tdata    (rx_tdata[2]),
     .mac_rx_tkeep    (rx_tkeep[2]),
@@ -490,7 +499,7 @@ module saar_pbm #(
     .rclk            (rclk),
     .rrst_n          (rrst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[2*3 +: 2]),
+    .scan_in         (port_scan_in[3]),
     .scan_out        (port_scan_out[3]),
     .mac_rx_tdata    (rx_tdata[3]),
     .mac_rx_tkeep    (rx_tkeep[3]),

@@ -309,15 +309,10 @@ $(TOP)/stamps/repair.md5: $(TOP)/4_scan.odb $(PORT_VIEW_FILES) flow/repair_cts.t
 $(TOP)/4_repair.odb: $(TOP)/stamps/repair.md5
 	$(call openroad_stage,$(TOP_ENV),flow/repair_cts.tcl,4_repair)
 
-$(TOP)/stamps/ports.md5: $(TOP)/4_repair.odb $(PORT_VIEW_FILES) flow/saar_pbm/direct_mac_ports.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
-	$(call record_inputs,)
-$(TOP)/4_ports.odb: $(TOP)/stamps/ports.md5
-	$(call openroad_stage,$(TOP_ENV),flow/saar_pbm/direct_mac_ports.tcl,4_ports)
-
-$(TOP)/stamps/grt.md5: $(TOP)/4_ports.odb $(PORT_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PORT_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/5_grt.odb: $(TOP)/stamps/grt.md5
-	$(call openroad_stage,$(TOP_ENV) GRT_SOURCE=4_ports GRT_ALLOW_CONGESTION=1,flow/route_global.tcl,5_grt)
+	$(call openroad_stage,$(TOP_ENV) GRT_ALLOW_CONGESTION=1,flow/route_global.tcl,5_grt)
 
 $(TOP)/stamps/route.md5: $(TOP)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) FORCE
 	$(call record_inputs,$(TOP_DROUTE_END_ITER))

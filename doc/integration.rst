@@ -182,11 +182,13 @@ the activity of the sustained workload run and is not yet available.
 Floorplan
 =========
 
-The core is 239.76 x 380.16 um (aspect 1.59) as placed now, larger than the
-planned 200.5 x 321 um because the first synthesis gave far more cells than
+The core is 244.08 x 386.64 um (aspect 1.58), larger than the planned
+200.5 x 321 um because the first synthesis gave far more cells than
 estimated. The partitions (93.744 x 87.48 um cores) are stacked on
-the west edge, ``u_port0`` at the north, and each partition's MAC pins lie at
-the height of that partition. The memory-controller pins take the middle of
+the west edge, ``u_port0`` at the north, behind a 4.32 um strip of rows that
+holds a buffer for each MAC port. Each partition's MAC pins lie at the height
+of that partition, each top pin on the M4 track of the partition pin that it
+feeds. The memory-controller pins take the middle of
 the east edge, with ``mclk`` and ``mrst_n`` at its centre. The ring, the
 scan ports, ``rclk`` and ``rrst_n`` are on the north edge above ``u_port0``.
 

@@ -509,9 +509,10 @@ item                          derivation
 partition cells with scan     4,754 um2
 partition core                4,754 / 0.58 = 8,197 um2, built as 93.744 x 87.48
                               um (rows and tracks of the kit), die 94.608 x 88.56
-top core                      239.76 x 380.16 um, aspect 1.59, with channels of
-                              8.64 um between the partitions and a 14 um
-                              stream-bus channel
+top core                      244.08 x 386.64 um, aspect 1.58, with a 4.32 um
+                              strip of rows for the MAC port buffers west of
+                              the partitions, channels of 10.8 um between them
+                              and a 14 um stream-bus channel
 top utilization               own cells, taps and SRAMs over the core less the
                               four partitions: 52.7% after placement
 ============================= ==================================================
@@ -527,11 +528,12 @@ channels of at most 12 um between the partitions.
 level           core (um)                 die (um)                  die area
 =============== ========================= ========================= ===========
 ``pbm_port``    93.744 x 87.48            94.608 x 88.56            8,378.5 um2
-``saar_pbm``    239.76 x 380.16           242.352 x 384.48          93,179.5 um2
+``saar_pbm``    244.08 x 386.64           246.672 x 390.96          96,438.9 um2
 =============== ========================= ========================= ===========
 
-The top's core holds the four partitions with 8.64 um channels, and its
-aspect is 380.16 / 239.76 = 1.59.
+The top's core holds the four partitions with 10.8 um channels behind a
+4.32 um strip of rows for the MAC port buffers, and its aspect is
+386.64 / 244.08 = 1.58.
 
 The rest of this section keeps the plan's arrangement, which the flow builds at
 this larger size.
@@ -541,7 +543,9 @@ From west to east the core holds three columns:
 * The partitions are stacked along the west edge, ``u_port0`` at the north
   and ``u_port3`` at the south, all in R0, with 8 um channels between them
   (the limit is 12 um). The channels carry the ring hop from one partition to
-  the next and a row of top cells.
+  the next and a row of top cells. At the built size a strip of rows 4.32 um
+  wide runs west of the partitions and holds one buffer for each MAC port,
+  between the port's pin and the partition's pin on the same M4 track.
 * A stream-bus channel 14 um wide runs the full height east of the
   partitions. The 257 wires of the bus need about 14 um when they take one
   track in two on M5 (48 nm pitch) and on M7 (64 nm pitch): 257 / (1/0.096 +

@@ -4,6 +4,8 @@ set failures 0
 set tolerance_pct 3.0
 set keep_out_um 1.0
 set channel_max_um 12.0
+# Rows west of the top's partitions for the MAC port buffers
+set port_strip_um 4.32
 
 proc result {ok item detail} {
   global failures
@@ -207,7 +209,7 @@ proc check_partition {path} {
 
 # Top level
 proc check_top {path} {
-  global channel_max_um
+  global channel_max_um port_strip_um
   set block [open_block $path]
   if {$block eq ""} {
     return
@@ -229,8 +231,8 @@ proc check_top {path} {
     lappend ports [box_um [instance $block u_port$index]]
     set orientation [[instance $block u_port$index] getOrient]
     result [expr {$orientation eq "R0"}] "u_port$index orientation" $orientation
-    result [expr {abs([lindex $ports end 0] - $core_left) < $grid}] "u_port$index on the west edge" \
-      [format "x %.3f, core edge %.3f" [lindex $ports end 0] $core_left]
+    result [expr {abs([lindex $ports end 0] - $core_left - $port_strip_um) < $grid}] "u_port$index on the west edge" \
+      [format "x %.3f, core edge %.3f and a %.2f um port-buffer strip" [lindex $ports end 0] $core_left $port_strip_um]
   }
   result [expr {abs([lindex $ports 0 3] - $core_top) < $grid}] "u_port0 at the north edge" \
     [format "top %.3f, core top %.3f" [lindex $ports 0 3] $core_top]

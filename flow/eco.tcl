@@ -59,9 +59,17 @@ allow_hold_delay_cells
 if {$design eq "pbm_port"} {
   set mac_inputs [concat [get_ports {mac_rx_* mac_tx_*} -filter "direction == input"] [get_ports prst_n]]
   set_input_delay {*}[at_mean_arrival pclk] -min [expr {-[pclk_insertion] - 15}] $mac_inputs
+  # The egress data inputs and the ring outputs get 10 and 15 ps more
+  # They came out 4.8 ps (egr_data, func, FF) and 11.8 ps (rring_out_data, shift, FF) short in sign-off
+  # after the reroute (commit 41c76eb).
+  set_input_delay {*}[at_mean_arrival mclk] -min -10 [get_ports egr_* -filter "direction == input"]
+  set_output_delay {*}[at_mean_arrival test_clk] -min -15 -add_delay [get_ports rring_out_*]
 }
 repair_timing -hold -hold_margin 6 -max_buffer_percent 10
-repair_design -slew_margin 5 -cap_margin 5
+# Repair slew with 15% to spare after hold repair
+# The weak delay cells that hold repair strings left 47 pins over the slew limit after the reroute with
+# 5% (commit 41c76eb).
+repair_design -slew_margin 15 -cap_margin 5
 repair_timing -setup -skip_pin_swap
 
 # Legalize only the new and resized cells

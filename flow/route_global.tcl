@@ -3,12 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_balance.tcl
-# The top routes the database in which its MAC ports are joined straight to the partitions
-if {[info exists ::env(GRT_SOURCE)]} {
-  load_stage_corners $build/$::env(GRT_SOURCE).odb
-} else {
-  load_stage_corners $build/4_repair.odb
-}
+load_stage_corners $build/4_repair.odb
 propagate_clocks
 set block [ord::get_db_block]
 

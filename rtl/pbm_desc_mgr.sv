@@ -156,7 +156,6 @@ module pbm_desc_mgr (
   logic [2:0]            alloc_total;
   logic [2:0]            free_total;
   logic [10:0]           used_q;
-  logic                  drop_q;
 
   // Gather per port
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -399,7 +398,6 @@ module pbm_desc_mgr (
       commit_turn_q     <= 2'd0;
       drop_free_valid_q <= 1'b0;
       drop_free_index_q <= 10'd0;
-      drop_q            <= 1'b0;
     end else begin
       if (commit_load) begin
         commit_valid_q <= |commit_select;
@@ -409,7 +407,6 @@ module pbm_desc_mgr (
       end
       drop_free_valid_q <= commit_discard;
       drop_free_index_q <= {commit_port_q, commit_index_q};
-      drop_q            <= commit_discard;
     end
   end
 
@@ -560,6 +557,6 @@ module pbm_desc_mgr (
   end
 
   assign desc_used  = used_q;
-  assign drop_pulse = drop_q;
+  assign drop_pulse = drop_free_valid_q;
 
 endmodule

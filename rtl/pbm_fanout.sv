@@ -51,6 +51,7 @@ module pbm_fanout (
   logic [3:0]        front_seen;
   logic [3:0]        front_valid;
   logic [3:0]        front_ready;
+  logic [5:0]        front_pair_q;
   logic [3:0][3:0]   front_same;
 
   logic [3:0][2:0]   credit;
@@ -126,8 +127,25 @@ module pbm_fanout (
     for (int p = 0; p < 4; p++) begin
       front_slot[p]  <= list_slot[p][list_head[p]];
       front_ready[p] <= data_ready[front_slot[p]];
+      for (int q = 0; q < p; q++) begin
+        front_pair_q[p * (p - 1) / 2 + q] <= front_slot[p] == front_slot[q];
+      end
+    end
+  end
+
+  // Expand the slot pairs
+  // Only the six pairs are registered. A full 4 x 4 matrix holds each pair twice and a constant
+  // diagonal, copies that synthesis merges or removes.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
       for (int q = 0; q < 4; q++) begin
-        front_same[p][q] <= front_slot[p] == front_slot[q];
+        if (p == q) begin
+          front_same[p][q] = 1'b1;
+        end else if (q < p) begin
+          front_same[p][q] = front_pair_q[p * (p - 1) / 2 + q];
+        end else begin
+          front_same[p][q] = front_pair_q[q * (q - 1) / 2 + p];
+        end
       end
     end
   end

@@ -81,7 +81,6 @@ module pbm_gather (
   logic         half_q;
   logic [7:0]   index_q;
   logic [15:0]  head_length_q;
-  logic [1:0]   open_slot_q;
   logic         beat_take;
   logic         head_take;
   logic         body_take;
@@ -111,7 +110,6 @@ module pbm_gather (
   logic [4:0]   close_bytes_q;
   logic         close_bad_q;
   logic         close_cut_q;
-  logic [1:0]   close_slot_q;
   logic         close_full;
   logic [15:0]  close_length;
   logic         close_length_bad;
@@ -120,21 +118,23 @@ module pbm_gather (
   // Reservation stage
   logic         reserve_stage_q;
   logic [31:0]  reserve_mask_q;
-  logic [1:0]   reserve_slot_q;
   logic         reserve_valid_q;
   logic [3:0][3:0] reserve_need_q;
 
   // Records
-  logic [7:0]   record_index_q [RECORDS];
-  logic [31:0]  record_mask_q [RECORDS];
-  logic [15:0]  record_seq_q [RECORDS];
-  logic [5:0]   record_count_q [RECORDS];
-  logic [7:0]   record_length_q [RECORDS];
-  logic [5:0]   record_bytes_q [RECORDS];
-  logic [3:0]   record_dest_q [RECORDS];
+  // The fields are packed so that they stay plain registers. As unpacked arrays they are inferred
+  // as memories, and synthesis then moves record_head_q into their read ports as an unnamed copy.
+  logic [RECORDS-1:0][7:0]  record_index_q;
+  logic [RECORDS-1:0][31:0] record_mask_q;
+  logic [RECORDS-1:0][15:0] record_seq_q;
+  logic [RECORDS-1:0][5:0]  record_count_q;
+  logic [RECORDS-1:0][7:0]  record_length_q;
+  logic [RECORDS-1:0][5:0]  record_bytes_q;
+  logic [RECORDS-1:0][3:0]  record_dest_q;
   logic [RECORDS-1:0] record_bad_q;
   logic [RECORDS-1:0] record_closed_q;
   logic [RECORDS-1:0] record_reserved_q;
+  logic [1:0]   record_slot_q;
   logic [1:0]   record_head_q;
   logic [1:0]   record_tail_q;
   logic [2:0]   record_used_q;
@@ -236,6 +236,8 @@ module pbm_gather (
   assign head_ok     = prefetch_valid_q & ~head_take & ~reserve_stage_q & ~reserve_valid_q & record_room;
 
   // Track the open bundle
+  // record_slot_q also serves the close and reservation stages. Copies for those stages would be
+  // equal registers, which synthesis merges under one of their names.
   always_ff @(posedge mclk) begin
     if (!mrst_unit_n) begin
       ready_q       <= 1'b0;
@@ -245,13 +247,13 @@ module pbm_gather (
       half_q        <= 1'b0;
       index_q       <= 8'd0;
       head_length_q <= 16'd0;
-      open_slot_q   <= 2'd0;
+      record_slot_q <= 2'd0;
     end else begin
       ready_q <= ~slot_full_q[next_slot] & (open_next | head_ok);
       if (head_take) begin
         index_q       <= prefetch_index_q;
         head_length_q <= ing_data[47:32];
-        open_slot_q   <= record_tail_q;
+        record_slot_q <= record_tail_q;
         open_q        <= 1'b1;
       end
       if (beat_write) begin
@@ -352,14 +354,12 @@ module pbm_gather (
       close_bytes_q    <= 5'd0;
       close_bad_q      <= 1'b0;
       close_cut_q      <= 1'b0;
-      close_slot_q     <= 2'd0;
     end else begin
       close_valid_q    <= beat_close;
       close_position_q <= {burst_q, half_q};
       close_bytes_q    <= ing_bytes;
       close_bad_q      <= ing_bad | cut_q;
       close_cut_q      <= cut_q;
-      close_slot_q     <= head_take ? record_tail_q : open_slot_q;
     end
   end
 
@@ -381,14 +381,12 @@ module pbm_gather (
     if (!mrst_unit_n) begin
       reserve_stage_q <= 1'b0;
       reserve_mask_q  <= 32'd0;
-      reserve_slot_q  <= 2'd0;
       reserve_valid_q <= 1'b0;
       reserve_need_q  <= '0;
     end else begin
       reserve_stage_q <= head_take;
       if (head_take) begin
         reserve_mask_q <= ing_data[31:0];
-        reserve_slot_q <= record_tail_q;
       end
       if (reserve_stage_q) begin
         reserve_valid_q <= 1'b1;
@@ -423,11 +421,11 @@ module pbm_gather (
         record_tail_q                    <= record_tail_q + 2'd1;
       end
       if (close_valid_q) begin
-        record_closed_q[close_slot_q] <= 1'b1;
-        record_bad_q[close_slot_q]    <= close_bad_q | close_length_bad;
+        record_closed_q[record_slot_q] <= 1'b1;
+        record_bad_q[record_slot_q]    <= close_bad_q | close_length_bad;
       end
       if (reserve_valid_q && rsv_grant) begin
-        record_reserved_q[reserve_slot_q] <= 1'b1;
+        record_reserved_q[record_slot_q] <= 1'b1;
       end
       if (commit_pop) begin
         record_head_q <= record_head_q + 2'd1;
@@ -463,14 +461,14 @@ module pbm_gather (
     end
     if (reserve_stage_q) begin
       for (int q = 0; q < 4; q++) begin
-        record_dest_q[reserve_slot_q][q] <= |reserve_mask_q[8*q +: 8];
+        record_dest_q[record_slot_q][q] <= |reserve_mask_q[8*q +: 8];
       end
-      record_count_q[reserve_slot_q] <= 6'({2'd0, count_byte(reserve_mask_q[7:0])} + {2'd0, count_byte(reserve_mask_q[15:8])}
-                                         + {2'd0, count_byte(reserve_mask_q[23:16])} + {2'd0, count_byte(reserve_mask_q[31:24])});
+      record_count_q[record_slot_q] <= 6'({2'd0, count_byte(reserve_mask_q[7:0])} + {2'd0, count_byte(reserve_mask_q[15:8])}
+                                          + {2'd0, count_byte(reserve_mask_q[23:16])} + {2'd0, count_byte(reserve_mask_q[31:24])});
     end
     if (close_valid_q) begin
-      record_length_q[close_slot_q] <= close_cut_q ? 8'hFF : close_position_q[8:1];
-      record_bytes_q[close_slot_q]  <= close_cut_q ? 6'd0 : close_burst_bytes;
+      record_length_q[record_slot_q] <= close_cut_q ? 8'hFF : close_position_q[8:1];
+      record_bytes_q[record_slot_q]  <= close_cut_q ? 6'd0 : close_burst_bytes;
     end
   end
 

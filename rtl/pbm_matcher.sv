@@ -68,7 +68,7 @@ module pbm_matcher #(
   logic [2:0]        slot_count [SLOTS];
   logic [SLOTS-1:0]  slot_free;
   logic [1:0]        spare_valid;
-  logic [8:0]        spare_slot [2];
+  logic [7:0]        spare_index [2];
   logic              spare_turn;
 
   // write-back of an evicted window entry
@@ -115,9 +115,7 @@ module pbm_matcher #(
   logic [2:0]        win_join_add [W];
   logic [W-1:0]      win_release;
   logic              release_valid;
-  logic [8:0]        release_slot;
   logic              free_valid;
-  logic [8:0]        free_slot;
   logic              evict_next;
 
   function automatic logic [7:0] bank_of(input logic [2:0] burst, input logic [2:0] index);
@@ -150,7 +148,8 @@ module pbm_matcher #(
   // pick one new read
   assign pick_mask    = bank_busy | (queue_valid[0] ? queue_bank[0] : bank_hold);
   assign alloc_bank   = spare_valid[spare_turn] ? spare_turn : !spare_turn;
-  assign new_slot     = spare_slot[alloc_bank];
+  // A spare slot's bit 0 is its bank, so only the index is stored
+  assign new_slot     = {spare_index[alloc_bank], alloc_bank};
   assign pick_allowed = !queue_valid[1] && (spare_valid != 2'b00);
 
   always_comb begin
@@ -223,7 +222,6 @@ module pbm_matcher #(
   // and no head joins in the same cycle, so a join in the cycle of the last take keeps it.
   always_comb begin
     release_valid = 1'b0;
-    release_slot  = take_slot;
     for (int e = 0; e < W; e++) begin
       win_left[e]     = win_count[e] + win_joins[e] - (take_hit[e] ? takes : 3'd0);
       win_join_add[e] = 3'd0;
@@ -355,14 +353,14 @@ module pbm_matcher #(
   end
 
   // Return a released slot to the free map a cycle later, off the match and take paths.
-  // Its window entry is cleared in the release cycle, so nothing can join it meanwhile.
+  // Its window entry is cleared in the release cycle, so nothing can join it meanwhile. The released
+  // slot is always the take's slot, so take_wr_slot carries it and needs no copy of its own.
   always_ff @(posedge mclk) begin
     if (!mrst_unit_n) begin
       free_valid <= 1'b0;
     end else begin
       free_valid <= release_valid;
     end
-    free_slot <= release_slot;
   end
 
   // free slots and prefetch
@@ -375,7 +373,7 @@ module pbm_matcher #(
       for (int b = 0; b < 2; b++) begin
         if (!spare_valid[b]) begin
           spare_valid[b] <= spare_found[b];
-          spare_slot[b]  <= spare_first[b];
+          spare_index[b] <= bank_first[b];
           if (spare_found[b]) begin
             slot_free[spare_first[b]] <= 1'b0;
           end
@@ -384,7 +382,7 @@ module pbm_matcher #(
         end
       end
       if (free_valid) begin
-        slot_free[free_slot] <= 1'b1;
+        slot_free[take_wr_slot] <= 1'b1;
       end
       if (pick) begin
         spare_turn <= !alloc_bank;

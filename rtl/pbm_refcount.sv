@@ -37,9 +37,9 @@ module pbm_refcount #(
 
   localparam int ENTRIES = 4;
 
-  function automatic logic [63:0] descriptor_word(input logic [7:0] tag, input logic [5:0] count, input logic [7:0] length,
-                                                  input logic [5:0] bytes, input logic [15:0] seq);
-    return {10'd0, seq, count, bytes, length, tag, BANK, 8'd0};
+  function automatic logic [43:0] descriptor_fields(input logic [7:0] tag, input logic [5:0] count, input logic [7:0] length,
+                                                    input logic [5:0] bytes, input logic [15:0] seq);
+    return {seq, count, bytes, length, tag};
   endfunction
 
   // Entries
@@ -254,24 +254,30 @@ module pbm_refcount #(
   end
 
   // Drive the SRAM from flops
+  // Only the fields that vary are registered. As reset flops loaded with the constant bank number,
+  // bank 3's two bank bits would be equal registers, which synthesis merges.
+  logic [43:0] ram_fields_q;
+
+  assign ram_wdata = {10'd0, ram_fields_q, BANK, 8'd0};
+
   always_ff @(posedge mclk) begin
     if (!mrst_unit_n) begin
-      ram_ce    <= 1'b0;
-      ram_we    <= 1'b0;
-      ram_addr  <= 8'd0;
-      ram_wdata <= 64'd0;
+      ram_ce       <= 1'b0;
+      ram_we       <= 1'b0;
+      ram_addr     <= 8'd0;
+      ram_fields_q <= 44'd0;
     end else begin
       ram_ce <= insert_do | read_do | clean_do;
       ram_we <= insert_do | (~read_do & clean_do);
       if (insert_do) begin
-        ram_addr  <= ins_tag;
-        ram_wdata <= descriptor_word(ins_tag, ins_count, ins_length, ins_bytes, ins_seq);
+        ram_addr     <= ins_tag;
+        ram_fields_q <= descriptor_fields(ins_tag, ins_count, ins_length, ins_bytes, ins_seq);
       end else if (read_do) begin
         ram_addr <= entry_tag_q[read_entry];
       end else if (clean_do) begin
-        ram_addr  <= entry_tag_q[clean_entry];
-        ram_wdata <= descriptor_word(entry_tag_q[clean_entry], entry_count_q[clean_entry], entry_length_q[clean_entry],
-                                     entry_bytes_q[clean_entry], entry_seq_q[clean_entry]);
+        ram_addr     <= entry_tag_q[clean_entry];
+        ram_fields_q <= descriptor_fields(entry_tag_q[clean_entry], entry_count_q[clean_entry], entry_length_q[clean_entry],
+                                          entry_bytes_q[clean_entry], entry_seq_q[clean_entry]);
       end
     end
   end

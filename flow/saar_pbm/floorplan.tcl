@@ -10,13 +10,15 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Size the core
 # The scan netlist holds about 14,500 um2 of the top's own cells and 15,449 um2 of SRAM, so 52% asks for
-# 57,600 um2 beside the partitions. With the four partitions stacked along the west edge, 380.16 x 239.76 um
-# gives that at an aspect of 1.59. Partition origins sit on multiples of 2.16 um up (rows and M4 tracks)
-# and 0.432 um across (sites and M5 tracks).
+# 57,600 um2 beside the partitions. With the four partitions stacked along the west edge behind a 4.32 um
+# strip of rows for the MAC port buffers, 386.64 x 244.08 um gives that at an aspect of 1.58, with
+# 10.8 um channels between the partitions. Partition origins sit on multiples of 2.16 um up (rows and M4
+# tracks) and 0.432 um across (sites and M5 tracks).
 set margin_x 1.296
 set margin_y 2.16
-set core_width 239.76
-set core_height 380.16
+set core_width 244.08
+set core_height 386.64
+set port_strip 4.32
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_left $margin_x
@@ -47,6 +49,7 @@ proc place_by_name {name x y orientation} {
 # Stack the partitions along the west edge
 # u_port0 is flush with the north edge and u_port3 with the south edge, all in R0, so that each
 # partition's MAC pins face the die's west edge and the ring runs straight down through the channels.
+# The strip of rows west of them holds a buffer for each MAC port, between its pin and the partition's.
 set port_master [$db findMaster pbm_port]
 set port_width [expr {double([$port_master getWidth]) / $dbu}]
 set port_height [expr {double([$port_master getHeight]) / $dbu}]
@@ -58,11 +61,11 @@ if {$port_channel < 2.0 || $port_channel > 12.0} {
 }
 foreach index {0 1 2 3} {
   set y [expr {$core_bottom + (3 - $index) * $port_pitch}]
-  place_by_name u_port$index $core_left $y R0
+  place_by_name u_port$index [expr {$core_left + $port_strip}] $y R0
 }
 
 # Find the top region east of the stream-bus channel
-set stream_left [expr {$core_left + $port_width}]
+set stream_left [expr {$core_left + $port_strip + $port_width}]
 set stream_width 14.0
 set region_left [expr {$stream_left + $stream_width}]
 

@@ -1182,6 +1182,43 @@ module saar_pbm_tb;
       fail("sbus: no beat checked during mrst_n");
   endtask
 
+  // mrst_n held over an access of the top node
+  // The reset is held for 20 rclk cycles, well past the minimum, so that the frame reaches node 4 and its
+  // request crosses into mclk while the top logic is still in reset.
+  task automatic top_access_across_mrst(input bit write, input int addr, input bit [31:0] wdata,
+                                        output bit [31:0] rdata);
+    bit ok;
+    bit early;
+    string kind;
+    if (write)
+      kind = "write";
+    else
+      kind = "read";
+    @(posedge mclk);
+    mrst_n <= 0;
+    on_mrst_assert();
+    $display("t=%0.1f ns: mrst_n asserted, %s of node 4 addr %0d sent into it", $realtime, kind, addr);
+    ring_send(4, write, 0, addr, wdata);
+    repeat (20) @(posedge rclk);
+    early = ring_got;
+    if (early)
+      fail($sformatf("%s of node 4 addr %0d came back while mrst_n was asserted", kind, addr));
+    @(posedge mclk);
+    mrst_n <= 1;
+    on_mrst_release();
+    ring_wait(ok);
+    rdata = ring_got_data;
+    if (ok && (!ring_got_ack || ring_got_write != write || ring_got_node != 0 || ring_got_addr != 8'(addr)))
+      fail($sformatf("access of node 4 addr %0d across mrst_n came back as ack %0d write %0d node %0d addr %0d", addr,
+                     ring_got_ack, ring_got_write, ring_got_node, ring_got_addr));
+    else if (ok && write && ring_got_data != wdata)
+      fail($sformatf("write of node 4 addr %0d across mrst_n came back with data %h, not %h", addr, ring_got_data,
+                     wdata));
+    else if (ok && !early)
+      $display("t=%0.1f ns: %s of node 4 addr %0d completed after mrst_n, data %h", $realtime, kind, addr,
+               ring_got_data);
+  endtask
+
   // run: ring
   task automatic run_ring();
     bit [31:0] data;
@@ -1269,6 +1306,19 @@ module saar_pbm_tb;
       ring_reset_during_access(delay % 5, delay);
     ring_write(2, 1, 32'h0000_2222);
     check_reg(2, 1, "SCRATCH after rrst_n", 32'h0000_2222);
+
+    // top node accesses held by mrst_n
+    wait_mclk(100);
+    top_access_across_mrst(1, 1, 32'h5a5a_0404, data);
+    check_reg(4, 1, "SCRATCH written across mrst_n", 32'h5a5a_0404);
+    top_access_across_mrst(0, 0, 32'h0f0f_0f0f, data);
+    if (data != 32'h5042_4d54)
+      fail($sformatf("ID of node 4 read across mrst_n returned %h", data));
+    ring_write(4, 1, 32'h0404_a5a5);
+    top_access_across_mrst(0, 1, 32'h0f0f_0f0f, data);
+    if (data != 0)
+      fail($sformatf("SCRATCH of node 4 read across mrst_n returned %h, not its reset value 0", data));
+    check_reg(4, 0, "ID after mrst_n", 32'h5042_4d54);
   endtask
 
   // run: fill_qram

@@ -60,8 +60,9 @@ PORT_ENV = $(COMMON_ENV) DESIGN=pbm_port BUILD_DIR=$(PORT) \
   SDC_FILE=$(CONSTRAINTS)/pbm_port.flow.sdc PLACE_DENSITY=$(PORT_PLACE_DENSITY)
 TOP_ENV = $(COMMON_ENV) DESIGN=saar_pbm BUILD_DIR=$(TOP) \
   SDC_FILE=$(CONSTRAINTS)/saar_pbm.flow.sdc PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
-  SKIP_SETUP_REPAIR=$(TOP_SKIP_SETUP_REPAIR)
-TOP_ROUTED_ENV = $(TOP_ENV)
+  SKIP_SETUP_REPAIR=$(TOP_SKIP_SETUP_REPAIR) PORT_VIEWS=$(PORT)/views_plan
+# The top's ECO and final stage time the final partition
+TOP_ROUTED_ENV = $(TOP_ENV) PORT_VIEWS=$(PORT)
 
 COMMON_TCL := flow/common.tcl
 
@@ -253,11 +254,28 @@ $(PORT)/pbm_port.lef: $(PORT)/stamps/abstract.md5
 	$(call openroad_stage,$(ABSTRACT_ENV) CORNER=TT,flow/write_abstract.tcl,abstract_TT)
 $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_TT.lib $(PORT)/pbm_port_clock.txt: $(PORT)/pbm_port.lef
 
-# The top times the partition's routed views from its placement on
-# Views written from the repaired partition gave it 50 ps more mclk insertion at SS and clock-to-output
-# up to 240 ps later than the routed partition's (ing_valid), and a top balanced and repaired against
-# them missed hold at FF by 25 ps in sign-off (commit 742595a). A placement-only build, as the landing
-# checks run, may write the views from the repaired partition (ABSTRACT_STAGE=4_repair).
+# Write the routed partition's views for the top's placement, tree, repair and global route
+# Views written from the repaired partition gave the top 50 ps more mclk insertion at SS and
+# clock-to-output up to 240 ps later than the routed partition's (ing_valid), and a top balanced and
+# repaired against them missed hold at FF by 25 ps in sign-off (commit 742595a). The routed partition's
+# tree and wires stand, so the top starts from it while the partition's ECO runs; the top's final stage
+# and sign-off time the final views. A placement-only build, as the landing checks run, writes them from
+# the repaired partition (TOP_PLAN_STAGE=4_repair).
+TOP_PLAN_STAGE ?= 5_route
+PLAN_VIEWS := $(PORT)/views_plan
+PLAN_VIEW_FILES := $(PLAN_VIEWS)/pbm_port.lef $(PLAN_VIEWS)/pbm_port_SS.lib $(PLAN_VIEWS)/pbm_port_FF.lib $(PLAN_VIEWS)/pbm_port_clock.txt
+PLAN_ENV = $(PORT_ENV) PBM_CONSTRAINTS_DIR=$(PORT)/abstract_sdc SDC_FILE=$(ABSTRACT_SDC) ABSTRACT_STAGE=$(TOP_PLAN_STAGE) ABSTRACT_DIR=$(PLAN_VIEWS)
+$(PORT)/stamps/plan_views.md5: $(PORT)/$(TOP_PLAN_STAGE).odb flow/write_abstract.tcl flow/clock_balance.tcl $(COMMON_TCL) $(PORT_VIEW_SDC_FILES) FORCE
+	$(call record_inputs,$(ABSTRACT_SDC) $(TOP_PLAN_STAGE))
+$(PLAN_VIEWS)/pbm_port.lef: $(PORT)/stamps/plan_views.md5
+	@mkdir -p $(PORT)/abstract_sdc
+	cp $(PORT_VIEW_SDC_FILES) $(PORT)/abstract_sdc/
+	grep -v set_driving_cell $(CONSTRAINTS)/electrical.sdc > $(PORT)/abstract_sdc/electrical.sdc
+	$(call openroad_stage,$(PLAN_ENV) CORNER=SS,flow/write_abstract.tcl,plan_views_SS)
+	$(call openroad_stage,$(PLAN_ENV) CORNER=FF,flow/write_abstract.tcl,plan_views_FF)
+	$(call openroad_stage,$(PLAN_ENV) CORNER=TT,flow/write_abstract.tcl,plan_views_TT)
+$(PLAN_VIEWS)/pbm_port_SS.lib $(PLAN_VIEWS)/pbm_port_FF.lib $(PLAN_VIEWS)/pbm_port_TT.lib $(PLAN_VIEWS)/pbm_port_clock.txt: $(PLAN_VIEWS)/pbm_port.lef
+
 PORT_VIEW_FILES := $(PORT)/pbm_port.lef $(PORT)/pbm_port_SS.lib $(PORT)/pbm_port_FF.lib $(PORT)/pbm_port_clock.txt
 
 # Top stages
@@ -266,7 +284,7 @@ $(TOP)/stamps/synth.md5: $(TOP_RTL_FILES) flow/saar_pbm/config.mk $(SDC_FILES) F
 $(TOP)/1_synth.v: $(TOP)/stamps/synth.md5
 	$(call orfs_synthesis,$(TOP),saar_pbm,$(TOP_RTL_FILES))
 
-$(TOP)/stamps/scan.md5: $(TOP)/1_synth.v $(PORT)/pbm_port.lef flow/scan_swap.tcl $(COMMON_TCL) FORCE
+$(TOP)/stamps/scan.md5: $(TOP)/1_synth.v $(PLAN_VIEWS)/pbm_port.lef flow/scan_swap.tcl $(COMMON_TCL) FORCE
 	$(call record_inputs,)
 $(TOP)/1_scan.odb: $(TOP)/stamps/scan.md5
 	$(call openroad_stage,$(TOP_ENV),flow/scan_swap.tcl,1_scan)
@@ -281,19 +299,19 @@ $(TOP)/stamps/pdn.md5: $(TOP)/2_floorplan.odb flow/saar_pbm/pdn.tcl $(COMMON_TCL
 $(TOP)/2_pdn.odb: $(TOP)/stamps/pdn.md5
 	$(call openroad_stage,$(TOP_ENV),flow/saar_pbm/pdn.tcl,2_pdn)
 
-$(TOP)/stamps/gpl.md5: $(TOP)/2_pdn.odb $(PORT)/pbm_port_SS.lib flow/place_global.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/gpl.md5: $(TOP)/2_pdn.odb $(PLAN_VIEWS)/pbm_port_SS.lib flow/place_global.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,$(TOP_PLACE_DENSITY))
 $(TOP)/3_gpl.odb: $(TOP)/stamps/gpl.md5
 	$(call global_placement,$(TOP_ENV))
 	$(call check_constraint_log,3_gpl)
 
-$(TOP)/stamps/place.md5: $(TOP)/3_gpl.odb $(PORT)/pbm_port_SS.lib flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/place.md5: $(TOP)/3_gpl.odb $(PLAN_VIEWS)/pbm_port_SS.lib flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/3_place.odb: $(TOP)/stamps/place.md5
 	$(call openroad_stage,$(TOP_ENV),flow/place_detail.tcl,3_place)
 $(TOP)/3_place.def: $(TOP)/3_place.odb
 
-$(TOP)/stamps/cts.md5: $(TOP)/3_place.odb $(PORT_VIEW_FILES) flow/cts.tcl flow/clock_balance.tcl flow/saar_pbm/mclk_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/cts.md5: $(TOP)/3_place.odb $(PLAN_VIEW_FILES) flow/cts.tcl flow/clock_balance.tcl flow/saar_pbm/mclk_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts.md5
 	$(call openroad_stage,$(TOP_ENV),flow/cts.tcl,4_cts)
@@ -304,12 +322,12 @@ $(TOP)/4_scan.odb: $(TOP)/stamps/stitch.md5
 	$(call openroad_stage,$(TOP_ENV),flow/scan_stitch.tcl,4_scan)
 $(TOP)/4_scan.v: $(TOP)/4_scan.odb
 
-$(TOP)/stamps/repair.md5: $(TOP)/4_scan.odb $(PORT_VIEW_FILES) flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/repair.md5: $(TOP)/4_scan.odb $(PLAN_VIEW_FILES) flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,$(TOP_SKIP_SETUP_REPAIR))
 $(TOP)/4_repair.odb: $(TOP)/stamps/repair.md5
 	$(call openroad_stage,$(TOP_ENV),flow/repair_cts.tcl,4_repair)
 
-$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PORT_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PLAN_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/5_grt.odb: $(TOP)/stamps/grt.md5
 	$(call openroad_stage,$(TOP_ENV) GRT_ALLOW_CONGESTION=1,flow/route_global.tcl,5_grt)
@@ -373,7 +391,7 @@ ci:
 	signoff run signoff/pbm_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.ci
 	$(MAKE) place-port-gpl
 	signoff run signoff/pbm_port.toml --early $(PORT)/3_gpl.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.early
-	$(MAKE) place-top abstract-port ABSTRACT_STAGE=4_repair
+	$(MAKE) place-top abstract-port ABSTRACT_STAGE=4_repair TOP_PLAN_STAGE=4_repair
 	signoff run signoff/saar_pbm.toml --early $(TOP)/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.early
 
 # Sign-off of both levels from the committed files

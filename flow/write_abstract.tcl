@@ -51,7 +51,7 @@ read_corner_libraries $corner
 set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
-if {$stage eq "6_final"} {
+if {$stage in {5_route 5_eco 6_final}} {
   extract_routed_parasitics
 } else {
   estimate_clock_wires

@@ -26,6 +26,15 @@ source $constraints_dir/saar_pbm.test_ports.sdc
 # its shift-mode input delay already spends 4 ns of, instead of an mclk cycle.
 set_max_delay 10000 -from [get_ports scan_en]
 
+# The hand-over from each top chain into its partition's chain is not timed in mclk
+# Each chain leaves the top's last mclk piece through a lockup latch, which opens on the falling edge, and
+# an AND with scan_en into the partition's scan_in, which reaches only the SI input of the partition's
+# first scan flop. In func scan_en at 0 holds scan_in at 0, so sign-off finds no such path; the flow leaves
+# scan_en free, and would otherwise hold the half cycle that the lockup leaves to the partition's full
+# scan_in budget. The project's scan check traces each link in the final netlists, and shift times them
+# on test_clk.
+set_false_path -from [get_clocks mclk] -to [get_pins {u_port*/scan_in*}]
+
 # The scan flops' functional input is not timed in the test clock
 # Sign-off has a functional mode, which times the D input in the functional clocks, and a shift mode,
 # which holds scan_en at 1 by case analysis. With SE at 1 the scan flop passes SI and ignores D (the

@@ -56,11 +56,3 @@ set_false_path -hold -from [get_clocks rclk] -to [get_clocks mclk]
 set_max_delay -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks rclk] 800
 # Hold has no meaning between asynchronous clocks, and the setup bound above stays in force.
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks rclk]
-
-# The hand-over from each top chain into its partition's chain carries no functional value
-# Each chain leaves the top's last mclk piece through a lockup latch, which opens on the falling edge, into
-# the partition's scan_in, which reaches only the SI input of the partition's first scan flop. With
-# scan_en at 0 that flop takes D, so nothing launched into scan_in is captured in func; the half cycle that
-# the lockup leaves would otherwise be held to the partition's full scan_in budget. The project's scan check
-# traces each of these links, lockup to scan_in to SI, in the final netlists. Shift times them on test_clk.
-set_false_path -from [get_clocks mclk] -to [get_pins {u_port*/scan_in*}]

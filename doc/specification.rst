@@ -690,8 +690,8 @@ Scan flip-flops are swapped in after synthesis and the chains are stitched
 after placement by the project's own script. There are eight chains at the
 top. Chain c runs from ``scan_in[c]`` through top registers, then through chain
 c mod 2 of ``u_port(c/2)``, and back to ``scan_out[c]``. Until the chains are
-stitched, the RTL wires ``scan_in[2k+j]`` to ``u_portk.scan_in[j]`` and ties
-``scan_out`` to 0.
+stitched, the RTL passes ``scan_in[2k+j]`` to ``u_portk.scan_in[j]`` through an
+AND with ``scan_en`` and ties ``scan_out`` to 0.
 
 Inside a chain the registers are ordered by domain. Each chain starts and ends
 on an mclk register, and every change of domain is to or from mclk, because the
@@ -709,16 +709,18 @@ A lockup latch (``DLLx1_ASAP7_75t_R``, clocked by the domain it follows) is
 placed after the last register of each domain piece, before the next one, at
 both levels, and also where a top chain hands over to its partition's chain.
 A partition's chain ends on mclk with no latch, since its ``scan_out`` is timed
-on mclk (350 ps inside the partition, the rest for the top's wire and port). Within a domain the registers are chained leaf by leaf of the
-clock tree. No chain starts or ends on the first stage of a synchronizer. The
+on mclk (350 ps inside the partition, the rest for the top's wire and port).
+Within a domain the registers are chained leaf by leaf of the clock tree. No chain starts or ends on the first stage of a synchronizer. The
 chains are balanced to about equal length.
 
-In ``func`` the hand-over from the top's lockup latch into the partition's
-``scan_in`` is a false path: ``scan_in`` reaches only the SI input of the
-partition's first scan flop, which takes D while ``scan_en`` is 0, and the
-project's scan check traces each of these links in the final netlists. Timed,
-the half cycle that the latch leaves would be held to the partition's full
-``scan_in`` budget.
+The hand-over from the top's lockup latch into the partition's ``scan_in`` keeps
+the AND with ``scan_en``, so in ``func`` the partition's ``scan_in`` is held at 0
+and no path reaches it. The physical flow leaves ``scan_en`` free and declares
+the mclk path into ``scan_in`` false, since ``scan_in`` reaches only the SI
+input of the partition's first scan flop, which takes D while ``scan_en`` is 0;
+timed, the half cycle that the latch leaves would be held to the partition's
+full ``scan_in`` budget. The project's scan check traces each of these links
+in the final netlists.
 
 In shift, each chain is clocked by ``test_clk`` through three trees that were
 not balanced against each other. The half cycle that each lockup latch adds

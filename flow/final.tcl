@@ -49,6 +49,13 @@ foreach flavor {R L SL} {
   }
 }
 filler_placement $fill_masters
+# Release the scan lockups, kept from resizing through the repairs, since global_connect skips a cell
+# that is marked dont_touch and left their supply pins open.
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 check_supply_connections $block
 check_placement -verbose

@@ -31,8 +31,9 @@ SDC_FILES = $(sort $(foreach f,flow $(FLOW_SDC_PARTS) memories,$(CONSTRAINTS)/sa
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL
 
-# Database that the final stage fills: the routed one, or the timing ECO on it
-PORT_FINAL_SOURCE ?= 5_eco
+# Database that the final stage fills: the routed one, or the timing ECO on it (the partition: the last
+# slew and hold fixes after its ECO)
+PORT_FINAL_SOURCE ?= 5_fix
 TOP_FINAL_SOURCE ?= 5_route
 
 # The top leaves setup repair after the tree to the routed database
@@ -218,6 +219,11 @@ $(PORT)/stamps/eco.md5: $(PORT)/5_route.odb flow/eco.tcl flow/clock_balance.tcl 
 	$(call record_inputs,)
 $(PORT)/5_eco.odb: $(PORT)/stamps/eco.md5
 	$(call openroad_stage,$(PORT_ENV),flow/eco.tcl,5_eco)
+
+$(PORT)/stamps/fix.md5: $(PORT)/5_eco.odb flow/eco_fix.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
+	$(call record_inputs,)
+$(PORT)/5_fix.odb: $(PORT)/stamps/fix.md5
+	$(call openroad_stage,$(PORT_ENV),flow/eco_fix.tcl,5_fix)
 
 $(PORT)/stamps/final.md5: $(PORT)/$(PORT_FINAL_SOURCE).odb flow/final.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
 	$(call record_inputs,)

@@ -226,6 +226,46 @@ and compared by its check ``record``.
      - 0 markers
      - 5,445
      - top setup (sign-off -0.8 and -11.8)
+   * - 26defcd
+     - pbm_port
+     - repair
+     - +4.6
+     - 0
+     - +4.0
+     - not run
+     - not run
+     - 5,396
+     - routed views
+   * - 26defcd
+     - saar_pbm
+     - placement
+     - -62.4
+     - -0.2
+     - +21.2
+     - not run
+     - not run
+     - 16,039
+     - routed views
+   * - 26defcd
+     - saar_pbm
+     - repair
+     - -105.4
+     - -17.5
+     - -4.8
+     - not run
+     - not run
+     - 16,887
+     - routed views
+   * - 26defcd
+     - saar_pbm
+     - global route
+     - -147.2
+     - -64.7
+     - -43.9
+     - 285
+     - not run
+     - 16,981
+     - routed views
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The

@@ -32,12 +32,17 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew with 20% to spare and hold with 10 ps
+# Repair slew with 25% to spare, hold with 10 ps and setup with 10 ps
 # The ECO's reroute left 33 pins up to 26 ps over the slew limit and one scan hop 1.6 ps short of hold at
-# FF in sign-off (commit 8015609); this extraction reads the same figures.
-repair_design -slew_margin 20 -cap_margin 5
+# FF in sign-off (commit 8015609); this extraction reads the same figures. A first pass of this stage
+# repaired slew ahead of hold only, and its reroute left two of the new delay cells 14 ps over the slew
+# limit and one clock-gate enable 10 ps short of setup (ing_ready, commit d7f332e): slew is repaired again
+# after hold, and setup gets a margin for the reroute.
+repair_design -slew_margin 25 -cap_margin 5
 allow_hold_delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+repair_design -slew_margin 25 -cap_margin 5
+repair_timing -setup -setup_margin 10 -skip_pin_swap
 
 # Legalize only the new and resized cells
 set changed {}

@@ -1,19 +1,19 @@
 name,figure,value
 pbm_port,bench_bursts_per_kcycle,1000
 pbm_port,bench_reads_per_kburst,1000
-pbm_port,cell_area_um2,5444.81
+pbm_port,cell_area_um2,5484.54
 pbm_port,core_area_um2,8200.73
 pbm_port,die_area_um2,8378.48
 pbm_port,excepted_endpoints,9196
 pbm_port,exceptions,11
-pbm_port,hold_slack_ns,-0.011804
+pbm_port,hold_slack_ns,0.007053
 pbm_port,max_delays_ns,0.8
 pbm_port,period_ns,1
-pbm_port,power_mw,8.49113
-pbm_port,setup_slack_ns,-0.000788
+pbm_port,power_mw,8.53811
+pbm_port,setup_slack_ns,-0.010069
 pbm_port,synth_cells,29435
 pbm_port,timed_endpoints,24826
-pbm_port,wire_length_um,210265
+pbm_port,wire_length_um,209693
 saar_pbm,bench_bursts_per_kcycle,1000
 saar_pbm,bench_reads_per_kburst,1000
 saar_pbm,cell_area_um2,16469.6

@@ -108,6 +108,13 @@ Sign-off runs on commit d7f332e (``signoff run ... --record``):
   the new delay cells stand 14 ps over the slew limit, and one clock-gate
   enable (``ing_ready`` to ``u_ing_gate``) misses setup by 10.1 ps. The stage
   now repairs slew again after hold and setup with a 10 ps margin.
+* Partition, fix stage of commit 7870def (slew repaired again after hold,
+  setup with a 10 ps margin; 236 cells new or resized, the block routed again
+  to 0 markers): setup +13.4 ps at SS and hold +5.9 ps at FF meet, and 24
+  checks pass; four pins stand up to 423.7 ps of slew behind chains of the new
+  delay cells, which the reroute lengthened after the slew repair had met them.
+  The top's final stage, sign-off run and own checks were not run again on this
+  partition.
 * Top: equivalence and the RTL comparison pass (73 of 61,932 compare points
   rest on random cycles), as do the port buffers, scan and the other structural
   checks. Setup -218.4 ps at SS (1,530 endpoints), worst from a gather buffer's
@@ -115,12 +122,29 @@ Sign-off runs on commit d7f332e (``signoff run ... --record``):
   (970 before), and IR drop reads 4.39% (VDD) and 10.88% (VSS) at the
   return-buffer corners.
 
+The top's constraint audits finished this time (patience 8; the functional
+audit took about 85 minutes on one thread) and sdc, constrained and exceptions
+meet. The clocks check finds one mclk port register 52.0 ps from the mean
+(limit 50) and three clock pins at 143.5 ps of slew at TT around
+``u_ring.rring_out_valid``. The levels check found no partition run that had
+judged the partition's GDS, although the partition's run of the same commit
+judged a GDS of the same SHA-256; this is not resolved.
+
 Own checks (``make own-checks`` commands): scan shift passes (10 of 10 chains,
 64 lockups), as do the Gray skew (25.7 ps at SS), hold buffers (4.30% and
 1.52%), SLVT share and the X check. Flat timing reads -394.3 ps of setup: the
 partition's ``ing_valid`` output stage (an INVx1 and a BUFx4 into 28 fF of top
 wire) and a chain of ten slew buffers at the top into the gather's
 ``record_mask_q``, which setup repair after the tree would rebuild.
+
+The clock-tree check finds the top's registers at 590.3 ps but the
+partitions' at 660 to 682 ps (flat, SS), a window of 156.9 ps against 100:
+the balance at the tree stage expected the partitions' registers within 2 ps
+of the top's from the partition pins' arrival and the routed partition view's
+insertion (160.3 ps), so the gap lies in the routed branches to the partition
+pins and in the partition's insertion under the top's drive; it was not traced
+in this pass. The views written from the repaired partition (210 ps) had
+happened to lie closer.
 
 What was not run or not settled: setup repair after the top's tree (a trial
 on this pass's repair database moved about one cell every two seconds at two

@@ -9,9 +9,8 @@ extraction of the routed wires. The flow's constraints load both modes on the
 same roots. Area is the standard-cell area of the level's own cells, without
 macros, partitions and fill. The records beside this table give the paths,
 causes and fixes. ``signoff.csv`` holds sign-off's main figures of the
-partition's whole run on commit 41c76eb and the top's on commit 742595a,
-written by ``signoff run ... --record``
-and compared by its check ``record``.
+last whole runs of both levels, written by ``signoff run ... --record`` and
+compared by its check ``record``; the README names their commits.
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +265,16 @@ and compared by its check ``record``.
      - not run
      - 16,981
      - routed views
+   * - d7f332e
+     - saar_pbm
+     - final (routed, markers left)
+     - -40.3
+     - -0.04
+     - -119.8
+     - 285
+     - 8,151 markers
+     - 16,981
+     - routed views (sign-off -218.4)
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
@@ -294,12 +303,17 @@ Records
 * ``2026-12-26-top-setup.rst``: the top's setup by cause and the RTL changes
   for it, the partition's ECO margins, the top's routing markers by place and
   rule, and both levels' sign-off runs.
+* ``2026-12-26-routed-views.rst``: the partition views that the top plans
+  against, the registers that synthesis merged, the MAC port-buffer strip and
+  the top's density and layer settings, the partition's fix stage, and both
+  levels' sign-off runs on commits d7f332e and 7870def.
 
 Layout pictures
 ---------------
 
-``saar_pbm_final.png`` is the top's final database of commit 41c76eb (routed
-with markers left, and filled), drawn by ``flow/layout_image.py`` from
+``saar_pbm_final.png`` is the top's final database of commit d7f332e (routed
+with markers left, and filled; the strip of MAC port-buffer rows shows west of
+the partitions), drawn by ``flow/layout_image.py`` from
 ``build/saar_pbm/6_final.def`` and reduced with ``convert -resize 700x700
 -colors 64``. ``pbm_port_final.png`` is the partition's final database (routed, ECO and
 fill) of commit a56b0c8, drawn by ``flow/layout_image.py`` from
@@ -324,12 +338,13 @@ Known weaknesses
   one access at a time on the ring prevents this.
 * The egress credit loop is about as long as the 8-beat FIFO, so a port that
   always has data may run slightly under line rate; no run measures it.
-* Mutant survivors (commit 6cbd250, ``make ci``: top draw 30 of 30 and 19 of
-  20, partition draw 27 of 30 and 20 of 20; earlier draws found the rest): the reset value of the scheduler's bank history (closes
-  bank 0 for two cycles after reset), the flow sequence of the descriptor word
-  (never read back), the ring's output data and ``ing_first`` while their valid
-  is low, and an inverted clock on one FIFO entry's clock gate (invisible in a
-  zero-delay simulation).
+* Mutant survivors (sign-off runs on commit d7f332e): at the top, the reset value
+  of the scheduler's bank history (closes bank 0 for two cycles after reset)
+  and the flow sequence of the descriptor word (never read back); in the
+  partition, ``ing_first`` while its valid is low, the ring's output data
+  while its valid is low, and an inverted clock on one FIFO entry's clock gate
+  (invisible in a zero-delay simulation). The ring run now holds ``mrst_n``
+  over accesses of the top node, which killed ``ring_reset_n`` stuck at 1.
 * The saturated unicast workload with 64-byte bundles only measured 970
   commands per 1000 cycles (a scratch copy of the ``workload`` run with
   ``set_lengths(64, 64, 64)``, RTL of commit 6cbd250); with one-burst bundles

@@ -1,27 +1,31 @@
 name,figure,value
 pbm_port,bench_bursts_per_kcycle,1000
 pbm_port,bench_reads_per_kburst,1000
-pbm_port,cell_area_um2,5484.54
+pbm_port,cell_area_um2,5485.7
 pbm_port,core_area_um2,8200.73
 pbm_port,die_area_um2,8378.48
 pbm_port,excepted_endpoints,9196
 pbm_port,exceptions,11
-pbm_port,hold_slack_ns,0.007053
+pbm_port,hold_slack_ns,0.005871
 pbm_port,max_delays_ns,0.8
 pbm_port,period_ns,1
-pbm_port,power_mw,8.53811
-pbm_port,setup_slack_ns,-0.010069
+pbm_port,power_mw,8.5362
+pbm_port,setup_slack_ns,0.013414
 pbm_port,synth_cells,29435
 pbm_port,timed_endpoints,24826
-pbm_port,wire_length_um,209693
+pbm_port,wire_length_um,209433
 saar_pbm,bench_bursts_per_kcycle,1000
 saar_pbm,bench_reads_per_kburst,1000
-saar_pbm,cell_area_um2,16469.6
-saar_pbm,core_area_um2,91147.2
-saar_pbm,die_area_um2,93179.5
-saar_pbm,hold_slack_ns,-0.280923
+saar_pbm,cell_area_um2,16980.9
+saar_pbm,core_area_um2,94371.1
+saar_pbm,die_area_um2,96438.9
+saar_pbm,excepted_endpoints,18774
+saar_pbm,exceptions,7
+saar_pbm,hold_slack_ns,-0.261565
+saar_pbm,max_delays_ns,0.8
 saar_pbm,period_ns,1
-saar_pbm,power_mw,131.254
-saar_pbm,setup_slack_ns,-0.216885
-saar_pbm,synth_cells,98573
-saar_pbm,wire_length_um,1.5723e+06
+saar_pbm,power_mw,98.569
+saar_pbm,setup_slack_ns,-0.21841
+saar_pbm,synth_cells,98205
+saar_pbm,timed_endpoints,68088
+saar_pbm,wire_length_um,1.65672e+06

@@ -5,10 +5,10 @@ ports write each bundle once into the quadrant's DDR5-8000 channel, and every eg
 reads it back, with reads that several ports want at about the same time coalesced into one. It is built in ASAP7 at
 a 1.0 GHz memory clock as two levels: the partition `pbm_port`, hardened once and placed four times, and the top
 `saar_pbm` with the shared logic and 16 SRAMs. The design is **not signed off**. Both levels are routed and streamed
-to GDS, and both have had a whole sign-off run in both modes at three corners: the partition is SIGNOFF OPEN (its
-misses in `signoff/pending`), and the top's run, on a layout whose detailed routing stopped with 13,936 markers,
-fails on routing, DRC, LVS, IR drop, slack, slew, equivalence and the RTL comparison, and four checks whose audit
-timed out did not judge; each is listed in `signoff/pending`. The RTL is not frozen.
+to GDS and have had a whole sign-off run in both modes at three corners. The partition's last run meets every check but
+slew (4 pins over, in `signoff/pending`). The top now meets 20 checks, among them
+equivalence, the RTL comparison, the constraint audits and the port buffers; its detailed routing stops with 8,151
+markers, and routing, DRC, LVS, IR drop, slack, clocks, slew and levels stand in `signoff/pending`. The RTL is not frozen.
 
 ![saar_pbm routed and filled, with markers left](runs/saar_pbm_final.png)
 
@@ -20,36 +20,41 @@ Figures come from the runs named in the last column, on the commit given there. 
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000 | 41c76eb, partition sign-off run (bench `workload`) |
-| reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | 41c76eb, partition sign-off run (bench `multicast`) |
-| testbench, twelve runs | all pass | all pass | 41c76eb, partition sign-off run; 17aed3d, `signoff run signoff/saar_pbm.toml --only lock,design,bench,coverage,mutants` |
-| line and branch coverage | 90% | 99.3% of lines, 97.7% of branches | 41c76eb, partition sign-off run |
-| mutants caught, partition draw | 85% of 30, 70% of 20 in control | 90% and 100% | 41c76eb, partition sign-off run |
-| top-level size bar | at most 54,000 logic cells | 89,012: open, see `signoff/pending` | 742595a, top sign-off run |
-| partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, slack and slew stand in `signoff/pending` | 41c76eb, `signoff run signoff/pbm_port.toml --record` |
-| partition setup, worst corner | met | -0.8 ps (func, SS, 2 endpoints): open | 41c76eb, partition sign-off run |
-| partition hold, worst corner | met | -4.8 ps func at FF (8 `egr_data` inputs), -4.7 ps shift at FF (4 SI hops), -11.8 ps shift output hold at FF (5 `rring_out_data` ports): open; the MAC inputs meet | 41c76eb, partition sign-off run |
-| partition slew | 320 ps | 420.3 ps worst, 47 pins over, behind chains of HB delay cells: open | 41c76eb, partition sign-off run |
-| partition DRC, routing, LVS trace, antenna | clean | 0 violations, 0 markers, pass, no rules in the kit | 41c76eb, partition sign-off run |
-| partition static IR drop | 0.5% | 0.17% | 41c76eb, partition sign-off run |
-| partition power | reported | 8.49 mW (TT, workload activity) | 41c76eb, partition sign-off run |
-| pclk insertion and skew, partition | at most 350 ps, 80 ps | 217.3 ps (sign-off, SS), 23.2 ps (flow, routed) | 41c76eb, partition sign-off run and `make final-port` |
-| mclk mean insertion, both levels | 590 +/- 25 ps | 593.0 ps at SS over 38,100 registers of both levels, flat on the routed levels; SRAMs 42.5 ps early | 742595a, `checks/clock_tree.tcl` on the sign-off runs' netlists and parasitics |
-| mclk window, all sinks of both levels | 100 ps | 110.1 ps at SS, 102.4 ps at FF: open | 742595a, `checks/clock_tree.tcl` |
-| Gray-pointer skew and delay | 150 ps, 800 ps | 57.6 ps, 155.2 ps (SS); 27.9 ps, 78.6 ps (FF) | 742595a, `checks/gray_skew.tcl` |
-| hold-buffer area, partition / top | 8% / 10% | 3.81% (2,033 buffers) / 0.89% (1,430: macro 0.06%, scan 0.45%, other 0.38%) | 41c76eb final databases, `checks/hold_buffers.tcl` |
-| SLVT share, partition / top | at most 32% of cells | 2.84% / 6.29% | 41c76eb final databases, `checks/slvt_share.tcl` |
-| utilization, partition / top | 58% / 52% | 66.8% / 55.9% routed: open | 41c76eb final databases, `checks/floorplan_use.tcl` |
-| channels between partitions | at most 12 um | 8.64 um | 3dc5017, `make check-floorplan` |
-| outline | about 1.6 tall to 1 wide | core 239.76 x 380.16 um (1.59 to 1); partition core 93.744 x 87.48 um | 3dc5017, `make place-top` |
-| signal layers, partition / top | M1-M5 / M1-M7 | M2-M5 routed / M2-M7 routed with markers left | 41c76eb, `make final-port final-top` |
-| scan chains shift intact with lockups | every chain | 8 of 10 fail: repair resized six lockups from DLLx1 to DLLx2 (one in the partition, five at the top), which the check refuses: open | 41c76eb final netlists, `checks/scan_shift.py` |
-| top setup | met | -62.4 ps after placement, -196.5 ps after the tree, -246.0 ps, -74.7 ns at global route (flow estimates; no setup repair after the tree): open | 17aed3d, `make route-top` reports |
-| top global route | no overflow | 238 overflows left to the detailed router | 17aed3d, `make route-top` |
-| top detailed routing | no markers | 13,936 markers after the first pass and one round (`TOP_DROUTE_END_ITER`), all in the top's logic band: open | 41c76eb, `make route-top` |
-| top sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | run whole, SIGNOFF FAIL: 15 checks pass; fails on routing (13,936 markers), DRC, LVS (970 shorts), IR drop (VDD 4.94%, VSS 11.76% against 2.5%), slack, slew (1,476 pins at SS) and port buffers, equivalence (8 partition scan_in pins) and the RTL comparison; sdc, exceptions, constrained and clocks not judged (their one-thread audit timed out after 60 minutes); each in `signoff/pending` | 742595a, `signoff run signoff/saar_pbm.toml --record` |
-| top setup and hold in sign-off | met | setup -216.9 ps (func, SS, 1,906 endpoints); hold -25.1 ps (func, FF), -280.9 ps (shift output hold at the MAC outputs, SS): open | 742595a, top sign-off run |
-| flat timing across both levels | met | setup -301.1 ps (func, SS), hold -18.8 ps (func, FF) and -220.4 ps (shift, SS, MAC outputs): open | 742595a, `checks/flat_timing.tcl` on the sign-off runs' netlists and parasitics |
+| throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000 | d7f332e, partition and top sign-off runs (bench `workload`) |
+| reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | d7f332e, partition and top sign-off runs (bench `multicast`) |
+| testbench, twelve runs | all pass | all pass, and 24 of 24 on the final netlist | d7f332e, top sign-off run (bench, gatesim) |
+| line and branch coverage | 90% | 99.3% of lines, 97.7% of branches | 7870def, partition sign-off run |
+| mutants caught, partition draw | 85% of 30, 70% of 20 in control | 90% and 100% | 7870def, partition sign-off run |
+| top-level size bar | at most 54,000 logic cells | 88,569: open, see `signoff/pending` | d7f332e, top sign-off run |
+| partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | 24 checks pass; slack met and failed only on its pending row, since removed; slew open in `signoff/pending` | 7870def, `signoff run signoff/pbm_port.toml --record` |
+| partition setup and hold, worst corner | met | setup +13.4 ps (func, SS), hold +5.9 ps (func, FF) | 7870def, partition sign-off run |
+| partition slew | 320 ps | 423.7 ps worst, 4 pins over (delay cells of the fix stage): open | 7870def, partition sign-off run |
+| partition DRC, routing, LVS trace, antenna | clean | 0 violations, 0 markers, pass, no rules in the kit | 7870def, partition sign-off run |
+| partition static IR drop | 0.5% | 0.19% | 7870def, partition sign-off run |
+| partition power | reported | 8.54 mW (TT, workload activity) | 7870def, partition sign-off run |
+| pclk insertion, partition | at most 350 ps | 217.2 ps (sign-off, SS) | 7870def, partition sign-off run |
+| mclk mean insertion, both levels | 590 +/- 25 ps | 632.8 ps at SS over 38,104 registers of both levels, flat: open (top registers 590.3 ps, partitions' 660 to 682 ps); SRAMs 68.9 ps early | d7f332e, `checks/clock_tree.tcl` on the sign-off runs' netlists and parasitics |
+| mclk window, all sinks of both levels | 100 ps | 156.9 ps at SS, 131.7 ps at FF: open | d7f332e, `checks/clock_tree.tcl` |
+| Gray-pointer skew and delay | 150 ps, 800 ps | 25.7 ps, 124.4 ps (SS); 14.0 ps, 62.4 ps (FF) | d7f332e, `checks/gray_skew.tcl` |
+| hold-buffer area, partition / top | 8% / 10% | 4.30% / 1.52% | d7f332e final databases, `checks/hold_buffers.tcl` |
+| SLVT share, partition / top | at most 32% of cells | 2.84% / 6.17% | d7f332e final databases, `checks/slvt_share.tcl` |
+| utilization, partition / top | 58% / 52% | 67.3% (open) / 53.9% routed; 61.4% / 52.3% placed | d7f332e final databases, `checks/floorplan_use.tcl`; 26defcd, `make check-floorplan` |
+| channels between partitions | at most 12 um | 10.8 um | d7f332e, `checks/floorplan_use.tcl` |
+| outline | about 1.6 tall to 1 wide | core 244.08 x 386.64 um (1.58 to 1); partition core 93.744 x 87.48 um | 26defcd, `make place-top` |
+| signal layers, partition / top | M1-M5 / M1-M7 | M2-M5 routed / M2-M7 routed with markers left | d7f332e, `make final-port final-top` |
+| scan chains shift intact with lockups | every chain | 10 of 10 chains, lockups at 64 of 64 domain boundaries | d7f332e final netlists, `checks/scan_shift.py` |
+| unknown control outputs after reset | none | 0 of 25 | d7f332e final netlists, `checks/x_after_reset.sh` |
+| top setup, flow | met | -62.4 ps after placement, -105.4 ps, -17.5 ns after the tree, -147.2 ps, -64.7 ns at global route (no setup repair after the tree): open | 26defcd, `make route-top` reports |
+| top global route | no overflow | 285 overflows left to the detailed router, most at the queue-entry SRAM column | 26defcd, `make route-top` |
+| top detailed routing | no markers | 8,151 markers after the first pass and one round (`TOP_DROUTE_END_ITER`): open | d7f332e, `make final-top` |
+| top sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF FAIL as run, 15 checks pass. Equivalence, the RTL comparison, sdc, constrained and exceptions met their limits and failed only on their pending rows, since removed, so 20 checks meet; levels failed (no partition run judged its GDS); size, routing, DRC, LVS, IR drop, slack, clocks and slew stand open in `signoff/pending` | d7f332e, `signoff run signoff/saar_pbm.toml --record` |
+| top setup and hold in sign-off | met | setup -218.4 ps (func, SS, 1,530 endpoints); hold -23.2 ps (func, FF, 202 endpoints), -261.6 ps (shift output hold at the MAC outputs, SS): open | d7f332e, top sign-off run |
+| top static IR drop | 2.5% | VDD 4.39%, VSS 10.88%, with supply shorts in the unfinished routing: open | d7f332e, top sign-off run |
+| flat timing across both levels | met | setup -394.3 ps (func, SS), hold -220.7 ps (shift, SS, MAC outputs): open | d7f332e, `checks/flat_timing.tcl` on the sign-off runs' netlists and parasitics |
+
+The top's figures come from commit d7f332e. The partition's last fix stage (commit 7870def) ran after the top's
+final stage, so the top's sign-off run, the own checks and the flat figures read the partition of commit d7f332e; a
+`make` from the committed files redoes the top's final stage and GDS with the later partition.
 
 The planned size was an estimate: the block has about 218,000 cells in all against the 118,000 planned. The
 top's own logic exceeds the sign-off size bar (1.5 times the locked 36,000), which stands in `signoff/pending`.
@@ -62,7 +67,7 @@ OpenROAD with OpenSTA, Yosys, KLayout, Verilator and Icarus Verilog, and `rumur`
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants of both levels, partition through global placement with its early sign-off, the partition through its repair stage with its views, the top placed against them, and the top's early sign-off. The floorplan check (`make check-floorplan`) is left out: the top places at 54.9% against 52% +/- 3, listed in `signoff/pending` |
+| `make ci` | the test command: testbench, coverage and mutants of both levels, partition through global placement with its early sign-off, the partition through its repair stage with its views, the top placed against them, and the top's early sign-off. The floorplan check (`make check-floorplan`) is left out: the partition places at 61.4% against 58% +/- 3, listed in `signoff/pending` |
 | `make bench` | the twelve testbench runs at both levels |
 | `make all` | both levels to the final database and GDS, and the partition's views written from its final database |
 | `make signoff` | `make all`, then `signoff run` on the partition and on the top, then the own checks (`make own-checks`) |
@@ -85,25 +90,24 @@ and the integration notes; `runs/` the run table, run records and layout picture
 
 Closed: the specification, models, the full RTL of both levels, the testbench with every review finding covered by a
 passing run, constraints for both modes, synthesis, a designed floorplan, power grid, scan swap and placement of both
-levels, clock trees of both levels, scan stitching with lockup latches, both levels routed to GDS, the partition's
-views written one corner a session from its final database, a whole sign-off run on each level, and the own checks
-of `make own-checks` run on both levels' final netlists.
+levels, clock trees of both levels, scan stitching with lockup latches kept as DLLx1, both levels routed to GDS, the
+partition's views written one corner a session, a whole sign-off run on each level, and the own checks of
+`make own-checks` run on both levels' final netlists.
 
-Open, each with its figure in `signoff/pending` and its cause in `runs/2026-12-26-top-setup.rst`:
+Open, each with its figure in `signoff/pending` and its cause in the run records:
 
-* The top's detailed routing stops after its first pass and one round (13,936 markers in the top's logic band, where
-  placement fills 60 to 80% of the free area); its DRC, LVS (shorts) and IR drop fail on that layout.
-* Top setup: -216.9 ps in sign-off (func, SS), -301.1 ps flat. Four RTL changes of this pass took the top from
-  -240 ps and 3,754 endpoints to -62 ps and one endpoint after placement; what remains comes after the tree, where
-  the top has no setup repair (too slow at this size), and from the scan outputs in func and the partitions'
-  `ing_valid` into the gather buffers' clock-gate enables. More RTL changes are called for, so the RTL is not frozen.
-* The MAC ports meet the partitions with no buffer between (sign-off's port-buffer item); shift-mode hold at the MAC
-  outputs; the mclk window (110.1 ps over 100).
-* Repair resized six scan lockup latches from DLLx1 to DLLx2, so the scan shift check fails.
-* Equivalence with the synthesised netlist differs only at the partitions' scan_in pins; the RTL comparison finds
-  966 registers whose next state differs, with 66 registers that synthesis merged left without a partner, while the
-  gate-level bench passes.
-* The partition's last hold (-4.8 ps func, -11.8 ps shift output), setup (-0.8 ps) and slew (47 pins) misses.
+* The top's detailed routing stops after its first pass and one round (8,151 markers in its logic band); its DRC,
+  LVS (413 shorts) and IR drop fail on that layout. A lower placement density and more of M2 and M3 held back took
+  the first pass from 48,172 to 32,763 markers; the global route's overflow sits at the queue-entry SRAM column,
+  which the partitions' east-edge signals must cross.
+* Top setup: -218.4 ps in sign-off (func, SS) and -394.3 ps flat. The top has no setup repair after its tree (too
+  slow at this size: about 2 s a move), so buffer chains that slew repair builds stay in the paths; the remaining
+  classes are the scheduler's write-data select from the gather buffers, the return buffer's SRAM address and enable
+  at the die's north and south rows, and the partitions' output stages into long top wires. More RTL changes are
+  called for, so the RTL is not frozen.
+* Shift-mode hold at the MAC outputs (-261.6 ps); hold at the egress words into the partitions (-23.2 ps at FF).
+* The partition's last slew misses: 4 pins behind chains of delay cells that the last fix stage inserted.
 
-`runs/2026-12-25-top-routing.rst` and `runs/2026-12-25-first-routing.rst` give the causes and fixes of the earlier
-passes, and the known weaknesses are listed at the end of `runs/runs.rst`.
+`runs/2026-12-26-routed-views.rst`, `runs/2026-12-26-top-setup.rst`, `runs/2026-12-25-top-routing.rst` and
+`runs/2026-12-25-first-routing.rst` give the causes and fixes of each pass, and the known weaknesses are listed at the
+end of `runs/runs.rst`.

@@ -315,8 +315,8 @@ Layout pictures
 with markers left, and filled; the strip of MAC port-buffer rows shows west of
 the partitions), drawn by ``flow/layout_image.py`` from
 ``build/saar_pbm/6_final.def`` and reduced with ``convert -resize 700x700
--colors 64``. ``pbm_port_final.png`` is the partition's final database (routed, ECO and
-fill) of commit a56b0c8, drawn by ``flow/layout_image.py`` from
+-colors 64``. ``pbm_port_final.png`` is the partition's final database (routed, ECO, fix
+stage and fill) of commit 7870def, drawn by ``flow/layout_image.py`` from
 ``build/pbm_port/6_final.def`` and reduced to 700 pixels and 64 colours with
 ImageMagick's ``convert``. ``saar_pbm_place.png`` and
 ``saar_pbm_place_small.png`` are the top's placed database of commit cf93fa1

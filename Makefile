@@ -36,14 +36,19 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 PORT_FINAL_SOURCE ?= 5_fix
 TOP_FINAL_SOURCE ?= 5_route
 
-# The top leaves setup repair after the tree to the routed database
+# The top repairs setup after the tree in a stage of its own (flow/saar_pbm/repair_setup.tcl), at the
+# slow corner and in the functional mode, with this margin in ps for what global routing adds; the
+# repair stage that follows repairs hold only, with the top's own hold margin in ps.
 TOP_SKIP_SETUP_REPAIR := 1
+TOP_SETUP_MARGIN := 25
+TOP_HOLD_MARGIN := 20
 
 # Detailed-routing rounds at the top
 # The top's first routing pass took 28 minutes and left 60,038 markers, and its first round of repair
-# 45 minutes more (13,936 left, commit 41c76eb). The router stops after that round (an end iteration
-# of 1 runs the first pass and one round), so that the top reaches its final stage, GDS and sign-off
-# run, which judge the markers left. Empty runs the router's 64 rounds.
+# 45 minutes more (13,936 left, commit 41c76eb); at density 0.55 the first pass took 32 minutes and
+# left 32,763, and the first round 36 minutes more (8,151 left, commit d7f332e). The router stops after
+# that round (an end iteration of 1 runs the first pass and one round), so that the top reaches its
+# final stage, GDS and sign-off run, which judge the markers left. Empty runs the router's 64 rounds.
 TOP_DROUTE_END_ITER := 1
 
 # Global placement targets
@@ -328,10 +333,15 @@ $(TOP)/4_scan.odb: $(TOP)/stamps/stitch.md5
 	$(call openroad_stage,$(TOP_ENV),flow/scan_stitch.tcl,4_scan)
 $(TOP)/4_scan.v: $(TOP)/4_scan.odb
 
-$(TOP)/stamps/repair.md5: $(TOP)/4_scan.odb $(PLAN_VIEW_FILES) flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
-	$(call record_inputs,$(TOP_SKIP_SETUP_REPAIR))
+$(TOP)/stamps/setup.md5: $(TOP)/4_scan.odb $(PLAN_VIEW_FILES) flow/saar_pbm/repair_setup.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,$(TOP_SETUP_MARGIN))
+$(TOP)/4_setup.odb: $(TOP)/stamps/setup.md5
+	$(call openroad_stage,$(TOP_ENV) SETUP_SDC_FILE=$(CONSTRAINTS)/saar_pbm.func.sdc SETUP_MARGIN=$(TOP_SETUP_MARGIN),flow/saar_pbm/repair_setup.tcl,4_setup)
+
+$(TOP)/stamps/repair.md5: $(TOP)/4_setup.odb $(PLAN_VIEW_FILES) flow/repair_cts.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,$(TOP_SKIP_SETUP_REPAIR) $(TOP_HOLD_MARGIN))
 $(TOP)/4_repair.odb: $(TOP)/stamps/repair.md5
-	$(call openroad_stage,$(TOP_ENV),flow/repair_cts.tcl,4_repair)
+	$(call openroad_stage,$(TOP_ENV) REPAIR_SOURCE=4_setup HOLD_MARGIN=$(TOP_HOLD_MARGIN),flow/repair_cts.tcl,4_repair)
 
 $(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PLAN_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)

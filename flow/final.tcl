@@ -69,7 +69,15 @@ write_verilog $build/6_final.v
 # Report timing with extracted wires
 # The fill is taken out again first, since the area figures count cells only.
 remove_fillers
+# Extraction fills the extractor's own store; the timer reads the wires only from a SPEF. Without
+# read_spef every routed net was timed as pin loads alone (33,612 drivers of the partition unannotated),
+# and this stage's reports were that optimistic (top setup -40.3 ps against sign-off's -218.4 ps at SS,
+# commit d7f332e).
 extract_routed_parasitics
+write_spef $build/6_final.spef
+read_spef -corner SS $build/6_final.spef
+read_spef -corner FF $build/6_final.spef
+report_parasitic_annotation
 # The budgets that count from the mean clock arrival take it over the routed wires
 propagate_clocks
 set_disable_timing -from D -to Q [get_cells scan_lockup_*]

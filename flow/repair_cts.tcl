@@ -3,7 +3,9 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_balance.tcl
-load_stage_corners $build/4_scan.odb
+# The top repairs setup in a stage of its own first (flow/saar_pbm/repair_setup.tcl) and starts from it.
+set source_stage [expr {[info exists ::env(REPAIR_SOURCE)] ? $::env(REPAIR_SOURCE) : "4_scan"}]
+load_stage_corners $build/$source_stage.odb
 propagate_clocks
 set block [ord::get_db_block]
 
@@ -18,14 +20,17 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup at the slow corner, then hold at both
-# A level may leave setup to a later stage: at the top, setup repair on 1,154 endpoints had not finished
-# its first 49 moves in half an hour, with or without buffering moves.
+# A level may repair setup in a stage of its own: at the top, setup repair with both corners and both
+# modes loaded had not finished its first 49 moves on 1,154 endpoints in half an hour.
+# The hold margin is the level's own: the top's was 5 ps, and its routed layout missed hold by 23.2 ps at
+# FF into the partitions' egress inputs in sign-off (commit d7f332e).
 estimate_parasitics -placement
 if {![info exists ::env(SKIP_SETUP_REPAIR)] || !$::env(SKIP_SETUP_REPAIR)} {
   repair_timing -setup -skip_pin_swap
 }
 allow_hold_delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -51,8 +51,16 @@ read_corner_libraries $corner
 set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
+# Extraction fills the extractor's own store, and the timer reads the wires only from a SPEF: without
+# read_spef the views of the routed partition were written with pin loads alone (33,612 drivers
+# unannotated), an mclk insertion of 160.3 ps against the 227.7 ps that sign-off measured, and
+# clock-to-output arcs that far short, so the top balanced the partitions' registers 70 to 90 ps late
+# (commit d7f332e, checks/clock_tree.tcl).
 if {$stage in {5_route 5_eco 6_final}} {
   extract_routed_parasitics
+  write_spef $views/pbm_port_$corner.spef
+  read_spef $views/pbm_port_$corner.spef
+  report_parasitic_annotation
 } else {
   estimate_clock_wires
   estimate_parasitics -placement

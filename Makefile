@@ -38,10 +38,12 @@ TOP_FINAL_SOURCE ?= 5_route
 
 # The top repairs setup after the tree in a stage of its own (flow/saar_pbm/repair_setup.tcl), at the
 # slow corner and in the functional mode, with this margin in ps for what global routing adds; the
-# repair stage that follows repairs hold only, with the top's own hold margin in ps.
+# repair stage that follows repairs hold only, with the top's own hold margin in ps. A margin of 20 ps
+# found 15,093 endpoints to buffer, against about 1,800 at 5 ps; the 23.2 ps miss at FF that it was
+# meant for came from views without wires (runs/2026-12-26-extraction-and-setup.rst).
 TOP_SKIP_SETUP_REPAIR := 1
 TOP_SETUP_MARGIN := 25
-TOP_HOLD_MARGIN := 20
+TOP_HOLD_MARGIN := 5
 
 # Detailed-routing rounds at the top
 # The top's first routing pass took 28 minutes and left 60,038 markers, and its first round of repair

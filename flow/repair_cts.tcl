@@ -22,8 +22,7 @@ repair_design
 # Repair setup at the slow corner, then hold at both
 # A level may repair setup in a stage of its own: at the top, setup repair with both corners and both
 # modes loaded had not finished its first 49 moves on 1,154 endpoints in half an hour.
-# The hold margin is the level's own: the top's was 5 ps, and its routed layout missed hold by 23.2 ps at
-# FF into the partitions' egress inputs in sign-off (commit d7f332e).
+# The hold margin is the level's own (5 ps unless the level names one).
 estimate_parasitics -placement
 if {![info exists ::env(SKIP_SETUP_REPAIR)] || !$::env(SKIP_SETUP_REPAIR)} {
   repair_timing -setup -skip_pin_swap

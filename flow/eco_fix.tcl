@@ -79,47 +79,34 @@ global_route -verbose -allow_congestion -congestion_iterations 50 -congestion_re
 # the rows by the input pins are full, and the routed chains then read up to 424 ps of slew in the
 # sign-off run of commit 7870def (limit 320 ps), after this stage's repairs had met it on the old wires.
 # Slew is read again on the new global route; cells that this changes are legalized and the block is
-# routed globally again.
-# This repair holds slew to a tighter limit: in a first run of this step, two delay-cell chain hops of
-# 13.6 um met the 240 ps that the margin leaves on the global route and read 352 ps once routed and
-# extracted with coupling, where the rows by the input pins are full. Their routed slew ran to at least
-# 1.47 times the global route's estimate, so the estimate is held to 200 ps here (266 ps less the 25%
-# margin). The timer takes a limit on the design, not on pins, so every net gets it; the library's
-# 320 ps stands again for the reports after routing.
-# Legalizing the repair's new cells moves other cells of those full rows in turn (236, then 182 cells
-# in the first runs of this step, with new long hops each time), so the repair, legalization and global
-# route repeat until a round changes no cell, four rounds at most.
+# routed globally again. This left two hops of 13.6 um at 352 and 348 ps once routed (commit 3eb3a46):
+# their routed slew was 1.47 times or more the global route's estimate. A version that held the estimate
+# to 200 ps and repeated the repair, legalization and global route up to four rounds (182, 19, 19 and 8
+# cells) left one router marker that the router had not cleared after 49 rounds, and was stopped.
+estimate_parasitics -global_routing
+report_check_types -max_slew -violators
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -global_routing
-  set_max_transition 266 [current_design]
-  report_check_types -max_slew -violators
-  set masters_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+repair_design -slew_margin 25 -cap_margin 5
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  repair_design -slew_margin 25 -cap_margin 5
-  set_max_transition 320 [current_design]
-  set changed {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  puts "slew round $round: [llength $changed] cells are new or resized after the global route"
-  if {[llength $changed] > 0} {
-    detailed_placement
-  }
+}
+puts "[llength $changed] cells are new or resized after the global route"
+if {[llength $changed] > 0} {
+  detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
-  }
-  if {[llength $changed] == 0} {
-    break
   }
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -127,9 +114,13 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   global_route -verbose -allow_congestion -congestion_iterations 50 -congestion_report_file $build/reports/5_fix_congestion.rpt
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -violators
+} else {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
-estimate_parasitics -global_routing
-report_check_types -max_slew -violators
 detailed_route -output_drc $build/reports/5_fix_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 puts "router markers $markers"

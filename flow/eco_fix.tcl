@@ -124,6 +124,10 @@ if {[llength $changed] > 0} {
 detailed_route -output_drc $build/reports/5_fix_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 puts "router markers $markers"
+# Extraction drops the router's patches, so the database is written first: a run that saved it after
+# the extraction below lost every patch, and sign-off's routing check found 12,555 spacing and minimum-
+# area misses (commit a9e3ea9).
+save_stage 5_fix
 
 # Report slew and slack on the routed wires
 extract_routed_parasitics
@@ -133,7 +137,6 @@ read_spef -corner FF $build/eco_fix_routed.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
-save_stage 5_fix
 if {$markers > 0} {
   error "$markers routing markers are left"
 }

@@ -344,7 +344,30 @@ module pbm_gather (
   assign wr_urgent = slot_full_q == 2'b11;
   assign wr_addr  = slot_addr_q[read_slot_q];
   assign wr_bank  = slot_bank_q[read_slot_q];
-  assign wr_data  = {slot_high_q[read_slot_q], slot_low_q[read_slot_q]};
+
+  // Copies of the read slot for the data select, each for 32 bits
+  // One register selected all 512 bits of the write data, and its buffer chain took 750 ps of the cycle
+  // into the scheduler's mc_cmd_wdata in the top's sign-off run (worst setup path, -218.4 ps at SS); with
+  // setup repair after the tree the path was still the worst in the next run (-161.5 ps).
+  // Each copy is loaded as read_slot_q is; the attribute keeps synthesis from merging them.
+  logic [15:0] data_slot_q;
+
+  for (genvar k = 0; k < 16; k++) begin : g_data_slot
+    (* keep *) always_ff @(posedge mclk) begin
+      if (!mrst_unit_n) begin
+        data_slot_q[k] <= 1'b0;
+      end else if (wr_take) begin
+        data_slot_q[k] <= ~data_slot_q[k];
+      end
+    end
+
+    if (k < 8) begin : g_low
+      assign wr_data[32 * k +: 32] = data_slot_q[k] ? slot_low_q[1][32 * k +: 32] : slot_low_q[0][32 * k +: 32];
+    end else begin : g_high
+      assign wr_data[32 * k +: 32] = data_slot_q[k] ? slot_high_q[1][32 * (k - 8) +: 32]
+                                                    : slot_high_q[0][32 * (k - 8) +: 32];
+    end
+  end
 
   // Register the last beat
   always_ff @(posedge mclk) begin

@@ -520,7 +520,8 @@ top utilization               own cells, taps and SRAMs over the core less the
 Die outline at the RTL freeze
 -----------------------------
 
-The outline follows from the utilization targets applied to the frozen RTL's
+The RTL is frozen as it stands at commit 58ded00. The
+outline follows from the utilization targets applied to the frozen RTL's
 synthesis: 58% in the partition, 52% at the top, an aspect of about 1.6 and
 channels of at most 12 um between the partitions.
 

@@ -35,6 +35,11 @@ error. The top now plans against views written from the routed partition
 hold buffers, and its final stage and sign-off read the final views. A build
 for the landing checks still writes them from the repair stage.
 
+Correction, from ``2026-12-26-extraction-and-setup.rst``: the routed columns
+above were written without wires. The views extracted the routed partition but
+never read the extraction into the timer, so they timed pin loads only; read
+back as a SPEF, the routed partition's mclk insertion is 217.8 ps at SS.
+
 Registers that synthesis merged
 -------------------------------
 
@@ -60,7 +65,9 @@ reference count bank 3 ``ram_wdata[8]``       merged into bit 9
 ============================================= ====================================================
 
 Each is now written once in the RTL (commit 9121d34). The old and new RTL were
-proved equal unit by unit with Yosys ``equiv_induct``, and the top's bench,
+proved equal unit by unit with Yosys ``equiv_induct`` (see the later record
+``2026-12-26-extraction-and-setup.rst`` on what such a proof shows for the
+gather), and the top's bench,
 coverage and mutants pass. The partitions' ``scan_in`` pins, which the stitched
 chains drive from the top's lockup latches, are now ANDed with ``scan_en`` in the
 RTL and in the stitched netlist, so both hold them at 0 in ``func``.

@@ -5,7 +5,9 @@ Timing is the flow's own stage report with the constraints' 5% OCV and
 uncertainty: setup at SS, hold at the worse of SS and FF. Up to placement the
 clocks are ideal and hold says little; from the tree on they are propagated.
 Parasitics are the placement estimate, then the global route's, then RC
-extraction of the routed wires. The flow's constraints load both modes on the
+extraction of the routed wires; the final rows before commit 46f779e extracted
+the wires but never read them into the timer, so they timed pin loads only
+(``2026-12-26-extraction-and-setup.rst``). The flow's constraints load both modes on the
 same roots. Area is the standard-cell area of the level's own cells, without
 macros, partitions and fill. The records beside this table give the paths,
 causes and fixes. ``signoff.csv`` holds sign-off's main figures of the
@@ -275,6 +277,56 @@ compared by its check ``record``; the README names their commits.
      - 8,151 markers
      - 16,981
      - routed views (sign-off -218.4)
+   * - 3eb3a46
+     - saar_pbm
+     - setup stage (SS, func)
+     - -64.0
+     - -0.36
+     - n/a
+     - not run
+     - not run
+     - n/a
+     - extraction and setup
+   * - 3eb3a46
+     - saar_pbm
+     - repair
+     - -65.3
+     - -0.17
+     - +2.4
+     - not run
+     - not run
+     - 16,911
+     - extraction and setup
+   * - 3eb3a46
+     - saar_pbm
+     - global route
+     - -110.6
+     - -7.2
+     - -27.6
+     - 443
+     - not run
+     - 17,003
+     - extraction and setup
+   * - 3eb3a46
+     - saar_pbm
+     - final (routed, markers left, wires read)
+     - -161.5
+     - -15.1
+     - -33.7
+     - 443
+     - 8,385 markers
+     - 17,003
+     - extraction and setup (sign-off -161.5)
+   * - f7386c5
+     - pbm_port
+     - final (fix stage, wires read)
+     - +17.4
+     - 0
+     - +6.2
+     - 0
+     - 0 markers
+     - 5,489
+     - extraction and setup (sign-off +17.3 and +6.2)
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
@@ -307,16 +359,19 @@ Records
   against, the registers that synthesis merged, the MAC port-buffer strip and
   the top's density and layer settings, the partition's fix stage, and both
   levels' sign-off runs on commits d7f332e and 7870def.
+* ``2026-12-26-extraction-and-setup.rst``: the routed extraction that the timer
+  never read, the top's setup stage, the partition's slew after its fix stage,
+  and an equivalence probe that proved a mutant.
 
 Layout pictures
 ---------------
 
-``saar_pbm_final.png`` is the top's final database of commit d7f332e (routed
+``saar_pbm_final.png`` is the top's final database of commit 3eb3a46 (routed
 with markers left, and filled; the strip of MAC port-buffer rows shows west of
 the partitions), drawn by ``flow/layout_image.py`` from
 ``build/saar_pbm/6_final.def`` and reduced with ``convert -resize 700x700
 -colors 64``. ``pbm_port_final.png`` is the partition's final database (routed, ECO, fix
-stage and fill) of commit 7870def, drawn by ``flow/layout_image.py`` from
+stage and fill) of commit f7386c5, drawn by ``flow/layout_image.py`` from
 ``build/pbm_port/6_final.def`` and reduced to 700 pixels and 64 colours with
 ImageMagick's ``convert``. ``saar_pbm_place.png`` and
 ``saar_pbm_place_small.png`` are the top's placed database of commit cf93fa1
@@ -353,3 +408,15 @@ Known weaknesses
   bundles and measures 1000. This case is open.
 * The stall run offers 60% of line rate on the three other ports, because three
   ports at line rate need 1.2 commands per cycle.
+* ``mrst_n`` to ``mc_cmd_valid`` passes one gate, which the interface's reset
+  rule requires (no command offered in the first cycle of ``mrst_n``), and the
+  memory controller's budgets of 450 ps in and 500 ps out leave it 20 ps of a
+  1,000 ps cycle with 30 ps of uncertainty: no layout meets both.
+* In shift, the MAC outputs' hold budgets count from test_clk's mean arrival,
+  which mclk's tree sets, while the partitions' pclk registers that drive them
+  are clocked about 370 ps earlier (-190.2 ps in sign-off). The MAC's own scan
+  flops capture no D input in shift, which would justify relaxing those budgets;
+  no such exception is written yet.
+* The partition's hold chains at the MAC inputs fill the rows by the west edge,
+  so legalization stretches some hops, and the routed slew of such a hop reads
+  1.47 times or more its global-route estimate.

@@ -42,8 +42,8 @@ Figures come from the runs named in the last column, on the commit given there. 
 | channels between partitions | at most 12 um | 10.8 um | 3eb3a46, `checks/floorplan_use.tcl` |
 | outline | about 1.6 tall to 1 wide | core 244.08 x 386.64 um (1.58 to 1); partition core 93.744 x 87.48 um | 26defcd, `make place-top` |
 | signal layers, partition / top | M1-M5 / M1-M7 | M2-M5 routed / M2-M7 routed with markers left | d7f332e, `make final-port final-top` |
-| scan chains shift intact with lockups | every chain | 10 of 10 chains, lockups at 64 of 64 domain boundaries | d7f332e final netlists, `checks/scan_shift.py` |
-| unknown control outputs after reset | none | 0 of 25 | d7f332e final netlists, `checks/x_after_reset.sh` |
+| scan chains shift intact with lockups | every chain | 10 of 10 chains, lockups at 64 of 64 domain boundaries | f7386c5 and 3eb3a46 final netlists, `checks/scan_shift.py` |
+| unknown control outputs after reset | none | 0 of 25 | f7386c5 and 3eb3a46 final netlists, `checks/x_after_reset.sh` |
 | top setup, flow | met | -64.0 ps, -0.36 ns after the setup stage (from -136.7 ps, -32.9 ns); -65.3 ps, -0.17 ns after hold repair; -110.6 ps, -7.2 ns at global route; -161.5 ps, -15.1 ns in the final stage with the extracted wires read: open | 3eb3a46, `make route-top` and the final stage's reports |
 | top global route | no overflow | 443 overflows left to the detailed router, most at the queue-entry SRAM column: open | 3eb3a46, `make route-top` |
 | top detailed routing | no markers | 8,385 markers after the first pass and one round (`TOP_DROUTE_END_ITER`): open | 3eb3a46, `make route-top` |
@@ -53,9 +53,12 @@ Figures come from the runs named in the last column, on the commit given there. 
 | RTL freeze | declared | frozen at commit 58ded00 (the gather's read-slot copies, after the layout runs of this table); the specification states the die outline | 58ded00 |
 | flat timing across both levels | met | setup -161.5 ps (func, SS, 547 endpoints), hold -33.7 ps (func, FF), -186.3 ps (shift, SS, MAC outputs): open; on d7f332e -394.3 ps and -220.7 ps | 3eb3a46 top and f7386c5 partition sign-off runs' netlists and parasitics, `checks/flat_timing.tcl` |
 
-The top's figures come from commit d7f332e. The partition's last fix stage (commit 7870def) ran after the top's
-final stage, so the top's sign-off run, the own checks and the flat figures read the partition of commit d7f332e; a
-`make` from the committed files redoes the top's final stage and GDS with the later partition.
+The top's layout of commit 3eb3a46 was built against the partition's views of a first run of its fix stage that
+lost its router patches; the rerun (commit f7386c5) has the same netlist, placement and figures, and a `make` from the
+committed files redoes the top's final stage with its views. Neither the top's layout nor its sign-off run has the
+RTL of commit 58ded00 yet. The top's last whole sign-off run is that of commit d7f332e; the partial run of commit
+3eb3a46 left out routing, DRC, clocks, the constraint audits and the RTL-only checks (bench, coverage, mutants,
+gate-level simulation and the RTL comparison), for time.
 
 The planned size was an estimate: the block has about 218,000 cells in all against the 118,000 planned. The
 top's own logic exceeds the sign-off size bar (1.5 times the locked 36,000), which stands in `signoff/pending`.

@@ -35,7 +35,7 @@ Figures come from the runs named in the last column, on the commit given there. 
 | pclk insertion, partition | at most 350 ps | 217.5 ps (sign-off, SS) | f7386c5, partition sign-off run |
 | mclk mean insertion, both levels | 590 +/- 25 ps | 590.4 ps at SS over 38,104 registers of both levels, flat (top registers 581.1 ps, partitions' 588.9 to 606.7 ps); SRAMs 38.3 ps early; on d7f332e 632.8 ps, the partitions' 660 to 682 ps | 3eb3a46 top and f7386c5 partition sign-off runs' netlists and parasitics, `checks/clock_tree.tcl` |
 | mclk window, all sinks of both levels | 100 ps | 138.1 ps at SS, 119.4 ps at FF (the top's registers 535.3 to 652.1 ps, SRAMs from 514.0 ps): open | 3eb3a46 and f7386c5, `checks/clock_tree.tcl` |
-| Gray-pointer skew and delay | 150 ps, 800 ps | 25.7 ps, 124.4 ps (SS); 14.0 ps, 62.4 ps (FF) | d7f332e, `checks/gray_skew.tcl` |
+| Gray-pointer skew and delay | 150 ps, 800 ps | 28.0 ps, 124.1 ps (SS); 15.2 ps, 63.2 ps (FF) | f7386c5 partition sign-off run, `checks/gray_skew.tcl` |
 | hold-buffer area, partition / top | 8% / 10% | 4.29% / 1.17% | f7386c5 and 3eb3a46 final databases, `checks/hold_buffers.tcl` |
 | SLVT share, partition / top | at most 32% of cells | 2.87% / 6.84% | f7386c5 and 3eb3a46 final databases, `checks/slvt_share.tcl` |
 | utilization, partition / top | 58% / 52% | 67.3% (open) / 53.9% routed; 61.4% / 52.3% placed | f7386c5 and 3eb3a46 final databases, `checks/floorplan_use.tcl`; 26defcd, `make check-floorplan` |

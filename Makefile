@@ -31,9 +31,9 @@ SDC_FILES = $(sort $(foreach f,flow $(FLOW_SDC_PARTS) memories,$(CONSTRAINTS)/sa
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL
 
-# Database that the final stage fills: the routed one, or the timing ECO on it (the partition: the last
-# slew and hold fixes after its ECO)
-PORT_FINAL_SOURCE ?= 5_fix
+# Database that the final stage fills: the routed one, or the timing ECO on it (the partition: the slew
+# repair on the routed wires, after the last slew and hold fixes that follow its ECO)
+PORT_FINAL_SOURCE ?= 5_slew
 TOP_FINAL_SOURCE ?= 5_route
 
 # The top repairs setup after the tree in a stage of its own (flow/saar_pbm/repair_setup.tcl), at the
@@ -44,6 +44,9 @@ TOP_FINAL_SOURCE ?= 5_route
 TOP_SKIP_SETUP_REPAIR := 1
 TOP_SETUP_MARGIN := 25
 TOP_HOLD_MARGIN := 5
+# The top repairs hold once more on its global route's wires (flow/saar_pbm/route_global.tcl), with this
+# margin in ps for what detailed routing takes off (6 ps from global route to sign-off on commit 3eb3a46).
+TOP_GRT_HOLD_MARGIN := 8
 
 # Detailed-routing rounds at the top
 # The top's first routing pass took 28 minutes and left 60,038 markers, and its first round of repair
@@ -51,7 +54,11 @@ TOP_HOLD_MARGIN := 5
 # left 32,763, and the first round 36 minutes more (8,151 left, commit d7f332e). The router stops after
 # that round (an end iteration of 1 runs the first pass and one round), so that the top reaches its
 # final stage, GDS and sign-off run, which judge the markers left. Empty runs the router's 64 rounds.
-TOP_DROUTE_END_ITER := 1
+# With its own thread count (below) the router has time for three rounds after its first pass.
+TOP_DROUTE_END_ITER := 3
+# The top's detailed routing runs alone and takes most of its flow's time, so it has its own thread count,
+# pinned, since the router's result depends on it: the first pass took 34 minutes at 8 threads.
+TOP_ROUTE_CORES := 14
 
 # Global placement targets
 # The partition spreads its cells near evenly (59% of the rows are used), leaving room along the west
@@ -111,9 +118,10 @@ define record_inputs
 endef
 
 # Run one OpenROAD stage with its log
+# An optional fourth argument sets the stage's own thread count.
 define openroad_stage
 	@mkdir -p $(dir $@)logs
-	$(1) openroad -threads $(NUM_CORES) -no_init -exit $(2) 2>&1 | tee $(dir $@)logs/$(3).log
+	$(1) openroad -threads $(or $(4),$(NUM_CORES)) -no_init -exit $(2) 2>&1 | tee $(dir $@)logs/$(3).log
 endef
 
 # Place globally, and again without timing weights when the timed placement diverged (status 3)
@@ -231,6 +239,13 @@ $(PORT)/stamps/fix.md5: $(PORT)/5_eco.odb flow/eco_fix.tcl flow/clock_balance.tc
 	$(call record_inputs,)
 $(PORT)/5_fix.odb: $(PORT)/stamps/fix.md5
 	$(call openroad_stage,$(PORT_ENV),flow/eco_fix.tcl,5_fix)
+$(PORT)/eco_fix_routed.spef: $(PORT)/5_fix.odb
+
+# Repair slew on the routed wires, and route only the nets that this changes (flow/eco_slew.tcl)
+$(PORT)/stamps/slew.md5: $(PORT)/5_fix.odb $(PORT)/eco_fix_routed.spef flow/eco_slew.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
+	$(call record_inputs,)
+$(PORT)/5_slew.odb: $(PORT)/stamps/slew.md5
+	$(call openroad_stage,$(PORT_ENV) SLEW_SOURCE=5_fix SLEW_SPEF=$(PORT)/eco_fix_routed.spef,flow/eco_slew.tcl,5_slew)
 
 $(PORT)/stamps/final.md5: $(PORT)/$(PORT_FINAL_SOURCE).odb flow/final.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
 	$(call record_inputs,)
@@ -345,15 +360,15 @@ $(TOP)/stamps/repair.md5: $(TOP)/4_setup.odb $(PLAN_VIEW_FILES) flow/repair_cts.
 $(TOP)/4_repair.odb: $(TOP)/stamps/repair.md5
 	$(call openroad_stage,$(TOP_ENV) REPAIR_SOURCE=4_setup HOLD_MARGIN=$(TOP_HOLD_MARGIN),flow/repair_cts.tcl,4_repair)
 
-$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PLAN_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
-	$(call record_inputs,)
+$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PLAN_VIEW_FILES) flow/saar_pbm/route_global.tcl flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,$(TOP_GRT_HOLD_MARGIN))
 $(TOP)/5_grt.odb: $(TOP)/stamps/grt.md5
-	$(call openroad_stage,$(TOP_ENV) GRT_ALLOW_CONGESTION=1,flow/route_global.tcl,5_grt)
+	$(call openroad_stage,$(TOP_ENV) GRT_ALLOW_CONGESTION=1 GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN),flow/saar_pbm/route_global.tcl,5_grt)
 
 $(TOP)/stamps/route.md5: $(TOP)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) FORCE
-	$(call record_inputs,$(TOP_DROUTE_END_ITER))
+	$(call record_inputs,$(TOP_DROUTE_END_ITER) $(TOP_ROUTE_CORES))
 $(TOP)/5_route.odb: $(TOP)/stamps/route.md5
-	$(call openroad_stage,$(TOP_ENV) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),flow/route_detail.tcl,5_route)
+	$(call openroad_stage,$(TOP_ENV) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),flow/route_detail.tcl,5_route,$(TOP_ROUTE_CORES))
 
 $(TOP)/stamps/eco.md5: $(TOP)/5_route.odb $(PORT_VIEW_FILES) flow/eco.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)

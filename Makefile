@@ -44,9 +44,6 @@ TOP_FINAL_SOURCE ?= 5_route
 TOP_SKIP_SETUP_REPAIR := 1
 TOP_SETUP_MARGIN := 25
 TOP_HOLD_MARGIN := 5
-# The top repairs hold once more on its global route's wires (flow/saar_pbm/route_global.tcl), with this
-# margin in ps for what detailed routing takes off (6 ps from global route to sign-off on commit 3eb3a46).
-TOP_GRT_HOLD_MARGIN := 8
 
 # Detailed-routing rounds at the top
 # The top's first routing pass took 28 minutes and left 60,038 markers, and its first round of repair
@@ -360,10 +357,10 @@ $(TOP)/stamps/repair.md5: $(TOP)/4_setup.odb $(PLAN_VIEW_FILES) flow/repair_cts.
 $(TOP)/4_repair.odb: $(TOP)/stamps/repair.md5
 	$(call openroad_stage,$(TOP_ENV) REPAIR_SOURCE=4_setup HOLD_MARGIN=$(TOP_HOLD_MARGIN),flow/repair_cts.tcl,4_repair)
 
-$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PLAN_VIEW_FILES) flow/saar_pbm/route_global.tcl flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
-	$(call record_inputs,$(TOP_GRT_HOLD_MARGIN))
+$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PLAN_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(call record_inputs,)
 $(TOP)/5_grt.odb: $(TOP)/stamps/grt.md5
-	$(call openroad_stage,$(TOP_ENV) GRT_ALLOW_CONGESTION=1 GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN),flow/saar_pbm/route_global.tcl,5_grt)
+	$(call openroad_stage,$(TOP_ENV) GRT_ALLOW_CONGESTION=1,flow/route_global.tcl,5_grt)
 
 $(TOP)/stamps/route.md5: $(TOP)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) FORCE
 	$(call record_inputs,$(TOP_DROUTE_END_ITER) $(TOP_ROUTE_CORES))

@@ -24,13 +24,10 @@ set_global_routing_layer_adjustment M2-$top_layer 0.15
 # Time the routed wires at both corners
 # The source stage's own extraction is read, since an extraction in this session would drop the router's
 # patches from the database that this stage writes (see the fix stage).
-proc read_wires {spef} {
-  read_spef -corner SS $spef
-  read_spef -corner FF $spef
-  propagate_clocks
-  set_disable_timing -from D -to Q [get_cells scan_lockup_*]
-}
-read_wires $::env(SLEW_SPEF)
+read_spef -corner SS $::env(SLEW_SPEF)
+read_spef -corner FF $::env(SLEW_SPEF)
+propagate_clocks
+set_disable_timing -from D -to Q [get_cells scan_lockup_*]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
@@ -109,9 +106,12 @@ puts "router markers $markers"
 save_stage 5_slew
 
 # Report slew and slack on the routed wires
+# The constraints stay as read: reading them a second time in this session crashed the timer on a
+# reference pin of the port budgets (ORD-2018) once the block had been edited.
 extract_routed_parasitics
 write_spef $build/eco_slew_routed.spef
-read_wires $build/eco_slew_routed.spef
+read_spef -corner SS $build/eco_slew_routed.spef
+read_spef -corner FF $build/eco_slew_routed.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators

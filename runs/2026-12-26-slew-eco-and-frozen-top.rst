@@ -1,0 +1,63 @@
+Partition slew ECO on the routed wires, and the top rebuilt on the frozen RTL
+============================================================================
+
+This pass took the partition's last two slew misses out on its routed
+database, and rebuilt the top from synthesis with the RTL of the freeze
+(commit 58ded00). Stage figures come from the flow's logs under
+``build/LEVEL/logs``; sign-off figures name their run in the run table.
+
+Partition: slew on the routed wires
+-----------------------------------
+
+The partition's sign-off run on the layout of commit f7386c5 met every check
+but slew: ``hold8702/A`` at 351.8 ps and ``hold8411/Y`` at 347.5 ps (limit
+320 ps), one 13.6 um hop of a MAC input's hold chain (``mac_rx_tdata[43]``)
+between two HB4xp67 cells. The fix stage's extraction reads the same two pins.
+A probe on that database with its SPEF found 218.4 ps of hold slack at FF on
+the path through them (and 246.2 ps through ``hold8639``), so the chain's
+delay there is not needed for hold.
+
+A new stage, ``flow/eco_slew.tcl`` (``5_slew``, after ``5_fix``), reads the
+fix stage's SPEF, repairs slew with the hold delay cells kept out and a 10%
+margin, legalizes only the changed cells, and routes again. Its repair
+resized ``hold8411`` and ``hold8639`` to BUFx2 and added one buffer
+(``load_slew9508``); legalization moved one cell 1.6 um.
+
+* A first version routed only the six nets on the changed cells on the routed
+  block. The detailed router's first pass then found 395 markers around
+  untouched pins (M1 and M2 spacing 137 and 105, the rest spread over M2 to
+  M5), held 253 after its second round, and stopped on DRT-1231 (a pin of an
+  untouched net, ``u_egr_fifo.g_entry[6].value[55]`` SE, without an access
+  point). The stage now destroys every signal wire once the changed nets have
+  their new guides, and the router routes the whole block from its guides:
+  15,390 markers after the first pass, 0 after its stubborn-tile rounds
+  (about 25 minutes at 8 threads).
+* A second run wrote the database with no marker and then crashed the timer
+  (ORD-2018, a reference pin of the port budgets) on reading the constraints a
+  second time after the edits; the make deleted the database. The stage now
+  reads only the new wires for its last report.
+
+The stage's report on its own extraction: setup +16.5 ps, hold +5.1 ps, no
+pin over the slew limit.
+
+Top: rebuilt from synthesis
+---------------------------
+
+The top was built again from synthesis with the frozen RTL (sixteen kept
+copies of each gather buffer's read slot). Flow reports, slow corner:
+
+======================== ============ ============ =========================
+stage                     setup (ps)   TNS (ns)     notes
+======================== ============ ============ =========================
+tree (``4_cts``)          n/a          n/a          top registers skew 70.4 ps at SS (105.2 on commit 3eb3a46)
+setup (``4_setup``)       -65.0        -0.27        from -141.0 ps, -43.7 ns (1,714 endpoints); worst ``mc_cmd_valid``
+repair (``4_repair``)     -64.2        -0.27        970 hold buffers, hold -8.5 ps
+global route (``5_grt``)  see below
+======================== ============ ============ =========================
+
+Hold repair on the global route's wires was tried as a top-only stage: on
+the global route the top's hold read -29.8 ps at FF (738 endpoints, worst the
+output ``rring_out_data[17]``); ``repair_timing -hold`` added 3 cells and
+stopped after its first iteration, and the incremental global route that
+followed stopped with GRT-0232. The stage was taken out, and the global route
+ran again with the shared stage.

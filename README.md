@@ -23,15 +23,15 @@ Figures come from the runs named in the last column, on the commit given there. 
 | throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000 | d7f332e, partition and top sign-off runs (bench `workload`) |
 | reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | d7f332e, partition and top sign-off runs (bench `multicast`) |
 | testbench, twelve runs | all pass | all pass, and 24 of 24 on the final netlist | d7f332e, top sign-off run (bench, gatesim) |
-| line and branch coverage | 90% | 99.3% of lines, 97.7% of branches | f7386c5, partition sign-off run |
-| mutants caught, partition draw | 85% of 30, 70% of 20 in control | 90% and 100% | f7386c5, partition sign-off run |
+| line and branch coverage | 90% | 99.3% of lines, 97.7% of branches | da0ccda, partition sign-off run |
+| mutants caught, partition draw | 85% of 30, 70% of 20 in control | 90% and 100% | da0ccda, partition sign-off run |
 | top-level size bar | at most 54,000 logic cells | 88,569: open, see `signoff/pending` | 3eb3a46, partial top sign-off run |
-| partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; electrical (slew) open in `signoff/pending` | f7386c5, `signoff run signoff/pbm_port.toml --record` |
-| partition setup and hold, worst corner | met | setup +17.3 ps (func, SS), hold +6.2 ps (func, FF) | f7386c5, partition sign-off run |
-| partition slew | 320 ps | 351.8 ps worst, 2 pins over (two hold-chain hops of 13.6 um): open | f7386c5, partition sign-off run |
-| partition DRC, routing, LVS trace, antenna | clean | 0 violations, 0 markers, pass, no rules in the kit | f7386c5, partition sign-off run |
-| partition static IR drop | 0.5% | 0.19% | f7386c5, partition sign-off run |
-| partition power | reported | 8.54 mW (TT, workload activity) | f7386c5, partition sign-off run |
+| partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass (frozen, macros, antenna, rebuilt, levels, goals, faults and record not applicable) | da0ccda, `signoff run signoff/pbm_port.toml --record` (layout of the flow at commit da0ccda) |
+| partition setup and hold, worst corner | met | setup +16.5 ps, hold +6.2 ps (recorded figures, `runs/signoff.csv`) | da0ccda, partition sign-off run |
+| partition slew | 320 ps | 280.8 ps worst (func, SS); on f7386c5 351.8 ps at 2 pins, repaired by the slew ECO on the routed wires (`flow/eco_slew.tcl`) | da0ccda, partition sign-off run |
+| partition DRC, routing, LVS trace, antenna | clean | 0 violations, 0 markers, pass, no rules in the kit | da0ccda, partition sign-off run |
+| partition static IR drop | 0.5% | 0.19% | da0ccda, partition sign-off run |
+| partition power | reported | 8.54 mW (TT, workload activity) | da0ccda, partition sign-off run |
 | pclk insertion, partition | at most 350 ps | 217.5 ps (sign-off, SS) | f7386c5, partition sign-off run |
 | mclk mean insertion, both levels | 590 +/- 25 ps | 590.4 ps at SS over 38,104 registers of both levels, flat (top registers 581.1 ps, partitions' 588.9 to 606.7 ps); SRAMs 38.3 ps early; on d7f332e 632.8 ps, the partitions' 660 to 682 ps | 3eb3a46 top and f7386c5 partition sign-off runs' netlists and parasitics, `checks/clock_tree.tcl` |
 | mclk window, all sinks of both levels | 100 ps | 138.1 ps at SS, 119.4 ps at FF (the top's registers 535.3 to 652.1 ps, SRAMs from 514.0 ps): open | 3eb3a46 and f7386c5, `checks/clock_tree.tcl` |

@@ -6,8 +6,8 @@ reads it back, with reads that several ports want at about the same time coalesc
 a 1.0 GHz memory clock as two levels: the partition `pbm_port`, hardened once and placed four times, and the top
 `saar_pbm` with the shared logic and 16 SRAMs. The design is **not signed off**. Both levels are routed and streamed
 to GDS; each has had a whole sign-off run in both modes at three corners (commit d7f332e), and the top a partial one
-since. The RTL is frozen at commit 58ded00. The partition's last run meets every check but slew (2 pins over, in
-`signoff/pending`). The top meets equivalence, the constraint audits and the port buffers; its detailed routing stops
+since. The RTL is frozen at commit 58ded00. The partition is signed off: its whole run on commit da0ccda says
+SIGNOFF PASS in both modes at SS, TT and FF. The top meets equivalence, the constraint audits and the port buffers; its detailed routing stops
 with 8,385 markers, and routing, DRC, LVS, IR drop, slack, clocks, slew and levels stand in `signoff/pending`.
 
 ![saar_pbm routed and filled, with markers left](runs/saar_pbm_final.png)
@@ -117,8 +117,6 @@ Open, each with its figure in `signoff/pending` and its cause in the run records
   and shift-mode hold at the MAC outputs (-190.2 ps), whose budgets count from test_clk's mean over mclk's tree.
 * The mclk window: the mean now meets (590.4 ps), but the top's own registers spread over 117 ps and the SRAMs
   sit up to 76 ps early (window 138.1 ps against 100).
-* The partition's last slew misses: 2 pins (351.8 ps) on hold-chain hops that legalization stretched to 13.6 um
-  by the full rows at the MAC inputs.
 
 `runs/2026-12-26-extraction-and-setup.rst`, `runs/2026-12-26-routed-views.rst`, `runs/2026-12-26-top-setup.rst`,
 `runs/2026-12-25-top-routing.rst` and

@@ -52,7 +52,7 @@ stage                     setup (ps)   TNS (ns)     notes
 tree (``4_cts``)          n/a          n/a          top registers skew 70.4 ps at SS (105.2 on commit 3eb3a46)
 setup (``4_setup``)       -65.0        -0.27        from -141.0 ps, -43.7 ns (1,714 endpoints); worst ``mc_cmd_valid``
 repair (``4_repair``)     -64.2        -0.27        970 hold buffers, hold -8.5 ps
-global route (``5_grt``)  see below
+global route (``5_grt``)  -67.6        -8.59        120 overflows left; hold -30.3 ps
 ======================== ============ ============ =========================
 
 Hold repair on the global route's wires was tried as a top-only stage: on
@@ -61,3 +61,37 @@ output ``rring_out_data[17]``); ``repair_timing -hold`` added 3 cells and
 stopped after its first iteration, and the incremental global route that
 followed stopped with GRT-0232. The stage was taken out, and the global route
 ran again with the shared stage.
+
+Top: routing with three rounds
+------------------------------
+
+The machine that held the build folder was replaced before the top's
+detailed routing ended, so both levels were built again from the committed
+files (commit bcbf366, whose flow is that of commit da0ccda), with the same
+stage figures as above. The partition's stages, from synthesis to its views,
+took from 20:35 to about 00:10; the top reached its routing stage at 22:12.
+
+The global route left 120 overflows after its five rounds. Its report
+(``5_grt_congestion.rpt``) lists 78 congested gcells, 69 of them horizontal
+and 72 in a column at x = 115 to 121 um, just east of the partitions, among
+the partitions' egress and ingress data and the gather buffers' inputs; M6
+held 69 of the overflows and M4 30. Over the whole
+core the layers are used 15% (M6) to 52% (M3).
+
+With its own 14 threads and an end iteration of 3, the detailed router took
+63 minutes (peak 33.1 GB): 44,135 markers after its first pass, 7,795 after
+the first round, 5,650 after the second and 234 after the third (108
+end-of-line keep-out, 50 metal spacing, 38 shorts, 22 rechecks, 14
+end-of-line spacing, one cut spacing and one cut short), spread over the
+logic band. Commit 3eb3a46 had 8,385 markers after one round.
+
+The router was then run again on the routed database (a scratch stage that
+read ``5_route.odb`` and ran ``detailed_route`` with 64 rounds on 8 threads),
+to finish from the saved wires. Its first pass checked the routed tiles and
+had 161 markers at 40% after 8 minutes, and then stopped with DRT-1231 on a
+pin of an untouched net (``u_match.slot_count[14][1]`` SE without an access
+point), as the partition's first slew ECO had. Such a stage would have to
+destroy the wires around each marker first, or the routing stage run more
+rounds (an end iteration of 5 or more, which its third round's fall from
+5,650 to 234 suggests is enough); neither has run yet, so the top's final
+stage fills the database of three rounds.

@@ -95,3 +95,55 @@ destroy the wires around each marker first, or the routing stage run more
 rounds (an end iteration of 5 or more, which its third round's fall from
 5,650 to 234 suggests is enough); neither has run yet, so the top's final
 stage fills the database of three rounds.
+
+Sign-off runs of the rebuilt layouts
+------------------------------------
+
+The partition's whole run (``signoff run signoff/pbm_port.toml``, commit
+de59463, layout of the rebuild) says SIGNOFF PASS again with the same
+figures as its recorded run on commit da0ccda: setup +16.5 ps, hold +6.2 ps,
+8.54 mW, and its record check passes all 17 recorded figures; it is the run that the top's levels check
+reads.
+
+The top's whole run (``signoff run signoff/saar_pbm.toml --record``, commit
+de59463) is the first on the frozen RTL. Against the top's partial run on
+commit 3eb3a46 (a layout of one round, on the RTL before the freeze):
+
+=================== ======================== ================================
+check               commit 3eb3a46            commit de59463
+=================== ======================== ================================
+routing markers     8,385 (flow)              234 (flow), 203 in sign-off
+DRC                 10 of 13 rules (d7f332e)  4 M4 bends in 200 windows
+LVS shorts          477                       30
+IR drop VDD / VSS   4.46% / 10.86%            4.89% / 12.20%
+setup, func SS      -161.5 ps, 489 eps        -109.2 ps, 790 eps (-21.3 ns)
+hold, func FF       -33.7 ps, 224 eps         -21.2 ps, 78 eps
+shift output hold   -190.2 ps                 -198.9 ps
+slew over 320 ps    954 pins at SS            1,090 pins at SS
+size                88,569                    88,670
+=================== ======================== ================================
+
+The worst setup path moved from the gather's read slot (now selected from
+sixteen copies) to ``u_fanout.front_slot[0]`` into ``u_match.array_count[0]``.
+The supply drop rose while the shorts fell from 477 to 30, so it does not
+come from the shorts: its worst points are an SRAM clock-delay buffer by the
+north edge (VDD) and the SRAM ``u_retbuf.u_bank1_ram3`` by the east edge
+(VSS), which the grid and bump layout there must explain; not analysed yet.
+
+The own checks on the same layouts (``build/checks``): flat setup -209.1 ps
+(func, SS, 959 endpoints, worst the fanout's egress words into a partition's
+egress FIFO), hold -21.2 ps (func, FF) and -193.6 ps (shift, SS); mclk mean
+596.7 ps, SRAMs 37.0 ps early, window 121.2 ps at SS and 105.2 ps at FF
+(138.1 and 119.4 on commit 3eb3a46); pclk 219.4 ps, skew 49.9 ps; Gray skew
+27.4 ps and delay 123.6 ps at SS; hold buffers 4.29% and 1.14%; SLVT 2.87%
+and 7.97%; utilization 67.3% and 53.8%; 10 of 10 scan chains with lockups at
+64 of 64 boundaries; 0 of 25 control outputs unknown after reset.
+
+The top's run ends SIGNOFF FAIL with 20 checks passing. Clocks (port skew
+and clock slew, which missed on commit d7f332e) and levels (which now finds
+the partition's PASS on the same GDS and RTL) met their limits and failed only
+because their pending rows stood; the rows are removed, so 22 checks meet.
+Size, routing, DRC, LVS, IR drop, slack and electrical stay open in the
+pending list with this run's figures. The constraint audits took 72 minutes
+of the run's 75 on one thread (``-j 12``). Its figures are in
+``signoff.csv`` (``--record``).

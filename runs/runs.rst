@@ -327,6 +327,46 @@ compared by its check ``record``; the README names their commits.
      - 0 markers
      - 5,489
      - extraction and setup (sign-off +17.3 and +6.2)
+   * - de59463
+     - pbm_port
+     - final (slew ECO, wires read)
+     - +16.5
+     - 0
+     - +4.9
+     - 0
+     - 0 markers
+     - 5,489
+     - slew ECO and frozen top (sign-off +16.5 and +6.2)
+   * - de59463
+     - saar_pbm
+     - repair (frozen RTL)
+     - -64.2
+     - -0.27
+     - -8.5
+     - not run
+     - not run
+     - 16,883
+     - slew ECO and frozen top
+   * - de59463
+     - saar_pbm
+     - global route
+     - -67.6
+     - -8.6
+     - -30.3
+     - 120
+     - not run
+     - 16,959
+     - slew ECO and frozen top
+   * - de59463
+     - saar_pbm
+     - final (routed three rounds, markers left, wires read)
+     - -109.2
+     - -21.5
+     - -31.9
+     - 120
+     - 234 markers
+     - 16,959
+     - slew ECO and frozen top (sign-off -109.2)
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
@@ -362,18 +402,21 @@ Records
 * ``2026-12-26-extraction-and-setup.rst``: the routed extraction that the timer
   never read, the top's setup stage, the partition's slew after its fix stage,
   and an equivalence probe that proved a mutant.
+* ``2026-12-26-slew-eco-and-frozen-top.rst``: the partition's slew ECO on its
+  routed wires and its sign-off, both levels rebuilt from the committed files,
+  the top on the frozen RTL routed with three rounds, and its whole sign-off
+  run.
 
 Layout pictures
 ---------------
 
-``saar_pbm_final.png`` is the top's final database of commit 3eb3a46 (routed
-with markers left, and filled; the strip of MAC port-buffer rows shows west of
-the partitions), drawn by ``flow/layout_image.py`` from
-``build/saar_pbm/6_final.def`` and reduced with ``convert -resize 700x700
--colors 64``. ``pbm_port_final.png`` is the partition's final database (routed, ECO, fix
-stage and fill) of commit f7386c5, drawn by ``flow/layout_image.py`` from
-``build/pbm_port/6_final.def`` and reduced to 700 pixels and 64 colours with
-ImageMagick's ``convert``. ``saar_pbm_place.png`` and
+``saar_pbm_final.png`` is the top's final database of commit de59463 (the
+flow of commit da0ccda and the frozen RTL; routed with 234 markers left, and
+filled), drawn by ``flow/layout_image.py`` from ``build/saar_pbm/6_final.def``
+and reduced with ``convert -resize 700x700 -colors 64``.
+``pbm_port_final.png`` is the partition's final database (routed, ECO, fix
+stage, slew ECO and fill) of the same build, drawn by ``flow/layout_image.py``
+from ``build/pbm_port/6_final.def`` and reduced the same way. ``saar_pbm_place.png`` and
 ``saar_pbm_place_small.png`` are the top's placed database of commit cf93fa1
 (``make place-top``, before the MAC port buffers came off), drawn the same way
 and reduced with ``convert -resize`` to 64 colours; the partitions show as their
@@ -400,6 +443,18 @@ Known weaknesses
   while its valid is low, and an inverted clock on one FIFO entry's clock gate
   (invisible in a zero-delay simulation). The ring run now holds ``mrst_n``
   over accesses of the top node, which killed ``ring_reset_n`` stuck at 1.
+* Top mutant survivors on the frozen RTL (sign-off run on commit de59463,
+  which passes its mutants check): mutant 24 inverts bit 0 of a constant in
+  ``memwr_v2`` in the logic of ``u_sched.accepted_bank``, and mutant 98 holds
+  ``u_desc.commit_load`` at 0 as the condition that loads
+  ``u_desc.commit_seq_q``. No run yet tells either apart; each needs a better
+  test.
+* Flat timing fails by 209.1 ps at SS on the fanout's egress words into the
+  partitions' egress FIFOs, while the top's sign-off, which times the
+  partitions by their views, reads at most -109.2 ps anywhere and the
+  partition meets its own input budgets: the levels' budgets for that crossing
+  do not add up, and no check of the levels' budgets against each other
+  exists.
 * The saturated unicast workload with 64-byte bundles only measured 970
   commands per 1000 cycles (a scratch copy of the ``workload`` run with
   ``set_lengths(64, 64, 64)``, RTL of commit 6cbd250); with one-burst bundles

@@ -16,16 +16,16 @@ pbm_port,timed_endpoints,24826
 pbm_port,wire_length_um,209664
 saar_pbm,bench_bursts_per_kcycle,1000
 saar_pbm,bench_reads_per_kburst,1000
-saar_pbm,cell_area_um2,16980.9
+saar_pbm,cell_area_um2,16959.2
 saar_pbm,core_area_um2,94371.1
 saar_pbm,die_area_um2,96438.9
-saar_pbm,excepted_endpoints,18774
+saar_pbm,excepted_endpoints,18838
 saar_pbm,exceptions,7
-saar_pbm,hold_slack_ns,-0.261565
+saar_pbm,hold_slack_ns,-0.198878
 saar_pbm,max_delays_ns,0.8
 saar_pbm,period_ns,1
-saar_pbm,power_mw,98.569
-saar_pbm,setup_slack_ns,-0.21841
-saar_pbm,synth_cells,98205
-saar_pbm,timed_endpoints,68088
-saar_pbm,wire_length_um,1.65672e+06
+saar_pbm,power_mw,133.39
+saar_pbm,setup_slack_ns,-0.109232
+saar_pbm,synth_cells,98258
+saar_pbm,timed_endpoints,68280
+saar_pbm,wire_length_um,1.65858e+06

@@ -5,10 +5,11 @@ ports write each bundle once into the quadrant's DDR5-8000 channel, and every eg
 reads it back, with reads that several ports want at about the same time coalesced into one. It is built in ASAP7 at
 a 1.0 GHz memory clock as two levels: the partition `pbm_port`, hardened once and placed four times, and the top
 `saar_pbm` with the shared logic and 16 SRAMs. The design is **not signed off**. Both levels are routed and streamed
-to GDS; each has had a whole sign-off run in both modes at three corners (commit d7f332e), and the top a partial one
-since. The RTL is frozen at commit 58ded00. The partition is signed off: its whole run on commit da0ccda says
-SIGNOFF PASS in both modes at SS, TT and FF. The top meets equivalence, the constraint audits and the port buffers; its detailed routing stops
-with 8,385 markers, and routing, DRC, LVS, IR drop, slack, clocks, slew and levels stand in `signoff/pending`.
+to GDS from the frozen RTL (commit 58ded00), and each has had a whole sign-off run in both modes at SS, TT and FF
+on the same layouts (commit de59463). The partition is signed off: SIGNOFF PASS (commits da0ccda and de59463). The
+top says SIGNOFF FAIL: 22 of its checks meet their limits (equivalence, gate-level simulation, the constraint audits,
+clocks and levels among them), and size, routing, DRC, LVS, IR drop, slack and slew stand open in `signoff/pending`;
+its detailed routing stops after three rounds with 234 markers.
 
 ![saar_pbm routed and filled, with markers left](runs/saar_pbm_final.png)
 
@@ -20,45 +21,42 @@ Figures come from the runs named in the last column, on the commit given there. 
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000 | d7f332e, partition and top sign-off runs (bench `workload`) |
-| reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | d7f332e, partition and top sign-off runs (bench `multicast`) |
-| testbench, twelve runs | all pass | all pass, and 24 of 24 on the final netlist | d7f332e, top sign-off run (bench, gatesim) |
+| throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000 | da0ccda partition and de59463 top sign-off runs (bench `workload`) |
+| reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | da0ccda partition and de59463 top sign-off runs (bench `multicast`) |
+| testbench, twelve runs | all pass | all pass, and 24 of 24 on the final netlist | de59463, top sign-off run (bench, gatesim) |
 | line and branch coverage | 90% | 99.3% of lines, 97.7% of branches | da0ccda, partition sign-off run |
 | mutants caught, partition draw | 85% of 30, 70% of 20 in control | 90% and 100% | da0ccda, partition sign-off run |
-| top-level size bar | at most 54,000 logic cells | 88,569: open, see `signoff/pending` | 3eb3a46, partial top sign-off run |
+| top-level size bar | at most 54,000 logic cells | 88,670: open, see `signoff/pending` | de59463, top sign-off run |
 | partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass (frozen, macros, antenna, rebuilt, levels, goals, faults and record not applicable) | da0ccda, `signoff run signoff/pbm_port.toml --record` (layout of the flow at commit da0ccda) |
 | partition setup and hold, worst corner | met | setup +16.5 ps, hold +6.2 ps (recorded figures, `runs/signoff.csv`) | da0ccda, partition sign-off run |
 | partition slew | 320 ps | 280.8 ps worst (func, SS); on f7386c5 351.8 ps at 2 pins, repaired by the slew ECO on the routed wires (`flow/eco_slew.tcl`) | da0ccda, partition sign-off run |
 | partition DRC, routing, LVS trace, antenna | clean | 0 violations, 0 markers, pass, no rules in the kit | da0ccda, partition sign-off run |
 | partition static IR drop | 0.5% | 0.19% | da0ccda, partition sign-off run |
 | partition power | reported | 8.54 mW (TT, workload activity) | da0ccda, partition sign-off run |
-| pclk insertion, partition | at most 350 ps | 217.5 ps (sign-off, SS) | f7386c5, partition sign-off run |
-| mclk mean insertion, both levels | 590 +/- 25 ps | 590.4 ps at SS over 38,104 registers of both levels, flat (top registers 581.1 ps, partitions' 588.9 to 606.7 ps); SRAMs 38.3 ps early; on d7f332e 632.8 ps, the partitions' 660 to 682 ps | 3eb3a46 top and f7386c5 partition sign-off runs' netlists and parasitics, `checks/clock_tree.tcl` |
-| mclk window, all sinks of both levels | 100 ps | 138.1 ps at SS, 119.4 ps at FF (the top's registers 535.3 to 652.1 ps, SRAMs from 514.0 ps): open | 3eb3a46 and f7386c5, `checks/clock_tree.tcl` |
-| Gray-pointer skew and delay | 150 ps, 800 ps | 28.0 ps, 124.1 ps (SS); 15.2 ps, 63.2 ps (FF) | f7386c5 partition sign-off run, `checks/gray_skew.tcl` |
-| hold-buffer area, partition / top | 8% / 10% | 4.29% / 1.17% | f7386c5 and 3eb3a46 final databases, `checks/hold_buffers.tcl` |
-| SLVT share, partition / top | at most 32% of cells | 2.87% / 6.84% | f7386c5 and 3eb3a46 final databases, `checks/slvt_share.tcl` |
-| utilization, partition / top | 58% / 52% | 67.3% (open) / 53.9% routed; 61.4% / 52.3% placed | f7386c5 and 3eb3a46 final databases, `checks/floorplan_use.tcl`; 26defcd, `make check-floorplan` |
-| channels between partitions | at most 12 um | 10.8 um | 3eb3a46, `checks/floorplan_use.tcl` |
+| pclk insertion and skew, partition | at most 350 ps, 80 ps | 219.4 ps mean, 236.0 ps latest, skew 49.9 ps (SS, flat, each of the four copies) | de59463 sign-off runs' netlists and parasitics, `checks/clock_tree.tcl` |
+| mclk mean insertion, both levels | 590 +/- 25 ps | 596.7 ps at SS over 38,168 registers of both levels, flat (560.8 to 656.7 ps); SRAMs 37.0 ps early | de59463 sign-off runs' netlists and parasitics, `checks/clock_tree.tcl` |
+| mclk window, all sinks of both levels | 100 ps | 121.2 ps at SS (`u_desc.u_dram0` clock pin to a gather buffer's register), 105.2 ps at FF: open; 138.1 ps at SS on 3eb3a46 | de59463, `checks/clock_tree.tcl` |
+| Gray-pointer skew and delay | 150 ps, 800 ps | 27.4 ps, 123.6 ps (SS); 14.8 ps, 62.6 ps (FF) | de59463 final databases, `checks/gray_skew.tcl` |
+| hold-buffer area, partition / top | 8% / 10% | 4.29% / 1.14% | de59463 final databases, `checks/hold_buffers.tcl` |
+| SLVT share, partition / top | at most 32% of cells | 2.87% / 7.97% | de59463 final databases, `checks/slvt_share.tcl` |
+| utilization, partition / top | 58% / 52% | 67.3% (open) / 53.8% routed; 61.4% / 52.3% placed | de59463 final databases, `checks/floorplan_use.tcl`; 26defcd, `make check-floorplan` |
+| channels between partitions | at most 12 um | 10.8 um | de59463, `checks/floorplan_use.tcl` |
 | outline | about 1.6 tall to 1 wide | core 244.08 x 386.64 um (1.58 to 1); partition core 93.744 x 87.48 um | 26defcd, `make place-top` |
-| signal layers, partition / top | M1-M5 / M1-M7 | M2-M5 routed / M2-M7 routed with markers left | d7f332e, `make final-port final-top` |
-| scan chains shift intact with lockups | every chain | 10 of 10 chains, lockups at 64 of 64 domain boundaries | f7386c5 and 3eb3a46 final netlists, `checks/scan_shift.py` |
-| unknown control outputs after reset | none | 0 of 25 | f7386c5 and 3eb3a46 final netlists, `checks/x_after_reset.sh` |
-| top setup, flow | met | -64.0 ps, -0.36 ns after the setup stage (from -136.7 ps, -32.9 ns); -65.3 ps, -0.17 ns after hold repair; -110.6 ps, -7.2 ns at global route; -161.5 ps, -15.1 ns in the final stage with the extracted wires read: open | 3eb3a46, `make route-top` and the final stage's reports |
-| top global route | no overflow | 443 overflows left to the detailed router, most at the queue-entry SRAM column: open | 3eb3a46, `make route-top` |
-| top detailed routing | no markers | 8,385 markers after the first pass and one round (`TOP_DROUTE_END_ITER`): open | 3eb3a46, `make route-top` |
-| top sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF FAIL as run, 15 checks pass. Equivalence, the RTL comparison, sdc, constrained and exceptions met their limits and failed only on their pending rows, since removed, so 20 checks meet; levels failed (no partition run judged its GDS); size, routing, DRC, LVS, IR drop, slack, clocks and slew stand open in `signoff/pending` | d7f332e, `signoff run signoff/saar_pbm.toml --record` |
-| top setup and hold in sign-off | met | setup -161.5 ps (func, SS, 489 endpoints, -14.7 ns); output setup -119.3 ps (func, SS, `scan_out[6]`); hold -33.7 ps (func, FF, 224 endpoints, scan-in hops at the top); shift output hold -190.2 ps (1,168 MAC outputs): open. On d7f332e: -218.4 ps (1,530 endpoints), hold -23.2 ps, shift output hold -261.6 ps | 3eb3a46, partial top sign-off run (`--only` lock, design, size, placement, grid, power, ir, lvs, corners, parasitics, slack, electrical, structure, crossings, equiv) |
-| top static IR drop | 2.5% | VDD 4.46%, VSS 10.86%, worst at the SRAM clock-delay buffers beside `u_retbuf.u_bank0_ram1` (north edge) and `u_retbuf.u_bank1_ram3`, with 477 supply and signal shorts in the unfinished routing: open | 3eb3a46, partial top sign-off run |
+| signal layers, partition / top | M1-M5 / M1-M7 | M2-M5 routed / M2-M7 routed with 234 markers left | de59463, `make all` |
+| scan chains shift intact with lockups | every chain | 10 of 10 chains, lockups at 64 of 64 domain boundaries | de59463 final netlists, `checks/scan_shift.py` |
+| unknown control outputs after reset | none | 0 of 25 | de59463 final netlists, `checks/x_after_reset.sh` |
+| top setup, flow | met | -65.0 ps, -0.27 ns after the setup stage (from -141.0 ps, -43.7 ns); -64.2 ps after hold repair (970 hold buffers); -67.6 ps, -8.6 ns at global route; -109.2 ps, -21.5 ns in the final stage with the extracted wires read: open | de59463, `make all` and the stages' reports |
+| top global route | no overflow | 120 overflows left to the detailed router, 72 of its 78 congested gcells in a column just east of the partitions (x 115 to 121 um): open | de59463, `make all` |
+| top detailed routing | no markers | 234 markers after the first pass and three rounds (44,135, 7,795, 5,650, 234); 8,385 after one round on 3eb3a46: open | de59463, `make all` |
+| top sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF FAIL as run, 20 checks pass; clocks and levels met their limits and failed only on their pending rows, since removed, so 22 checks meet; size, routing, DRC, LVS, IR drop, slack and electrical (slew) stand open in `signoff/pending`. On d7f332e 20 met | de59463, `signoff run signoff/saar_pbm.toml --record` (layout of the flow at commit da0ccda, frozen RTL) |
+| top setup and hold in sign-off | met | setup -109.2 ps (func, SS, 790 endpoints, -21.3 ns; `u_fanout` to `u_match`); output setup -77.9 ps (`scan_out[6]`), -44.3 ps (`mrst_n` to `mc_cmd_valid`, TT); hold -21.2 ps (func, FF, 78 endpoints, scan-in hops); shift output hold -198.9 ps (1,168 MAC outputs): open. On 3eb3a46: -161.5 ps, hold -33.7 ps | de59463, top sign-off run |
+| top static IR drop | 2.5% | VDD 4.89% at an SRAM clock-delay buffer by the north edge, VSS 12.20% at the SRAM `u_retbuf.u_bank1_ram3` by the east edge: open | de59463, top sign-off run |
 | RTL freeze | declared | frozen at commit 58ded00 (the gather's read-slot copies, after the layout runs of this table); the specification states the die outline | 58ded00 |
-| flat timing across both levels | met | setup -161.5 ps (func, SS, 547 endpoints), hold -33.7 ps (func, FF), -186.3 ps (shift, SS, MAC outputs): open; on d7f332e -394.3 ps and -220.7 ps | 3eb3a46 top and f7386c5 partition sign-off runs' netlists and parasitics, `checks/flat_timing.tcl` |
+| flat timing across both levels | met | setup -209.1 ps (func, SS, 959 endpoints; the fanout's egress words into the partitions' egress FIFOs), hold -21.2 ps (func, FF), -193.6 ps (shift, SS, MAC outputs): open; on 3eb3a46 -161.5 ps and -186.3 ps | de59463 sign-off runs' netlists and parasitics, `checks/flat_timing.tcl` |
 
-The top's layout of commit 3eb3a46 was built against the partition's views of a first run of its fix stage that
-lost its router patches; the rerun (commit f7386c5) has the same netlist, placement and figures, and a `make` from the
-committed files redoes the top's final stage with its views. Neither the top's layout nor its sign-off run has the
-RTL of commit 58ded00 yet. The top's last whole sign-off run is that of commit d7f332e; the partial run of commit
-3eb3a46 left out routing, DRC, clocks, the constraint audits and the RTL-only checks (bench, coverage, mutants,
-gate-level simulation and the RTL comparison), for time.
+Both levels' layouts of commit de59463 were rebuilt from the committed files (the flow of commit da0ccda) on a
+new machine, and the partition's came out with the figures of its recorded run. The top's final stage fills the
+database of its routing stage, whose router stops after its first pass and three rounds.
 
 The planned size was an estimate: the block has about 218,000 cells in all against the 118,000 planned. The
 top's own logic exceeds the sign-off size bar (1.5 times the locked 36,000), which stands in `signoff/pending`.
@@ -99,26 +97,25 @@ partition's views written one corner a session with their extracted wires read, 
 the own checks of `make own-checks` run on both levels' final netlists, and the RTL freeze (commit 58ded00; the
 specification states the die outline).
 
-The layouts, sign-off runs and flat figures of this README were made from the RTL before commit 58ded00, which adds
-sixteen copies of each gather buffer's read slot for the write-data select (the worst setup path in both top
-sign-off runs). A `make` from the committed files rebuilds the top with it.
-
 Open, each with its figure in `signoff/pending` and its cause in the run records:
 
-* The top's detailed routing stops after its first pass and one round (8,385 markers in its logic band); its DRC,
-  LVS (477 shorts) and IR drop fail on that layout. The global route's overflow (443) sits at the queue-entry SRAM
-  column, which the partitions' east-edge signals must cross.
-* Top setup: -161.5 ps in sign-off (func, SS, 489 endpoints), -218.4 ps before the top's new setup stage. The
-  worst path is the gather's read slot to the scheduler's write data, which the frozen RTL now selects from
-  copies; then the scheduler's command register enable from `mc_cmd_ready` and the return buffer's SRAM address.
-  `mrst_n` to `mc_cmd_valid` passes one gate that the interface's reset rule requires, and the memory
+* The top's detailed routing stops after its first pass and three rounds (234 markers, 203 in sign-off's check);
+  its DRC (4 M4 bends) and LVS (30 shorts) fail on those. The global route leaves 120 overflows in a column just
+  east of the partitions. Continuing the router from the saved wires stopped with DRT-1231; more rounds in the
+  routing stage, or an ECO that clears the wires around each marker first, have not run yet.
+* Top IR drop: VDD 4.89%, VSS 12.20% against 2.5%, worst at an SRAM clock-delay buffer by the north edge and at an
+  SRAM by the east edge. It rose while the shorts fell, so the grid and bumps there are the suspects; not analysed.
+* Top setup: -109.2 ps in sign-off (func, SS, 790 endpoints, -21.3 ns), -209.1 ps flat (the fanout's egress words
+  into the partitions' egress FIFOs, whose budgets at the two levels do not add up). The top has no timing repair
+  after routing. `mrst_n` to `mc_cmd_valid` passes one gate that the interface's reset rule requires, and the memory
   controller's budgets leave it 20 ps.
-* Top hold at the scan-in hops between its registers (-33.7 ps at FF; the top has no hold repair after routing),
-  and shift-mode hold at the MAC outputs (-190.2 ps), whose budgets count from test_clk's mean over mclk's tree.
-* The mclk window: the mean now meets (590.4 ps), but the top's own registers spread over 117 ps and the SRAMs
-  sit up to 76 ps early (window 138.1 ps against 100).
+* Top hold at the scan-in hops between gather-buffer registers (-21.2 ps at FF), and shift-mode hold at the MAC
+  outputs (-198.9 ps), whose budgets count from test_clk's mean over mclk's tree.
+* Slew over 320 ps at 1,090 top pins at SS, with no repair after routing.
+* The mclk window: the mean meets (596.7 ps), but the window over every sink is 121.2 ps at SS against 100.
+* The top's size (88,670 logic cells against the bar of 54,000) and the partition's utilization (67.3%).
 
-`runs/2026-12-26-extraction-and-setup.rst`, `runs/2026-12-26-routed-views.rst`, `runs/2026-12-26-top-setup.rst`,
+`runs/2026-12-26-slew-eco-and-frozen-top.rst`, `runs/2026-12-26-extraction-and-setup.rst`, `runs/2026-12-26-routed-views.rst`, `runs/2026-12-26-top-setup.rst`,
 `runs/2026-12-25-top-routing.rst` and
 `runs/2026-12-25-first-routing.rst` give the causes and fixes of each pass, and the known weaknesses are listed at the
 end of `runs/runs.rst`.

@@ -79,7 +79,8 @@ held 69 of the overflows and M4 30. Over the whole
 core the layers are used 15% (M6) to 52% (M3).
 
 With its own 14 threads and an end iteration of 3, the detailed router took
-63 minutes (peak 33.1 GB): 44,135 markers after its first pass, 7,795 after
+63 minutes (peak 33.1 GB; beside the partition's fix stage, at 14 GB, the
+47 GB machine had under 3 GB left, and a swap file was added for the run): 44,135 markers after its first pass, 7,795 after
 the first round, 5,650 after the second and 234 after the third (108
 end-of-line keep-out, 50 metal spacing, 38 shorts, 22 rechecks, 14
 end-of-line spacing, one cut spacing and one cut short), spread over the

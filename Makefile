@@ -353,10 +353,19 @@ $(TOP)/stamps/repair.md5: $(TOP)/4_setup.odb $(PLAN_VIEW_FILES) flow/repair_cts.
 $(TOP)/4_repair.odb: $(TOP)/stamps/repair.md5
 	$(call openroad_stage,$(TOP_ENV) REPAIR_SOURCE=4_setup HOLD_MARGIN=$(TOP_HOLD_MARGIN),flow/repair_cts.tcl,4_repair)
 
-$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PLAN_VIEW_FILES) flow/route_global.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
-	$(call record_inputs,)
+# The top's global-route stage runs the shared one and then repairs timing on the global routes
+# (flow/saar_pbm/route_global.tcl) in the functional constraints, with these margins (slew in percent,
+# hold and setup in ps).
+TOP_GRT_SLEW_MARGIN := 20
+TOP_GRT_HOLD_MARGIN := 10
+TOP_GRT_SETUP_MARGIN := 30
+$(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PLAN_VIEW_FILES) flow/route_global.tcl flow/saar_pbm/route_global.tcl \
+  flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) $(CONSTRAINTS)/saar_pbm.func.sdc FORCE
+	$(call record_inputs,$(TOP_GRT_SLEW_MARGIN) $(TOP_GRT_HOLD_MARGIN) $(TOP_GRT_SETUP_MARGIN))
 $(TOP)/5_grt.odb: $(TOP)/stamps/grt.md5
-	$(call openroad_stage,$(TOP_ENV) GRT_ALLOW_CONGESTION=1,flow/route_global.tcl,5_grt)
+	$(call openroad_stage,$(TOP_ENV) GRT_ALLOW_CONGESTION=1 GRT_SDC_FILE=$(CONSTRAINTS)/saar_pbm.func.sdc \
+	  GRT_SLEW_MARGIN=$(TOP_GRT_SLEW_MARGIN) GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
+	  GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN),flow/saar_pbm/route_global.tcl,5_grt)
 
 $(TOP)/stamps/route.md5: $(TOP)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) FORCE
 	$(call record_inputs,$(TOP_DROUTE_END_ITER) $(TOP_ROUTE_CORES))
@@ -474,6 +483,7 @@ ci:
 	signoff run signoff/pbm_port.toml --early $(PORT)/3_gpl.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.early
 	$(MAKE) place-top abstract-port ABSTRACT_STAGE=4_repair TOP_PLAN_STAGE=4_repair
 	signoff run signoff/saar_pbm.toml --early $(TOP)/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.early
+	$(MAKE) check-floorplan ABSTRACT_STAGE=4_repair TOP_PLAN_STAGE=4_repair
 
 # Sign-off of both levels from the committed files
 # signoff judges each level, the partition first since the top's levels check reads its run. The own

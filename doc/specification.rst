@@ -534,7 +534,7 @@ item                          derivation
 partition cells with scan     4,754 um2
 partition core                4,754 / 0.58 = 8,197 um2, built as 93.744 x 87.48
                               um (rows and tracks of the kit), die 94.608 x 88.56
-top core                      244.08 x 386.64 um, aspect 1.58, with a 4.32 um
+top core                      240.192 x 386.64 um, aspect 1.61, with a 4.32 um
                               strip of rows for the MAC port buffers west of
                               the partitions, channels of 10.8 um between them
                               and a 14 um stream-bus channel
@@ -558,8 +558,19 @@ level           core (um)                 die (um)                  die area
 =============== ========================= ========================= ===========
 
 The top's core holds the four partitions with 10.8 um channels behind a
-4.32 um strip of rows for the MAC port buffers, and its aspect is
-386.64 / 244.08 = 1.58.
+4.32 um strip of rows for the MAC port buffers, and its aspect was
+386.64 / 244.08 = 1.58. The die may shrink from this outline but not grow.
+Since the top started under its utilization target at this size (below), its
+core is now 3.888 um narrower:
+
+=============== ========================= ========================= ===========
+level           core (um)                 die (um)                  die area
+=============== ========================= ========================= ===========
+``saar_pbm``    240.192 x 386.64          242.784 x 390.96          94,918.8 um2
+=============== ========================= ========================= ===========
+
+Its aspect is 386.64 / 240.192 = 1.61. The width moved by a multiple of
+0.432 um, so the macros flush with the east edge keep their placement grid.
 
 The figures below come from the databases of the rebuild recorded at commit
 de59463, read by ``make check-floorplan`` and by the ``floorplan_use`` check.
@@ -575,23 +586,29 @@ level           free core    scan cells and  starting   placed   routed
 =============== ============ =============== ========== ======== ========
 
 On the RTL of commit 292fb91 and the floorplan of the flow at commit ac7c964 the
-top starts at 48.8% (29,694.5 um2 of scan cells and SRAMs), places at 52.2% and
-is routed at 53.5%.
+top started at 48.8% (29,694.5 um2 of scan cells and SRAMs over 60,857.2 um2),
+placed at 52.2% and was routed at 53.5%.
 
 The taps and end caps would add 0.4 points in the partition (33.2 um2) and
 0.6 points at the top (356.4 um2).
 
-The top starts under its 52% target. Its outline was sized after the
-first synthesis for 52% of a free core of 57,600 um2, while the core less the
-four partition dies is 60,857 um2. The height is set by the partition stack,
-four dies of 88.56 um with three 10.8 um channels. Across the width, the
-port-buffer strip, a partition, the stream-bus channel and a return-buffer row
-need 4.32 + 94.608 + 14 + 86.88 = 199.8 um, and the remaining 44.3 um holds the
-top's logic beside the rows. At this height a core that started at 52% would
-be 233.9 um wide (aspect 1.65). The die may not grow from the RTL freeze but it
-may shrink. A narrower core also moves the east column of VDD bumps off the die,
-so the grid and the bump map would change with it, and the top is kept at the
-freeze outline until that has been done.
+The top started under its 52% target, outside the 3 points allowed. Its
+outline was sized after the first synthesis for 52% of a free core of
+57,600 um2, while the core less the four partition dies came out at
+60,857 um2. The height is set by the partition stack, four dies of 88.56 um
+with three 10.8 um channels. Across the width, the port-buffer strip, a
+partition, the stream-bus channel and a return-buffer row need
+4.32 + 94.608 + 14 + 86.88 = 199.8 um, and the rest holds the top's logic
+beside the rows. At this height a core that started at 52% would be 233.9 um
+wide, which moves the east column of VDD bumps (x = 238.796 um) off the die, so
+the grid and the bump map would change with it. The core is therefore
+240.192 um wide, the narrowest width at a multiple of 0.432 um that keeps
+every bump column over the core with room for its 1.6 um strap: the free core
+is 59,353.9 um2 and the top starts at 50.0% (14,245.2 um2 of scan cells and
+15,449.3 um2 of SRAM), within the target's 3 points, and places at 53.7%
+(``make check-floorplan`` on the floorplan and placement databases of the flow
+at the commit that made the core narrower). The middle band between the
+partitions' stream-bus channel and the return-buffer rows is 3.9 um narrower.
 
 The rest of this section keeps the plan's arrangement, which the flow builds at
 this larger size.
@@ -647,7 +664,12 @@ congested gcells at x 115 to 121 um, commit de59463). At the row ends the
 middle band is free of SRAMs from the partitions to the descriptor SRAMs (20
 overflows left, in two gcells at the partitions' edge, on the frozen RTL). The
 queue-entry read data still fits its half cycle from up to 100 um away, since
-the SRAM's clock-to-output is 218 ps.
+the SRAM's clock-to-output is 218 ps. The two SRAMs of a pair stand 0.48 um
+(ten M4 tracks) apart: abutted, the read-data pin ``rd_out[0]`` at the foot of
+the upper SRAM, on M4, touched the lower SRAM's M4 obstruction, and these two
+spacing markers were the only ones that the router's 64 rounds and sign-off
+left (commit 4d1a243). The inner SRAM of each pair reaches 0.48 um into the
+1 um keep-out that bounds the middle band.
 
 The descriptor SRAMs form two mirrored pairs at the east ends of the band,
 which leaves the middle of the east edge to the memory-controller pins.
@@ -725,12 +747,17 @@ each partition's ``mclk`` pin that much earlier, and a delay at the top root
 brings the whole tree to 590 ps.
 
 The SRAM clock pins are taken off the tree before clock tree synthesis and
-hung on the register tree afterwards, about 40 ps early at the slow corner
-(about 20 ps at the fast corner). Their inputs need about 50 ps of hold, and
-the early clock covers most of it, so few hold buffers are needed on the wide
-SRAM buses. An SRAM input that still misses hold gets a buffer. Within the
-100 ps window the SRAM offset takes about 40 ps, which leaves about 60 ps for
-the spread of the registers of both levels.
+hung on the register tree afterwards, early at the slow corner by 32 ps as the
+flow aims it (the plan's figure was about 40 ps, about 20 ps at the fast
+corner). Their inputs need about 50 ps of hold, and the early clock covers part
+of it, so few hold buffers are needed on the wide SRAM buses. An SRAM input
+that still misses hold gets a buffer. Each SRAM's branch is trimmed to within
+15 ps of its aim in steps of one delay buffer, about 34 ps, so the SRAMs spread
+about 30 ps at the tree stage and 52 ps on the routed top of commit 4d1a243,
+where the earliest SRAM opened the window to 102.9 ps at the fast corner with
+an aim of 40 ps. The aim of 32 ps moves that early end in by about 5 ps at the
+fast corner, and leaves the rest of the 100 ps window to the spread of the
+registers of both levels.
 
 Insertion and skew are measured flat across the hierarchy by a script of the
 project, at the slow and the fast corner.

@@ -314,13 +314,14 @@ proc check_top {floorplan_path path} {
   set band_top [lindex [box_um [instance $block u_retbuf.u_bank0_ram0.u_ram]] 1]
 
   # Queue-entry SRAMs facing west, stacked in pairs against the west end of each return-buffer row
+  # The inner SRAM of a pair may reach into the middle band's 1 um keep-out, since the pair stands apart.
   foreach index {0 1 2 3} bank {0 0 1 1} {
     set inst [instance $block u_qram$index.u_ram]
     set box [box_um $inst]
     set row [box_um [instance $block u_retbuf.u_bank${bank}_ram0.u_ram]]
     set gap [expr {[lindex $row 0] - [lindex $box 2]}]
     result [expr {[$inst getOrient] eq "R0" && $gap >= 0 && $gap <= 4.0 && \
-      [lindex $box 1] >= [lindex $row 1] - $grid && [lindex $box 3] <= [lindex $row 3] + $grid}] \
+      [lindex $box 1] >= [lindex $row 1] - 1.0 && [lindex $box 3] <= [lindex $row 3] + 1.0}] \
       "u_qram$index at the west end of return-buffer bank $bank facing west" \
       [format "%s, %.2f um west of the row, y %.1f to %.1f" [$inst getOrient] $gap [lindex $box 1] [lindex $box 3]]
   }
@@ -328,6 +329,14 @@ proc check_top {floorplan_path path} {
   foreach index {0 1 2 3} {
     set box [box_um [instance $block u_qram$index.u_ram]]
     lappend qram_centres [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+  }
+  # The SRAMs of a pair stand apart: abutted, the upper one's foot pin met the lower one's M4 obstruction.
+  foreach upper {0 2} {
+    set lower [expr {$upper + 1}]
+    set apart [expr {[lindex [box_um [instance $block u_qram$upper.u_ram]] 1] - \
+      [lindex [box_um [instance $block u_qram$lower.u_ram]] 3]}]
+    result [expr {$apart >= 0.4 && $apart <= 1.0}] "u_qram$upper stands 0.4 to 1 um above u_qram$lower" \
+      [format "%.3f um apart" $apart]
   }
   result [expr {[lsort -real -decreasing $qram_centres] eq $qram_centres}] "u_qram0 to u_qram3 from north to south" \
     [format "centres %s" $qram_centres]

@@ -83,6 +83,37 @@ proc report_eco_figures {label} {
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/5_eco_$label.paths_min.rpt
 }
 
+# Placed cells in the same row that touch any of the given cells' outlines, the given cells left out
+proc abutting_cells {block cells} {
+  set given [dict create]
+  foreach inst $cells {
+    dict set given [$inst getName] 1
+  }
+  # Index the standard cells by the bottom of their row
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set found [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x_min x_max other
+      if {$x_max >= [$box xMin] && $x_min <= [$box xMax] && ![dict exists $given [$other getName]]} {
+        dict set found [$other getName] $other
+      }
+    }
+  }
+  return [dict values $found]
+}
+
 # Legalize the given cells only
 # Every other placed cell is locked, so that its pins and wires stay where they are.
 proc legalize_only {block changed} {
@@ -145,9 +176,12 @@ if {$step eq "edit"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
 
   # Sort the changed cells
-  # A swap between threshold flavors keeps the footprint and the pins, so such a cell stays in place and
-  # its wires stand.
+  # A swap between threshold flavors keeps the footprint and the pins, so such a cell stays in place. Its
+  # nets are routed again all the same: the router stopped with DRT-1231 on the scan enable of a flop
+  # whose flavor had changed (u_match.slot_count[14][1], layout of commit ac7c964), whose standing wire
+  # ended where the new master's pin had no access point.
   set changed {}
+  set swapped {}
   set flavor_swaps 0
   set hold_count 0
   set hold_area 0.0
@@ -167,6 +201,7 @@ if {$step eq "edit"} {
       regsub {_(R|L|SL)$} $master {} new_base
       if {$old_base eq $new_base} {
         incr flavor_swaps
+        lappend swapped $inst
       } else {
         lappend changed $inst
       }
@@ -179,9 +214,13 @@ if {$step eq "edit"} {
   legalize_only $block $changed
   check_placement -verbose
 
-  # Take out the wires of every net whose pins changed or moved
+  # Take out the wires of every net whose pins changed or moved, and of the swapped cells' nets
+  # Each cell that abuts a moved one in its row loses its nets' wires too, since the moved cell's pins
+  # now stand where the neighbour's wires reached its pins.
   set touched [dict create]
-  foreach inst $changed {
+  set neighbours [abutting_cells $block $changed]
+  puts "[llength $neighbours] cells abut a moved one"
+  foreach inst [concat $changed $swapped $neighbours] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {

@@ -11,12 +11,16 @@ set dbu [$block getDbUnitsPerMicron]
 # Size the core
 # The scan netlist holds about 14,500 um2 of the top's own cells and 15,449 um2 of SRAM, so 52% asks for
 # 57,600 um2 beside the partitions. With the four partitions stacked along the west edge behind a 4.32 um
-# strip of rows for the MAC port buffers, 386.64 x 244.08 um gives that at an aspect of 1.58, with
-# 10.8 um channels between the partitions. Partition origins sit on multiples of 2.16 um up (rows and M4
-# tracks) and 0.432 um across (sites and M5 tracks).
+# strip of rows for the MAC port buffers, 386.64 x 244.08 um was sized for that at an aspect of 1.58, with
+# 10.8 um channels between the partitions. The core less the partitions came out at 60,857 um2, and the
+# floorplan stage started at 48.8% (commit ac7c964), under the 49% that 52% +/- 3 allows. The core is
+# 3.888 um narrower, 240.192 um (50.0% by the same count, aspect 1.61): the east column of VDD bumps at
+# x = 238.796 um stays over the core, which a core of 233.9 um for the full 52% would not. Partition
+# origins sit on multiples of 2.16 um up (rows and M4 tracks) and 0.432 um across (sites and M5 tracks),
+# and the width moves by a multiple of 0.432 um, so the east macros keep their grid.
 set margin_x 1.296
 set margin_y 2.16
-set core_width 244.08
+set core_width 240.192
 set core_height 386.64
 set port_strip 4.32
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -99,14 +103,19 @@ set band_top [expr {[dict get $bank_y 0] - $keep_out}]
 # against the back of each row's first SRAM, they leave the middle band free from the partitions to the
 # descriptor SRAMs. u_qram0 and u_qram3 stand at the heights of their own partitions, u_qram1 and u_qram2
 # next to them, all with their pins facing west.
+# The two SRAMs of a pair stand 0.48 um (ten M4 tracks) apart. Abutted, the read-data pin rd_out[0] at the
+# foot of the upper one, on M4, touched the lower one's M4 obstruction, and these were the two routing
+# markers that the router's 64 rounds and sign-off left (commit 4d1a243). The inner SRAM of each pair moves
+# into the 1 um keep-out that bounds the middle band, so the band keeps its height.
 set qram_master [$db findMaster fakeram7_256x32]
 set qram_width [expr {double([$qram_master getWidth]) / $dbu}]
 set qram_height [expr {double([$qram_master getHeight]) / $dbu}]
+set qram_gap 0.48
 set qram_left [expr {floor(($row_left - 2 * $keep_out - $qram_width) / 0.048) * 0.048}]
 set qram_y [dict create \
   0 [expr {[dict get $bank_y 0] + $ram_height - $qram_height}] \
-  1 [dict get $bank_y 0] \
-  2 [expr {[dict get $bank_y 1] + $ram_height - $qram_height}] \
+  1 [expr {[dict get $bank_y 0] + $ram_height - 2 * $qram_height - $qram_gap}] \
+  2 [expr {[dict get $bank_y 1] + $qram_height + $qram_gap}] \
   3 [dict get $bank_y 1]]
 foreach index {0 1 2 3} {
   place_by_name u_qram$index.u_ram $qram_left [dict get $qram_y $index] R0

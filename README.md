@@ -71,7 +71,7 @@ OpenROAD with OpenSTA, Yosys, KLayout, Verilator and Icarus Verilog, and `rumur`
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants of both levels, partition through global placement with its early sign-off, the partition through its repair stage with its views, the top placed against them, and the top's early sign-off. The floorplan check (`make check-floorplan`) is left out while the top starts at 48.8% against 52% +/- 3, listed in `signoff/pending` |
+| `make ci` | the test command: testbench, coverage and mutants of both levels, partition through global placement with its early sign-off, the partition through its repair stage with its views, the top placed against them, the top's early sign-off, and the floorplan check (`make check-floorplan`) on both placed levels |
 | `make bench` | the twelve testbench runs at both levels |
 | `make all` | both levels to the final database and GDS, and the partition's views written from its final database |
 | `make signoff` | `make all`, then `signoff run` on the partition and on the top, then the own checks (`make own-checks`) |

@@ -441,16 +441,72 @@ covers each fix.
      - minor
      - Hanging each SRAM from a tap of the register tree near it cut the
        delay buffers to 15, but the window at the tree stage stayed at 110
-       ps (109 before), and the change was not taken. Open.
+       ps (109 before), and the change was not taken. On the routed top the
+       SRAMs spread over 52 ps and the earliest set the window's early end,
+       so the SRAMs are now aimed 32 ps early instead of 40.
      - ``checks/clock_tree.tcl``
-     - 99.6 ps at SS, 102.9 ps at FF (commit 4d1a243 runs): open at FF
+     - 99.6 ps at SS, 102.9 ps at FF (commit 4d1a243 runs); 124.2 ps at SS,
+       106.8 ps at FF on commit e131bb5, where one gated branch came out
+       late (finding 38): open
    * - 34
      - The top starts at 48.6% utilization against 52%: its outline was
        sized for a free core of 57,600 um2, and the core less the partitions
        is 60,857 um2.
      - minor
-     - None yet: a core 233.9 um wide would start at 52% but moves the east
-       VDD bump column off the die. The checks now judge the starting
-       figure at the floorplan stage.
+     - A core 233.9 um wide would start at 52% but moves the east VDD bump
+       column off the die. The core is 3.888 um narrower (240.192 um), which
+       keeps every bump column over it. The checks judge the starting figure
+       at the floorplan stage.
      - ``make check-floorplan``, ``checks/floorplan_use.tcl``
-     - open, see ``signoff/pending``
+     - 50.0% at the floorplan stage, check-floorplan passes (flow of commit
+       e131bb5)
+   * - 35
+     - Sign-off's routing check and the router's 64 rounds left 2 markers,
+       M4 spacing between the read-data pin ``rd_out[0]`` at the foot of the
+       upper queue-entry SRAM of each stacked pair and the lower SRAM's M4
+       obstruction: the pairs abutted.
+     - serious
+     - The SRAMs of a pair stand 0.48 um apart; ``make check-floorplan``
+       judges the gap (it fails on the abutted floorplan).
+     - The top's detailed routing and sign-off's routing check
+     - 0 markers after 9 rounds; sign-off's routing check and DRC clean
+       (top sign-off run of commit e131bb5)
+   * - 36
+     - The top had no timing repair between its placed stage and its routed
+       database: setup went from -21.7 ps at the repair stage to -92.6 ps at
+       global route and -136.0 ps after detailed routing, and slew from 104
+       report lines to 1,253 (1,234 pins in sign-off).
+     - serious
+     - The top's global-route stage repairs slew (20% margin), hold at FF
+       and setup at SS on the global routes and routes the changed nets
+       incrementally (``flow/saar_pbm/route_global.tcl``).
+     - The top's sign-off slack and electrical checks
+     - at global route setup -96.1 to -54.2 ps, hold at FF -32.3 to -5.1
+       ps, slew violators 241 to 2 (flow of commit e131bb5); in sign-off setup
+       -96.3 ps (37 endpoints, -0.38 ns), slew 156 pins at SS (top sign-off
+       run of commit e131bb5): open
+   * - 37
+     - The top's ECO after detailed routing (``make eco-top``) does not
+       finish: rerouting the 2,806 nets of changed cells stopped with
+       DRT-1231 on a flop whose flavor had changed; rerouting the 8,036
+       nets of changed, swapped and abutting cells left 46,500 violations
+       after the first pass, 3,207 after one round, and stopped with
+       DRT-1231 on an untouched scan flop, 47 minutes in at 6 threads.
+     - minor
+     - Repair moved ahead of detailed routing (finding 36); the ECO stage
+       stays outside the chain to the final stage.
+     - ``make eco-top`` on the routed top of commit ac7c964
+     - open
+   * - 38
+     - On the routed top of commit e131bb5 the gated branch of the gather
+       buffer ``u_desc.g_port[3].u_gather.g_slot[1]`` arrives at up to
+       699.2 ps at SS, about 84 ps after the top registers' mean, while the
+       tree stage's placement estimate put every top register within 647.2
+       ps. It sets the late end of the mclk window (124.2 ps at SS, 106.8 ps
+       at FF) and the hold misses at FF (scan-in hops into that buffer).
+     - serious
+     - None yet. The clock gates are balanced at the tree stage on the
+       placement estimate (clock wires on M5); the global routes' estimate
+       already read 704.3 ps there.
+     - ``checks/clock_tree.tcl``, the top's sign-off slack
+     - open

@@ -14,7 +14,9 @@ are derived in the Saar-PBM specification.
 The block is not signed off. The partition passes its sign-off, and the top's
 sign-off fails on the items listed under Open items at the end of this document.
 The views described here are those of the routed layouts of commit de59463, and
-you should treat them as preliminary until the top passes.
+you should treat them as preliminary until the top passes. The top's core became
+3.888 um narrower at commit e131bb5 (the outline below); ``make views`` has not
+been run on that layout.
 
 Each figure below names the run that made it. Figures marked *views run* come
 from ``make views`` (``views.mk``), run on the tree of commit bc6f4a3 together
@@ -34,8 +36,10 @@ east.
 ============================ ==================================================
 item                         value
 ============================ ==================================================
-die outline                  246.672 x 390.96 um (the LEF's ``SIZE``)
-core                         244.08 x 386.64 um, its lower left corner at
+die outline                  242.784 x 390.96 um (the floorplan of the flow
+                             at commit e131bb5; the views of commit de59463
+                             were 246.672 um wide)
+core                         240.192 x 386.64 um, its lower left corner at
                              (1.296, 2.16) um
 partitions                   ``u_port0`` to ``u_port3`` at x 5.616 um and
                              y 300.24, 200.88, 101.52 and 2.16 um, R0

@@ -397,6 +397,56 @@ compared by its check ``record``; the README names their commits.
      - 2 markers
      - not read
      - closure floorplan (sign-off -136.0)
+   * - e131bb5
+     - saar_pbm
+     - placement (core 240.192 um wide, queue-entry pairs 0.48 um apart)
+     - -37.3
+     - -0.51
+     - 21.2
+     - not run
+     - not run
+     - 16,095
+     - global-route repair
+   * - e131bb5
+     - saar_pbm
+     - repair
+     - -25.1
+     - -0.08
+     - 3.3
+     - not run
+     - not run
+     - 16,834
+     - global-route repair
+   * - e131bb5
+     - saar_pbm
+     - global route, before its timing repair
+     - -96.1
+     - -5.4
+     - -32.3
+     - 14
+     - not run
+     - 16,894
+     - global-route repair
+   * - e131bb5
+     - saar_pbm
+     - global route, after its timing repair
+     - -54.2
+     - -0.20
+     - -5.1
+     - 14 (first pass)
+     - not run
+     - 17,143
+     - global-route repair
+   * - e131bb5
+     - saar_pbm
+     - final (routed 9 rounds to 0 markers, wires read)
+     - -96.3
+     - -0.38
+     - -22.4
+     - 14 (first pass)
+     - 0 markers
+     - 17,143
+     - global-route repair (sign-off -96.3)
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
@@ -441,12 +491,16 @@ Records
   the top routed with the router's full rounds and its sign-off, and the
   shift-budget reference, SRAM clock taps and top ECO that were tried and not
   taken.
+* ``2026-12-27-grt-repair.rst``: the queue-entry SRAM pairs set apart, the
+  narrower top core, the SRAM clock aim, timing repair on the top's global
+  routes, the top routed to zero markers and its sign-off, and the top ECO
+  tried again and left outside the chain.
 
 Layout pictures
 ---------------
 
 ``saar_pbm_final.png`` is the top's final database of the flow at commit
-ac7c964 (RTL of commit 292fb91; routed with 2 markers left), drawn by
+e131bb5 (RTL of commit 292fb91; routed to zero markers), drawn by
 ``flow/layout_image.py`` from ``build/saar_pbm/6_final.def`` with fill, decap and
 taps left out and the partitions and SRAMs framed, and reduced with ``convert
 -resize 700x700 -colors 64``. ``pbm_port_final.png`` is the partition's final
@@ -454,7 +508,7 @@ database (the layout of the flow at commit da0ccda), drawn and reduced the same
 way. ``saar_pbm_place.png`` and ``saar_pbm_place_small.png`` are the top's
 placed database of the same build. ``saar_pbm_congestion.png`` is its global
 route's track use (``make congestion-top``), and ``saar_pbm_ir_VDD.png`` and
-``saar_pbm_ir_VSS.png`` its static drop in the sign-off run of commit 4d1a243
+``saar_pbm_ir_VSS.png`` its static drop in the sign-off run of commit e131bb5
 (``flow/ir_map.py``, 0 to 90 mV); the ``_before`` maps are those of the run of
 commit de59463. ``pbm_port_place.png`` is the partition's placed database of commit
 3dc5017.

@@ -507,6 +507,10 @@ covers each fix.
      - serious
      - None yet. The clock gates are balanced at the tree stage on the
        placement estimate (clock wires on M5); the global routes' estimate
-       already read 704.3 ps there.
+       already read 704.3 ps there. The gate (``u_high_gate.u_icg``) stands
+       at (123.3, 237.1) um, about 50 um north of its registers (x 103 to
+       118, y 185 to 200 um), so its subtree starts with a 60 um wire: the
+       next step is to place each clock gate among its registers before the
+       tree is built.
      - ``checks/clock_tree.tcl``, the top's sign-off slack
      - open

@@ -897,6 +897,16 @@ tree is built for. With the platform's stock figure the long wires behind the
 clock gates read up to 95 ps late after the tree, and hold repair buffered a
 skew that the tree did not have.
 
+The top repairs timing a last time on its global routes, in the functional
+constraints alone (setup repair with both modes on the same roots did not
+finish at the top): slew with a 20% margin and capacitance with 10%, hold at
+the fast corner with a 10 ps margin, then setup at the slow corner with a
+30 ps margin, and the changed nets are routed again incrementally. Without it
+the top lost about 70 ps of setup and gained about 1,100 slew violations
+between its repair stage and its routed database (run record "Top closure:
+SRAM pair gap, narrower core, timing repair on the global routes"). Shift-mode hold is repaired before, at the
+repair stage, where the flow's constraints load both modes.
+
 
 Protocol rules
 ==============

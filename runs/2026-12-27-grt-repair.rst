@@ -137,7 +137,12 @@ Sign-off and own checks
 -----------------------
 
 Whole sign-off run on commit e131bb5 (``signoff run signoff/saar_pbm.toml -j
-12 --record``), as far as it had reported when these figures were taken:
+12 --record``, 93 minutes): SIGNOFF FAIL as run, 25 checks pass; routing
+failed only on its pending row, since removed; slack, electrical and goals
+stay open::
+
+  SIGNOFF FAIL saar_pbm (not signed off): 25 passed; failed: routing; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
 
 ================================ =================== ====================
 item                             commit 4d1a243      commit e131bb5
@@ -157,7 +162,21 @@ starting utilization, top        48.8%               50.0%
 ================================ =================== ====================
 
 The setup left is the matcher's slot-count read (above); the hold misses
-and the window's late end are the late gated branch. The own checks gray_skew,
+and the window's late end are the late gated branch. Flat timing
+(``checks/flat_timing.tcl``) reads the same: setup -96.3 ps (66 endpoints),
+hold -21.7 ps at FF, -193.6 ps in shift at SS. The own checks gray_skew,
 scan_shift (10 of 10 chains, 64 of 64 lockups), x_after_reset (0 of 25),
 hold_buffers (4.29% / 1.40%), slvt_share (2.87% / 8.34%) and floorplan_use
 (58.0% / 50.0%) pass on the final databases of this build.
+
+The late branch, traced in the final database: the clock gate
+``u_desc.g_port[3].u_gather.g_slot[1].u_high_gate.u_icg`` stands at (123.3,
+237.1) um, beside the top tree's leaf that it hangs from, about 50 um north of
+its registers (x 103 to 118 um, y 185 to 200 um). The subtree that the tree
+builder put under it starts with a buffer whose net spans 9.2 x 60.5 um, then
+one of 46.1 x 42.7 um, before its leaves. Placing each clock gate among its
+registers before the tree is built is the next step. A scratch script that
+moved each of the top's 21 clock gates to the centre of the registers that it
+drives found 20 of them more than 20 um away in this build's placed database;
+the clock tree built after that move did not finish (the scratch folder lacked
+its report folder), so the effect was not measured.

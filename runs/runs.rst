@@ -565,6 +565,17 @@ Known weaknesses
   de59463). Counting these ports from the pclk pin clears them in a sign-off
   timing run, but the lock check refuses a moved reference; the ring outputs
   then miss shift hold by 31.7 ps at FF (7 ports).
+* The top's clock gates are placed by the global placer and balanced at the
+  tree stage on the placement estimate. On the layout of commit e131bb5 one
+  gather buffer's gate stands about 50 um from its registers, and its branch
+  arrives about 84 ps after the top registers' mean at SS once routed, which
+  opens the mclk window to 124.2 ps and costs hold at FF.
+* The top's ECO after detailed routing (``make eco-top``) has not finished on
+  a routed top (DRT-1231 stops after each first pass of about 45 minutes), so
+  the chain to the final stage has no repair after detailed routing; repair
+  on the global routes stands in for it.
+* The top's global route of commit e131bb5 left 14 overflows at the
+  partitions' east pin edge, which the detailed router cleared.
 * The partition's hold chains at the MAC inputs fill the rows by the west edge,
   so legalization stretches some hops, and the routed slew of such a hop reads
   1.47 times or more its global-route estimate.

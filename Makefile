@@ -326,10 +326,11 @@ $(TOP)/3_gpl.odb: $(TOP)/stamps/gpl.md5
 	$(call global_placement,$(TOP_ENV))
 	$(call check_constraint_log,3_gpl)
 
-$(TOP)/stamps/place.md5: $(TOP)/3_gpl.odb $(PLAN_VIEWS)/pbm_port_SS.lib flow/place_detail.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/place.md5: $(TOP)/3_gpl.odb $(PLAN_VIEWS)/pbm_port_SS.lib flow/place_detail.tcl flow/saar_pbm/place_detail.tcl \
+  flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,)
 $(TOP)/3_place.odb: $(TOP)/stamps/place.md5
-	$(call openroad_stage,$(TOP_ENV),flow/place_detail.tcl,3_place)
+	$(call openroad_stage,$(TOP_ENV),flow/saar_pbm/place_detail.tcl,3_place)
 $(TOP)/3_place.def: $(TOP)/3_place.odb
 
 $(TOP)/stamps/cts.md5: $(TOP)/3_place.odb $(PLAN_VIEW_FILES) flow/cts.tcl flow/clock_balance.tcl flow/saar_pbm/mclk_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE

@@ -14,6 +14,8 @@ module pbm_fanout (
   input  logic              wr_bank,
   output logic              rd_en,
   output logic [8:0]        rd_slot,
+  output logic [3:0][8:0]   front_slot,
+  output logic [1:0]        serve_port,
   input  logic [511:0]      rd_data,
 
   output logic              take_valid,
@@ -47,7 +49,6 @@ module pbm_fanout (
 
   logic [SLOTS-1:0]  data_ready;
 
-  logic [3:0][8:0]   front_slot;
   logic [3:0]        front_seen;
   logic [3:0]        front_valid;
   logic [3:0]        front_ready;
@@ -59,7 +60,6 @@ module pbm_fanout (
   logic [3:0]        drain_q;
   logic [1:0]        serve_rr;
   logic              serve;
-  logic [1:0]        serve_port;
   logic [3:0]        taken;
   logic [3:0]        deliver;
   logic [3:0]        beat_low;

@@ -23,7 +23,8 @@ module pbm_matcher #(
   input  logic             take_valid,
   input  logic [8:0]       take_slot,
   input  logic [3:0]       take_ports,
-  input  logic [8:0]       take_next_slot,
+  input  logic [3:0][8:0]  front_slot,
+  input  logic [1:0]       serve_port,
 
   input  logic [3:0]       egr_drain,
   output logic [3:0]       egr_empty,
@@ -309,7 +310,7 @@ module pbm_matcher #(
       evict_wr_valid <= 1'b0;
       take_wr_valid  <= 1'b0;
     end else begin
-      evict_wr_valid <= evict_valid && !(take_evict && (evict_left == 3'd0));
+      evict_wr_valid <= evict_keep;
       take_wr_valid  <= take_array;
     end
     evict_wr_slot  <= evict_slot;
@@ -318,20 +319,47 @@ module pbm_matcher #(
     take_wr_count  <= array_left;
   end
 
-  // Read the count of the slot that the fan-out takes next a cycle ahead, with this cycle's writes
-  // and the registered writes not yet in the array forwarded, newest first, so the 512-entry read
-  // is off the release path.
+  // Count of each port front's slot, kept up to date, so the 512-entry read is off the serve path
+  // The fan-out serves one of its four port fronts (front_slot, registered there) each cycle, and
+  // the count of the served slot is read a cycle ahead of its take. Read at the served slot, the
+  // 512-entry array sat behind the fan-out's choice of port, itself behind the response tag (96 ps
+  // short of the cycle at SS in sign-off, commit e131bb5). Each front's count is read here from the
+  // registered slot instead, with the writes of this cycle and the registered ones not yet in the
+  // array forwarded, newest first, and only the four counts wait for the choice. A front is served
+  // only when its slot has stood one cycle: front_valid follows front_slot by a cycle, and a port's
+  // list head moves only when it is taken, which clears front_valid for two cycles.
+  logic [3:0]        front_now_hit;
+  logic [3:0][2:0]   front_now;
+  logic [3:0][2:0]   front_count;
+  logic              evict_keep;
+
+  always_comb begin
+    evict_keep = evict_valid && !(take_evict && (evict_left == 3'd0));
+    for (int p = 0; p < 4; p++) begin
+      front_now_hit[p] = 1'b1;
+      if (take_array && (take_slot == front_slot[p])) begin
+        front_now[p] = array_left;
+      end else if (evict_keep && (evict_slot == front_slot[p])) begin
+        front_now[p] = evict_left;
+      end else begin
+        front_now_hit[p] = 1'b0;
+        front_now[p]     = front_count[p];
+      end
+    end
+  end
+
   always_ff @(posedge mclk) begin
-    if (take_array && (take_slot == take_next_slot)) begin
-      array_count_q <= array_left;
-    end else if (evict_valid && !(take_evict && (evict_left == 3'd0)) && (evict_slot == take_next_slot)) begin
-      array_count_q <= evict_left;
-    end else if (take_wr_valid && (take_wr_slot == take_next_slot)) begin
-      array_count_q <= take_wr_count;
-    end else if (evict_wr_valid && (evict_wr_slot == take_next_slot)) begin
-      array_count_q <= evict_wr_count;
-    end else begin
-      array_count_q <= slot_count[take_next_slot];
+    array_count_q <= front_now[serve_port];
+    for (int p = 0; p < 4; p++) begin
+      if (front_now_hit[p]) begin
+        front_count[p] <= front_now[p];
+      end else if (take_wr_valid && (take_wr_slot == front_slot[p])) begin
+        front_count[p] <= take_wr_count;
+      end else if (evict_wr_valid && (evict_wr_slot == front_slot[p])) begin
+        front_count[p] <= evict_wr_count;
+      end else begin
+        front_count[p] <= slot_count[front_slot[p]];
+      end
     end
   end
 

@@ -193,6 +193,8 @@ module saar_pbm #(
   logic              rsp_bank;
   logic              buffer_rd_en;
   logic [8:0]        buffer_rd_slot;
+  logic [3:0][8:0]   fanout_front_slot;
+  logic [1:0]        fanout_serve_port;
   logic [511:0]      buffer_rd_data;
 
   // Register block links
@@ -645,7 +647,8 @@ module saar_pbm #(
     .take_valid  (take_valid),
     .take_slot   (take_slot),
     .take_ports  (take_ports),
-    .take_next_slot (buffer_rd_slot),
+    .front_slot  (fanout_front_slot),
+    .serve_port  (fanout_serve_port),
     .egr_drain   (egr_drain),
     .egr_empty   (port_egr_empty),
     .join_count  (join_count),
@@ -707,6 +710,8 @@ module saar_pbm #(
     .wr_bank     (rsp_bank),
     .rd_en       (buffer_rd_en),
     .rd_slot     (buffer_rd_slot),
+    .front_slot  (fanout_front_slot),
+    .serve_port  (fanout_serve_port),
     .rd_data     (buffer_rd_data),
     .take_valid  (take_valid),
     .take_slot   (take_slot),

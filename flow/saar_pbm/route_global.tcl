@@ -37,6 +37,31 @@ proc report_grt_figures {label} {
   puts "$label capacitance violators [sta::max_capacitance_violation_count]"
 }
 
+# Correlate the layer estimate with the routed top's extraction
+# flow/saar_pbm/rc_fit.py on the routed top of commit e131bb5 (its final DEF and SPEF) compared each net's
+# extracted capacitance with its routed length on each layer times the kit's layer capacitance: nets over
+# 50 um that run mostly on M7 (1,288 nets) came out a median 1.33 times the estimate, on M5 (2,730) 1.18,
+# on M3 1.09, M4 1.07 and M6 1.06. The long egress data nets on M7 are the ones that met slew on the
+# global routes here and missed it after detailed routing (egr_data[100]: 219 um, 47.2 fF extracted
+# against 32 fF estimated, 395.7 ps at SS). The repair below therefore sees each layer's capacitance
+# scaled by its median; the kit's resistances stand.
+set layer_cap_scale {M3 1.09 M4 1.07 M5 1.18 M6 1.06 M7 1.33}
+set rc_file [open $platform/setRC.tcl]
+set scaled 0
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line \
+      -> layer resistance capacitance] && [dict exists $layer_cap_scale $layer]} {
+    set value [expr {$capacitance * [dict get $layer_cap_scale $layer]}]
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $value
+    puts [format "layer %s capacitance %.4f fF/um (kit %.4f)" $layer $value $capacitance]
+    incr scaled
+  }
+}
+close $rc_file
+if {$scaled != [dict size $layer_cap_scale]} {
+  error "scaled $scaled of [dict size $layer_cap_scale] layers: the kit's setRC.tcl did not name them all"
+}
+
 estimate_parasitics -global_routing
 report_grt_figures before
 set area_before [dict get [area_figures $block] cells]

@@ -298,6 +298,7 @@ module pbm_matcher #(
   // decoding them straight into the 512-entry array put the decode and its 1,536 enables on that
   // path (450 ps short of the cycle at placement). The writes are registered first, and the read
   // below forwards them until they land.
+  logic              evict_keep;
   logic              evict_wr_valid;
   logic [8:0]        evict_wr_slot;
   logic [2:0]        evict_wr_count;
@@ -331,7 +332,6 @@ module pbm_matcher #(
   logic [3:0]        front_now_hit;
   logic [3:0][2:0]   front_now;
   logic [3:0][2:0]   front_count;
-  logic              evict_keep;
 
   always_comb begin
     evict_keep = evict_valid && !(take_evict && (evict_left == 3'd0));

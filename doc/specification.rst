@@ -252,6 +252,15 @@ Each slot has a subscriber count. In one cycle it becomes count + joins -
 takes, and the slot and its window entry are freed only when the result is
 zero. A join in the cycle of the last take therefore keeps the slot.
 
+The count of the slot that the fan-out serves is needed in the cycle after the
+fan-out chooses it. The matcher therefore keeps the count of each port's front
+slot (the fan-out's registered ``front_slot``) in a register of its own. The
+register is loaded from the 512-entry count array and takes every write to that
+slot, newest first, so that only a four-way choice by the served port waits for
+the fan-out's decision. This holds because the fan-out serves a front only after
+its slot has stood for a cycle: ``front_valid`` follows ``front_slot`` by a
+cycle, and a port's list head moves only when the port is taken.
+
 The return buffer holds 512 slots, two banks of 256 words of 512 bits. A port
 with 64 pending slots gets neither a join nor a pick. The cap is derived as
 follows:
@@ -545,7 +554,10 @@ top utilization               own cells, taps and SRAMs over the core less the
 Die outline at the RTL freeze
 -----------------------------
 
-The RTL is frozen as it stands at commit 58ded00. The
+The RTL was frozen as it stood at commit 58ded00, again at commit 292fb91 after
+the changes that the first layouts called for, and again at commit a866494,
+whose matcher reads each port front's slot count ahead of the fan-out's choice
+(the top's worst setup path in sign-off, -96.3 ps at SS on commit e131bb5). The
 outline follows from the utilization targets applied to the frozen RTL's
 synthesis: 58% in the partition, 52% at the top, an aspect of about 1.6 and
 channels of at most 12 um between the partitions.
@@ -897,11 +909,23 @@ tree is built for. With the platform's stock figure the long wires behind the
 clock gates read up to 95 ps late after the tree, and hold repair buffered a
 skew that the tree did not have.
 
+At the top each clock gate is moved to the centre of the registers that it
+drives after detailed placement, before the tree is built. Global placement
+leaves a gate near its enable logic, up to 70 um from its 256 registers, and
+the branch behind it then starts with a long wire that the tree stage does not
+estimate well. One such branch came out 84 ps after the top registers' mean in
+the routed top and set the mclk window.
+
 The top repairs timing a last time on its global routes, in the functional
 constraints alone (setup repair with both modes on the same roots did not
 finish at the top): slew with a 20% margin and capacitance with 10%, hold at
 the fast corner with a 10 ps margin, then setup at the slow corner with a
-30 ps margin, and the changed nets are routed again incrementally. Without it
+30 ps margin, and the changed nets are routed again incrementally. This
+repair scales each layer's capacitance per micron by the median ratio of
+extracted to estimated capacitance that the routed top gave on nets over
+50 um (M7 1.33, M5 1.18, M3 1.09, M4 1.07, M6 1.06, from
+``flow/saar_pbm/rc_fit.py``), because the long egress data nets on M7 met slew
+on the global routes and missed it once routed. Without it
 the top lost about 70 ps of setup and gained about 1,100 slew violations
 between its repair stage and its routed database (run record "Top closure:
 SRAM pair gap, narrower core, timing repair on the global routes"). Shift-mode hold is repaired before, at the

@@ -338,10 +338,10 @@ $(TOP)/stamps/cts.md5: $(TOP)/3_place.odb $(PLAN_VIEW_FILES) flow/cts.tcl flow/c
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts.md5
 	$(call openroad_stage,$(TOP_ENV),flow/cts.tcl,4_cts)
 
-$(TOP)/stamps/stitch.md5: $(TOP)/4_cts.odb flow/scan_stitch.tcl $(COMMON_TCL) FORCE
+$(TOP)/stamps/stitch.md5: $(TOP)/4_cts.odb flow/scan_stitch.tcl flow/saar_pbm/scan_stitch.tcl $(COMMON_TCL) FORCE
 	$(call record_inputs,)
 $(TOP)/4_scan.odb: $(TOP)/stamps/stitch.md5
-	$(call openroad_stage,$(TOP_ENV),flow/scan_stitch.tcl,4_scan)
+	$(call openroad_stage,$(TOP_ENV),flow/saar_pbm/scan_stitch.tcl,4_scan)
 $(TOP)/4_scan.v: $(TOP)/4_scan.odb
 
 $(TOP)/stamps/setup.md5: $(TOP)/4_scan.odb $(PLAN_VIEW_FILES) flow/saar_pbm/repair_setup.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE

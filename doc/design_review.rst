@@ -377,10 +377,16 @@ covers each fix.
        ``u_match.array_count`` (-109.2 ps at SS), runs through about 15 cells
        and a slot index buffered to 93 loads.
      - minor
-     - None in the RTL: reading the counts of all four ports' front slots in
-       parallel would cost about 4,500 cells. Left to placement and repair.
-     - The top's sign-off slack
-     - -136.0 ps (top sign-off run of commit 4d1a243): open
+     - The matcher keeps the count of each port front's slot in a register
+       of its own, read from the fan-out's registered front slots and kept
+       current by forwarding, so that only a four-way choice waits for the
+       served port (RTL frozen again at commit a866494; synthesis 99,067 to
+       108,260 cells). A probe that compared it with the former read at
+       every take of the twelve bench runs found no difference.
+     - The top's sign-off slack; the bench (a broken forwarding leaves
+       ``SLOTS_USED`` above zero after traffic)
+     - ``u_match.array_count`` no longer misses. Setup -90.0 ps (top
+       sign-off run of commit 019f7f0), now on the paths of finding 40: open
    * - 27
      - Two mutants survived at the top: a constant bit of the memory that
        holds ``u_sched.accepted_bank``, and ``u_desc.commit_load`` stuck at
@@ -447,7 +453,9 @@ covers each fix.
      - ``checks/clock_tree.tcl``
      - 99.6 ps at SS, 102.9 ps at FF (commit 4d1a243 runs); 124.2 ps at SS,
        106.8 ps at FF on commit e131bb5, where one gated branch came out
-       late (finding 38): open
+       late (finding 38); 108.1 ps at SS and 94.5 ps at FF with the clock
+       gates among their registers, the SRAMs 25.9 ps early (commit 019f7f0
+       runs): open at SS
    * - 34
      - The top starts at 48.6% utilization against 52%: its outline was
        sized for a free core of 57,600 um2, and the core less the partitions
@@ -484,7 +492,10 @@ covers each fix.
      - at global route setup -96.1 to -54.2 ps, hold at FF -32.3 to -5.1
        ps, slew violators 241 to 2 (flow of commit e131bb5); in sign-off setup
        -96.3 ps (37 endpoints, -0.38 ns), slew 156 pins at SS (top sign-off
-       run of commit e131bb5): open
+       run of commit e131bb5); with the correlated capacitance of finding 39
+       setup -139.7 to -95.9 ps, hold at FF -30.5 to -6.6 ps and slew
+       violators 932 to 1 at global route (flow of commit ae15d83), in
+       sign-off setup -90.0 ps and slew 26 pins at SS (commit 019f7f0): open
    * - 37
      - The top's ECO after detailed routing (``make eco-top``) does not
        finish: rerouting the 2,806 nets of changed cells stopped with
@@ -505,12 +516,58 @@ covers each fix.
        ps. It sets the late end of the mclk window (124.2 ps at SS, 106.8 ps
        at FF) and the hold misses at FF (scan-in hops into that buffer).
      - serious
-     - None yet. The clock gates are balanced at the tree stage on the
-       placement estimate (clock wires on M5); the global routes' estimate
-       already read 704.3 ps there. The gate (``u_high_gate.u_icg``) stands
-       at (123.3, 237.1) um, about 50 um north of its registers (x 103 to
-       118, y 185 to 200 um), so its subtree starts with a 60 um wire: the
-       next step is to place each clock gate among its registers before the
-       tree is built.
+     - The gate (``u_high_gate.u_icg``) stood at (123.3, 237.1) um, about
+       50 um north of its registers, so its subtree started with a 60 um
+       wire. The top's placement stage now moves each of the 21 clock gates
+       to the centre of its registers before the tree is built
+       (``flow/saar_pbm/place_detail.tcl``; they moved 23.6 to 56.9 um).
      - ``checks/clock_tree.tcl``, the top's sign-off slack
-     - open
+     - window 108.1 ps at SS, 94.5 ps at FF (from 124.2 and 106.8), now
+       between the earliest SRAM and a register behind the fan-out's egress
+       gate of port 1; hold at FF -8.3 ps at one scan hop between the
+       egress words of ports 0 and 2, met at TT (top sign-off run of commit
+       019f7f0): open
+   * - 39
+     - The long egress data nets on M7 met slew on the global routes and
+       missed it once routed (156 pins at SS on commit e131bb5, worst
+       ``egr_data[100]``: 219 um, 47.2 fF extracted against 32 fF estimated).
+       Over the routed top's 7,297 nets longer than 50 um the extraction gave
+       a median 1.33 times the layer estimate on M7 and 1.18 on M5.
+     - serious
+     - The repair on the global routes scales each layer's capacitance by
+       that median (``flow/saar_pbm/rc_fit.py``, ``flow/saar_pbm/route_global.tcl``).
+     - The top's sign-off electrical check
+     - 26 pins at SS, worst 385.9 ps, all but two on the partitions'
+       ``ing_data`` nets into the gather registers, which a partition pin
+       drives; 4 at TT and at FF (top sign-off run of commit 019f7f0): open
+   * - 40
+     - With the matcher's counts read from the fan-out's front slots, the
+       top's worst paths start at a front slot register: its low bit selects
+       among the 512 entries of the fan-out's ready bits and the matcher's
+       counts (about 1,000 loads), and repair builds a chain of about 30
+       buffers along them (about 650 ps). The same register starts the port
+       choice into the return buffer's read enable (``ce_in``).
+     - serious
+     - None in this layout. A kept copy of the front slot register for the
+       reads alone was tried in a scratch build and placed worse (-318.8 ps
+       at placement, -210.5 ps after the setup repair, against -34.9 and
+       about -70 ps without it), so the reads need another structure (a
+       predecoded select, or a copy of the select for each part of the
+       array).
+     - The top's sign-off slack
+     - setup -90.0 ps at ``u_retbuf.u_bank0_ram1`` ``ce_in`` (func, SS), the
+       ready bit -77.2 ps and the counts -65.0 ps in the flow's final stage
+       (top sign-off run and flow of commit 019f7f0): open
+   * - 41
+     - The scan stitching left a synchronizer's first stage
+       (``u_ring.u_ack_sync.capture``) at the end of its domain's segment,
+       where it fed a lockup latch besides its second stage, and sign-off's
+       crossing check failed on it.
+     - serious
+     - The top's stitching moves each such stage before the flop ahead of it
+       in its segment and fails if a lockup is still fed by one
+       (``flow/saar_pbm/scan_stitch.tcl``; the check fails on the stitched
+       database of this build).
+     - Sign-off's crossing check
+     - fails on the layout of commit 019f7f0 (built before the fix); the
+       fix has not been through a build: open

@@ -621,6 +621,10 @@ is 59,353.9 um2 and the top starts at 50.0% (14,245.2 um2 of scan cells and
 (``make check-floorplan`` on the floorplan and placement databases of the flow
 at the commit that made the core narrower). The middle band between the
 partitions' stream-bus channel and the return-buffer rows is 3.9 um narrower.
+The matcher's front-slot counts of the RTL frozen at commit a866494 added 9,193
+cells at synthesis, and the top now starts at 51.4%, places at 55.3% and is
+routed at 57.4% (``checks/floorplan_use.tcl`` on the databases of the flow at
+commit ae15d83).
 
 The rest of this section keeps the plan's arrangement, which the flow builds at
 this larger size.

@@ -447,6 +447,56 @@ compared by its check ``record``; the README names their commits.
      - 0 markers
      - 17,143
      - global-route repair (sign-off -96.3)
+   * - ae15d83
+     - saar_pbm
+     - placement (matcher counts, clock gates among their registers)
+     - -34.9
+     - -0.27
+     - 24.6
+     - not run
+     - not run
+     - 17,081
+     - matcher and gates
+   * - ae15d83
+     - saar_pbm
+     - repair
+     - -72.3
+     - -0.39
+     - 2.0
+     - not run
+     - not run
+     - 17,871
+     - matcher and gates
+   * - ae15d83
+     - saar_pbm
+     - global route, before its timing repair (layer capacitance scaled)
+     - -139.7
+     - -14.2
+     - -30.5
+     - 0
+     - not run
+     - 17,952
+     - matcher and gates
+   * - ae15d83
+     - saar_pbm
+     - global route, after its timing repair
+     - -95.9
+     - -0.83
+     - -6.6
+     - 0
+     - not run
+     - 18,309
+     - matcher and gates
+   * - ae15d83
+     - saar_pbm
+     - final (routed 8 rounds to 0 markers, wires read)
+     - -90.0
+     - -0.85
+     - -33.5
+     - 0
+     - 0 markers
+     - 18,309
+     - matcher and gates (sign-off -90.0)
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
@@ -500,7 +550,7 @@ Layout pictures
 ---------------
 
 ``saar_pbm_final.png`` is the top's final database of the flow at commit
-e131bb5 (RTL of commit 292fb91; routed to zero markers), drawn by
+ae15d83 (RTL of commit a866494; routed to zero markers), drawn by
 ``flow/layout_image.py`` from ``build/saar_pbm/6_final.def`` with fill, decap and
 taps left out and the partitions and SRAMs framed, and reduced with ``convert
 -resize 700x700 -colors 64``. ``pbm_port_final.png`` is the partition's final
@@ -508,7 +558,7 @@ database (the layout of the flow at commit da0ccda), drawn and reduced the same
 way. ``saar_pbm_place.png`` and ``saar_pbm_place_small.png`` are the top's
 placed database of the same build. ``saar_pbm_congestion.png`` is its global
 route's track use (``make congestion-top``), and ``saar_pbm_ir_VDD.png`` and
-``saar_pbm_ir_VSS.png`` its static drop in the sign-off run of commit e131bb5
+``saar_pbm_ir_VSS.png`` its static drop in the sign-off run of commit 019f7f0
 (``flow/ir_map.py``, 0 to 90 mV); the ``_before`` maps are those of the run of
 commit de59463. ``pbm_port_place.png`` is the partition's placed database of commit
 3dc5017.
@@ -550,10 +600,12 @@ Known weaknesses
   exists.
 * The saturated unicast workload with 64-byte bundles (run
   ``workload_short``) measures 999 commands per 1000 cycles on the RTL of
-  commit 292fb91, against 1000 (970 on the frozen RTL). The idle cycles left
-  are runs in which every front head and every write candidate wants one
-  bank; only a second write candidate per gather buffer or out-of-order head
-  picks would fill them.
+  commit a866494, against 1000 (970 on the RTL frozen at commit 58ded00). In
+  the idle cycles left every port's front head wants the bank of a waiting
+  read, so no head can be picked and the heads behind them are not reached.
+  A six-entry read queue in which up to two reads may share a bank reached
+  1000 in a scratch copy, by one command of margin over the 10,000-cycle
+  window.
 * The stall run offers 60% of line rate on the three other ports, because three
   ports at line rate need 1.2 commands per cycle.
 * ``mc_cmd_valid`` can be 1 at the first two mclk edges that sample
@@ -565,17 +617,34 @@ Known weaknesses
   de59463). Counting these ports from the pclk pin clears them in a sign-off
   timing run, but the lock check refuses a moved reference; the ring outputs
   then miss shift hold by 31.7 ps at FF (7 ports).
-* The top's clock gates are placed by the global placer and balanced at the
-  tree stage on the placement estimate. On the layout of commit e131bb5 one
-  gather buffer's gate stands about 50 um from its registers, and its branch
-  arrives about 84 ps after the top registers' mean at SS once routed, which
-  opens the mclk window to 124.2 ps and costs hold at FF.
+* The top's clock gates are moved to the centre of their registers before the
+  tree (flow of commit ae15d83), which closed the mclk window at FF (94.5 ps)
+  but not at SS (108.1 ps): the earliest SRAM and the egress-word gated
+  branches of the fan-out set its ends, and one scan hop between two such
+  branches misses hold at FF by 8.3 ps.
+* Each fan-out front slot register selects among 512 entries of two arrays
+  (about 1,000 loads on its low bit), and repair drives them through a chain
+  of about 30 buffers. It starts the top's worst paths on the layout of
+  commit ae15d83 (-90.0 ps), and a kept copy of the register for the reads
+  alone placed worse in a scratch build.
+* The matcher's front-slot counts rest on a rule of the fan-out: a front is
+  served only after its slot has stood for a cycle. A probe compared the count
+  with the former array read at every take of the twelve bench runs; no
+  assertion in the RTL states the rule.
+* The top's scan stitching put a synchronizer's first stage before a lockup
+  latch on the layout of commit ae15d83 (sign-off's crossing check fails
+  there). The top's stitching now moves such a stage, and the fix has not been
+  through a build.
+* The repair on the global routes scales the layer capacitance by the medians
+  of one routed top (commit e131bb5); a layout whose routing differs much may
+  need the fit again (``flow/saar_pbm/rc_fit.py``).
 * The top's ECO after detailed routing (``make eco-top``) has not finished on
   a routed top (DRT-1231 stops after each first pass of about 45 minutes), so
   the chain to the final stage has no repair after detailed routing; repair
   on the global routes stands in for it.
 * The top's global route of commit e131bb5 left 14 overflows at the
-  partitions' east pin edge, which the detailed router cleared.
+  partitions' east pin edge, which the detailed router cleared (none on
+  commit ae15d83).
 * The partition's hold chains at the MAC inputs fill the rows by the west edge,
   so legalization stretches some hops, and the routed slew of such a hop reads
   1.47 times or more its global-route estimate.

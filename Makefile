@@ -475,8 +475,6 @@ bench:
 	signoff run signoff/pbm_port.toml --only lock,design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.bench
 
 # Landing checks
-# The floorplan check is not among them while the top starts under its utilization target (48.8%
-# against 52% +/- 3 at the floorplan stage); see signoff/pending.
 ci:
 	signoff run signoff/saar_pbm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.ci
 	signoff run signoff/pbm_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.ci

@@ -130,7 +130,10 @@ and on the same tree stage with the fix::
 
 The levels failure follows from the RTL change: sign-off's run of the
 partition hashed the whole design's RTL. The partition was run again on this
-RTL (see the README).
+RTL (``signoff run signoff/pbm_port.toml --record`` on commit 019f7f0):
+SIGNOFF PASS with 27 checks and the figures of commit f0373fd, after which the
+top's levels check passes (``signoff run signoff/saar_pbm.toml --only
+levels``).
 
 Tried and not taken
 -------------------

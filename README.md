@@ -5,16 +5,17 @@ ports write each bundle once into the quadrant's DDR5-8000 channel, and every eg
 reads it back, with reads that several ports want at about the same time coalesced into one. It is built in ASAP7 at
 a 1.0 GHz memory clock as two levels: the partition `pbm_port`, hardened once and placed four times, and the top
 `saar_pbm` with the shared logic and 16 SRAMs. The design is **not signed off**. The partition is signed off:
-SIGNOFF PASS on its layout of the flow at commit da0ccda, run again with the new testbench on commit f0373fd. The
-top was rebuilt from synthesis on the RTL frozen at commit a866494 (the matcher reads each port front's slot count
+SIGNOFF PASS on its layout of the flow at commit da0ccda, run again on the RTL of commit a866494 (commit 019f7f0,
+recorded). The top was rebuilt from synthesis on the RTL frozen at commit a866494 (the matcher reads each port front's slot count
 ahead of the fan-out's choice) by the flow of commit ae15d83 (clock gates placed among their registers, the repair
 on the global routes with the routed top's layer capacitance), routed to zero markers, and run through sign-off
 whole on commit 019f7f0: SIGNOFF FAIL, 24 checks pass. Routing, DRC, LVS, IR drop, clocks and the constraint audits
 meet. Open: slack (setup -90.0 ps on the fan-out's front-slot paths, hold -8.3 ps at FF at one scan hop, the MAC
 outputs' shift hold), slew at 26 pins, the 64-byte throughput goal (999 of 1000), the crossing check (a scan lockup
-after a synchronizer's first stage, fixed in the flow since and not yet built) and the levels check (the partition's
-sign-off run predates the RTL change; it was run again on this RTL, see the table). Each stands in
-`signoff/pending` or below.
+after a synchronizer's first stage, fixed in the flow since and not yet built) and the levels check, which failed
+because the partition's sign-off run predated the RTL change. The partition was then run again on this RTL (SIGNOFF
+PASS), and the top's levels check passes on it (`signoff run signoff/saar_pbm.toml --only levels`). The other misses
+stand in `signoff/pending`.
 
 ![saar_pbm routed, with the partitions and SRAMs framed and fill left out](runs/saar_pbm_final.png)
 
@@ -34,12 +35,12 @@ Figures come from the runs named in the last column, on the commit given there. 
 | coverage and mutants, top | sign-off's bars | pass; one control survivor (``u_desc.commit_seq_q``, which reaches no output) | 019f7f0, top sign-off run |
 | top size | at most 180,000 cells of the top's own | size check passes (108,240 cells at synthesis) | 019f7f0, top sign-off run |
 | outline, partition / top | at most 8,400 / 96,500 um2 | 8,378.5 / 94,918.8 um2 (top 242.784 x 390.96 um; 96,438.9 before e131bb5) | f0373fd partition and 019f7f0 top sign-off runs (goals) |
-| partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass (frozen, macros, antenna, rebuilt, levels and faults not applicable) | f0373fd, `signoff run signoff/pbm_port.toml --record` (layout of the flow at commit da0ccda) |
-| partition setup and hold, worst corner | met | setup +16.5 ps, hold +6.2 ps | f0373fd, partition sign-off run |
-| partition slew | 320 ps | met (280.8 ps worst on da0ccda) | f0373fd, partition sign-off run |
-| partition DRC, routing, LVS trace, antenna | clean | 0 violations, 0 markers, pass, no rules in the kit | f0373fd, partition sign-off run |
+| partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass (frozen, macros, antenna, rebuilt, levels and faults not applicable); its figures equal those of f0373fd | 019f7f0 (RTL of a866494), `signoff run signoff/pbm_port.toml --record` (layout of the flow at commit da0ccda) |
+| partition setup and hold, worst corner | met | setup +16.5 ps, hold +6.2 ps | 019f7f0, partition sign-off run |
+| partition slew | 320 ps | met (280.8 ps worst on da0ccda) | 019f7f0, partition sign-off run |
+| partition DRC, routing, LVS trace, antenna | clean | 0 violations, 0 markers, pass, no rules in the kit | 019f7f0, partition sign-off run |
 | partition static IR drop | 0.5% | 0.19% | da0ccda, partition sign-off run (grid unchanged since) |
-| partition power | reported | 8.45 mW (TT, activity of the `workload` run) | f0373fd, partition sign-off run |
+| partition power | reported | 8.45 mW (TT, activity of the `workload` run) | 019f7f0, partition sign-off run |
 | top sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (clocks, LVS, DRC, routing, IR, equivalence, gate-level simulation and the constraint audits among them); slack, electrical and goals open; crossings fail (a lockup after a synchronizer's first stage); levels fails because the partition's run predates the RTL change (see the next rows). On e131bb5: 26 met | 019f7f0, top sign-off run (layout of the flow at commit ae15d83, RTL of a866494) |
 | top global route | no overflow | 0 overflows (the shared stage's first pass, before its repair); 14 on e131bb5; map in `runs/saar_pbm_congestion.png` | ae15d83, `make final-top` |
 | top detailed routing | no markers | 0 markers after 8 rounds (49,606 after the first pass, then 9,349, 7,460, 304, 30, 1, 1, 0; 53 min at 14 threads, 34.6 GB peak) | ae15d83, `make final-top` |

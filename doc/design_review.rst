@@ -551,7 +551,7 @@ covers each fix.
      - None in this layout. A kept copy of the front slot register for the
        reads alone was tried in a scratch build and placed worse (-318.8 ps
        at placement, -210.5 ps after the setup repair, against -34.9 and
-       about -70 ps without it), so the reads need another structure (a
+       -73.0 ps without it), so the reads need another structure (a
        predecoded select, or a copy of the select for each part of the
        array).
      - The top's sign-off slack

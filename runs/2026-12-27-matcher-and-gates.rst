@@ -76,7 +76,7 @@ pass, then 9,349, 7,460, 304, 30, 1, 1, 0), 53 minutes at 14 threads with a
 34.6 GB peak.
 
 Sign-off (commit 019f7f0, ``signoff run signoff/saar_pbm.toml --record``)
------------------------------------------------------------------------
+-------------------------------------------------------------------------
 
 SIGNOFF FAIL, 24 checks pass, among them routing, DRC, LVS, IR (VDD 1.74%,
 VSS 1.61%), clocks, equivalence, the RTL proof, gate-level simulation and
@@ -141,7 +141,8 @@ Tried and not taken
 * A kept copy of each front slot register for the 512-entry reads, so that the
   port choice starts from a lightly loaded register, with a six-entry read
   queue for the 64-byte goal, in a scratch build: it placed at -318.8 ps
-  (against -34.9 ps) and stood at -210.5 ps after the setup repair, so the
+  (against -34.9 ps) and stood at -210.5 ps after the setup repair (against
+  -73.0 ps), so the
   copy alone does not shorten the select's buffer chain. The build was
   stopped there.
 * The six-entry read queue itself (a pick may share a waiting read's bank

@@ -15,6 +15,7 @@ module pbm_fanout (
   output logic              rd_en,
   output logic [8:0]        rd_slot,
   output logic [3:0][8:0]   front_slot,
+  output logic [3:0][8:0]   front_next,
   output logic [1:0]        serve_port,
   input  logic [511:0]      rd_data,
 
@@ -41,6 +42,9 @@ module pbm_fanout (
 
   localparam int SLOTS = 512;
   localparam int DEPTH = 64;
+  localparam int GROUPS = 16;
+  localparam int GB = $clog2(GROUPS);
+  localparam int EB = $clog2(SLOTS / GROUPS);
 
   logic [8:0]        list_slot [4][DEPTH];
   logic [3:0][5:0]   list_head;
@@ -54,6 +58,9 @@ module pbm_fanout (
   logic [3:0]        front_ready;
   logic [5:0]        front_pair_q;
   logic [3:0][3:0]   front_same;
+  logic [3:0][GROUPS-1:0][EB-1:0] ready_entry;
+  logic [3:0][GB-1:0]             ready_group;
+  logic [3:0][GROUPS-1:0]         ready_part;
 
   logic [3:0][2:0]   credit;
   logic [3:0]        eligible;
@@ -123,10 +130,42 @@ module pbm_fanout (
     end
   end
 
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      front_next[p] = list_slot[p][list_head[p]];
+    end
+  end
+
+  // Copies of the front slots for the read of the ready bits, one for each group of 32 slots
+  // The front slot itself selected among all 512 ready bits here and the matcher's 512 counts, about
+  // 1,000 loads on its low bit. Repair carried them on a chain of about 30 buffers, and the same bit
+  // fed the port choice and the return buffer's read enable behind it (90 ps short of the cycle at SS
+  // in sign-off, commit 019f7f0). Each copy selects within its own group, and a copy of the high bits
+  // selects the group. The copies load what front_slot loads, every cycle, so they equal it; the
+  // attribute keeps synthesis from merging them.
+  for (genvar p = 0; p < 4; p++) begin : g_ready_select
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      (* keep *) always_ff @(posedge mclk) begin
+        ready_entry[p][g] <= front_next[p][EB-1:0];
+      end
+    end
+    (* keep *) always_ff @(posedge mclk) begin
+      ready_group[p] <= front_next[p][8:EB];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        ready_part[p][g] = data_ready[g * (SLOTS / GROUPS) + int'(ready_entry[p][g])];
+      end
+    end
+  end
+
   always_ff @(posedge mclk) begin
     for (int p = 0; p < 4; p++) begin
-      front_slot[p]  <= list_slot[p][list_head[p]];
-      front_ready[p] <= data_ready[front_slot[p]];
+      front_slot[p]  <= front_next[p];
+      front_ready[p] <= ready_part[p][ready_group[p]];
       for (int q = 0; q < p; q++) begin
         front_pair_q[p * (p - 1) / 2 + q] <= front_slot[p] == front_slot[q];
       end

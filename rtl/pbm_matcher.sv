@@ -1,6 +1,7 @@
 // Coalescing read matcher
 module pbm_matcher #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 16,
+  parameter int READS = 6
 ) (
   input  logic             mclk,
   input  logic             mrst_n,
@@ -9,11 +10,11 @@ module pbm_matcher #(
   input  logic [3:0][17:0] head_addr,
   output logic [3:0]       head_ready,
 
-  output logic [3:0]       rd_valid,
-  output logic [3:0][17:0] rd_addr,
-  output logic [3:0][8:0]  rd_slot,
-  output logic [3:0][7:0]  rd_bank,
-  input  logic [3:0]       rd_take,
+  output logic [READS-1:0]       rd_valid,
+  output logic [READS-1:0][17:0] rd_addr,
+  output logic [READS-1:0][8:0]  rd_slot,
+  output logic [READS-1:0][7:0]  rd_bank,
+  input  logic [READS-1:0]       rd_take,
 
   output logic [3:0]       push_valid,
   output logic [3:0][8:0]  push_slot,
@@ -24,6 +25,7 @@ module pbm_matcher #(
   input  logic [8:0]       take_slot,
   input  logic [3:0]       take_ports,
   input  logic [3:0][8:0]  front_slot,
+  input  logic [3:0][8:0]  front_next,
   input  logic [1:0]       serve_port,
 
   input  logic [3:0]       egr_drain,
@@ -48,7 +50,8 @@ module pbm_matcher #(
   localparam int WB = $clog2(W);
   localparam int SLOTS = 512;
   localparam int PORT_LIMIT = 64;
-  localparam int READS = 4;
+  localparam int DOUBLES = READS - 4;
+  localparam int RB = $clog2(READS + 1);
 
   // head registers
   logic [3:0]        front_valid;
@@ -87,6 +90,10 @@ module pbm_matcher #(
   logic [READS-1:0]       queue_shift;
   logic [READS-1:0]       queue_left;
   logic [READS-1:0]       queue_load;
+  logic [RB-1:0]          queue_count;
+  logic [3:0]             bank_count;
+  logic [RB-1:0]          queue_doubled;
+  logic                   double_ok_q;
 
   logic [3:0]        drain_q;
   logic [3:0]        front_live;
@@ -99,7 +106,8 @@ module pbm_matcher #(
   logic [3:0]        matched;
   logic [3:0]        join_now;
   logic [3:0][8:0]   join_slot;
-  logic [7:0]        pick_mask;
+  logic [3:0]        front_overlap;
+  logic              pick_double;
   logic [3:0]        candidate;
   logic              pick_allowed;
   logic              pick;
@@ -151,17 +159,38 @@ module pbm_matcher #(
   end
 
   // pick one new read
-  // A pick avoids only the banks of the reads that wait, so that the queue holds reads in different
-  // banks: with four of them waiting, one is always outside the three banks that the scheduler keeps
-  // closed. A read picked into a bank that is closed now waits in the queue until the bank opens.
+  // A pick avoids the banks of the waiting reads, except that up to DOUBLES of them may share a bank
+  // with an older one. A full queue therefore still holds four banks, and one of them is outside the
+  // three banks that the scheduler keeps closed. A read picked into a bank that is closed now waits
+  // in the queue until the bank opens.
   always_comb begin
     queue_banks = 8'd0;
+    queue_count = '0;
     for (int r = 0; r < READS; r++) begin
       queue_banks = queue_banks | (queue_valid[r] ? queue_bank[r] : 8'd0);
+      queue_count = queue_count + RB'(queue_valid[r]);
+    end
+    bank_count = 4'd0;
+    for (int b = 0; b < 8; b++) begin
+      bank_count = bank_count + 4'(queue_banks[b]);
+    end
+    queue_doubled = queue_count - RB'(bank_count);
+  end
+
+  // Allow a doubled bank from a flag set a cycle earlier
+  // The flag is judged on the queue before the scheduler's take, and a take never adds a doubled
+  // read, so it can only be too strict. The pick enters only at the last select. Counting the banks
+  // in the pick's own cycle would put a popcount in front of the pick.
+  assign pick_double = (picked & front_overlap) != 4'd0;
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_unit_n) begin
+      double_ok_q <= 1'b0;
+    end else begin
+      double_ok_q <= pick_double ? (queue_doubled < RB'(DOUBLES - 1)) : (queue_doubled < RB'(DOUBLES));
     end
   end
 
-  assign pick_mask    = queue_banks;
   assign alloc_bank   = spare_valid[spare_turn] ? spare_turn : !spare_turn;
   // A spare slot's bit 0 is its bank, so only the index is stored
   assign new_slot     = {spare_index[alloc_bank], alloc_bank};
@@ -169,7 +198,8 @@ module pbm_matcher #(
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      candidate[p] = front_live[p] && !matched[p] && !port_full[p] && ((front_bank[p] & pick_mask) == 8'd0);
+      front_overlap[p] = (front_bank[p] & queue_banks) != 8'd0;
+      candidate[p]     = front_live[p] && !matched[p] && !port_full[p] && (!front_overlap[p] || double_ok_q);
     end
     pick      = 1'b0;
     pick_port = pick_rr;
@@ -333,6 +363,40 @@ module pbm_matcher #(
   logic [3:0][2:0]   front_now;
   logic [3:0][2:0]   front_count;
 
+  // Copies of the front slots for the read of the counts, one for each group of 32 slots
+  // front_next is the fan-out's next front slot, which its front_slot registers. With the
+  // registered front slot as the read's select, its low bit carried about 1,000 loads here and in
+  // the fan-out, on a chain of repair buffers in front of the fan-out's port choice (commit
+  // 019f7f0). Each copy selects within its own group, and a copy of the high bits selects the group.
+  // The copies load what front_slot loads, every cycle, so they equal it; the attribute keeps
+  // synthesis from merging them.
+  localparam int GROUPS = 16;
+  localparam int GB = $clog2(GROUPS);
+  localparam int EB = $clog2(SLOTS / GROUPS);
+
+  logic [3:0][GROUPS-1:0][EB-1:0] count_entry;
+  logic [3:0][GB-1:0]             count_group;
+  logic [3:0][GROUPS-1:0][2:0]    count_part;
+
+  for (genvar p = 0; p < 4; p++) begin : g_count_select
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      (* keep *) always_ff @(posedge mclk) begin
+        count_entry[p][g] <= front_next[p][EB-1:0];
+      end
+    end
+    (* keep *) always_ff @(posedge mclk) begin
+      count_group[p] <= front_next[p][8:EB];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        count_part[p][g] = slot_count[g * (SLOTS / GROUPS) + int'(count_entry[p][g])];
+      end
+    end
+  end
+
   always_comb begin
     evict_keep = evict_valid && !(take_evict && (evict_left == 3'd0));
     for (int p = 0; p < 4; p++) begin
@@ -358,7 +422,7 @@ module pbm_matcher #(
       end else if (evict_wr_valid && (evict_wr_slot == front_slot[p])) begin
         front_count[p] <= evict_wr_count;
       end else begin
-        front_count[p] <= slot_count[front_slot[p]];
+        front_count[p] <= count_part[p][count_group[p]];
       end
     end
   end

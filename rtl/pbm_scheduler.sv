@@ -1,5 +1,7 @@
 // Memory command scheduler
-module pbm_scheduler (
+module pbm_scheduler #(
+  parameter int READS = 6
+) (
   input  logic              mclk,
   input  logic              mrst_n,
 
@@ -11,11 +13,11 @@ module pbm_scheduler (
   output logic [3:0]        wr_take,
   output logic [3:0]        wr_done,
 
-  input  logic [3:0]        rd_valid,
-  input  logic [3:0][17:0]  rd_addr,
-  input  logic [3:0][8:0]   rd_slot,
-  input  logic [3:0][7:0]   rd_bank,
-  output logic [3:0]        rd_take,
+  input  logic [READS-1:0]        rd_valid,
+  input  logic [READS-1:0][17:0]  rd_addr,
+  input  logic [READS-1:0][8:0]   rd_slot,
+  input  logic [READS-1:0][7:0]   rd_bank,
+  output logic [READS-1:0]        rd_take,
 
   output logic              mc_cmd_valid,
   input  logic              mc_cmd_ready,
@@ -39,6 +41,8 @@ module pbm_scheduler (
     mrst_unit_n <= mrst_n;
   end
 
+  localparam int RB = $clog2(READS);
+
   logic              cmd_valid;
   logic [1:0]        cmd_port;
   logic              load;
@@ -46,8 +50,8 @@ module pbm_scheduler (
   logic [7:0]        accepted_bank [2];
   logic [7:0]        cmd_bank;
   logic [7:0]        bank_busy;
-  logic [3:0]        read_ready;
-  logic [1:0]        read_entry;
+  logic [READS-1:0]  read_ready;
+  logic [RB-1:0]     read_entry;
   logic [3:0][7:0]   write_bank;
   logic              read_ok;
   logic [3:0]        write_ok;
@@ -65,14 +69,14 @@ module pbm_scheduler (
   // candidate banks
   // The read queue registers each read's bank, so only the closed banks are decoded here.
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < READS; r++) begin
       read_ready[r] = rd_valid[r] && ((rd_bank[r] & bank_busy) == 8'd0);
     end
-    read_ok    = read_ready != 4'b0000;
-    read_entry = 2'd0;
-    for (int r = 3; r >= 0; r--) begin
+    read_ok    = read_ready != '0;
+    read_entry = '0;
+    for (int r = READS - 1; r >= 0; r--) begin
       if (read_ready[r]) begin
-        read_entry = 2'(r);
+        read_entry = RB'(r);
       end
     end
     for (int p = 0; p < 4; p++) begin
@@ -110,8 +114,8 @@ module pbm_scheduler (
   assign accept     = cmd_valid && mc_cmd_ready;
 
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      rd_take[r] = load && pick_read && (read_entry == 2'(r));
+    for (int r = 0; r < READS; r++) begin
+      rd_take[r] = load && pick_read && (read_entry == RB'(r));
     end
   end
 

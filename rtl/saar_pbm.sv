@@ -169,6 +169,8 @@ module saar_pbm #(
   logic [4:0][31:0]  ring_data;
 
   // Engine links
+  localparam int READS = 6;
+
   logic [3:0]        wr_valid;
   logic [3:0]        wr_urgent;
   logic [3:0][17:0]  wr_addr;
@@ -176,11 +178,11 @@ module saar_pbm #(
   logic [3:0][511:0] wr_data;
   logic [3:0]        wr_take;
   logic [3:0]        wr_done;
-  logic [3:0]        rd_valid;
-  logic [3:0][17:0]  rd_addr;
-  logic [3:0][8:0]   rd_slot;
-  logic [3:0][7:0]   rd_bank;
-  logic [3:0]        rd_take;
+  logic [READS-1:0]        rd_valid;
+  logic [READS-1:0][17:0]  rd_addr;
+  logic [READS-1:0][8:0]   rd_slot;
+  logic [READS-1:0][7:0]   rd_bank;
+  logic [READS-1:0]        rd_take;
   logic [3:0]        push_valid;
   logic [3:0][8:0]   push_slot;
   logic              alloc_valid;
@@ -194,6 +196,7 @@ module saar_pbm #(
   logic              buffer_rd_en;
   logic [8:0]        buffer_rd_slot;
   logic [3:0][8:0]   fanout_front_slot;
+  logic [3:0][8:0]   fanout_front_next;
   logic [1:0]        fanout_serve_port;
   logic [511:0]      buffer_rd_data;
 
@@ -628,7 +631,8 @@ module saar_pbm #(
 
   // Read coalescing
   pbm_matcher #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
+    .WINDOW_DEPTH (WINDOW_DEPTH),
+    .READS        (READS)
   ) u_match (
     .mclk        (mclk),
     .mrst_n      (mrst_n),
@@ -648,6 +652,7 @@ module saar_pbm #(
     .take_slot   (take_slot),
     .take_ports  (take_ports),
     .front_slot  (fanout_front_slot),
+    .front_next  (fanout_front_next),
     .serve_port  (fanout_serve_port),
     .egr_drain   (egr_drain),
     .egr_empty   (port_egr_empty),
@@ -656,7 +661,9 @@ module saar_pbm #(
   );
 
   // Memory commands
-  pbm_scheduler u_sched (
+  pbm_scheduler #(
+    .READS (READS)
+  ) u_sched (
     .mclk          (mclk),
     .mrst_n        (mrst_n),
     .wr_valid      (wr_valid),
@@ -711,6 +718,7 @@ module saar_pbm #(
     .rd_en       (buffer_rd_en),
     .rd_slot     (buffer_rd_slot),
     .front_slot  (fanout_front_slot),
+    .front_next  (fanout_front_next),
     .serve_port  (fanout_serve_port),
     .rd_data     (buffer_rd_data),
     .take_valid  (take_valid),

@@ -181,12 +181,14 @@ proc pull_gated_branches {block} {
 proc balance_top_mclk {block held} {
   # The plan's figures are nominal, midway between the early and the late derated arrival as the port
   # budgets count them, while these reads take the late one, 5% above.
-  # The SRAMs lead by 32 ps, not the plan's 40: each branch is trimmed to within 15 ps of its target in
+  # The SRAMs lead by 16 ps, not the plan's 40: each branch is trimmed to within 15 ps of its target in
   # steps of one delay buffer (about 34 ps), and on the routed top of commit 4d1a243 they spread over
   # 51.9 ps, so that the earliest SRAM (u_desc.u_dram3) opened a 102.9 ps window at FF against 100.
-  # Eight ps less lead moves that early end in by about 5 ps at FF.
+  # With a lead of 32 ps the earliest SRAM (u_retbuf.u_bank1_ram2) still opened a 108.1 ps window at SS
+  # (sign-off of commit 019f7f0, checks/clock_tree.tcl), with the SRAMs 25.9 ps early on average; the
+  # SRAM inputs' hold that the smaller lead leaves to the clock is repaired with buffers.
   set target_mean [expr {590.0 * 1.05}]
-  set sram_lead [expr {32.0 * 1.05}]
+  set sram_lead [expr {16.0 * 1.05}]
   set root_net [$block findNet mclk]
   pull_gated_branches $block
   settle_placement

@@ -384,12 +384,14 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route.md5
 # taken out, up to TOP_ECO_ATTEMPTS times.
 TOP_ECO_HOLD_MARGIN := 8
 TOP_ECO_SETUP_MARGIN := 5
+# Setup repair in the ECO (1) or not (0): slew and hold alone change few cells
+TOP_ECO_SETUP_REPAIR := 0
 TOP_ECO_DROUTE_END_ITER := 10
 TOP_ECO_ATTEMPTS := 4
 TOP_ECO_CORES := 8
 TOP_ECO_ENV = $(TOP_ROUTED_ENV) ECO_SDC_FILE=$(CONSTRAINTS)/saar_pbm.func.sdc \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-  ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER)
+  ECO_SETUP_REPAIR=$(TOP_ECO_SETUP_REPAIR) ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER)
 
 .PHONY: eco-top
 eco-top: $(TOP)/5_eco.odb
@@ -403,7 +405,7 @@ $(TOP)/5_route.spef: $(TOP)/stamps/eco_spef.md5
 # Repair on the routed wires, legalize the changed cells and route their nets globally
 $(TOP)/stamps/eco.md5: $(TOP)/5_route.odb $(TOP)/5_route.spef $(PORT_VIEW_FILES) $(PORT)/pbm_port_FF.lib \
   flow/eco_top.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) $(CONSTRAINTS)/saar_pbm.func.sdc FORCE
-	$(call record_inputs,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN))
+	$(call record_inputs,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_REPAIR))
 $(TOP)/5_eco_edit.odb: $(TOP)/stamps/eco.md5
 	$(call openroad_stage,$(TOP_ECO_ENV) ECO_STEP=edit,flow/eco_top.tcl,5_eco_edit,$(TOP_ECO_CORES))
 

@@ -168,12 +168,19 @@ if {$step eq "edit"} {
 
   # Repair slew and load, hold at FF, then setup at SS
   # Buffer removal and pin swaps are left out, since they reconnect nets without a new or resized cell on them.
+  # With ECO_SETUP_REPAIR = 0 the setup repair is left out: on the layout of commit ac7c964 it changed
+  # most of the 1,896 cells, and the route of their nets did not finish (see the run record of the
+  # repair on the global routes).
   repair_design -slew_margin 10 -cap_margin 5
   allow_hold_delay_cells
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
   set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   repair_design -slew_margin 10 -cap_margin 5
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
+  if {$::env(ECO_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
+  } else {
+    puts "setup repair left out (ECO_SETUP_REPAIR = 0)"
+  }
 
   # Sort the changed cells
   # A swap between threshold flavors keeps the footprint and the pins, so such a cell stays in place. Its

@@ -336,10 +336,13 @@ covers each fix.
        commands per 1000 cycles.
      - serious
      - A four-entry read queue whose entries sit in different banks, from
-       which the scheduler takes the oldest eligible read.
+       which the scheduler takes the oldest eligible read (999); then a
+       six-entry queue in which up to two reads may share a waiting read's
+       bank, so that a port whose front head wants a waiting read's bank no
+       longer stops the picks (commit fa02db1).
      - Run ``workload_short``: ``FIGURE short_bursts_per_kcycle``
-     - 999 (sign-off bench on commit 292fb91): open, see
-       ``signoff/pending``
+     - 999 on commit 292fb91; 1000 on commit fa02db1 (``make bench``-equal
+       run of sign-off's lock, design, bench, coverage and mutants checks)
    * - 23
      - The egress credit loop is about as long as the 8-beat egress FIFO, and
        no run measured whether a port keeps the MAC's rate.
@@ -548,12 +551,13 @@ covers each fix.
        buffers along them (about 650 ps). The same register starts the port
        choice into the return buffer's read enable (``ce_in``).
      - serious
-     - None in this layout. A kept copy of the front slot register for the
-       reads alone was tried in a scratch build and placed worse (-318.8 ps
-       at placement, -210.5 ps after the setup repair, against -34.9 and
-       -73.0 ps without it), so the reads need another structure (a
-       predecoded select, or a copy of the select for each part of the
-       array).
+     - A kept copy of the front slot register for the reads alone was tried
+       in a scratch build and placed worse (-318.8 ps at placement, -210.5 ps
+       after the setup repair, against -34.9 and -73.0 ps without it): the
+       copy's low bit still carried all 1,000 loads on one repair chain of
+       28 buffers (770 ps). Commit fa02db1 splits both reads into 16 groups
+       of 32 slots, each selected by a register copy of its own, with one
+       more copy of the high bits choosing the group.
      - The top's sign-off slack
      - setup -90.0 ps at ``u_retbuf.u_bank0_ram1`` ``ce_in`` (func, SS), the
        ready bit -77.2 ps and the counts -65.0 ps in the flow's final stage

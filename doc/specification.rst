@@ -46,7 +46,7 @@ A bundle moves through the block in these steps:
 5. ``pbm_matcher`` compares the front head of each port with a window of
    recent reads. A matching head joins the read that is already under way. At
    most one other head per cycle becomes a new read, with a return slot of its
-   own, and waits in a four-entry read queue.
+   own, and waits in a six-entry read queue.
 6. ``pbm_scheduler`` sends reads and writes to the memory controller, one per
    cycle, under the controller's bank rule.
 7. Responses are written into ``pbm_return_buffer`` by tag. ``pbm_fanout``
@@ -197,7 +197,7 @@ When its command register is empty or accepted, ``pbm_scheduler`` loads one
 command whose bank is open, in this order:
 
 1. a write of a port whose gather buffer holds two full bursts,
-2. a read, any of the four in the matcher's read queue, the oldest one
+2. a read, any of the six in the matcher's read queue, the oldest one
    first,
 3. any other write, round robin over the ports.
 
@@ -211,9 +211,17 @@ its descriptor index. The four ports allocate their descriptors at the same
 pace, so the four write candidates and the ports' front heads often share a
 few banks. With a two-entry read queue whose picks avoided the waiting writes'
 banks, the queue ran empty while every write waited for a closed bank, and the
-``workload_short`` run measured 970 commands per 1000 cycles. The read queue
-therefore holds four reads in four different banks. Whenever it is full, at
-least one of them is outside the three closed banks.
+``workload_short`` run measured 970 commands per 1000 cycles. A read queue of
+four reads in four different banks raised that to 999. The cycles still left
+idle were those in which every port's front head wanted the bank of a waiting
+read: no head could be picked, and the heads behind them, in other banks, could
+not be reached. The read queue therefore holds six reads, and a pick may share
+the bank of a waiting read as long as at most two waiting reads do. A full
+queue still holds four different banks, so at least one of its reads is outside
+the three closed banks. Picking a head into a shared bank moves the port's next
+head to the front. The limit is judged on a flag registered from the previous
+cycle's queue, which can only be too strict, so that no bank count sits in
+front of the pick.
 
 
 Matching and return slots
@@ -229,11 +237,11 @@ it does the following:
   enters the window in the same cycle,
 * a head leaves its register in the cycle that it is joined or picked.
 
-A picked read waits in a four-entry read queue until the scheduler takes it,
-and no head is picked while all four entries are full. The scheduler may take
+A picked read waits in a six-entry read queue until the scheduler takes it,
+and no head is picked while all six entries are full. The scheduler may take
 any entry, and the reads behind it move up, so the queue stays in age order.
-A pick avoids the banks of the reads that wait, so the entries are in
-different banks. It does not avoid the banks that are closed in the scheduler,
+A pick avoids the banks of the reads that wait, except that up to two of them
+may share a bank with an older read (see Command order). It does not avoid the banks that are closed in the scheduler,
 because a read picked now reaches the scheduler a cycle later and can wait in
 the queue until its bank opens. A head joins a slot only while the
 slot's count is 3 or less. Otherwise it waits.
@@ -260,6 +268,16 @@ slot, newest first, so that only a four-way choice by the served port waits for
 the fan-out's decision. This holds because the fan-out serves a front only after
 its slot has stood for a cycle: ``front_valid`` follows ``front_slot`` by a
 cycle, and a port's list head moves only when the port is taken.
+
+Both 512-entry reads at a front slot (the fan-out's ready bits and the
+matcher's counts) are split into 16 groups of 32 slots. Each group has its own
+register of the slot's five low bits, and one more register holds the four
+high bits that choose the group; the fan-out and the matcher each keep their
+own set, loaded from the fan-out's next front slot (``front_next``) in the
+cycle that ``front_slot`` is. The registers therefore always equal
+``front_slot``. A single select register carried about 1,000 loads on its low
+bit, and the port choice and the return buffer's read enable, which start
+from ``front_slot``, sat behind the buffer chain that repair built for them.
 
 The return buffer holds 512 slots, two banks of 256 words of 512 bits. A port
 with 64 pending slots gets neither a join nor a pick. The cap is derived as
@@ -555,9 +573,13 @@ Die outline at the RTL freeze
 -----------------------------
 
 The RTL was frozen as it stood at commit 58ded00, again at commit 292fb91 after
-the changes that the first layouts called for, and again at commit a866494,
+the changes that the first layouts called for, again at commit a866494,
 whose matcher reads each port front's slot count ahead of the fan-out's choice
-(the top's worst setup path in sign-off, -96.3 ps at SS on commit e131bb5). The
+(the top's worst setup path in sign-off, -96.3 ps at SS on commit e131bb5), and
+again at commit fa02db1, whose read queue holds six reads (the 64-byte
+throughput, 999 of 1000 on commit a866494) and whose 512-entry front-slot
+reads take their select from a register copy for each group of 32 slots (the
+top's worst setup path in sign-off, -90.0 ps at SS on commit 019f7f0). The
 outline follows from the utilization targets applied to the frozen RTL's
 synthesis: 58% in the partition, 52% at the top, an aspect of about 1.6 and
 channels of at most 12 um between the partitions.
@@ -763,7 +785,7 @@ each partition's ``mclk`` pin that much earlier, and a delay at the top root
 brings the whole tree to 590 ps.
 
 The SRAM clock pins are taken off the tree before clock tree synthesis and
-hung on the register tree afterwards, early at the slow corner by 32 ps as the
+hung on the register tree afterwards, early at the slow corner by 16 ps as the
 flow aims it (the plan's figure was about 40 ps, about 20 ps at the fast
 corner). Their inputs need about 50 ps of hold, and the early clock covers part
 of it, so few hold buffers are needed on the wide SRAM buses. An SRAM input
@@ -771,9 +793,11 @@ that still misses hold gets a buffer. Each SRAM's branch is trimmed to within
 15 ps of its aim in steps of one delay buffer, about 34 ps, so the SRAMs spread
 about 30 ps at the tree stage and 52 ps on the routed top of commit 4d1a243,
 where the earliest SRAM opened the window to 102.9 ps at the fast corner with
-an aim of 40 ps. The aim of 32 ps moves that early end in by about 5 ps at the
-fast corner, and leaves the rest of the 100 ps window to the spread of the
-registers of both levels.
+an aim of 40 ps. With an aim of 32 ps the earliest SRAM still opened the
+window to 108.1 ps at the slow corner (sign-off of commit 019f7f0, the SRAMs
+25.9 ps early on average), so the aim is now 16 ps: the window is left to the
+spread of the registers of both levels, and the SRAM inputs' hold takes a few
+more buffers.
 
 Insertion and skew are measured flat across the hierarchy by a script of the
 project, at the slow and the fast corner.

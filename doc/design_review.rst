@@ -506,10 +506,18 @@ covers each fix.
        nets of changed, swapped and abutting cells left 46,500 violations
        after the first pass, 3,207 after one round, and stopped with
        DRT-1231 on an untouched scan flop, 47 minutes in at 6 threads.
+       With slew and hold repair alone (setup repair off, commit b1709a0)
+       on the routed top of commit ae15d83, the ECO changed 65 cells (27
+       hold buffers) and took the wires of 261 nets, none over 67 pins; the
+       router's first pass left 3,488 violations after 24 minutes at 6
+       threads, and it stopped with DRT-1231 twice on pins of untouched
+       nets (a gather flop's scan enable after 10 minutes, then a fan-out
+       list flop's scan input after the first round, at 429 violations).
      - minor
      - Repair moved ahead of detailed routing (finding 36); the ECO stage
        stays outside the chain to the final stage.
-     - ``make eco-top`` on the routed top of commit ac7c964
+     - ``make eco-top`` on the routed tops of commits ac7c964 and ae15d83
+       (the second in a scratch copy, stopped in its third route)
      - open
    * - 38
      - On the routed top of commit e131bb5 the gated branch of the gather

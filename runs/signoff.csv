@@ -2,7 +2,7 @@ name,figure,value
 pbm_port,bench_bursts_per_kcycle,1000
 pbm_port,bench_egress_beats_per_kpclk,1000
 pbm_port,bench_reads_per_kburst,1000
-pbm_port,bench_short_bursts_per_kcycle,999
+pbm_port,bench_short_bursts_per_kcycle,1000
 pbm_port,cell_area_um2,5489.41
 pbm_port,core_area_um2,8200.73
 pbm_port,die_area_um2,8378.48
@@ -11,7 +11,7 @@ pbm_port,exceptions,11
 pbm_port,hold_slack_ns,0.006189
 pbm_port,max_delays_ns,0.8
 pbm_port,period_ns,1
-pbm_port,power_mw,8.44887
+pbm_port,power_mw,8.55752
 pbm_port,setup_slack_ns,0.01648
 pbm_port,synth_cells,29435
 pbm_port,timed_endpoints,24826

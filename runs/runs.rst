@@ -497,6 +497,56 @@ compared by its check ``record``; the README names their commits.
      - 0 markers
      - 18,309
      - matcher and gates (sign-off -90.0)
+   * - 024f253
+     - saar_pbm
+     - placement (read queue, front-slot select copies)
+     - -5.5
+     - -0.05
+     - 21.9
+     - not run
+     - not run
+     - 17,356
+     - read queue and select copies
+   * - 024f253
+     - saar_pbm
+     - repair
+     - +20.7
+     - 0
+     - -0.1
+     - not run
+     - not run
+     - 18,175
+     - read queue and select copies
+   * - 024f253
+     - saar_pbm
+     - global route, before its timing repair (layer capacitance scaled)
+     - -71.2
+     - -13.4
+     - -26.7
+     - 12
+     - not run
+     - 18,231
+     - read queue and select copies
+   * - 024f253
+     - saar_pbm
+     - global route, after its timing repair
+     - -5.6
+     - -0.03
+     - +1.9
+     - 12 (first pass)
+     - not run
+     - 18,596
+     - read queue and select copies
+   * - 024f253
+     - saar_pbm
+     - final (routed 8 rounds to 0 markers, wires read)
+     - -8.4
+     - -0.04
+     - -23.5
+     - 12 (first pass)
+     - 0 markers
+     - 18,596
+     - read queue and select copies (sign-off -8.8)
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
@@ -545,12 +595,19 @@ Records
   narrower top core, the SRAM clock aim, timing repair on the top's global
   routes, the top routed to zero markers and its sign-off, and the top ECO
   tried again and left outside the chain.
+* ``2026-12-27-matcher-and-gates.rst``: the matcher's count read, the clock
+  gates among their registers, the correlated layer capacitance and the
+  rebuilt top's sign-off.
+* ``2026-12-28-read-queue-and-select-copies.rst``: the six-entry read queue,
+  the front-slot select copies, the later SRAM clock aim, the rebuilt top's
+  sign-off, what is left at the boundary nets, and the top ECO tried a third
+  time.
 
 Layout pictures
 ---------------
 
 ``saar_pbm_final.png`` is the top's final database of the flow at commit
-ae15d83 (RTL of commit a866494; routed to zero markers), drawn by
+024f253 (RTL of commit fa02db1; routed to zero markers), drawn by
 ``flow/layout_image.py`` from ``build/saar_pbm/6_final.def`` with fill, decap and
 taps left out and the partitions and SRAMs framed, and reduced with ``convert
 -resize 700x700 -colors 64``. ``pbm_port_final.png`` is the partition's final
@@ -558,7 +615,7 @@ database (the layout of the flow at commit da0ccda), drawn and reduced the same
 way. ``saar_pbm_place.png`` and ``saar_pbm_place_small.png`` are the top's
 placed database of the same build. ``saar_pbm_congestion.png`` is its global
 route's track use (``make congestion-top``), and ``saar_pbm_ir_VDD.png`` and
-``saar_pbm_ir_VSS.png`` its static drop in the sign-off run of commit 019f7f0
+``saar_pbm_ir_VSS.png`` its static drop in the sign-off run of commit 9e15b23
 (``flow/ir_map.py``, 0 to 90 mV); the ``_before`` maps are those of the run of
 commit de59463. ``pbm_port_place.png`` is the partition's placed database of commit
 3dc5017.
@@ -592,20 +649,17 @@ Known weaknesses
   flow sequence field of the descriptor word, which is stored and read back
   but reaches no output, so no test can tell the fault apart. The survivor on
   ``u_sched.accepted_bank`` of the frozen RTL is proved equivalent there.
-* Flat timing fails by 209.1 ps at SS on the fanout's egress words into the
-  partitions' egress FIFOs, while the top's sign-off, which times the
-  partitions by their views, reads at most -109.2 ps anywhere and the
-  partition meets its own input budgets: the levels' budgets for that crossing
-  do not add up, and no check of the levels' budgets against each other
-  exists.
+* Flat timing fails by 73.5 ps at SS on the fan-out's egress words of port 0
+  into ``u_port0``'s egress FIFO (209.1 ps on commit de59463), while the top's
+  sign-off, which times the partitions by their views, reads -8.8 ps: the
+  egress words stand about 200 um from the partition's pins, their inverters
+  drive the whole wire, and the slew at the partition's input hold buffer
+  (695 ps) is inside the partition, which its view does not show. No check of
+  the levels' budgets against each other exists.
 * The saturated unicast workload with 64-byte bundles (run
-  ``workload_short``) measures 999 commands per 1000 cycles on the RTL of
-  commit a866494, against 1000 (970 on the RTL frozen at commit 58ded00). In
-  the idle cycles left every port's front head wants the bank of a waiting
-  read, so no head can be picked and the heads behind them are not reached.
-  A six-entry read queue in which up to two reads may share a bank reached
-  1000 in a scratch copy, by one command of margin over the 10,000-cycle
-  window.
+  ``workload_short``) measures 1000 commands per 1000 cycles on the RTL of
+  commit fa02db1 (999 on a866494, 970 on 58ded00), by one command of margin
+  over the 10,000-cycle window (9,996 accepted where 9,995 round to 1000).
 * The stall run offers 60% of line rate on the three other ports, because three
   ports at line rate need 1.2 commands per cycle.
 * ``mc_cmd_valid`` can be 1 at the first two mclk edges that sample
@@ -617,34 +671,39 @@ Known weaknesses
   de59463). Counting these ports from the pclk pin clears them in a sign-off
   timing run, but the lock check refuses a moved reference; the ring outputs
   then miss shift hold by 31.7 ps at FF (7 ports).
-* The top's clock gates are moved to the centre of their registers before the
-  tree (flow of commit ae15d83), which closed the mclk window at FF (94.5 ps)
-  but not at SS (108.1 ps): the earliest SRAM and the egress-word gated
-  branches of the fan-out set its ends, and one scan hop between two such
-  branches misses hold at FF by 8.3 ps.
-* Each fan-out front slot register selects among 512 entries of two arrays
-  (about 1,000 loads on its low bit), and repair drives them through a chain
-  of about 30 buffers. It starts the top's worst paths on the layout of
-  commit ae15d83 (-90.0 ps), and a kept copy of the register for the reads
-  alone placed worse in a scratch build.
+* The mclk window over every sink meets at SS by 1.4 ps (98.6 ps, layout of
+  commit 024f253): the earliest SRAM (``u_retbuf.u_bank1_ram2``, 54.9 ps
+  before the top registers at the tree stage against an aim of 16.8 ps) sets
+  its early end. The fan-out's high-half and egress-word gated branches miss
+  hold at FF by 7.5 ps (24 endpoints).
+* The fan-out's and matcher's 512-entry front-slot reads take their select
+  from 16 register copies each (commit fa02db1). The copies equal
+  ``front_slot`` because they load the same value every cycle; no assertion
+  in the RTL states it.
 * The matcher's front-slot counts rest on a rule of the fan-out: a front is
   served only after its slot has stood for a cycle. A probe compared the count
   with the former array read at every take of the twelve bench runs; no
   assertion in the RTL states the rule.
-* The top's scan stitching put a synchronizer's first stage before a lockup
-  latch on the layout of commit ae15d83 (sign-off's crossing check fails
-  there). The top's stitching now moves such a stage, and the fix has not been
-  through a build.
+* The top's scan stitching moves a synchronizer's first stage off the end of
+  its domain segment (``flow/saar_pbm/scan_stitch.tcl``). In the build of
+  commit 024f253 no stage stood there, so the move itself ran on the stitched
+  database of commit ae15d83 only.
 * The repair on the global routes scales the layer capacitance by the medians
   of one routed top (commit e131bb5); a layout whose routing differs much may
   need the fit again (``flow/saar_pbm/rc_fit.py``).
 * The top's ECO after detailed routing (``make eco-top``) has not finished on
-  a routed top (DRT-1231 stops after each first pass of about 45 minutes), so
-  the chain to the final stage has no repair after detailed routing; repair
-  on the global routes stands in for it.
+  a routed top (DRT-1231 stops on untouched pins, also with only 65 changed
+  cells), so the chain to the final stage has no repair after detailed
+  routing; repair on the global routes stands in for it.
+* The repair on the global routes meets slew on the long boundary nets by its
+  estimate, and their extraction exceeds it: on the routed top of commit
+  024f253 a placement estimate found no slew miss where sign-off's SPEF found
+  27. A probe on that database with a wire-length limit of 120 um
+  (``repair_design -max_wire_length 120``) found 1,291 long wires and added
+  1,505 buffers (0.5% area); it has not been through a build.
 * The top's global route of commit e131bb5 left 14 overflows at the
-  partitions' east pin edge, which the detailed router cleared (none on
-  commit ae15d83).
+  partitions' east pin edge, and that of commit 024f253 12, which the detailed
+  router cleared (none on commit ae15d83).
 * The partition's hold chains at the MAC inputs fill the rows by the west edge,
   so legalization stretches some hops, and the routed slew of such a hop reads
   1.47 times or more its global-route estimate.

@@ -533,11 +533,13 @@ covers each fix.
        to the centre of its registers before the tree is built
        (``flow/saar_pbm/place_detail.tcl``; they moved 23.6 to 56.9 um).
      - ``checks/clock_tree.tcl``, the top's sign-off slack
-     - window 108.1 ps at SS, 94.5 ps at FF (from 124.2 and 106.8), now
-       between the earliest SRAM and a register behind the fan-out's egress
-       gate of port 1; hold at FF -8.3 ps at one scan hop between the
-       egress words of ports 0 and 2, met at TT (top sign-off run of commit
-       019f7f0): open
+     - window 108.1 ps at SS, 94.5 ps at FF (from 124.2 and 106.8) on
+       commit 019f7f0, between the earliest SRAM and a register behind the
+       fan-out's egress gate of port 1; with the SRAMs aimed 16 ps early,
+       not 32 (flow of commit 024f253), 98.6 ps at SS and 82.0 ps at FF
+       (sign-off run of commit 9e15b23): met. Hold at FF -7.5 ps (24
+       endpoints) from the fan-out's high-half registers into port 0's
+       egress words, two gated branches: open
    * - 39
      - The long egress data nets on M7 met slew on the global routes and
        missed it once routed (156 pins at SS on commit e131bb5, worst
@@ -550,7 +552,9 @@ covers each fix.
      - The top's sign-off electrical check
      - 26 pins at SS, worst 385.9 ps, all but two on the partitions'
        ``ing_data`` nets into the gather registers, which a partition pin
-       drives; 4 at TT and at FF (top sign-off run of commit 019f7f0): open
+       drives; 4 at TT and at FF (top sign-off run of commit 019f7f0); 27
+       pins at SS, worst 348.1 ps, met at TT and FF (sign-off run of commit
+       9e15b23, see finding 42): open
    * - 40
      - With the matcher's counts read from the fan-out's front slots, the
        top's worst paths start at a front slot register: its low bit selects
@@ -569,7 +573,9 @@ covers each fix.
      - The top's sign-off slack
      - setup -90.0 ps at ``u_retbuf.u_bank0_ram1`` ``ce_in`` (func, SS), the
        ready bit -77.2 ps and the counts -65.0 ps in the flow's final stage
-       (top sign-off run and flow of commit 019f7f0): open
+       (top sign-off run and flow of commit 019f7f0); on the RTL of commit
+       fa02db1 no front-slot path misses (worst setup -8.8 ps, from the
+       ``mc_cmd_ready`` input; sign-off run of commit 9e15b23): met
    * - 41
      - The scan stitching left a synchronizer's first stage
        (``u_ring.u_ack_sync.capture``) at the end of its domain's segment,
@@ -581,5 +587,25 @@ covers each fix.
        (``flow/saar_pbm/scan_stitch.tcl``; the check fails on the stitched
        database of this build).
      - Sign-off's crossing check
-     - fails on the layout of commit 019f7f0 (built before the fix); the
-       fix has not been through a build: open
+     - fails on the layout of commit 019f7f0 (built before the fix); on the
+       layout of commit 024f253 no first stage stood at a segment end and
+       the check passes (``signoff run --only crossings`` with the pending list of commit 9e15b23's run updated): met
+   * - 42
+     - Flat timing misses setup by 73.5 ps at SS on the fan-out's egress
+       words of port 0 into ``u_port0``'s egress FIFO, while the top's
+       sign-off reads -8.8 ps. The words stand near the return buffer,
+       about 200 um south of the partition's ``egr_data`` pins, and the
+       inverter after each word register drives the whole wire
+       (``_126523_``, 65.6 fF); the slew reaches 695 ps at the partition's
+       input hold buffer, inside the partition, where its timing view does
+       not show it. The same drivers are 11 of the top's 27 slew pins; the
+       repair on the global routes left 5 of them over the limit, and a
+       placement estimate of the routed database finds none.
+     - serious
+     - None in this layout. A probe on the routed database with a wire-length
+       limit of 120 um in repair found 1,291 long wires and added 1,505
+       buffers; placing each port's egress words near its partition is the
+       other cause to remove.
+     - ``checks/flat_timing.tcl``, the top's sign-off electrical check
+     - setup -73.5 ps flat (func, SS, 29 endpoints; sign-off runs of commits
+       9e15b23 and 7b270f1): open

@@ -644,9 +644,12 @@ is 59,353.9 um2 and the top starts at 50.0% (14,245.2 um2 of scan cells and
 at the commit that made the core narrower). The middle band between the
 partitions' stream-bus channel and the return-buffer rows is 3.9 um narrower.
 The matcher's front-slot counts of the RTL frozen at commit a866494 added 9,193
-cells at synthesis, and the top now starts at 51.4%, places at 55.3% and is
-routed at 57.4% (``checks/floorplan_use.tcl`` on the databases of the flow at
-commit ae15d83).
+cells at synthesis (the top started at 51.4%, placed at 55.3% and was routed
+at 57.4%, flow of commit ae15d83). The read queue and the front-slot select
+copies of the RTL frozen at commit fa02db1 added 2,213 more, and the top now
+starts at 52.0%, places at 55.8% and is routed at 57.9%
+(``checks/floorplan_use.tcl`` on the databases of the flow at commit
+024f253).
 
 The rest of this section keeps the plan's arrangement, which the flow builds at
 this larger size.

@@ -1,5 +1,5 @@
 Top closure: six-entry read queue, front-slot select copies, later SRAM clock aim
-===============================================================================
+=================================================================================
 
 This pass rebuilt the top from synthesis on the RTL frozen at commit fa02db1
 with the flow of commit 024f253. The partition's layout did not change; its
@@ -30,7 +30,7 @@ What changed and why
   20 of 20 (``FIGURE short_bursts_per_kcycle 1000``), coverage and mutants
   pass with the one known survivor (``u_desc.commit_seq_q``).
 
-* Synthesis grew from 108,260 to 110,473 cells (the 672 select copies and
+* Synthesis grew from 108,240 to 110,453 cells (sign-off's size figure) (the 672 select copies and
   the two read-queue entries with their logic).
 
 * The mclk window at SS (108.1 ps on commit 019f7f0) opened at the earliest
@@ -74,9 +74,13 @@ pass, then 9,392, 7,498, 400, 30, 2, 2, 0), 54 minutes at 14 threads with a
 36.0 GB peak.
 
 Sign-off (commit 9e15b23, ``signoff run signoff/saar_pbm.toml --record -j 12``)
-------------------------------------------------------------------------------
+-------------------------------------------------------------------------------
 
-SIGNOFF_RESULT_LINE
+SIGNOFF FAIL, 24 checks pass, among them routing, DRC, LVS, IR (VDD 1.76%,
+VSS 1.64%), equivalence, the RTL proof, gate-level simulation (24 of 24), the
+constraint audits and levels (on the partition's run of commit 7b270f1); the
+whole run took 85 minutes at 12 jobs, most of it in the one-thread
+constraint audit.
 
 Its own lines for what is open::
 
@@ -86,7 +90,22 @@ Its own lines for what is open::
   fail hold/shift/FF: -0.000832 ns (at least 0), u_desc.g_port[3].u_gather.g_slot[0].low_q[73]$_DFF_P_/QN to u_desc.g_port[1].u_gather.g_slot[0].low_q[67]$_DFF_P_/SI; 2 of 23612 endpoints miss, by 0.000961 ns in all
   fail slew/func/SS: 27 pins over; worst u_fanout.high_half[127]$_DFF_P_/D 0.3481 ns (at most 0.32), u_fanout.high_half[237]$_DFF_P_/D 0.3478 ns (at most 0.32)
 
-CROSSINGS_PARAGRAPH
+and, at TT only::
+
+  fail slew/func/TT: 63.853 ps (at most 60), u_desc.g_port[2].u_gather.g_slot[0].high_q[35]$_DFF_P_/CLK; 1 of 19427 pins over
+
+a clock pin of a gather buffer's gated high-half branch (the clocks check
+passed on commit 019f7f0; the branch has not been looked at yet).
+
+The crossing and goals checks failed only on pending rows that this build
+made stale (``nothing fails under the pending row saar_pbm:crossings: remove
+the row``; the same for ``saar_pbm:goals``): the run reads the pending list
+as it starts, and the rows were removed while it ran. The four goals measured
+met in this run (``bench_short_bursts_per_kcycle=1000``, die area 94,919 um2).
+``signoff run signoff/saar_pbm.toml --only lock,crossings,goals,levels`` with
+the updated list: crossings 4 of 4 pass; goals cannot be judged alone (``this
+run measured no figure``), since its figures come from the bench and the
+layout checks.
 
 ============================ ======================== ========================
 figure                       commit 019f7f0           commit 9e15b23
@@ -100,7 +119,7 @@ mclk mean, SS                595.9 ps                 603.4 ps
 SRAM offset, SS              -25.9 ps                 -19.5 ps
 flat setup, func SS          -90.0 ps                 -73.5 ps
 64-byte throughput           999                      1000
-power, TT                    134.4 mW                 POWER_FIGURE
+power, TT                    134.4 mW                 136.1 mW
 ============================ ======================== ========================
 
 The window, mean and flat figures come from ``checks/clock_tree.tcl`` and

@@ -19,17 +19,17 @@ pbm_port,wire_length_um,209664
 saar_pbm,bench_bursts_per_kcycle,1000
 saar_pbm,bench_egress_beats_per_kpclk,1000
 saar_pbm,bench_reads_per_kburst,1000
-saar_pbm,bench_short_bursts_per_kcycle,999
-saar_pbm,cell_area_um2,18309.4
+saar_pbm,bench_short_bursts_per_kcycle,1000
+saar_pbm,cell_area_um2,18595.9
 saar_pbm,core_area_um2,92867.8
 saar_pbm,die_area_um2,94918.8
-saar_pbm,excepted_endpoints,18922
+saar_pbm,excepted_endpoints,19631
 saar_pbm,exceptions,7
-saar_pbm,hold_slack_ns,-0.198689
+saar_pbm,hold_slack_ns,-0.206212
 saar_pbm,max_delays_ns,0.8
 saar_pbm,period_ns,1
-saar_pbm,power_mw,134.405
-saar_pbm,setup_slack_ns,-0.089985
-saar_pbm,synth_cells,108240
-saar_pbm,timed_endpoints,68532
-saar_pbm,wire_length_um,1.72446e+06
+saar_pbm,power_mw,136.063
+saar_pbm,setup_slack_ns,-0.008844
+saar_pbm,synth_cells,110453
+saar_pbm,timed_endpoints,70659
+saar_pbm,wire_length_um,1.73617e+06

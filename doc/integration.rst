@@ -15,8 +15,12 @@ The block is not signed off. The partition passes its sign-off, and the top's
 sign-off fails on the items listed under Open items at the end of this document.
 The views described here are those of the routed layouts of commit de59463, and
 you should treat them as preliminary until the top passes. The top's core became
-3.888 um narrower at commit e131bb5 (the outline below); ``make views`` has not
-been run on that layout.
+3.888 um narrower at commit e131bb5 (the outline below). ``make views`` was run
+again on the top's layout of the flow at commit 024f253 (RTL of commit fa02db1)
+and the partition's of commit da0ccda: every view was read back by its consumer
+and passed (outline 242.784 x 390.96 um, 4,037 pin names agree between GDS and
+LEF, 305,320 instances linked, Liberty and SPEF read at SS, TT and FF). The
+other figures of this document have not been compared with those views yet.
 
 Each figure below names the run that made it. Figures marked *views run* come
 from ``make views`` (``views.mk``), run on the tree of commit bc6f4a3 together

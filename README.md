@@ -104,7 +104,7 @@ Closed: the specification, models, the full RTL of both levels, the testbench wi
 passing run, constraints for both modes, synthesis, floorplans, power grids, scan swap and placement of both levels,
 clock trees, scan stitching with lockup latches kept as DLLx1, both levels routed to GDS, the partition's views
 written one corner a session with their extracted wires read, whole sign-off runs on both levels, the own checks of
-`make own-checks`, the hand-off views (`make views`, run on the layouts of commit de59463 so far), and the RTL freeze
+`make own-checks`, the hand-off views (`make views`, run on the layouts of commit 024f253 at the top and da0ccda in the partition: every view read back by its consumer, all pass), and the RTL freeze
 (commit fa02db1). The top's detailed route has no marker, its LVS trace and DRC are clean, its static drop meets
 (VDD 1.76%, VSS 1.64%), its mclk window meets at SS and FF, its crossings check passes and the 64-byte throughput
 goal is met (1000).

@@ -40,10 +40,12 @@ TOP_FINAL_SOURCE ?= 5_route
 # slow corner and in the functional mode, with this margin in ps for what global routing adds; the
 # repair stage that follows repairs hold only, with the top's own hold margin in ps. A margin of 20 ps
 # found 15,093 endpoints to buffer, against about 1,800 at 5 ps; the 23.2 ps miss at FF that it was
-# meant for came from views without wires (runs/2026-12-26-extraction-and-setup.rst).
+# meant for came from views without wires (runs/2026-12-26-extraction-and-setup.rst). The hold margin
+# was 5 ps until the routed top of commit 024f253 missed hold in shift by 0.8 ps at FF on two scan hops
+# between gather buffers, which this stage had repaired to its 5 ps: 10 ps covers what routing took.
 TOP_SKIP_SETUP_REPAIR := 1
 TOP_SETUP_MARGIN := 25
-TOP_HOLD_MARGIN := 5
+TOP_HOLD_MARGIN := 10
 
 # Detailed-routing rounds at the top
 # The router runs its full 64 rounds and stops once no marker is left. Stopped after three rounds, the top
@@ -356,17 +358,23 @@ $(TOP)/4_repair.odb: $(TOP)/stamps/repair.md5
 
 # The top's global-route stage runs the shared one and then repairs timing on the global routes
 # (flow/saar_pbm/route_global.tcl) in the functional constraints, with these margins (slew in percent,
-# hold and setup in ps).
-TOP_GRT_SLEW_MARGIN := 20
-TOP_GRT_HOLD_MARGIN := 10
+# hold and setup in ps). On the routed top of commit 024f253 (margins 20% and 10 ps) the pins that
+# missed slew after detailed routing had 232 to 317 ps on this stage's final estimate (a probe on its
+# database), 10 to 40% under their routed slew, and one hold path into port 0's egress words lost 19.8 ps
+# to routing (+12.3 ps here, -7.5 ps routed at FF). At 25 ps, 763 of 21,787 endpoints stood under the
+# margin on that estimate, against 99 at 10 ps.
+TOP_GRT_SLEW_MARGIN := 30
+TOP_GRT_HOLD_MARGIN := 25
 TOP_GRT_SETUP_MARGIN := 30
+# Longest wire in um that the repair on the global routes leaves without a buffer
+TOP_GRT_MAX_WIRE_LENGTH := 120
 $(TOP)/stamps/grt.md5: $(TOP)/4_repair.odb $(PLAN_VIEW_FILES) flow/route_global.tcl flow/saar_pbm/route_global.tcl \
   flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) $(CONSTRAINTS)/saar_pbm.func.sdc FORCE
-	$(call record_inputs,$(TOP_GRT_SLEW_MARGIN) $(TOP_GRT_HOLD_MARGIN) $(TOP_GRT_SETUP_MARGIN))
+	$(call record_inputs,$(TOP_GRT_SLEW_MARGIN) $(TOP_GRT_HOLD_MARGIN) $(TOP_GRT_SETUP_MARGIN) $(TOP_GRT_MAX_WIRE_LENGTH))
 $(TOP)/5_grt.odb: $(TOP)/stamps/grt.md5
 	$(call openroad_stage,$(TOP_ENV) GRT_ALLOW_CONGESTION=1 GRT_SDC_FILE=$(CONSTRAINTS)/saar_pbm.func.sdc \
 	  GRT_SLEW_MARGIN=$(TOP_GRT_SLEW_MARGIN) GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
-	  GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN),flow/saar_pbm/route_global.tcl,5_grt)
+	  GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) GRT_MAX_WIRE_LENGTH=$(TOP_GRT_MAX_WIRE_LENGTH),flow/saar_pbm/route_global.tcl,5_grt)
 
 $(TOP)/stamps/route.md5: $(TOP)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) FORCE
 	$(call record_inputs,$(TOP_DROUTE_END_ITER) $(TOP_ROUTE_CORES))

@@ -488,6 +488,8 @@ bench:
 ci:
 	signoff run signoff/saar_pbm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.ci
 	signoff run signoff/pbm_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.ci
+	RESULT_DIR=$(CHECKS) WORK_DIR=$(CHECKS)/select_copies checks/select_copies.sh
+	python3 checks/summary.py $(CHECKS) signoff/pending select_copies
 	$(MAKE) place-port-gpl
 	signoff run signoff/pbm_port.toml --early $(PORT)/3_gpl.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.early
 	$(MAKE) place-top abstract-port ABSTRACT_STAGE=4_repair TOP_PLAN_STAGE=4_repair
@@ -499,7 +501,7 @@ ci:
 # checks measure what signoff does not, and their misses stand in signoff/pending like its own.
 SIGNOFF_JOBS ?= 8
 CHECKS := $(BUILD)/checks
-OWN_CHECKS := flat_timing clock_tree gray_skew scan_shift x_after_reset hold_buffers slvt_share floorplan_use
+OWN_CHECKS := flat_timing clock_tree gray_skew scan_shift x_after_reset hold_buffers slvt_share floorplan_use select_copies
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECKS_DIR=$(CHECKS) \
   FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/saar_pbm/layout/final.v FLAT_PORT_NETLIST=$(SIGNOFF_OUT)/pbm_port/layout/final.v \
   FLAT_TOP_PARASITICS=$(SIGNOFF_OUT)/saar_pbm/parasitics FLAT_PORT_PARASITICS=$(SIGNOFF_OUT)/pbm_port/parasitics
@@ -532,6 +534,7 @@ own-checks:
 	-$(DB_ENV) openroad -threads 2 -no_init -exit checks/hold_buffers.tcl
 	-$(DB_ENV) openroad -threads 2 -no_init -exit checks/slvt_share.tcl
 	-$(DB_ENV) openroad -threads 2 -no_init -exit checks/floorplan_use.tcl
+	-RESULT_DIR=$(CHECKS) WORK_DIR=$(CHECKS)/select_copies checks/select_copies.sh
 	python3 checks/summary.py $(CHECKS) signoff/pending $(OWN_CHECKS)
 
 # Show each own check failing on a bad input
@@ -549,6 +552,7 @@ checks-self-test:
 	done
 	SELF_TEST=cause $(DB_ENV) HOLD_SPEF=$(SIGNOFF_OUT)/pbm_port/parasitics/FF.spef \
 	  openroad -threads 1 -no_init -exit checks/hold_buffers.tcl
+	WORK_DIR=$(CHECKS)/select_copies_self_test checks/select_copies.sh --self-test
 	mkdir -p $(BUILD)/summary_self_test
 	! python3 checks/summary.py $(BUILD)/summary_self_test signoff/pending missing_check
 

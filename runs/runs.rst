@@ -677,9 +677,12 @@ Known weaknesses
   its early end. The fan-out's high-half and egress-word gated branches miss
   hold at FF by 7.5 ps (24 endpoints).
 * The fan-out's and matcher's 512-entry front-slot reads take their select
-  from 16 register copies each (commit fa02db1). The copies equal
-  ``front_slot`` because they load the same value every cycle; no assertion
-  in the RTL states it.
+  from 16 register copies each (commit fa02db1). No assertion in the RTL
+  states that the copies equal ``front_slot``; the own check
+  ``checks/select_copies.sh`` proves it on the RTL by induction (672 copy
+  bits equal from the first mclk edge on, from any start state), and fails
+  on a copy changed in either unit (``make checks-self-test``). It reads the
+  RTL only: that synthesis keeps every copy is not checked.
 * The matcher's front-slot counts rest on a rule of the fan-out: a front is
   served only after its slot has stood for a cycle. A probe compared the count
   with the former array read at every take of the twelve bench runs; no

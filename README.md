@@ -76,11 +76,11 @@ OpenROAD with OpenSTA, Yosys, KLayout, Verilator and Icarus Verilog, and `rumur`
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants of both levels, partition through global placement with its early sign-off, the partition through its repair stage with its views, the top placed against them, the top's early sign-off, and the floorplan check (`make check-floorplan`) on both placed levels |
+| `make ci` | the test command: testbench, coverage and mutants of both levels, the proof of the front-slot select copies, partition through global placement with its early sign-off, the partition through its repair stage with its views, the top placed against them, the top's early sign-off, and the floorplan check (`make check-floorplan`) on both placed levels |
 | `make bench` | the twelve testbench runs at both levels |
 | `make all` | both levels to the final database and GDS, and the partition's views written from its final database |
 | `make signoff` | `make all`, then `signoff run` on the partition and on the top, then the own checks (`make own-checks`) |
-| `make own-checks` | the project's own checks of what `signoff` does not measure: flat timing and clock trees across both levels, Gray-pointer skew, scan shift, unknown outputs after reset, hold buffers by cause, SLVT share and floorplan use; each miss must stand in `signoff/pending` |
+| `make own-checks` | the project's own checks of what `signoff` does not measure: flat timing and clock trees across both levels, Gray-pointer skew, scan shift, unknown outputs after reset, hold buffers by cause, SLVT share, floorplan use and the front-slot select copies (a proof on the RTL); each miss must stand in `signoff/pending` |
 | `make views` | after `make signoff`: the hand-off views of both levels under `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, both modes' SDC, the hold report by cause and the scan lockup report), each read back by its consumer, with a manifest |
 | `make eco-top` | the top's timing ECO on its routed database (`flow/eco_top.tcl`), outside the chain to the final stage until its routing has run to the end |
 | `make congestion-top` | the top's global-route track use from its guides, as a picture |

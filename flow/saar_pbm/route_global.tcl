@@ -104,6 +104,10 @@ foreach net [$block getNets] {
 }
 puts "clock leaves widened: $widened"
 
+# Estimate the changed clock nets again
+# The resizer refuses to start on nets whose parasitics a cell swap left stale (EST-0104).
+estimate_parasitics -global_routing
+
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10 -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
 allow_hold_delay_cells
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10

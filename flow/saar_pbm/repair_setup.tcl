@@ -19,6 +19,35 @@ propagate_clocks
 set block [ord::get_db_block]
 set_disable_timing -from D -to Q [get_cells scan_lockup_*]
 
+# Drive the widest clock leaves with the largest buffer of the tree
+# On the routed top of commit 024f253 one register's clock slew was 63.9 ps at TT against 60 (76.8 at
+# SS): its leaf (a BUFx8) drives 3 registers over a box 95 um tall. The two leaves of mclk's register
+# tree that drive clock gates and delay buffers over 101 and 140 um reached 118 and 154 ps at SS, and the
+# gate of port 0's egress words behind one of them came 20 ps later after detailed routing than on this
+# estimate (the hold miss of 7.5 ps at FF into those words). A leaf whose sinks spread over more than
+# 60 um in either direction gets a BUFx12, the largest buffer that the tree is built from. The swaps come
+# before the first estimate of wires: made on the global routes, they left stale parasitics that the
+# resizer refused (EST-0104), also after the routes were estimated again. The setup repair's
+# legalization places the wider cells.
+set clock_leaf_span 60.0
+set widened 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx8_ASAP7_75t_L"} continue
+  set box [$net getTermBBox]
+  set span [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) / 1000.0}]
+  if {$span > $clock_leaf_span} {
+    puts [format "clock leaf %s (%s): sinks over %.1f um, BUFx8 -> BUFx12" [$driver getName] [$net getName] $span]
+    replace_cell [get_cells [$driver getName]] BUFx12_ASAP7_75t_L
+    incr widened
+  }
+}
+puts "clock leaves widened: $widened"
+
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement

@@ -77,37 +77,6 @@ set area_before [dict get [area_figures $block] cells]
 # flat timing across both levels missed by 73.5 ps there. A probe of the same limit on that database
 # found 1,291 wires over the length and inserted 1,505 buffers (+0.5% cell area).
 global_route -start_incremental
-
-# Drive the widest clock leaves with the largest buffer of the tree
-# On the routed top of commit 024f253 one register's clock slew was 63.9 ps at TT against 60 (76.8 at
-# SS): its leaf (a BUFx8) drives 3 registers over a box 95 um tall. The two leaves of mclk's register
-# tree that drive clock gates and delay buffers over 101 and 140 um reached 118 and 154 ps at SS, and the
-# gate of port 0's egress words behind one of them came 20 ps later after detailed routing than on this
-# estimate (the hold miss of 7.5 ps at FF into those words). A leaf whose sinks spread over more than
-# 60 um in either direction gets a BUFx12, the largest buffer that the tree is built from.
-set clock_leaf_span 60.0
-set widened 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx8_ASAP7_75t_L"} continue
-  set box [$net getTermBBox]
-  set span [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) / 1000.0}]
-  if {$span > $clock_leaf_span} {
-    puts [format "clock leaf %s (%s): sinks over %.1f um, BUFx8 -> BUFx12" [$driver getName] [$net getName] $span]
-    replace_cell [get_cells [$driver getName]] BUFx12_ASAP7_75t_L
-    incr widened
-  }
-}
-puts "clock leaves widened: $widened"
-
-# Estimate the changed clock nets again
-# The resizer refuses to start on nets whose parasitics a cell swap left stale (EST-0104).
-estimate_parasitics -global_routing
-
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10 -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
 allow_hold_delay_cells
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10

@@ -947,11 +947,23 @@ the branch behind it then starts with a long wire that the tree stage does not
 estimate well. One such branch came out 84 ps after the top registers' mean in
 the routed top and set the mclk window.
 
+After the tree, each leaf buffer of the top whose sinks spread over more than
+60 um is a BUFx12, the largest buffer that the tree is built from. Such a
+leaf (a BUFx8 over 95 um) gave one register 63.9 ps of clock slew at TT, and
+the clock gate of port 0's egress words behind another one arrived 20 ps later
+in the routed top than on the global routes, which cost 7.5 ps of hold.
+
 The top repairs timing a last time on its global routes, in the functional
 constraints alone (setup repair with both modes on the same roots did not
-finish at the top): slew with a 20% margin and capacitance with 10%, hold at
-the fast corner with a 10 ps margin, then setup at the slow corner with a
-30 ps margin, and the changed nets are routed again incrementally. This
+finish at the top): slew with a 30% margin and capacitance with 10%, every
+wire over 120 um buffered, hold at the fast corner with a 25 ps margin, then
+setup at the slow corner with a 30 ps margin and slew and wire length once
+more, and the changed nets are routed again incrementally. The wire-length
+limit is there for the boundary nets: the egress words of one port stood
+200 um from its partition's pins, and the single inverter behind each word met
+slew on the global routes and reached 695 ps at the partition's input once
+routed, which the partition's timing view does not show and flat timing
+does. This
 repair scales each layer's capacitance per micron by the median ratio of
 extracted to estimated capacitance that the routed top gave on nets over
 50 um (M7 1.33, M5 1.18, M3 1.09, M4 1.07, M6 1.06, from

@@ -79,16 +79,6 @@ set area_before [dict get [area_figures $block] cells]
 global_route -start_incremental
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10 -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
 allow_hold_delay_cells
-repair_timing -hold -hold_margin $::env(GRT_SCAN_HOLD_MARGIN) -max_buffer_percent 10
-
-# Repair the functional data inputs with the wider margin
-# At 25 ps, 16,458 endpoints stood under the margin on this stage's estimate, most of them the scan-in
-# pins of short scan hops, against 763 data inputs. Those hops met the repair stage's 10 ps in both modes
-# and lose little to routing, so the scan inputs keep the smaller margin above, and only the data inputs
-# are repaired to the wider one. The exception lives in this stage alone.
-set scan_inputs [get_pins -hierarchical */SI]
-puts "scan inputs left at the smaller hold margin: [llength $scan_inputs]"
-set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10
 set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_pin_swap

@@ -956,7 +956,7 @@ in the routed top than on the global routes, which cost 7.5 ps of hold.
 The top repairs timing a last time on its global routes, in the functional
 constraints alone (setup repair with both modes on the same roots did not
 finish at the top): slew with a 30% margin and capacitance with 10%, every
-wire over 120 um buffered, hold at the fast corner with a 25 ps margin, then
+wire over 120 um buffered, hold at the fast corner with a 10 ps margin, then
 setup at the slow corner with a 30 ps margin and slew and wire length once
 more, and the changed nets are routed again incrementally. The wire-length
 limit is there for the boundary nets: the egress words of one port stood

@@ -602,10 +602,27 @@ covers each fix.
        repair on the global routes left 5 of them over the limit, and a
        placement estimate of the routed database finds none.
      - serious
-     - None in this layout. A probe on the routed database with a wire-length
-       limit of 120 um in repair found 1,291 long wires and added 1,505
-       buffers; placing each port's egress words near its partition is the
-       other cause to remove.
+     - The top's repair on the global routes buffers every wire over
+       120 um whatever its estimated slew, with a 30% slew margin and a
+       second slew pass after the timing repair (flow of commit 2e99227).
+       Placing each port's egress words near its partition is the other
+       cause to remove; it is not done.
      - ``checks/flat_timing.tcl``, the top's sign-off electrical check
      - setup -73.5 ps flat (func, SS, 29 endpoints; sign-off runs of commits
-       9e15b23 and 7b270f1): open
+       9e15b23 and 7b270f1): open; the layout of the flow at commit 2e99227
+       has not been signed off yet
+   * - 43
+     - Three leaves of the top's clock trees, each a BUFx8, drive sinks
+       spread over 95 to 140 um. Behind one of them one gather register's
+       clock slew is 63.9 ps at TT against 60, and behind another the clock
+       gate of port 0's egress words came 20 ps later in the routed top than
+       on the global routes, which cost 7.5 ps of hold at FF from the
+       fan-out's high half.
+     - minor
+     - After the tree, every BUFx8 leaf whose sinks spread over more than
+       60 um is a BUFx12, the largest buffer of the tree (nine leaves;
+       ``flow/saar_pbm/repair_setup.tcl``, commit 4cc7a85).
+     - Sign-off's clocks and slack checks
+     - clock slew 63.9 ps at TT, hold -7.5 ps at FF (sign-off run of commit
+       9e15b23): open; the layout of the flow at commit 2e99227 has not been
+       signed off yet

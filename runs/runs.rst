@@ -602,6 +602,9 @@ Records
   the front-slot select copies, the later SRAM clock aim, the rebuilt top's
   sign-off, what is left at the boundary nets, and the top ECO tried a third
   time.
+* ``2026-12-28-long-wires-and-clock-leaves.rst``: the long boundary wires
+  buffered on the global routes, wider clock leaves, the repair margins, and
+  the two runs of the global-route stage that stopped.
 
 Layout pictures
 ---------------

@@ -62,11 +62,13 @@ Figures come from the runs named in the last column, on the commit given there. 
 | signal layers, partition / top | M1-M5 / M1-M7 | M2-M5 routed / M2-M7 routed | `make all` |
 | scan chains shift intact with lockups | every chain | 10 of 10 chains, lockups at 64 of 64 domain boundaries | 024f253 final netlists, `checks/scan_shift.py` |
 | unknown control outputs after reset | none | 0 of 25 | 024f253 final netlists, `checks/x_after_reset.sh` |
+| front-slot select copies equal `front_slot` | from the first mclk edge, any start | 672 of 672 copy bits proved by induction on the RTL (fails on a changed copy in either unit) | 12167aa, `checks/select_copies.sh` (`make ci`) |
 | RTL freeze | declared | frozen again at commit fa02db1 (six-entry read queue, group select copies of the front-slot reads, on the freeze of commit a866494) | fa02db1 |
 
-The figures of the top's layout come from the flow at commit 024f253 on the RTL of commit fa02db1. The commits
-after it change the top's ECO stage (`make eco-top`, outside the chain) and documents only. The partition's layout
-is the one of commit da0ccda.
+The figures of the top's layout come from the flow at commit 024f253 on the RTL of commit fa02db1. The flow of
+commit 2e99227 (wide clock leaves, long wires buffered on the global routes, the repair margins of
+`runs/2026-12-28-long-wires-and-clock-leaves.rst`) has rebuilt the top from its setup stage up to its global route
+only; none of the figures above comes from it. The partition's layout is the one of commit da0ccda.
 
 ## Running it
 
@@ -116,18 +118,22 @@ Open, each with its figure in `signoff/pending` and its cause in the run records
   near the return buffer, about 200 um from `u_port0`'s pins, one inverter drives each whole wire, and the slew at
   the partition's input hold buffer (695 ps) is inside the partition, where its timing view does not show it.
 * Slew over 320 ps at 27 top pins at SS (met at TT and FF): the same `egr_data` drivers, two read-data select
-  outputs and three partition-driven `ing_data` nets. The repair on the global routes judges them by an estimate
-  that the routed extraction exceeds; a wire-length limit in that repair is the next step (a probe added 1,505
-  buffers on the routed database), not yet built.
+  outputs and three partition-driven `ing_data` nets. The repair on the global routes judged them by an estimate
+  that the routed extraction exceeds. The flow now buffers every wire over 120 um there, with a 30% slew margin and
+  a second slew pass (commit 2e99227); that layout has not been routed or signed off yet.
 * Top hold: -7.5 ps at FF (24 endpoints) from the fan-out's high-half registers into port 0's egress words, two
   gated branches, and -0.8 ps at two shift-mode scan hops; shift-mode hold at the MAC outputs (-206.2 ps), whose
   budgets count from test_clk's mean arrival over mclk's tree; measuring them from the pclk pin is refused by the
-  lock.
+  lock. The flow now drives clock leaves whose sinks spread over 60 um with a BUFx12 (one of them feeds the egress
+  words' clock gate, another the register whose clock slew was 63.9 ps at TT), and the top's repair stage repairs
+  hold to 10 ps, not 5; not yet routed or signed off.
 * The top's ECO after detailed routing stops with DRT-1231 on untouched pins, even with 65 changed cells, and stays
   outside the chain.
 
-`runs/2026-12-28-read-queue-and-select-copies.rst` gives this pass: the read queue, the select copies, the SRAM
-clock aim, the rebuilt top's sign-off, what is left at the boundary nets and the ECO tried again.
+`runs/2026-12-28-long-wires-and-clock-leaves.rst` gives the latest pass: the long boundary wires, the wide clock
+leaves, the repair margins and the global-route runs that stopped. `runs/2026-12-28-read-queue-and-select-copies.rst`
+gives the one before: the read queue, the select copies, the SRAM clock aim, the rebuilt top's sign-off, what is left
+at the boundary nets and the ECO tried again.
 `runs/2026-12-27-matcher-and-gates.rst`, `runs/2026-12-27-grt-repair.rst` and `runs/2026-12-27-closure-floorplan.rst`
 give the passes before it. The earlier records (`runs/2026-12-26-*.rst`, `runs/2026-12-25-*.rst`) give the causes and
 fixes of each pass before, and the known weaknesses are listed at the end of `runs/runs.rst`.

@@ -603,8 +603,9 @@ covers each fix.
        placement estimate of the routed database finds none.
      - serious
      - The top's repair on the global routes buffers every wire over
-       120 um whatever its estimated slew, with a 30% slew margin and a
-       second slew pass after the timing repair (flow of commit 2e99227).
+       120 um whatever its estimated slew, with a 30% slew margin (flow of
+       the commit after 2e99227; a second slew pass after the timing repair
+       stopped the stage with GRT-0232 and was taken out).
        Placing each port's egress words near its partition is the other
        cause to remove; it is not done.
      - ``checks/flat_timing.tcl``, the top's sign-off electrical check

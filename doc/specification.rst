@@ -957,8 +957,8 @@ The top repairs timing a last time on its global routes, in the functional
 constraints alone (setup repair with both modes on the same roots did not
 finish at the top): slew with a 30% margin and capacitance with 10%, every
 wire over 120 um buffered, hold at the fast corner with a 10 ps margin, then
-setup at the slow corner with a 30 ps margin and slew and wire length once
-more, and the changed nets are routed again incrementally. The wire-length
+setup at the slow corner with a 30 ps margin, and the changed nets are
+routed again incrementally. The wire-length
 limit is there for the boundary nets: the egress words of one port stood
 200 um from its partition's pins, and the single inverter behind each word met
 slew on the global routes and reached 695 ps at the partition's input once

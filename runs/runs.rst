@@ -706,7 +706,11 @@ Known weaknesses
   024f253 a placement estimate found no slew miss where sign-off's SPEF found
   27. A probe on that database with a wire-length limit of 120 um
   (``repair_design -max_wire_length 120``) found 1,291 long wires and added
-  1,505 buffers (0.5% area); it has not been through a build.
+  1,505 buffers (0.5% area). The flow now has that limit and a 30% slew
+  margin in the repair on the global routes; in the one build that reached
+  it, the first pass added 4,269 buffers (1.5% area) and the stage stopped
+  later (run record of the long boundary wires), so no routed layout of it
+  exists yet.
 * The top's global route of commit e131bb5 left 14 overflows at the
   partitions' east pin edge, and that of commit 024f253 12, which the detailed
   router cleared (none on commit ae15d83).

@@ -82,10 +82,9 @@ allow_hold_delay_cells
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10
 set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_pin_swap
-# Hold buffers and setup moves change loads after the first pass: on the top of commit 024f253 this
-# stage's final estimate had pins at up to 317 ps that its first pass had brought under 256. A second
-# pass repairs what the timing repair left.
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10 -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
+# Leave the slew that the timing repair changes to the margin
+# A second slew and wire pass here stopped the stage: the resizer's incremental routing has no leave to
+# overflow, and after the first pass's 4,269 buffers and the timing repair it failed (GRT-0232).
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_grt_congestion_timing.rpt
 check_placement -verbose

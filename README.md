@@ -65,10 +65,11 @@ Figures come from the runs named in the last column, on the commit given there. 
 | front-slot select copies equal `front_slot` | from the first mclk edge, any start | 672 of 672 copy bits proved by induction on the RTL (fails on a changed copy in either unit) | 12167aa, `checks/select_copies.sh` (`make ci`) |
 | RTL freeze | declared | frozen again at commit fa02db1 (six-entry read queue, group select copies of the front-slot reads, on the freeze of commit a866494) | fa02db1 |
 
-The figures of the top's layout come from the flow at commit 024f253 on the RTL of commit fa02db1. The flow of
-commit 2e99227 (wide clock leaves, long wires buffered on the global routes, the repair margins of
-`runs/2026-12-28-long-wires-and-clock-leaves.rst`) has rebuilt the top from its setup stage up to its global route
-only; none of the figures above comes from it. The partition's layout is the one of commit da0ccda.
+The figures of the top's layout come from the flow at commit 024f253 on the RTL of commit fa02db1. The later flow
+(wide clock leaves, long wires buffered on the global routes, the repair margins of
+`runs/2026-12-28-long-wires-and-clock-leaves.rst`) rebuilt the top's setup and repair stages, and its global-route
+stage stopped three times before it saved (the run record gives each stop and its fix); none of the figures above
+comes from it. The partition's layout is the one of commit da0ccda.
 
 ## Running it
 
@@ -119,8 +120,8 @@ Open, each with its figure in `signoff/pending` and its cause in the run records
   the partition's input hold buffer (695 ps) is inside the partition, where its timing view does not show it.
 * Slew over 320 ps at 27 top pins at SS (met at TT and FF): the same `egr_data` drivers, two read-data select
   outputs and three partition-driven `ing_data` nets. The repair on the global routes judged them by an estimate
-  that the routed extraction exceeds. The flow now buffers every wire over 120 um there, with a 30% slew margin and
-  a second slew pass (commit 2e99227); that layout has not been routed or signed off yet.
+  that the routed extraction exceeds. The flow now buffers every wire over 120 um there, with a 30% slew margin;
+  no layout of that flow has been routed or signed off yet.
 * Top hold: -7.5 ps at FF (24 endpoints) from the fan-out's high-half registers into port 0's egress words, two
   gated branches, and -0.8 ps at two shift-mode scan hops; shift-mode hold at the MAC outputs (-206.2 ps), whose
   budgets count from test_clk's mean arrival over mclk's tree; measuring them from the pclk pin is refused by the

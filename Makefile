@@ -489,7 +489,7 @@ bench:
 # Landing checks
 ci:
 	signoff run signoff/saar_pbm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/saar_pbm.ci
-	signoff run signoff/pbm_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.ci
+	signoff run signoff/pbm_port.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/pbm_port.ci
 	RESULT_DIR=$(CHECKS) WORK_DIR=$(CHECKS)/select_copies checks/select_copies.sh
 	python3 checks/summary.py $(CHECKS) signoff/pending select_copies
 	$(MAKE) place-port-gpl

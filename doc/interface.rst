@@ -333,10 +333,10 @@ because the access completes through a 4-phase handshake into mclk. A frame
 that reaches its node while the node is busy is not taken. It is passed on
 with ``node`` 0 and can be taken by the next node.
 
-The registers are in the mclk domain and are reset by ``mrst_n``. While
-``mrst_n`` is low an access waits, and it completes after ``mrst_n`` is
-released. Unused addresses read 0 and ignore writes, and writes to read-only
-registers are ignored. Counters are 32 bits wide and wrap.
+The registers are in the mclk domain and are reset by ``mrst_n``. An access
+that meets ``mrst_n`` ends as given under Concurrent requests. Unused
+addresses read 0 and ignore writes, and writes to read-only registers are
+ignored. Counters are 32 bits wide and wrap.
 
 Partition registers (nodes 0 to 3)
 ----------------------------------
@@ -410,13 +410,18 @@ logic behind them is in reset.
 =================== ============================================================
 port                behaviour during and after a reset
 =================== ============================================================
-``macN_rx_tready``  0 during ``prstN_n`` and until the ingress FIFO runs again,
-                    at most 8 pclk cycles after the release. Falls within 5
-                    pclk cycles of ``mrst_n`` being asserted, and beats taken in
-                    those cycles are discarded
-``macN_tx_*``       ``tvalid`` 0 during ``prstN_n``. An open bundle is cut
-                    without ``tlast``. After ``mrst_n`` an open bundle gets the
-                    closing beat
+``macN_rx_tready``  Can still be 1 at the first pclk edge that samples
+                    ``prstN_n`` low, which takes no beat, and is 0 from the
+                    second edge on. Falls within 5 pclk cycles of ``mrst_n``
+                    being asserted, and beats taken in those cycles are
+                    discarded. After either reset, 0 until the ingress FIFO
+                    runs again, at most 8 pclk cycles after the release
+``macN_tx_*``       ``tvalid`` can still be 1 at the first pclk edge that
+                    samples ``prstN_n`` low, which takes no beat, and is 0 from
+                    the second edge on. An open bundle is cut without
+                    ``tlast``. After ``mrst_n`` is asserted, beats already in
+                    the egress FIFO can still be offered for up to 5 pclk
+                    cycles, and then an open bundle gets the closing beat
 ``mc_cmd_valid``    Can be 1 at the first two mclk edges that sample
                     ``mrst_n`` low, because the command register is reset
                     through the top's registered ``mrst_n``. The controller
@@ -426,8 +431,10 @@ port                behaviour during and after a reset
                     sample it high, so the first command after the reset is
                     offered at the third edge at the earliest
 ``mc_rsp_*``        ignored during ``mrst_n``
-``rring_out_*``     ``valid`` 0 during ``rrst_n``. Frames that arrive during
-                    ``rrst_n`` are ignored
+``rring_out_*``     ``valid`` can still be 1 at the first rclk edge that
+                    samples ``rrst_n`` low, and a frame that leaves there is
+                    whole. 0 from the second edge on. Frames that arrive
+                    during ``rrst_n`` are ignored
 ``sbus_out_*``      not affected by any reset
 ``ing_valid``,      0 while the partition's mclk logic is in reset
 ``rel_valid``,
@@ -513,10 +520,15 @@ A queue-entry SRAM is full             Only the ingress ports whose bundle
 A command offered at the first two     The controller drops it, because it is
 edges that sample ``mrst_n`` low       reset too, and the block does not count
                                        it.
-``prstN_n`` during an ingress bundle   The bundle is closed with last and bad,
+``prstN_n`` during an ingress bundle   The reset clears the ingress FIFO, and
+                                       the beats still in it are lost. A bundle
+                                       open on ``ing_`` when the FIFO's mclk
+                                       side stops is closed with last and bad,
                                        counted in ``RX_BUNDLES``, ``RX_BAD`` and
                                        ``DROPS``, and its descriptor is
-                                       returned.
+                                       returned. A bundle whose header was still
+                                       in the FIFO is not counted, even one that
+                                       the MAC had finished.
 ``prstN_n`` during an egress bundle    The MAC stream is cut. Queued bundles are
                                        drained while ``egr_drain`` is 1, and
                                        each is either released without delivery
@@ -527,8 +539,16 @@ edges that sample ``mrst_n`` low       reset too, and the block does not count
 ``mrst_n`` during an ingress bundle    The bundle is lost, and the partition
                                        discards its remaining beats.
 ``mrst_n`` during an egress bundle     The bundle gets the closing beat.
-``mrst_n`` during a register access    The access completes after the reset and
-                                       reads the value after reset.
+``mrst_n`` during a register access    If the node's rclk side has seen the
+                                       mclk acknowledge before the reset clears
+                                       it, a read returns the value from before
+                                       the reset and a write is undone by the
+                                       reset. Otherwise the access waits, is
+                                       made again after the reset and reads or
+                                       writes the register after reset. An
+                                       access made in mclk two rclk cycles or
+                                       more before ``mrst_n`` is asserted
+                                       always has the first outcome.
 ``rrst_n`` during a register access    The frame is lost. A write may or may not
                                        have been applied.
 ``mrst_n`` during stream-bus traffic   No effect.

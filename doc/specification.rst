@@ -397,17 +397,19 @@ as valid. No push or pop happens outside RUN.
 Each reset alone
 ----------------
 
-``prstN_n`` alone resets the MAC side of partition N. ``macN_rx_tready`` is
-low during the reset and until the ingress FIFO's write side is back in RUN.
-The mclk side of the ingress FIFO leaves RUN because of the peer, and if a
-bundle is open on ``ing_`` it closes it with one beat that has last and bad
-set. The top drops that bundle and returns its descriptor and its
-reservations. ``egr_drain`` is 1 while the egress FIFO's mclk side is out of
-RUN. The queue manager then releases all queued bundles and outstanding
-requests without delivery, at full rate, and sends no ``head_`` request. The
-top sends the port nothing. It drops the port's heads in its head register and
-takes the port's slots as their data returns, so a slot is never freed while
-its read is outstanding. When the port has no head and no pending slot left,
+``prstN_n`` alone resets the MAC side of partition N. ``macN_rx_tready``
+falls with the reset and stays low until the ingress FIFO's write side is back
+in RUN. The mclk side of the ingress FIFO leaves RUN because of the peer, and
+if a bundle is open on ``ing_`` it closes it with one beat that has last and
+bad set. The top drops that bundle and returns its descriptor and its
+reservations. The beats left in the FIFO are cleared with it, so a bundle
+whose header was among them is lost without being counted in ``RX_BUNDLES``,
+``RX_BAD`` or ``DROPS``, even one that the MAC had finished. ``egr_drain`` is
+1 while the egress FIFO's mclk side is out of RUN. The queue manager then
+releases all queued bundles and outstanding requests without delivery, at full
+rate, and sends no ``head_`` request. The top sends the port nothing. It
+drops the port's heads in its head register and takes the port's slots as
+their data returns, so a slot is never freed while its read is outstanding. When the port has no head and no pending slot left,
 the top sets ``egr_empty``. The top's fan-out takes ``egr_drain`` through a
 register of its own, so it stops delivering one cycle into the drain, a burst
 that the partition ignores as it does one that straddles the drain's start.
@@ -431,10 +433,12 @@ about 5 pclk cycles, beats taken in those cycles are discarded, and after the
 FIFO is back in RUN ``pbm_rx_stream`` discards beats up to the end of the
 bundle that was open. ``pbm_tx_stream`` closes an egress bundle that was open
 with one extra beat (``tlast`` 1, ``tuser`` 1, ``tkeep`` ``32'h1``, data
-undefined). A register access in progress waits and completes after the reset
-ends. The stream bus has no reset and is not affected.
+undefined). A register access in progress either returns what it found
+before the reset or waits and completes after the reset ends, as the Saar-PBM
+interface gives under Concurrent requests. The stream bus has no reset and is
+not affected.
 
-``rrst_n`` alone resets the ring nodes. ``rring_out_valid`` is 0 during the
+``rrst_n`` alone resets the ring nodes. ``rring_out_valid`` falls with the
 reset, a frame in flight is lost, and a write that had already reached its
 node's mclk side may or may not be applied. The master sends the access again
 after the reset. Traffic is not affected.

@@ -248,13 +248,28 @@ slot's count is 3 or less. Otherwise it waits.
 
 A read enters the window before the controller accepts it, so a matched burst
 does not go out as a second read. The window holds ``WINDOW_DEPTH`` entries,
-each ``{valid, addr, slot}``. The plan was 16, with 8 to 32 allowed after
-trial synthesis. The first synthesis gave about 220,000 cells in all against
-the 118,000 planned, so the window is set to 8, the value nearest that size.
-A new entry overwrites the oldest, and an entry is cleared when its slot is
-freed. At one pick per cycle an entry stays in the window for 8 picks, so
-ports on the same flow share reads as long as they drift apart by fewer than
-about 8 new reads. The multicast run still reads each burst once at this depth.
+each ``{valid, addr, slot}``, and 8 to 32 are allowed. A new entry overwrites
+the oldest, and an entry is cleared when its slot is freed. At one pick per
+cycle an entry stays in the window for 8 picks, so ports on the same flow share
+reads as long as they drift apart by fewer than about 8 new reads.
+
+The window is set to 8, the smallest depth allowed, because the multicast run
+reads each burst once at that depth and each entry costs about 380 cells. The
+figures below come from a synthesis of the matcher alone, on the frozen RTL of
+commit fa02db1, by the ORFS Yosys script with the top's settings. It maps to
+ASAP7 LVT, RVT and SLVT cells at the slow corner for a 1 ns clock and leaves
+out the flow's excluded cells.
+
+======= ======= ========== ===========
+depth   cells   area (um2) flip-flops
+======= ======= ========== ===========
+8       30,264  3,583.8    3,247
+16      33,353  3,996.1    3,520
+32      39,322  4,784.3    4,065
+======= ======= ========== ===========
+
+A depth of 16 would add 3,089 cells and 412 um2, about 3% of the 100,256
+cells of the top's own logic at the first synthesis.
 
 Each slot has a subscriber count. In one cycle it becomes count + joins -
 takes, and the slot and its window entry are freed only when the result is

@@ -29,7 +29,7 @@ Figures come from the runs named in the last column, on the commit given there. 
 | throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000 | 9e15b23 top and 7b270f1 partition sign-off runs (bench `workload`) |
 | throughput with 64-byte bundles | at least 1000 | 1000 (999 on a866494) | 9e15b23 top sign-off run (bench `workload_short`, goal met) |
 | egress beats per 1000 pclk cycles, every port with a backlog | at least 990 | 1000 on each port | 9e15b23 top sign-off run (bench `multicast`) |
-| reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | 9e15b23 top sign-off run (bench `multicast`) |
+| reads with four ports on the same flows, window depth 8 | at most 1000 per 1000 bursts written | 1000 with every MAC at line rate, and 1,756 with one MAC 3% slow, which breaks the sharing | 9e15b23 top sign-off run (bench `multicast`), and the slow-MAC probe in the known weaknesses of `runs/runs.rst` |
 | testbench, twelve runs | all pass | all pass, and 24 of 24 on the final netlist | 9e15b23, top sign-off run (bench, gatesim) |
 | coverage and mutants, top | sign-off's bars | pass; one control survivor (``u_desc.commit_seq_q``, which reaches no output) | 9e15b23, top sign-off run |
 | top size | at most 180,000 cells of the top's own | size check passes (110,453 cells at synthesis) | 9e15b23, top sign-off run |

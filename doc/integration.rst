@@ -120,10 +120,11 @@ port        frequency    edge       notes
 =========== ============ ========== ================================================
 
 The block has two modes and no clock mux. In ``func`` the clocks are
-asynchronous to each other and you hold ``scan_en`` at 0. In ``shift`` you drive
-every clock port from your 100 MHz test clock and hold ``scan_en`` at 1. The
-trees keep their own insertion in ``shift`` and are not balanced against each
-other.
+asynchronous to each other and you hold ``scan_en`` at 0. Every clock must
+run while the block is in use. A MAC whose link is down keeps its ``pclkN``
+running and may hold ``prstN_n``. In ``shift`` you drive every clock port from
+your 100 MHz test clock and hold ``scan_en`` at 1. The trees keep their own
+insertion in ``shift`` and are not balanced against each other.
 
 Drive every input, clocks included, from a buffer no weaker than
 ``BUFx4_ASAP7_75t_R``, and load every output with no more than 10 fF. The

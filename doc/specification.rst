@@ -349,11 +349,13 @@ clock (SDC name)    port           period      domain
 
 Inside the partition the MAC clock is called ``pclk``. The block has two
 modes. In ``func`` the clocks run as listed and are asynchronous to each
-other. In ``shift`` the chip drives all clock ports from one 100 MHz test
-clock, and ``test_clk`` is created on all of them. There is no clock mux in
-the block, so the mclk, pclk and rclk trees keep their insertion delays in
-shift and are not balanced against each other. ``scan_en`` is held at 0 in
-``func`` and at 1 in ``shift`` by case analysis.
+other. Each ``pclkN`` may differ from 402.83 MHz by the +/-100 ppm of IEEE
+802.3, and ``rclk`` may run at any frequency up to 100 MHz. In ``shift`` the
+chip drives all clock ports from one 100 MHz test clock, and ``test_clk`` is
+created on all of them. There is no clock mux in the block, so the mclk, pclk
+and rclk trees keep their insertion delays in shift and are not balanced
+against each other. ``scan_en`` is held at 0 in ``func`` and at 1 in
+``shift`` by case analysis.
 
 Setup uncertainty is 30 ps on mclk, 75 ps on pclk and 300 ps on rclk and
 test_clk. Hold uncertainty is 10 ps. A crossing between clocks is bounded

@@ -248,13 +248,28 @@ slot's count is 3 or less. Otherwise it waits.
 
 A read enters the window before the controller accepts it, so a matched burst
 does not go out as a second read. The window holds ``WINDOW_DEPTH`` entries,
-each ``{valid, addr, slot}``. The plan was 16, with 8 to 32 allowed after
-trial synthesis. The first synthesis gave about 220,000 cells in all against
-the 118,000 planned, so the window is set to 8, the value nearest that size.
-A new entry overwrites the oldest, and an entry is cleared when its slot is
-freed. At one pick per cycle an entry stays in the window for 8 picks, so
-ports on the same flow share reads as long as they drift apart by fewer than
-about 8 new reads. The multicast run still reads each burst once at this depth.
+each ``{valid, addr, slot}``, and 8 to 32 are allowed. A new entry overwrites
+the oldest, and an entry is cleared when its slot is freed. At one pick per
+cycle an entry stays in the window for 8 picks, so ports on the same flow share
+reads as long as they drift apart by fewer than about 8 new reads.
+
+The window is set to 8, the smallest depth allowed, because the multicast run
+reads each burst once at that depth and each entry costs about 380 cells. The
+figures below come from a synthesis of the matcher alone, on the frozen RTL of
+commit fa02db1, by the ORFS Yosys script with the top's settings. It maps to
+ASAP7 LVT, RVT and SLVT cells at the slow corner for a 1 ns clock and leaves
+out the flow's excluded cells.
+
+======= ======= ========== ===========
+depth   cells   area (um2) flip-flops
+======= ======= ========== ===========
+8       30,264  3,583.8    3,247
+16      33,353  3,996.1    3,520
+32      39,322  4,784.3    4,065
+======= ======= ========== ===========
+
+A depth of 16 would add 3,089 cells and 412 um2, about 3% of the 100,256
+cells of the top's own logic at the first synthesis.
 
 Each slot has a subscriber count. In one cycle it becomes count + joins -
 takes, and the slot and its window entry are freed only when the result is
@@ -334,11 +349,13 @@ clock (SDC name)    port           period      domain
 
 Inside the partition the MAC clock is called ``pclk``. The block has two
 modes. In ``func`` the clocks run as listed and are asynchronous to each
-other. In ``shift`` the chip drives all clock ports from one 100 MHz test
-clock, and ``test_clk`` is created on all of them. There is no clock mux in
-the block, so the mclk, pclk and rclk trees keep their insertion delays in
-shift and are not balanced against each other. ``scan_en`` is held at 0 in
-``func`` and at 1 in ``shift`` by case analysis.
+other. Each ``pclkN`` may differ from 402.83 MHz by the +/-100 ppm of IEEE
+802.3, and ``rclk`` may run at any frequency up to 100 MHz. In ``shift`` the
+chip drives all clock ports from one 100 MHz test clock, and ``test_clk`` is
+created on all of them. There is no clock mux in the block, so the mclk, pclk
+and rclk trees keep their insertion delays in shift and are not balanced
+against each other. ``scan_en`` is held at 0 in ``func`` and at 1 in
+``shift`` by case analysis.
 
 Setup uncertainty is 30 ps on mclk, 75 ps on pclk and 300 ps on rclk and
 test_clk. Hold uncertainty is 10 ps. A crossing between clocks is bounded
@@ -397,17 +414,19 @@ as valid. No push or pop happens outside RUN.
 Each reset alone
 ----------------
 
-``prstN_n`` alone resets the MAC side of partition N. ``macN_rx_tready`` is
-low during the reset and until the ingress FIFO's write side is back in RUN.
-The mclk side of the ingress FIFO leaves RUN because of the peer, and if a
-bundle is open on ``ing_`` it closes it with one beat that has last and bad
-set. The top drops that bundle and returns its descriptor and its
-reservations. ``egr_drain`` is 1 while the egress FIFO's mclk side is out of
-RUN. The queue manager then releases all queued bundles and outstanding
-requests without delivery, at full rate, and sends no ``head_`` request. The
-top sends the port nothing. It drops the port's heads in its head register and
-takes the port's slots as their data returns, so a slot is never freed while
-its read is outstanding. When the port has no head and no pending slot left,
+``prstN_n`` alone resets the MAC side of partition N. ``macN_rx_tready``
+falls with the reset and stays low until the ingress FIFO's write side is back
+in RUN. The mclk side of the ingress FIFO leaves RUN because of the peer, and
+if a bundle is open on ``ing_`` it closes it with one beat that has last and
+bad set. The top drops that bundle and returns its descriptor and its
+reservations. The beats left in the FIFO are cleared with it, so a bundle
+whose header was among them is lost without being counted in ``RX_BUNDLES``,
+``RX_BAD`` or ``DROPS``, even one that the MAC had finished. ``egr_drain`` is
+1 while the egress FIFO's mclk side is out of RUN. The queue manager then
+releases all queued bundles and outstanding requests without delivery, at full
+rate, and sends no ``head_`` request. The top sends the port nothing. It
+drops the port's heads in its head register and takes the port's slots as
+their data returns, so a slot is never freed while its read is outstanding. When the port has no head and no pending slot left,
 the top sets ``egr_empty``. The top's fan-out takes ``egr_drain`` through a
 register of its own, so it stops delivering one cycle into the drain, a burst
 that the partition ignores as it does one that straddles the drain's start.
@@ -431,10 +450,12 @@ about 5 pclk cycles, beats taken in those cycles are discarded, and after the
 FIFO is back in RUN ``pbm_rx_stream`` discards beats up to the end of the
 bundle that was open. ``pbm_tx_stream`` closes an egress bundle that was open
 with one extra beat (``tlast`` 1, ``tuser`` 1, ``tkeep`` ``32'h1``, data
-undefined). A register access in progress waits and completes after the reset
-ends. The stream bus has no reset and is not affected.
+undefined). A register access in progress either returns what it found
+before the reset or waits and completes after the reset ends, as the Saar-PBM
+interface gives under Concurrent requests. The stream bus has no reset and is
+not affected.
 
-``rrst_n`` alone resets the ring nodes. ``rring_out_valid`` is 0 during the
+``rrst_n`` alone resets the ring nodes. ``rring_out_valid`` falls with the
 reset, a frame in flight is lost, and a write that had already reached its
 node's mclk side may or may not be applied. The master sends the access again
 after the reset. Traffic is not affected.

@@ -3,7 +3,7 @@ package pbm_tb_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_BUNDLES = 16384;
+  localparam int MAX_BUNDLES = 65536;
   localparam int MAX_FLOWS = 64;
   localparam int MAX_DIRECTED = 64;
 

@@ -776,26 +776,44 @@ module saar_pbm_tb;
     $finish;
   end
 
+  // Count accepted commands in consecutive windows of 10,000 mclk cycles and keep the fewest
+  // The target holds in every window, so the figure is the worst window, unrounded.
+  task automatic command_windows(input int windows, output longint worst);
+    longint first;
+    longint count;
+    worst = -1;
+    for (int w = 0; w < windows; w++) begin
+      first = mc_commands_total;
+      wait_mclk(10000);
+      count = mc_commands_total - first;
+      $display("t=%0.1f ns: window %0d closes, %0d commands accepted in 10000 mclk cycles", $realtime, w, count);
+      if (worst < 0 || count < worst)
+        worst = count;
+    end
+  endtask
+
   // run: workload
   task automatic run_workload();
-    longint first;
-    longint last;
+    longint worst;
+    int windows = 2;
+    void'($value$plusargs("windows=%d", windows));
+    watchdog_ns = 40000.0 + 16000.0 * windows;
     flows_unicast();
     set_lengths(2048, 2048, 64);
     mc_lat_min = 8;
     mc_lat_max = 40;
     set_generators(1);
-    wait_mclk(2000);
-    first = mc_commands_total;
+    wait_mclk(6000);
     rate_start();
-    $display("t=%0.1f ns: measurement window opens", $realtime);
-    wait_mclk(10000);
-    last = mc_commands_total;
-    $display("t=%0.1f ns: measurement window closes, %0d commands accepted", $realtime, last - first);
+    $display("t=%0.1f ns: measurement windows open", $realtime);
+    command_windows(windows, worst);
     for (int p = 0; p < 4; p++)
       rate_check(p, 0.0, "workload");
-    $display("FIGURE bursts_per_kcycle %0d", (last - first + 5) / 10);
-    drain(20000.0);
+    $display("FIGURE bursts_per_kcycle %0.1f", real'(worst) / 10.0);
+
+    // Egress gets only the reads left after line-rate writes, so each window leaves a backlog of about
+    // 6,000 cycles of reads.
+    drain(20000.0 + 6000.0 * windows);
     check_counters();
   endtask
 
@@ -803,20 +821,19 @@ module saar_pbm_tb;
   // The saturated unicast workload with 64-byte bundles, so each bundle is one burst and its bank is the low bits
   // of its descriptor index.
   task automatic run_workload_short();
-    longint first;
-    longint last;
+    longint worst;
+    int windows = 5;
+    void'($value$plusargs("windows=%d", windows));
+    watchdog_ns = 40000.0 + 10000.0 * windows;
     flows_unicast();
     set_lengths(64, 64, 64);
     mc_lat_min = 8;
     mc_lat_max = 40;
     set_generators(1);
-    wait_mclk(2000);
-    first = mc_commands_total;
-    $display("t=%0.1f ns: measurement window opens", $realtime);
-    wait_mclk(10000);
-    last = mc_commands_total;
-    $display("t=%0.1f ns: measurement window closes, %0d commands accepted", $realtime, last - first);
-    $display("FIGURE short_bursts_per_kcycle %0d", (last - first + 5) / 10);
+    wait_mclk(6000);
+    $display("t=%0.1f ns: measurement windows open", $realtime);
+    command_windows(windows, worst);
+    $display("FIGURE short_bursts_per_kcycle %0.1f", real'(worst) / 10.0);
     drain(20000.0);
     check_counters();
   endtask

@@ -159,7 +159,9 @@ module pbm_desc_mgr (
 
   // Gather per port
   for (genvar p = 0; p < 4; p++) begin : g_port
-    pbm_gather u_gather (
+    pbm_gather #(
+      .FIRST_INDEX (8'(66 * p))
+    ) u_gather (
       .mclk          (mclk),
       .mrst_n        (mrst_n),
       .scan_en       (scan_en),

@@ -1,5 +1,7 @@
 // Ingress gather and bundle records
-module pbm_gather (
+module pbm_gather #(
+  parameter logic [7:0] FIRST_INDEX = 8'd0
+) (
   input  logic            mclk,
   input  logic            mrst_n,
   input  logic            scan_en,
@@ -62,6 +64,12 @@ module pbm_gather (
   logic [255:0] free_set;
   logic [255:0] alloc_clear;
   logic [15:0]  group_any;
+  logic [15:0]  group_ahead;
+  logic [15:0]  group_pick;
+  logic [15:0]  ahead_mask;
+  logic         ahead_any;
+  logic         ahead_q;
+  logic [7:0]   next_index_q;
   logic [3:0]   group_first;
   logic         group_valid_q;
   logic [3:0]   group_q;
@@ -155,26 +163,43 @@ module pbm_gather (
     end
   end
 
-  // Pick a nonempty group
+  // Pick a nonempty group from the allocation pointer on, wrapping round
+  // A port that took its lowest free index reused the descriptor just freed, so the four ports' write and
+  // read banks moved together. Each port walks its indices in turn from its own start instead.
   always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      ahead_mask[i] = 4'(i) >= next_index_q[3:0];
+    end
     for (int g = 0; g < 16; g++) begin
       group_any[g] = |free_map_q[16*g +: 16];
+      if (4'(g) > next_index_q[7:4]) begin
+        group_ahead[g] = group_any[g];
+      end else if (4'(g) == next_index_q[7:4]) begin
+        group_ahead[g] = |(free_map_q[16*g +: 16] & ahead_mask);
+      end else begin
+        group_ahead[g] = 1'b0;
+      end
     end
+    ahead_any  = |group_ahead;
+    group_pick = ahead_any ? group_ahead : group_any;
     group_first = 4'd0;
     for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
+      if (group_pick[g]) begin
         group_first = 4'(g);
       end
     end
   end
 
-  // Pick the first free index of the group
+  // Pick the first free index of the group, from the pointer on in the pointer's own group
   // The group was chosen from the map of the previous cycle, so the current map is searched and an emptied group
   // only costs a retry.
   always_comb begin
     group_bits = '0;
     for (int g = 0; g < 16; g++) begin
       group_bits = group_bits | (free_map_q[16*g +: 16] & {16{group_onehot_q[g]}});
+    end
+    if (ahead_q) begin
+      group_bits = group_bits & ahead_mask;
     end
     for (int i = 0; i < 16; i++) begin
       bit_onehot[i] = group_bits[i] & ~|(group_bits & ((16'd1 << i) - 16'd1));
@@ -200,6 +225,8 @@ module pbm_gather (
       group_valid_q    <= 1'b0;
       group_q          <= 4'd0;
       group_onehot_q   <= 16'd0;
+      ahead_q          <= 1'b0;
+      next_index_q     <= FIRST_INDEX;
       prefetch_valid_q <= 1'b0;
       prefetch_index_q <= 8'd0;
     end else begin
@@ -207,9 +234,11 @@ module pbm_gather (
       group_valid_q  <= |group_any;
       group_q        <= group_first;
       group_onehot_q <= 16'd1 << group_first;
+      ahead_q        <= ahead_any & (group_first == next_index_q[7:4]);
       if (prefetch_fill) begin
         prefetch_valid_q <= 1'b1;
         prefetch_index_q <= {group_q, bit_first};
+        next_index_q     <= {group_q, bit_first} + 8'd1;
       end else if (head_take) begin
         prefetch_valid_q <= 1'b0;
       end

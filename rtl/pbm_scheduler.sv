@@ -51,6 +51,8 @@ module pbm_scheduler #(
   logic [7:0]        cmd_bank;
   logic [7:0]        bank_busy;
   logic [READS-1:0]  read_ready;
+  logic [READS-1:0]  read_shared;
+  logic [READS-1:0]  read_pick;
   logic [RB-1:0]     read_entry;
   logic [3:0][7:0]   write_bank;
   logic              read_ok;
@@ -72,10 +74,21 @@ module pbm_scheduler #(
     for (int r = 0; r < READS; r++) begin
       read_ready[r] = rd_valid[r] && ((rd_bank[r] & bank_busy) == 8'd0);
     end
+    // Take a read whose bank another waiting read shares first, so a crowded bank is served each time it
+    // opens. The flags come from the queue's registers alone, beside the closed-bank check.
+    for (int r = 0; r < READS; r++) begin
+      read_shared[r] = 1'b0;
+      for (int k = 0; k < READS; k++) begin
+        if (k != r && rd_valid[k] && ((rd_bank[k] & rd_bank[r]) != 8'd0)) begin
+          read_shared[r] = 1'b1;
+        end
+      end
+    end
+    read_pick  = ((read_ready & read_shared) != '0) ? (read_ready & read_shared) : read_ready;
     read_ok    = read_ready != '0;
     read_entry = '0;
     for (int r = READS - 1; r >= 0; r--) begin
-      if (read_ready[r]) begin
+      if (read_pick[r]) begin
         read_entry = RB'(r);
       end
     end

@@ -46,7 +46,7 @@ A bundle moves through the block in these steps:
 5. ``pbm_matcher`` compares the front head of each port with a window of
    recent reads. A matching head joins the read that is already under way. At
    most one other head per cycle becomes a new read, with a return slot of its
-   own, and waits in a six-entry read queue.
+   own, and waits in an eight-entry read queue.
 6. ``pbm_scheduler`` sends reads and writes to the memory controller, one per
    cycle, under the controller's bank rule.
 7. Responses are written into ``pbm_return_buffer`` by tag. ``pbm_fanout``
@@ -172,7 +172,9 @@ beats of a bundle whose entries don't fit are still taken and written, but
 the bundle is committed only after its reservation. Only that ingress port
 waits, and the enqueue never waits for space. A port also holds its header
 until a free descriptor of its own is ready. One such descriptor is kept ready
-for each port, so a header doesn't wait for the search of the free map.
+for each port, so a header doesn't wait for the search of the free map. Each
+port takes its free descriptors in turn, from the index after the one it took
+last, and the four ports start at indices 0, 66, 132 and 198.
 
 Controller banks
 ----------------
@@ -197,8 +199,9 @@ When its command register is empty or accepted, ``pbm_scheduler`` loads one
 command whose bank is open, in this order:
 
 1. a write of a port whose gather buffer holds two full bursts,
-2. a read, any of the six in the matcher's read queue, the oldest one
-   first,
+2. a read, any of the eight in the matcher's read queue. A read whose bank
+   another waiting read shares goes first, and the oldest one first among
+   equals,
 3. any other write, round robin over the ports.
 
 Putting reads ahead of every write emptied the backlog of committed bundles,
@@ -207,22 +210,30 @@ commands per 1000 cycles). A write goes first only when its port's gather
 buffer is full, so ingress keeps line rate and the backlog does not run dry.
 
 With 64-byte bundles each bundle is one burst, and its bank is the low bits of
-its descriptor index. The four ports allocate their descriptors at the same
-pace, so the four write candidates and the ports' front heads often share a
-few banks. With a two-entry read queue whose picks avoided the waiting writes'
-banks, the queue ran empty while every write waited for a closed bank, and the
-``workload_short`` run measured 970 commands per 1000 cycles. A read queue of
-four reads in four different banks raised that to 999. The cycles still left
-idle were those in which every port's front head wanted the bank of a waiting
-read: no head could be picked, and the heads behind them, in other banks, could
-not be reached. The read queue therefore holds six reads, and a pick may share
-the bank of a waiting read as long as at most two waiting reads do. A full
-queue still holds four different banks, so at least one of its reads is outside
-the three closed banks. Picking a head into a shared bank moves the port's next
-head to the front. The limit is judged on a flag registered from the previous
-cycle's queue, which can only be too strict, so that no bank count sits in
-front of the pick.
+its descriptor index. Under the saturated load the egress queues fill, and the
+ingress ports then wait for reservations on the fullest queue, so writes come
+only as that queue releases entries and reads must fill most cycles. The read
+stream gathers in a few banks: a port whose front head wants the bank of the
+waiting reads cannot be picked, while the other ports move on until their
+front heads want that bank too. A cycle stays idle when every write and read
+waits for one of the three closed banks. Three measures keep that rare:
 
+* A port takes its descriptors in turn. Taking the lowest free index reused
+  the descriptor just freed, so the banks of the four ports' writes moved with
+  those of their reads and with each other.
+* The read queue holds eight reads, and a pick may share the bank of a waiting
+  read as long as at most four waiting reads do. A full queue still holds four
+  different banks, so at least one of its reads is outside the three closed
+  banks, and the port whose front head wants a crowded bank moves its next
+  head to the front.
+* The scheduler takes a read in a crowded bank ahead of the other reads, so
+  that bank is served each time it opens.
+
+The limit on shared banks is judged on a flag registered from the previous
+cycle's queue, which can only be too strict, so that no bank count sits in
+front of the pick. The ``workload_short`` run measures 1000 commands per 1000
+cycles in each of its five windows. Over 16 seeds of eight windows each, 5 of
+the 128 windows held 9,999 commands, in cycles of the kind described above.
 
 Matching and return slots
 =========================
@@ -237,10 +248,10 @@ it does the following:
   enters the window in the same cycle,
 * a head leaves its register in the cycle that it is joined or picked.
 
-A picked read waits in a six-entry read queue until the scheduler takes it,
-and no head is picked while all six entries are full. The scheduler may take
+A picked read waits in an eight-entry read queue until the scheduler takes it,
+and no head is picked while all eight entries are full. The scheduler may take
 any entry, and the reads behind it move up, so the queue stays in age order.
-A pick avoids the banks of the reads that wait, except that up to two of them
+A pick avoids the banks of the reads that wait, except that up to four of them
 may share a bank with an older read (see Command order). It does not avoid the banks that are closed in the scheduler,
 because a read picked now reaches the scheduler a cycle later and can wait in
 the queue until its bank opens. A head joins a slot only while the
@@ -1016,13 +1027,14 @@ a broken bank rule as an error.
 =================== ===========================================================
 run                 content
 =================== ===========================================================
-``workload``        four ports at line rate with unicast traffic. Prints
-                    ``FIGURE bursts_per_kcycle`` (commands accepted per 1000
-                    mclk cycles over a 10,000-cycle window, at least 1000) and
-                    gives the activity for power
-``workload_short``  the same with 64-byte bundles only. Prints ``FIGURE
-                    short_bursts_per_kcycle`` over the same window (at least
-                    1000)
+``workload``        four ports at line rate with unicast traffic. Counts the
+                    commands accepted in consecutive 10,000-cycle windows
+                    after 6,000 mclk cycles (two windows) and prints the
+                    fewest per 1000 cycles, unrounded, as ``FIGURE
+                    bursts_per_kcycle`` (at least 1000). Gives the activity
+                    for power
+``workload_short``  the same with 64-byte bundles only, over five windows.
+                    Prints ``FIGURE short_bursts_per_kcycle`` (at least 1000)
 ``multicast``       four ports on the same flows. Prints ``FIGURE
                     reads_per_kburst`` (DRAM reads per 1000 bursts written, at
                     most 1000), each subscriber gets each burst once. Prints

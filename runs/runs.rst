@@ -605,6 +605,9 @@ Records
 * ``2026-12-28-long-wires-and-clock-leaves.rst``: the long boundary wires
   buffered on the global routes, wider clock leaves, the repair margins, and
   the two runs of the global-route stage that stopped.
+* ``2026-12-28-command-windows-and-banks.rst``: the throughput figures
+  measured over consecutive windows, the causes of the idle cycles of the
+  64-byte workload, and the three changes made for them.
 
 Layout pictures
 ---------------
@@ -717,3 +720,9 @@ Known weaknesses
 * The partition's hold chains at the MAC inputs fill the rows by the west edge,
   so legalization stretches some hops, and the routed slew of such a hop reads
   1.47 times or more its global-route estimate.
+* The saturated 64-byte workload still leaves an idle cycle now and then. Over
+  16 seeds of eight 10,000-cycle windows (a probe build of the bench on commit
+  5a4229e), 5 of 128 windows held 9,999 commands. In each such cycle an
+  egress queue was full, the ingress ports waited for its reservations, and
+  every write and waiting read stood in one of the three closed banks. The
+  bench's own ``workload_short`` run, one seed, measures 1000.0.

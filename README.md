@@ -26,8 +26,8 @@ Figures come from the runs named in the last column, on the commit given there. 
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000 | 9e15b23 top and 7b270f1 partition sign-off runs (bench `workload`) |
-| throughput with 64-byte bundles | at least 1000 | 1000 (999 on a866494) | 9e15b23 top sign-off run (bench `workload_short`, goal met) |
+| throughput, saturated unicast workload | 1000 bursts per 1000 cycles | 1000.0, worst of two 10,000-cycle windows (1000 over one rounded window in the 9e15b23 top and 7b270f1 partition sign-off runs) | 5a4229e, sign-off's lock, design and bench checks (bench `workload`) |
+| throughput with 64-byte bundles, every 10,000-cycle window | at least 1000 | 1000.0, worst of five windows (999.8 on the RTL of 61f34fa); 9,999 in 5 of 128 windows over 16 seeds | 5a4229e, sign-off's lock, design and bench checks (bench `workload_short`); the layouts are of earlier RTL |
 | egress beats per 1000 pclk cycles, every port with a backlog | at least 990 | 1000 on each port | 9e15b23 top sign-off run (bench `multicast`) |
 | reads with four ports on the same flows | at most 1000 per 1000 bursts written | 1000 | 9e15b23 top sign-off run (bench `multicast`) |
 | testbench, twelve runs | all pass | all pass, and 24 of 24 on the final netlist | 9e15b23, top sign-off run (bench, gatesim) |

@@ -274,8 +274,10 @@ These interfaces run on mclk between the partition and the top.
   Each delivered burst arrives as two beats on consecutive cycles, the low
   half (bits [255:0]) first. There is no ready. The top keeps four credits for
   the port after reset and while ``egr_drain`` is 1, and starts a burst only
-  with a credit. The partition pulses ``egr_credit`` once for each burst that
-  leaves its 8-beat egress FIFO. While ``egr_drain`` is 1 the partition ignores
+  with a credit. The partition does not write the second beat of a last burst
+  of 32 bytes or fewer into its 8-beat egress FIFO, and it pulses
+  ``egr_credit`` once for every two FIFO places that are read or not written.
+  While ``egr_drain`` is 1 the partition ignores
   ``egr_valid`` and sends no credit. From the cycle after it registers
   ``egr_drain`` at 1, the top sends the port nothing, drops the
   port's heads in its head register and takes the port's slots as their data

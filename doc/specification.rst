@@ -297,8 +297,10 @@ Egress credits
 
 The egress FIFO holds 8 beats, which is 4 bursts. The top keeps a credit
 counter for each port, 4 after reset and while ``egr_drain`` is 1, and starts
-a burst only with a credit. The partition returns one credit for each burst
-that leaves its FIFO. The credit loop runs through the fan-out read, two
+a burst only with a credit. The partition returns one credit for every two
+beats that leave its FIFO. The queue manager does not write the unused second
+beat of a short last burst (32 bytes or fewer) and counts its place as free at
+once, so a short last burst leaves the FIFO in one pclk cycle. The credit loop runs through the fan-out read, two
 ``egr_`` beats, the write pointer's synchronizer into pclk, two pclk reads and
 the read pointer's synchronizer back into mclk. That is about 10 mclk and 5
 pclk cycles, or 20 to 22 ns. Four credits cover 4 x 4.97 = 19.9 ns of line
@@ -306,8 +308,11 @@ rate, so the loop was expected to hold a port whose queues stay full at about
 90 to 100% of its line rate. The ``multicast`` run measures each port's beats
 per 1000 pclk cycles over 4,000 mclk cycles in which every port has a backlog
 of at least 4 bundles, and all four ports send one beat in every pclk cycle
-(``FIGURE egress_beats_per_kpclk 1000``). The channel, not this loop, limits
-the sustained workload.
+(``FIGURE egress_beats_per_kpclk 1000``). The ``small_multicast`` run checks
+one port with a backlog of bundles of 3, 5 and 47 beats, whose last burst is
+short, and the port sends one beat in every pclk cycle. The egress target
+holds for bundles of any length over 64 bytes. The channel, not this loop,
+limits the sustained workload.
 
 The fan-out reads one slot per cycle from the return buffer, and only a slot
 whose data has returned. A port takes a slot at most every three cycles,
@@ -1036,7 +1041,9 @@ run                 content
                     one port, then short bundles from all ports. Then egress
                     held until each queue is about 100 bundles deep, then line
                     rate in and out while releases miss the reference-count
-                    cache
+                    cache. Then bundles of 3, 5 and 47 beats with a short last
+                    burst into one port with a backlog, at least 990 transmit
+                    beats per 1000 pclk cycles
 ``stall``           one MAC stalled for 20,000 mclk cycles, then a pclk reset,
                     while the other three offer 60% of line rate each (three
                     unicast ports at line rate would need 1.2 commands per

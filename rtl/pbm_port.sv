@@ -126,6 +126,7 @@ module pbm_port (
   logic         egr_write;
   logic         beat_last;
   logic [5:0]   beat_bytes;
+  logic         beat_skip;
   logic         tx_valid;
   logic         tx_ready;
   logic [262:0] tx_data;
@@ -279,6 +280,7 @@ module pbm_port (
     .egr_read_count (egr_read_count),
     .beat_last      (beat_last),
     .beat_bytes     (beat_bytes),
+    .beat_skip      (beat_skip),
     .qram_ce        (qram_ce),
     .qram_we        (qram_we),
     .qram_addr      (qram_addr),
@@ -289,7 +291,8 @@ module pbm_port (
   );
 
   // Ignore delivered beats while draining
-  assign egr_write = egr_valid && !egr_drain;
+  // The unused half of a short last burst is not written either.
+  assign egr_write = egr_valid && !egr_drain && !beat_skip;
 
   pbm_async_fifo #(
     .WIDTH (263)

@@ -27,6 +27,7 @@ module pbm_queue_mgr (
   input  logic [3:0]  egr_read_count,
   output logic        beat_last,
   output logic [5:0]  beat_bytes,
+  output logic        beat_skip,
 
   output logic        qram_ce,
   output logic        qram_we,
@@ -140,6 +141,7 @@ module pbm_queue_mgr (
   logic        beat_accept;
   logic        beat_phase;
   logic        burst_done;
+  logic        dlv_short;
 
   // Credits
   logic [3:0]  credit_ptr;
@@ -510,10 +512,12 @@ module pbm_queue_mgr (
   assign beat_bytes = dlv_trailer[5:0];
   assign beat_accept = egr_valid && egr_run && !egr_drain;
   assign burst_done = beat_accept && beat_phase && dlv_pending;
+  assign dlv_short = beat_last && (beat_bytes != 6'd0) && (!beat_bytes[5] || (beat_bytes[4:0] == 5'd0));
 
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
       beat_phase <= 1'b0;
+      beat_skip <= 1'b0;
       ost_wr <= 7'd0;
       ost_dlv <= 7'd0;
       tx_bundle <= 1'b0;
@@ -524,6 +528,7 @@ module pbm_queue_mgr (
       end else if (beat_accept) begin
         beat_phase <= !beat_phase;
       end
+      beat_skip <= beat_accept && !beat_phase && dlv_short;
       if (egr_drain || push_drain) begin
         ost_dlv <= ost_wr_next;
       end else if (burst_done) begin
@@ -562,14 +567,15 @@ module pbm_queue_mgr (
   end
 
   // Return egress credits
+  // A skipped beat frees its FIFO place at once, so it counts as read.
   assign credit_gap = egr_read_count - credit_ptr;
   assign credit_send = egr_run && !drain_next && (credit_gap >= 4'd2);
 
   always_ff @(posedge mclk) begin
     if (!mrst_n || !egr_run) begin
       credit_ptr <= 4'd0;
-    end else if (credit_send) begin
-      credit_ptr <= credit_ptr + 4'd2;
+    end else begin
+      credit_ptr <= credit_ptr + {credit_send, 1'b0} - {3'd0, beat_skip && beat_accept};
     end
   end
 

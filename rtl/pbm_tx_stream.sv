@@ -22,7 +22,6 @@ module pbm_tx_stream (
   logic [5:0]   burst_bytes;
   logic         short_burst;
   logic         phase;
-  logic         drop;
   logic         beat_last;
   logic [31:0]  last_keep;
   logic [31:0]  beat_keep;
@@ -35,12 +34,10 @@ module pbm_tx_stream (
   logic         data_clk;
 
   // Decode burst trailer
+  // A short last burst arrives as one beat, because the queue manager skips its unused half.
   assign burst_last = fifo_data[6];
   assign burst_bytes = fifo_data[5:0];
   assign short_burst = burst_last && (burst_bytes != 6'd0) && (burst_bytes <= 6'd32);
-
-  // A short last burst ends in its first beat, so its second beat is dropped.
-  assign drop = phase && short_burst;
   assign beat_last = burst_last && (phase || short_burst);
 
   always_comb begin
@@ -53,9 +50,9 @@ module pbm_tx_stream (
 
   // Pop and load output
   assign out_free = !mac_tx_tvalid || mac_tx_tready;
-  assign fifo_ready = !close_pending && (drop || out_free);
+  assign fifo_ready = !close_pending && out_free;
   assign pop = fifo_valid && fifo_ready;
-  assign load = pop && !drop;
+  assign load = pop;
   assign close_load = close_pending && out_free;
 
   pbm_clock_gate u_data_gate (
@@ -94,7 +91,7 @@ module pbm_tx_stream (
     if (!prst_n || !fifo_run) begin
       phase <= 1'b0;
     end else if (pop) begin
-      phase <= !phase;
+      phase <= !phase && !short_burst;
     end
   end
 

@@ -1046,6 +1046,61 @@ module saar_pbm_tb;
     check_counters();
   endtask
 
+  // run: small_multicast, third part
+  // Ports 0 and 2 send bundles of an odd number of beats into two queues of port 1 until it has a backlog, then
+  // port 0 alone keeps it at line rate. The last burst of every bundle is 32 bytes or less.
+  task automatic run_odd_beats();
+    int beat_counts [3] = '{3, 5, 47};
+    real start_ns;
+    clear_flows();
+    void'(add_flow(0, 32'h0000_0100));
+    void'(add_flow(2, 32'h0000_0200));
+    foreach (beat_counts[k]) begin
+      longint beats;
+      longint cycles;
+      int least;
+      int rate;
+      for (int p = 0; p < 4; p += 2) begin
+        gen_len_min[p] = 32 * beat_counts[k] - 31;
+        gen_len_max[p] = 32 * beat_counts[k];
+        gen_len_step[p] = 1;
+        gen_on[p] = 1;
+      end
+      wait_mclk(600);
+      gen_on[2] = 0;
+
+      // measure port 1 over about 1000 pclk cycles
+      beats = sink_beats[1];
+      cycles = sink_cycles[1];
+      least = port_backlog(1);
+      for (int step = 0; step < 125; step++) begin
+        wait_mclk(20);
+        if (port_backlog(1) < least)
+          least = port_backlog(1);
+      end
+      beats = sink_beats[1] - beats;
+      cycles = sink_cycles[1] - cycles;
+      rate = int'((1000 * beats + cycles / 2) / cycles);
+      $display("odd_beats: %0d-beat bundles, port 1 sent %0d beats in %0d pclk cycles (%0d per 1000), %0d waiting",
+               beat_counts[k], beats, cycles, rate, least);
+      if (least < 4)
+        fail($sformatf("odd_beats: port 1 ran down to %0d waiting bundles in the window", least));
+      if (rate < 990)
+        fail($sformatf("odd_beats: mac1_tx sent %0d beats per 1000 pclk cycles with %0d-beat bundles, below 990", rate,
+                       beat_counts[k]));
+
+      // let port 1 catch up before the next length
+      gen_on[0] = 0;
+      gen_on[2] = 0;
+      wait_sources(5000.0);
+      start_ns = $realtime;
+      while (missing_copies() > 0 && $realtime - start_ns < 10000.0)
+        #(100.0);
+    end
+    drain(20000.0);
+    check_counters();
+  endtask
+
   // run: stall
   task automatic run_stall();
     int to_zero [4];
@@ -1485,6 +1540,7 @@ module saar_pbm_tb;
       "small_multicast": begin
         run_small_multicast();
         run_release_backlog();
+        run_odd_beats();
       end
       "stall":           run_stall();
       "reset_each":      run_reset_each();

@@ -163,7 +163,9 @@ top. The entry is 32 bits: ``[9:0]`` index, ``[17:10]`` link, ``[25:18]``
 length in bursts minus 1, ``[31:26]`` last-burst bytes. ``pbm_desc_mgr``
 keeps a credit count of 256 for each egress port and reserves one entry for
 each subscribing queue of a bundle. The credit of an entry returns with its
-release.
+release. One reservation is granted in each cycle, and the entries of a
+dropped bundle are returned in the same cycle as a grant, so dropped 64-byte
+bundles hold line rate on all four ports.
 
 ``ing_ready`` comes from a flip-flop, so the header is taken before its
 queue entries are counted. The reservation is made a few cycles later, and
@@ -1036,7 +1038,11 @@ run                 content
                     a backlog, at least 990
 ``join_offsets``    two ports on one flow, offset by 0 to 20 cycles
 ``drops``           a bad 47-beat bundle at line rate, a zero-mask bundle and a
-                    257-burst bundle, then normal traffic
+                    257-burst bundle. Then 64-byte bundles on all four ports,
+                    dropped for a zero mask and for ``tuser``, at least 990
+                    beats per 1000 pclk cycles on each, and every port's 256
+                    queue entries filled with its MAC held. Then normal
+                    traffic
 ``small_multicast`` 64-byte bundles subscribed by all ports, at line rate on
                     one port, then short bundles from all ports. Then egress
                     held until each queue is about 100 bundles deep, then line

@@ -106,9 +106,8 @@ module pbm_desc_mgr (
   logic [3:0][8:0]       credit_next;
   logic [3:0][16:0]      credit_ge_q;
   logic [3:0][8:0]       credit_window;
-  logic                  op_valid_q;
-  logic                  op_sub_q;
-  logic [3:0][3:0]       op_amount_q;
+  logic [3:0][3:0]       op_grant_q;
+  logic [3:0][3:0]       op_return_q;
   logic [3:0]            fit;
   logic [3:0]            grant_request;
   logic [3:0]            grant;
@@ -292,7 +291,7 @@ module pbm_desc_mgr (
   // a stale count.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      credit_window[q] = (op_valid_q & op_sub_q & (|op_amount_q[q])) ? credit_ge_q[q][16:8] : credit_ge_q[q][8:0];
+      credit_window[q] = (|op_grant_q[q]) ? credit_ge_q[q][16:8] : credit_ge_q[q][8:0];
     end
     for (int p = 0; p < 4; p++) begin
       fit[p] = 1'b1;
@@ -301,7 +300,7 @@ module pbm_desc_mgr (
           fit[p] = 1'b0;
         end
       end
-      grant_request[p] = rsv_valid[p] & fit[p] & ~commit_discard;
+      grant_request[p] = rsv_valid[p] & fit[p];
     end
     grant = '0;
     for (int k = 3; k >= 0; k--) begin
@@ -322,37 +321,25 @@ module pbm_desc_mgr (
 
   assign rsv_grant = grant;
 
-  // Apply one credit operation per cycle
+  // Apply a grant, a drop's return and releases together
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      if (op_valid_q && op_sub_q) begin
-        credit_next[q] = credit_q[q] - {5'd0, op_amount_q[q]} + {8'd0, release_credit_q[q]};
-      end else if (op_valid_q) begin
-        credit_next[q] = credit_q[q] + {5'd0, op_amount_q[q]} + {8'd0, release_credit_q[q]};
-      end else begin
-        credit_next[q] = credit_q[q] + {8'd0, release_credit_q[q]};
-      end
+      credit_next[q] = credit_q[q] - {5'd0, op_grant_q[q]} + {5'd0, op_return_q[q]} + {8'd0, release_credit_q[q]};
     end
   end
 
   always_ff @(posedge mclk) begin
     if (!mrst_unit_n) begin
-      op_valid_q   <= 1'b0;
-      op_sub_q     <= 1'b0;
-      op_amount_q  <= '0;
+      op_grant_q   <= '0;
+      op_return_q  <= '0;
       grant_turn_q <= 2'd0;
       for (int q = 0; q < 4; q++) begin
         credit_q[q]    <= 9'd256;
         credit_ge_q[q] <= {17{1'b1}};
       end
     end else begin
-      op_valid_q <= commit_discard | (|grant);
-      op_sub_q   <= ~commit_discard;
-      if (commit_discard) begin
-        op_amount_q <= return_amount;
-      end else begin
-        op_amount_q <= grant_amount;
-      end
+      op_grant_q  <= grant_amount;
+      op_return_q <= commit_discard ? return_amount : '0;
       for (int p = 0; p < 4; p++) begin
         if (grant[p]) begin
           grant_turn_q <= 2'(p + 1);

@@ -65,6 +65,7 @@ package pbm_tb_pkg;
   int gen_len_step[4];
   int gen_gap_pct[4];
   int gen_round_robin[4];
+  int gen_kind[4];
   int gen_next_flow[4];
   int src_flow[4][16];
   int src_flow_count[4];
@@ -168,6 +169,7 @@ package pbm_tb_pkg;
       gen_len_step[p] = 1;
       gen_gap_pct[p] = 0;
       gen_round_robin[p] = 0;
+      gen_kind[p] = KIND_GOOD;
       gen_next_flow[p] = 0;
       src_flow_count[p] = 0;
       dir_head[p] = 0;
@@ -274,7 +276,7 @@ package pbm_tb_pkg;
     end
     span = (gen_len_max[src] - gen_len_min[src]) / gen_len_step[src];
     len = gen_len_min[src] + gen_len_step[src] * int'($urandom_range(span, 0));
-    return new_bundle(src, flow, len, KIND_GOOD);
+    return new_bundle(src, flow, len, gen_kind[src]);
   endfunction
 
   // bundle contents

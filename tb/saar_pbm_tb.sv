@@ -935,6 +935,7 @@ module saar_pbm_tb;
 
   // run: drops
   task automatic run_drops();
+    real start_ns;
     int pair;
     int other [4];
     clear_flows();
@@ -963,7 +964,51 @@ module saar_pbm_tb;
     push_directed(3, other[3], 16384, KIND_GOOD);
     push_directed(3, other[3], 31, KIND_GOOD);
     wait_sources(10000.0);
-    $display("t=%0.1f ns: directed bundles sent, normal traffic follows", $realtime);
+    start_ns = $realtime;
+    while (missing_copies() > 0 && $realtime - start_ns < 10000.0)
+      #(100.0);
+    $display("t=%0.1f ns: directed bundles delivered, dropped 64-byte bundles follow", $realtime);
+
+    // 64-byte bundles at line rate on all ports, dropped for a zero mask, then for tuser with queues on every port
+    set_lengths(64, 64, 64);
+    for (int variant = 0; variant < 2; variant++) begin
+      clear_flows();
+      for (int p = 0; p < 4; p++) begin
+        void'(add_flow(p, (variant == 0) ? 32'h0 : 32'h0f07_0301 << p));
+        gen_kind[p] = (variant == 0) ? KIND_GOOD : KIND_TUSER;
+      end
+      set_generators(1);
+      wait_mclk(300);
+      rate_start();
+      wait_mclk(2500);
+      for (int p = 0; p < 4; p++)
+        rate_check(p, 0.99, (variant == 0) ? "drops, zero mask" : "drops, tuser");
+      set_generators(0);
+      wait_sources(5000.0);
+    end
+    for (int p = 0; p < 4; p++)
+      gen_kind[p] = KIND_GOOD;
+
+    // Fill every port's 256 queue entries with its MAC held, which needs each port's credits back in full.
+    clear_flows();
+    for (int p = 0; p < 4; p++) begin
+      void'(add_flow(p, 32'h0101_0101));
+      sink_hold[p] = 1;
+    end
+    set_generators(1);
+    wait_mclk(1000);
+    for (int p = 0; p < 4; p++) begin
+      bit [31:0] fill;
+      ring_read(p, 5, fill);
+      $display("t=%0.1f ns: port %0d QUEUE_FILL = %0d with its MAC held", $realtime, p, fill);
+      if (fill != 256)
+        fail($sformatf("drops: QUEUE_FILL of port %0d is %0d with its MAC held, expected 256", p, fill));
+    end
+    set_generators(0);
+    for (int p = 0; p < 4; p++)
+      sink_hold[p] = 0;
+    wait_sources(5000.0);
+    $display("t=%0.1f ns: line-rate drops and queue fill done, normal traffic follows", $realtime);
 
     // normal traffic with MAC and controller backpressure
     flows_mixed();

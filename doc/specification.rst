@@ -302,9 +302,10 @@ counter for each port, 4 after reset and while ``egr_drain`` is 1, and starts
 a burst only with a credit. The partition returns one credit for every two
 beats that leave its FIFO. The queue manager does not write the unused second
 beat of a short last burst (32 bytes or fewer) and counts its place as free at
-once, so a short last burst leaves the FIFO in one pclk cycle. The credit loop runs through the fan-out read, two
-``egr_`` beats, the write pointer's synchronizer into pclk, two pclk reads and
-the read pointer's synchronizer back into mclk. That is about 10 mclk and 5
+once, so a short last burst leaves the FIFO in one pclk cycle. The credit loop
+runs through the fan-out read, two ``egr_`` beats, the write pointer's
+synchronizer into pclk, two pclk reads and the read pointer's synchronizer
+back into mclk. That is about 10 mclk and 5
 pclk cycles, or 20 to 22 ns. Four credits cover 4 x 4.97 = 19.9 ns of line
 rate, so the loop was expected to hold a port whose queues stay full at about
 90 to 100% of its line rate. The ``multicast`` run measures each port's beats

@@ -952,6 +952,7 @@ module saar_pbm_tb;
 
   // run: drops
   task automatic run_drops();
+    real start_ns;
     int pair;
     int other [4];
     clear_flows();
@@ -980,7 +981,51 @@ module saar_pbm_tb;
     push_directed(3, other[3], 16384, KIND_GOOD);
     push_directed(3, other[3], 31, KIND_GOOD);
     wait_sources(10000.0);
-    $display("t=%0.1f ns: directed bundles sent, normal traffic follows", $realtime);
+    start_ns = $realtime;
+    while (missing_copies() > 0 && $realtime - start_ns < 10000.0)
+      #(100.0);
+    $display("t=%0.1f ns: directed bundles delivered, dropped 64-byte bundles follow", $realtime);
+
+    // 64-byte bundles at line rate on all ports, dropped for a zero mask, then for tuser with queues on every port
+    set_lengths(64, 64, 64);
+    for (int variant = 0; variant < 2; variant++) begin
+      clear_flows();
+      for (int p = 0; p < 4; p++) begin
+        void'(add_flow(p, (variant == 0) ? 32'h0 : 32'h0f07_0301 << p));
+        gen_kind[p] = (variant == 0) ? KIND_GOOD : KIND_TUSER;
+      end
+      set_generators(1);
+      wait_mclk(300);
+      rate_start();
+      wait_mclk(2500);
+      for (int p = 0; p < 4; p++)
+        rate_check(p, 0.99, (variant == 0) ? "drops, zero mask" : "drops, tuser");
+      set_generators(0);
+      wait_sources(5000.0);
+    end
+    for (int p = 0; p < 4; p++)
+      gen_kind[p] = KIND_GOOD;
+
+    // Fill every port's 256 queue entries with its MAC held, which needs each port's credits back in full.
+    clear_flows();
+    for (int p = 0; p < 4; p++) begin
+      void'(add_flow(p, 32'h0101_0101));
+      sink_hold[p] = 1;
+    end
+    set_generators(1);
+    wait_mclk(1000);
+    for (int p = 0; p < 4; p++) begin
+      bit [31:0] fill;
+      ring_read(p, 5, fill);
+      $display("t=%0.1f ns: port %0d QUEUE_FILL = %0d with its MAC held", $realtime, p, fill);
+      if (fill != 256)
+        fail($sformatf("drops: QUEUE_FILL of port %0d is %0d with its MAC held, expected 256", p, fill));
+    end
+    set_generators(0);
+    for (int p = 0; p < 4; p++)
+      sink_hold[p] = 0;
+    wait_sources(5000.0);
+    $display("t=%0.1f ns: line-rate drops and queue fill done, normal traffic follows", $realtime);
 
     // normal traffic with MAC and controller backpressure
     flows_mixed();
@@ -1059,6 +1104,61 @@ module saar_pbm_tb;
         fail($sformatf("release_backlog: mac%0d_tx below line rate, %0.2f%%", p, 100.0 * rate));
     end
     gen_on[0] = 0;
+    drain(20000.0);
+    check_counters();
+  endtask
+
+  // run: small_multicast, third part
+  // Ports 0 and 2 send bundles of an odd number of beats into two queues of port 1 until it has a backlog, then
+  // port 0 alone keeps it at line rate. The last burst of every bundle is 32 bytes or less.
+  task automatic run_odd_beats();
+    int beat_counts [3] = '{3, 5, 47};
+    real start_ns;
+    clear_flows();
+    void'(add_flow(0, 32'h0000_0100));
+    void'(add_flow(2, 32'h0000_0200));
+    foreach (beat_counts[k]) begin
+      longint beats;
+      longint cycles;
+      int least;
+      int rate;
+      for (int p = 0; p < 4; p += 2) begin
+        gen_len_min[p] = 32 * beat_counts[k] - 31;
+        gen_len_max[p] = 32 * beat_counts[k];
+        gen_len_step[p] = 1;
+        gen_on[p] = 1;
+      end
+      wait_mclk(600);
+      gen_on[2] = 0;
+
+      // measure port 1 over about 1000 pclk cycles
+      beats = sink_beats[1];
+      cycles = sink_cycles[1];
+      least = port_backlog(1);
+      for (int step = 0; step < 125; step++) begin
+        wait_mclk(20);
+        if (port_backlog(1) < least)
+          least = port_backlog(1);
+      end
+      beats = sink_beats[1] - beats;
+      cycles = sink_cycles[1] - cycles;
+      rate = int'((1000 * beats + cycles / 2) / cycles);
+      $display("odd_beats: %0d-beat bundles, port 1 sent %0d beats in %0d pclk cycles (%0d per 1000), %0d waiting",
+               beat_counts[k], beats, cycles, rate, least);
+      if (least < 4)
+        fail($sformatf("odd_beats: port 1 ran down to %0d waiting bundles in the window", least));
+      if (rate < 990)
+        fail($sformatf("odd_beats: mac1_tx sent %0d beats per 1000 pclk cycles with %0d-beat bundles, below 990", rate,
+                       beat_counts[k]));
+
+      // let port 1 catch up before the next length
+      gen_on[0] = 0;
+      gen_on[2] = 0;
+      wait_sources(5000.0);
+      start_ns = $realtime;
+      while (missing_copies() > 0 && $realtime - start_ns < 10000.0)
+        #(100.0);
+    end
     drain(20000.0);
     check_counters();
   endtask
@@ -1502,6 +1602,7 @@ module saar_pbm_tb;
       "small_multicast": begin
         run_small_multicast();
         run_release_backlog();
+        run_odd_beats();
       end
       "stall":           run_stall();
       "reset_each":      run_reset_each();

@@ -20,6 +20,7 @@ module pbm_mem_model (
 
   bit pending [512];
   longint pending_due [512];
+  logic [17:0] pending_addr [512];
   logic [511:0] pending_data [512];
   int pending_list [$];
   int dropped_list [$];
@@ -77,6 +78,12 @@ module pbm_mem_model (
     if (cmd_write) begin
       if (cmd_tag != 0)
         fail($sformatf("mc_cmd: write to %h carries tag %h", cmd_addr, cmd_tag));
+
+      // check no read of the burst is outstanding
+      foreach (pending_list[i])
+        if (pending_addr[pending_list[i]] == cmd_addr)
+          fail($sformatf("mc_cmd: write to %h while its read with tag %0d is outstanding", cmd_addr,
+                         pending_list[i]));
       memory[int'(cmd_addr)] = cmd_wdata;
       mc_writes_total++;
       mc_writes++;
@@ -87,6 +94,7 @@ module pbm_mem_model (
         fail($sformatf("mc_cmd: read of %h reuses outstanding tag %0d", cmd_addr, cmd_tag));
       pending[cmd_tag] = 1;
       pending_due[cmd_tag] = mc_cycle + $urandom_range(mc_lat_max, mc_lat_min);
+      pending_addr[cmd_tag] = cmd_addr;
       pending_data[cmd_tag] = memory.exists(int'(cmd_addr)) ? memory[int'(cmd_addr)] : {16{32'hdead_beef}};
       pending_list.push_back(int'(cmd_tag));
       mc_reads_total++;

@@ -1101,9 +1101,73 @@ module saar_pbm_tb;
     drain(30000.0);
   endtask
 
+  // run: reset_each, first part
+  // Port 1 sends one 64-byte bundle to queue 0 of port 0, and prst0_n comes while its read is at the controller,
+  // whose reads take 200 to 300 cycles. Port 1 then sends three bundles to queues 3, 6 and 7 of port 2, which
+  // must send exactly these three, each with its own bytes, while the drained port's read is still outstanding.
+  task automatic run_drain_read_outstanding();
+    int drained_flow;
+    int flow [3];
+    int first;
+    int sent;
+    longint reads;
+    int guard;
+    bit ok;
+    real start;
+    clear_flows();
+    drained_flow = add_flow(1, 32'h0000_0001);
+    flow[0] = add_flow(1, 32'h0008_0000);
+    flow[1] = add_flow(1, 32'h0040_0000);
+    flow[2] = add_flow(1, 32'h0080_0000);
+    mc_lat_min = 200;
+    mc_lat_max = 300;
+    reads = mc_reads_total;
+    push_directed(1, drained_flow, 64, KIND_GOOD);
+
+    // wait for the read of the port 0 bundle
+    guard = 0;
+    while (mc_reads_total == reads && guard < 2000) begin
+      wait_mclk(1);
+      guard++;
+    end
+    if (mc_reads_total == reads)
+      fail("drain_read: the bundle for port 0 was not read within 2000 cycles");
+    $display("t=%0.1f ns: read of bundle %0d accepted, prst0_n follows", $realtime, bundle_count - 1);
+    wait_mclk(7);
+    pulse_prst(0);
+
+    // send three bundles for port 2 while the read is outstanding
+    first = bundle_count;
+    sent = sink_bundles[2];
+    for (int k = 0; k < 3; k++)
+      push_directed(1, flow[k], 64, KIND_GOOD);
+    $display("t=%0.1f ns: bundles %0d to %0d sent for port 2, %0d reads outstanding", $realtime, first, first + 2,
+             mc_outstanding);
+    start = $realtime;
+    while ((b_recv[first][2] < 1 || b_recv[first + 1][2] < 1 || b_recv[first + 2][2] < 1 || mc_outstanding > 0) &&
+           $realtime - start < 2000.0)
+      #(5.0);
+    wait_mclk(100);
+    ok = 1;
+    for (int k = 0; k < 3; k++)
+      if (b_recv[first + k][2] != 1) begin
+        fail($sformatf("drain_read: port 2 received %0d copies of bundle %0d", b_recv[first + k][2], first + k));
+        ok = 0;
+      end
+    if (sink_bundles[2] - sent != 3) begin
+      fail($sformatf("drain_read: port 2 sent %0d bundles, not its 3", sink_bundles[2] - sent));
+      ok = 0;
+    end
+    if (ok)
+      $display("t=%0.1f ns: port 2 sent exactly its 3 bundles", $realtime);
+    mc_lat_min = 8;
+    mc_lat_max = 32;
+  endtask
+
   // run: reset_each
   task automatic run_reset_each();
     bit [31:0] data;
+    run_drain_read_outstanding();
     flows_mixed();
     set_lengths(40, 1024, 1);
     for (int p = 0; p < 4; p++)

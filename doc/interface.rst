@@ -232,6 +232,7 @@ A write carries burst k of a bundle: beat 2k in ``mc_cmd_wdata[255:0]`` and
 beat 2k+1 in ``[511:256]``. In the last burst, the bytes past the end of the
 bundle are undefined. The bursts of one bundle are written in order, and a
 bundle is enqueued only after the controller has accepted all of its writes.
+The block sends no write to a burst while a read of it is outstanding.
 ``mc_cmd_tag`` is 0 on writes and ``mc_cmd_wdata`` is 0 on reads.
 
 
@@ -261,8 +262,11 @@ These interfaces run on mclk between the partition and the top.
 
 ``rel_``
   One release for each bundle and queue, after the bundle's last burst has
-  reached the egress FIFO, or without delivery during a drain. ``rel_ready``
-  can be 0 in a cycle in which the descriptor bank is busy.
+  reached the egress FIFO, or without delivery during a drain. A bundle with a
+  burst requested before the drain is released only after the partition has
+  seen ``egr_empty`` at 1, because until then the top can still read that
+  burst. ``rel_ready`` can be 0 in a cycle in which the descriptor bank is
+  busy.
 
 ``head_``
   The bursts of the bundle being served, in order, at most one every two
@@ -287,8 +291,10 @@ These interfaces run on mclk between the partition and the top.
   pending slot and no push in flight for the port. The partition holds
   ``egr_drain`` at 1 until its pclk side is back in RUN and it has seen
   ``egr_empty`` at 1 at least 4 mclk cycles after ``egr_drain`` rose, so a
-  value from before the drain can't end it. When ``egr_drain`` falls, the
-  top's credits for the port restart at 4.
+  value from before the drain can't end it. It also holds it until no bundle
+  with part of its bursts requested is left, so delivery resumes at the start
+  of a bundle. When ``egr_drain`` falls, the top's credits for the port
+  restart at 4.
 
 ``qram_``
   The partition's queue-entry SRAM (``fakeram7_256x32`` at the top). A read

@@ -403,18 +403,22 @@ The mclk side of the ingress FIFO leaves RUN because of the peer, and if a
 bundle is open on ``ing_`` it closes it with one beat that has last and bad
 set. The top drops that bundle and returns its descriptor and its
 reservations. ``egr_drain`` is 1 while the egress FIFO's mclk side is out of
-RUN. The queue manager then releases all queued bundles and outstanding
-requests without delivery, at full rate, and sends no ``head_`` request. The
-top sends the port nothing. It drops the port's heads in its head register and
-takes the port's slots as their data returns, so a slot is never freed while
-its read is outstanding. When the port has no head and no pending slot left,
+RUN. The queue manager then sends no ``head_`` request. It releases the
+queued bundles without delivery, in order behind the bundles of its
+outstanding requests, and it releases those only once it has seen
+``egr_empty``, because until then a head, window entry, queued read, slot or
+tag of the top can still name their descriptor. The top sends the port
+nothing. It drops the port's heads in its head register and takes the port's
+slots as their data returns, so a slot is never freed while its read is
+outstanding. When the port has no head and no pending slot left,
 the top sets ``egr_empty``. The top's fan-out takes ``egr_drain`` through a
 register of its own, so it stops delivering one cycle into the drain, a burst
 that the partition ignores as it does one that straddles the drain's start.
 The partition holds ``egr_drain`` at 1 until its
 pclk side is back in RUN and it has seen ``egr_empty`` at 1 at least 4 mclk
 cycles after ``egr_drain`` rose, so a value from before the drain can't end
-it. When ``egr_drain`` falls, the credits restart at 4, delivery resumes at
+it, and until the bundle it was serving has been recorded for release. When
+``egr_drain`` falls, the credits restart at 4, delivery resumes at
 the start of a bundle, and the bundle whose drain had begun is released
 without delivery. The MAC shares ``prst_n``, so the first beat that it offers
 after the reset is taken as a header. The other ports, the top and the ring
@@ -1011,7 +1015,8 @@ The self-checking top-level testbench is written from this specification and
 the interface. It records every bundle that it sends and checks each delivered
 copy byte for byte, its order within its flow and the number of copies. The
 bench's memory-controller model enforces the controller contract and reports
-a broken bank rule as an error.
+a broken bank rule, and a write to a burst whose read is outstanding, as an
+error.
 
 =================== ===========================================================
 run                 content
@@ -1041,7 +1046,10 @@ run                 content
                     while the other three offer 60% of line rate each (three
                     unicast ports at line rate would need 1.2 commands per
                     cycle)
-``reset_each``      each reset alone in mid-traffic at its minimum length, with
+``reset_each``      a pclk reset of a port whose only read is outstanding at
+                    the controller (reads take 200 to 300 cycles), then three
+                    bundles for another port, which sends exactly these. Then
+                    each reset alone in mid-traffic at its minimum length, with
                     an access in the first cycle after it, and stream-bus
                     traffic during ``mrst_n``
 ``reset_random``    all resets together and each alone, from a random start

@@ -108,6 +108,7 @@ module pbm_queue_mgr (
   logic [5:0]  cur_bytes;
   logic [7:0]  cur_burst;
   logic        cur_last_burst;
+  logic        cur_started;
   logic        drain_next;
   logic [2:0]  drain_age;
   logic        empty_seen;
@@ -432,8 +433,10 @@ module pbm_queue_mgr (
   end
 
   // Serve one bundle at a time
+  // A drain also lasts until a partly requested bundle is pushed for release, so that delivery resumes at the
+  // start of a bundle. The push needs room, which the held releases free only after empty_seen.
   assign bundle_next = bundle_entry[bundle_rd];
-  assign drain_next = !egr_run_next || (egr_drain && !empty_seen);
+  assign drain_next = !egr_run_next || (egr_drain && (!empty_seen || cur_started));
   assign cur_last_burst = (cur_burst == cur_length);
   assign room = (ost_reserved != 7'd64);
   assign head_load = !egr_drain && !drain_next && cur_valid && !head_valid && room;
@@ -446,6 +449,14 @@ module pbm_queue_mgr (
       cur_valid <= 1'b1;
     end else if ((head_load && cur_last_burst) || drain_push) begin
       cur_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_n || bundle_take || drain_push || (head_load && cur_last_burst)) begin
+      cur_started <= 1'b0;
+    end else if (head_load) begin
+      cur_started <= 1'b1;
     end
   end
 
@@ -504,6 +515,9 @@ module pbm_queue_mgr (
   end
 
   // Match delivered bursts
+  // During a drain the requested bursts are passed on for release only once empty_seen is set. Until the top
+  // reports the port empty, a head, window entry, queued read, slot or tag of the top can still name their
+  // descriptor, and a released descriptor can go to a new bundle that would join the old read.
   assign dlv_trailer = {ost_last[ost_dlv[5:0]], ost_bytes[ost_dlv[5:0]]};
   assign dlv_pending = (ost_dlv != ost_wr);
   assign beat_last = dlv_trailer[6];
@@ -524,7 +538,7 @@ module pbm_queue_mgr (
       end else if (beat_accept) begin
         beat_phase <= !beat_phase;
       end
-      if (egr_drain || push_drain) begin
+      if ((egr_drain || push_drain) && empty_seen) begin
         ost_dlv <= ost_wr_next;
       end else if (burst_done) begin
         ost_dlv <= ost_dlv + 7'd1;

@@ -1048,7 +1048,9 @@ run                 content
                     cycle)
 ``reset_each``      a pclk reset of a port whose only read is outstanding at
                     the controller (reads take 200 to 300 cycles), then three
-                    bundles for another port, which sends exactly these. Then
+                    bundles for another port, which sends exactly these. The
+                    same with the controller held not ready, so the drained
+                    port's reads wait in the block. Then
                     each reset alone in mid-traffic at its minimum length, with
                     an access in the first cycle after it, and stream-bus
                     traffic during ``mrst_n``

@@ -1102,15 +1102,20 @@ module saar_pbm_tb;
   endtask
 
   // run: reset_each, first part
-  // Port 1 sends one 64-byte bundle to queue 0 of port 0, and prst0_n comes while its read is at the controller,
-  // whose reads take 200 to 300 cycles. Port 1 then sends three bundles to queues 3, 6 and 7 of port 2, which
-  // must send exactly these three, each with its own bytes, while the drained port's read is still outstanding.
-  task automatic run_drain_read_outstanding();
+  // Port 1 sends a bundle to queue 0 of port 0, and prst0_n comes while its reads are outstanding (reads take 200
+  // to 300 cycles). Port 1 then sends three 64-byte bundles to queues 3, 6 and 7 of port 2, which must send exactly
+  // these, each with its own bytes. With held set, the controller is not ready from the bundle's last write until
+  // 100 cycles after the reset, so its two reads still wait in the block when the drain starts, and five bundles
+  // follow. Port 1 has used only its descriptors 0 to 4 by then and a new bundle takes the lowest free one, so one
+  // of the five can be given the drained bundle's descriptor.
+  task automatic drain_read_outstanding(input bit held);
     int drained_flow;
     int flow [3];
     int first;
+    int count;
     int sent;
     longint reads;
+    longint writes;
     int guard;
     bit ok;
     real start;
@@ -1122,44 +1127,62 @@ module saar_pbm_tb;
     mc_lat_min = 200;
     mc_lat_max = 300;
     reads = mc_reads_total;
-    push_directed(1, drained_flow, 64, KIND_GOOD);
+    writes = mc_writes_total;
+    push_directed(1, drained_flow, held ? 128 : 64, KIND_GOOD);
 
-    // wait for the read of the port 0 bundle
+    // wait for the reads, or with held for the writes, of the port 0 bundle
     guard = 0;
-    while (mc_reads_total == reads && guard < 2000) begin
+    while ((held ? mc_writes_total < writes + 2 : mc_reads_total == reads) && guard < 2000) begin
       wait_mclk(1);
       guard++;
     end
-    if (mc_reads_total == reads)
-      fail("drain_read: the bundle for port 0 was not read within 2000 cycles");
-    $display("t=%0.1f ns: read of bundle %0d accepted, prst0_n follows", $realtime, bundle_count - 1);
-    wait_mclk(7);
+    if (held) begin
+      mc_ready_pct = 0;
+      if (mc_writes_total < writes + 2)
+        fail("drain_read: the bundle for port 0 was not written within 2000 cycles");
+      $display("t=%0.1f ns: bundle %0d written, controller held not ready, prst0_n follows", $realtime,
+               bundle_count - 1);
+      wait_mclk(20);
+    end else begin
+      if (mc_reads_total == reads)
+        fail("drain_read: the bundle for port 0 was not read within 2000 cycles");
+      $display("t=%0.1f ns: read of bundle %0d accepted, prst0_n follows", $realtime, bundle_count - 1);
+      wait_mclk(7);
+    end
     pulse_prst(0);
 
-    // send three bundles for port 2 while the read is outstanding
+    // send three bundles for port 2 while the reads are outstanding
     first = bundle_count;
+    count = held ? 5 : 3;
     sent = sink_bundles[2];
-    for (int k = 0; k < 3; k++)
-      push_directed(1, flow[k], 64, KIND_GOOD);
-    $display("t=%0.1f ns: bundles %0d to %0d sent for port 2, %0d reads outstanding", $realtime, first, first + 2,
-             mc_outstanding);
+    for (int k = 0; k < count; k++)
+      push_directed(1, flow[k % 3], 64, KIND_GOOD);
+    $display("t=%0.1f ns: bundles %0d to %0d sent for port 2, %0d reads at the controller", $realtime, first,
+             first + count - 1, mc_outstanding);
+    if (held) begin
+      wait_mclk(100);
+      if (mc_reads_total != reads)
+        fail("drain_read: a read was accepted while the controller was held");
+      mc_ready_pct = 100;
+      $display("t=%0.1f ns: controller ready again", $realtime);
+    end
     start = $realtime;
-    while ((b_recv[first][2] < 1 || b_recv[first + 1][2] < 1 || b_recv[first + 2][2] < 1 || mc_outstanding > 0) &&
-           $realtime - start < 2000.0)
+    while ((b_recv[first][2] < 1 || b_recv[first + 1][2] < 1 || b_recv[first + 2][2] < 1 ||
+            b_recv[first + count - 1][2] < 1 || mc_outstanding > 0) && $realtime - start < 2000.0)
       #(5.0);
     wait_mclk(100);
     ok = 1;
-    for (int k = 0; k < 3; k++)
+    for (int k = 0; k < count; k++)
       if (b_recv[first + k][2] != 1) begin
         fail($sformatf("drain_read: port 2 received %0d copies of bundle %0d", b_recv[first + k][2], first + k));
         ok = 0;
       end
-    if (sink_bundles[2] - sent != 3) begin
-      fail($sformatf("drain_read: port 2 sent %0d bundles, not its 3", sink_bundles[2] - sent));
+    if (sink_bundles[2] - sent != count) begin
+      fail($sformatf("drain_read: port 2 sent %0d bundles, not its %0d", sink_bundles[2] - sent, count));
       ok = 0;
     end
     if (ok)
-      $display("t=%0.1f ns: port 2 sent exactly its 3 bundles", $realtime);
+      $display("t=%0.1f ns: port 2 sent exactly its %0d bundles", $realtime, count);
     mc_lat_min = 8;
     mc_lat_max = 32;
   endtask
@@ -1167,7 +1190,8 @@ module saar_pbm_tb;
   // run: reset_each
   task automatic run_reset_each();
     bit [31:0] data;
-    run_drain_read_outstanding();
+    drain_read_outstanding(0);
+    drain_read_outstanding(1);
     flows_mixed();
     set_lengths(40, 1024, 1);
     for (int p = 0; p < 4; p++)

@@ -403,11 +403,12 @@ The mclk side of the ingress FIFO leaves RUN because of the peer, and if a
 bundle is open on ``ing_`` it closes it with one beat that has last and bad
 set. The top drops that bundle and returns its descriptor and its
 reservations. ``egr_drain`` is 1 while the egress FIFO's mclk side is out of
-RUN. The queue manager then sends no ``head_`` request. It releases the
-queued bundles without delivery, in order behind the bundles of its
-outstanding requests, and it releases those only once it has seen
-``egr_empty``, because until then a head, window entry, queued read, slot or
-tag of the top can still name their descriptor. The top sends the port
+RUN. The queue manager then sends no ``head_`` request. While the drain
+lasts it releases queued bundles without delivery, in order behind the
+bundles of its outstanding requests, and it releases those only once it has
+seen ``egr_empty``, because until then a head, window entry, queued read, slot
+or tag of the top can still name their descriptor. Bundles still queued when
+the drain ends are delivered after it. The top sends the port
 nothing. It drops the port's heads in its head register and takes the port's
 slots as their data returns, so a slot is never freed while its read is
 outstanding. When the port has no head and no pending slot left,

@@ -452,6 +452,7 @@ module pbm_queue_mgr (
     end
   end
 
+  // Mark a partly requested bundle
   always_ff @(posedge mclk) begin
     if (!mrst_n || bundle_take || drain_push || (head_load && cur_last_burst)) begin
       cur_started <= 1'b0;

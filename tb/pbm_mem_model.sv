@@ -84,6 +84,7 @@ module pbm_mem_model (
         if (pending_addr[pending_list[i]] == cmd_addr)
           fail($sformatf("mc_cmd: write to %h while its read with tag %0d is outstanding", cmd_addr,
                          pending_list[i]));
+
       memory[int'(cmd_addr)] = cmd_wdata;
       mc_writes_total++;
       mc_writes++;

@@ -192,9 +192,17 @@ bundle.
 
 Within one queue, bundles leave in the order in which they were enqueued. Two
 bundles from one ingress port are enqueued in the order in which they arrived.
-The order between bundles from different ingress ports is free. The queue
-manager serves one bundle at a time, round robin over the non-empty queues of
-the port, so a non-empty queue waits for at most seven other bundles.
+The order between bundles from different ingress ports is free.
+
+The queue manager serves one bundle at a time. It pops the non-empty queue
+that lags furthest behind the port's most served queue, the lowest number
+among equals. The lag is counted in popped bundles and saturates at 3, so
+with every queue non-empty the order is round robin from queue 0 to 7, and a
+queue back from idle takes at most four bundles in a row. Bundles leave the
+port in the order in which they are popped, and up to four are popped ahead
+of the one whose bursts are being requested. Once a queue is non-empty, at
+most 33 other bundles leave the port before its head: the bundle being
+requested, the four popped ahead of it and at most 28 (7 x 4) popped after.
 
 When ``mrst_n`` is asserted while an egress bundle is open, the bundle is
 closed by one extra beat with ``tlast`` 1, ``tuser`` 1 and ``tkeep``

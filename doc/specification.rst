@@ -41,8 +41,9 @@ A bundle moves through the block in these steps:
    for each egress port that subscribes. A bad bundle, or one with a zero
    mask, is dropped and its descriptor and reservations are returned.
 4. ``pbm_queue_mgr`` (mclk, in the partition) links the enqueued bundle into
-   its queues. It serves one bundle at a time, round robin over the non-empty
-   queues, and requests the bundle's bursts in order on ``head_``.
+   its queues. It serves one bundle at a time, from the non-empty queue that
+   lags most in popped bundles (interface, Egress), and requests the bundle's
+   bursts in order on ``head_``.
 5. ``pbm_matcher`` compares the front head of each port with a window of
    recent reads. A matching head joins the read that is already under way. At
    most one other head per cycle becomes a new read, with a return slot of its
@@ -81,8 +82,14 @@ ports share the reads that are left after the writes, as described in
 Command order.
 
 With all four ports on the same flows, each burst should be read once, so
-reads per 1000 written bursts must stay at or below 1000. The ``multicast``
-run measures 1000 (``FIGURE reads_per_kburst``).
+reads per 1000 written bursts must stay at or below 1000. This is not met.
+In the ``multicast`` run every ingress port sends at line rate, each bundle to
+one queue of all four ports, and one port pops a cycle before the others while
+an enqueue arrives in between, so it serves two bundles in the other order.
+The ports then serve the same bundles again, but the port that read alone has
+fallen further behind than the window reaches, gets about a third of the
+picks on the full channel and never catches up. The run measures 2346
+(``FIGURE reads_per_kburst``), and 2142 with ``WINDOW_DEPTH`` 32.
 
 A port starts at most one bundle every 4 mclk cycles. A 64-byte bundle takes
 4.97 ns at line rate, so 64-byte bundles hold line rate. Bundles of one beat
@@ -254,7 +261,7 @@ the 118,000 planned, so the window is set to 8, the value nearest that size.
 A new entry overwrites the oldest, and an entry is cleared when its slot is
 freed. At one pick per cycle an entry stays in the window for 8 picks, so
 ports on the same flow share reads as long as they drift apart by fewer than
-about 8 new reads. The multicast run still reads each burst once at this depth.
+about 8 new reads.
 
 Each slot has a subscriber count. In one cycle it becomes count + joins -
 takes, and the slot and its window entry are freed only when the result is
@@ -305,8 +312,9 @@ pclk cycles, or 20 to 22 ns. Four credits cover 4 x 4.97 = 19.9 ns of line
 rate, so the loop was expected to hold a port whose queues stay full at about
 90 to 100% of its line rate. The ``multicast`` run measures each port's beats
 per 1000 pclk cycles over 4,000 mclk cycles in which every port has a backlog
-of at least 4 bundles, and all four ports send one beat in every pclk cycle
-(``FIGURE egress_beats_per_kpclk 1000``). The channel, not this loop, limits
+of at least 4 bundles. Its lowest port sends 377
+(``FIGURE egress_beats_per_kpclk 377``), because the reads of the port that
+fell behind take the channel (see Rates). The channel, not this loop, limits
 the sustained workload.
 
 The fan-out reads one slot per cycle from the return buffer, and only a slot

@@ -75,6 +75,12 @@ module pbm_queue_mgr (
   logic [7:0]       alloc_entry;
 
   // Pop pipeline
+  localparam int LAG_MAX = 3;
+  localparam int LAG_WIDTH = $clog2(LAG_MAX + 1);
+  logic [7:0][LAG_WIDTH-1:0] queue_lag;
+  logic [7:0]  lag_bit;
+  logic [7:0]  pick_set;
+  logic [7:0]  pop_filled;
   logic [7:0]  pop_eligible;
   logic        pop_want;
   logic        pop_go;
@@ -82,7 +88,6 @@ module pbm_queue_mgr (
   logic        pop_found;
   logic [2:0]  pop_queue;
   logic        pop_candidate;
-  logic [2:0]  rr_last;
   logic        pop_from_tail;
   logic        prio_pop;
   logic [2:0]  pop_valid;
@@ -189,24 +194,39 @@ module pbm_queue_mgr (
   // Pick a queue to pop
   always_comb begin
     for (int q = 0; q < 8; q++) begin
-      pop_eligible[q] = (queue_count[q] != 9'd0) && !queue_busy[q];
+      pop_filled[q] = (queue_count[q] != 9'd0);
+      pop_eligible[q] = pop_filled[q] && !queue_busy[q];
     end
   end
 
+  // Pick the non-empty queue that lags most, the lowest number among equals
+  // A queue whose link is still being read is picked too and waited for, so
+  // that the link read of one port's earlier pop can't make it skip a queue
+  // that another port serves.
   always_comb begin
+    pick_set = pop_filled;
+    for (int b = LAG_WIDTH - 1; b >= 0; b--) begin
+      for (int q = 0; q < 8; q++) begin
+        lag_bit[q] = queue_lag[q][b];
+      end
+      if ((pick_set & lag_bit) != 8'd0) begin
+        pick_set = pick_set & lag_bit;
+      end
+    end
     pop_pick = 3'd0;
-    pop_found = 1'b0;
-    for (int k = 1; k <= 8; k++) begin
-      if (!pop_found && pop_eligible[3'(rr_last + 3'(k))]) begin
-        pop_pick = 3'(rr_last + 3'(k));
-        pop_found = 1'b1;
+    for (int q = 7; q >= 0; q--) begin
+      if (pick_set[q]) begin
+        pop_pick = 3'(q);
       end
     end
   end
 
-  // Register the round-robin pick
+  assign pop_found = (pop_filled != 8'd0);
+
+  // Register the pick
   // The pick is one cycle old, so it is checked again against the current
-  // queue state before it is used.
+  // queue state before it is used. No pop follows a pop directly, so the lags
+  // behind a pick are never stale.
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
       pop_candidate <= 1'b0;
@@ -216,7 +236,27 @@ module pbm_queue_mgr (
     pop_queue <= pop_pick;
   end
 
-  assign pop_want = pop_candidate && pop_eligible[pop_queue] && (bundle_reserved != 3'd4);
+  assign pop_want = pop_candidate && pop_eligible[pop_queue] && !pop_valid[0] && (bundle_reserved != 3'd4);
+
+  // Track each queue's lag behind the most served queue
+  // A lag saturates at LAG_MAX, which bounds the bundles that a queue back
+  // from idle takes in a row to LAG_MAX + 1.
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      queue_lag <= '0;
+    end else if (pop_go) begin
+      for (int q = 0; q < 8; q++) begin
+        if (3'(q) == pop_queue) begin
+          if (queue_lag[q] != '0) begin
+            queue_lag[q] <= queue_lag[q] - 1'b1;
+          end
+        end else if ((queue_lag[pop_queue] == '0) && (queue_lag[q] != LAG_WIDTH'(LAG_MAX))) begin
+          queue_lag[q] <= queue_lag[q] + 1'b1;
+        end
+      end
+    end
+  end
+
   assign pop_from_tail = (queue_count[pop_queue] == 9'd1);
 
   // Share the SRAM port
@@ -226,13 +266,9 @@ module pbm_queue_mgr (
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
       prio_pop <= 1'b0;
-      rr_last <= 3'd7;
     end else begin
       if (pop_want && enq_want) begin
         prio_pop <= !prio_pop;
-      end
-      if (pop_go) begin
-        rr_last <= pop_queue;
       end
     end
   end

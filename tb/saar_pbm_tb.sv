@@ -630,6 +630,13 @@ module saar_pbm_tb;
       end
   endtask
 
+  task automatic flows_every_queue();
+    clear_flows();
+    for (int p = 0; p < 4; p++)
+      for (int q = 0; q < 8; q++)
+        void'(add_flow(p, 32'h0101_0101 << q));
+  endtask
+
   task automatic flows_mixed();
     clear_flows();
     for (int p = 0; p < 4; p++) begin
@@ -866,13 +873,31 @@ module saar_pbm_tb;
   endtask
 
   // run: multicast
+  // Every ingress port sends at line rate to all four ports, each bundle to one queue drawn afresh, so the ports
+  // build their backlogs while their queues are still sparse.
   task automatic run_multicast();
     longint reads;
     longint writes;
-    flows_all_ports();
-    set_lengths(512, 2048, 64);
+    int least;
+    int waited;
+    flows_every_queue();
+    set_lengths(64, 1472, 64);
+    mc_lat_min = 8;
+    mc_lat_max = 40;
     set_generators(1);
-    wait_mclk(2000);
+
+    // wait for a backlog at every port
+    least = 0;
+    waited = 0;
+    while ((least < 4 || waited < 500) && waited < 4000) begin
+      wait_mclk(20);
+      waited += 20;
+      least = port_backlog(0);
+      for (int p = 1; p < 4; p++)
+        if (port_backlog(p) < least)
+          least = port_backlog(p);
+    end
+    $display("t=%0.1f ns: every port has at least %0d bundles waiting after %0d cycles", $realtime, least, waited);
     egress_rate(4000, 0.99);
     drain(20000.0);
     reads = mc_reads_total;
@@ -1444,8 +1469,9 @@ module saar_pbm_tb;
     init();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    // Seed the multicast run where the ports' first pops meet an enqueue between them.
     if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+      seed = (test_name == "multicast") ? 27 : 1;
     void'($urandom(seed));
     watchdog_ns = 60000.0;
     mrst_n = 0;

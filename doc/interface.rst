@@ -545,13 +545,15 @@ edges that sample ``mrst_n`` low       reset too, and the block does not count
                                        returned. A bundle whose header was still
                                        in the FIFO is not counted, even one that
                                        the MAC had finished.
-``prstN_n`` during an egress bundle    The MAC stream is cut. Queued bundles are
-                                       drained while ``egr_drain`` is 1, and
-                                       each is either released without delivery
-                                       or delivered whole after the reset.
-                                       Slots with reads outstanding are taken
-                                       when their data returns, before
-                                       ``egr_drain`` falls.
+``prstN_n`` during an egress bundle    The MAC stream is cut. A bundle
+                                       enqueued for the port before
+                                       ``egr_drain`` falls may be released
+                                       without delivery, and one still queued
+                                       when it falls is delivered whole after
+                                       the reset. ``egr_drain`` falls once the
+                                       port's pclk side runs again, every read
+                                       picked for the port has returned and no
+                                       bundle is left partly requested.
 ``mrst_n`` during an ingress bundle    The bundle is lost, and the partition
                                        discards its remaining beats.
 ``mrst_n`` during an egress bundle     The bundle gets the closing beat.

@@ -239,10 +239,14 @@ it does the following:
 
 * each port whose front head matches a valid window entry joins that entry's
   slot,
-* at most one non-matching head (round robin, its bank not that of a waiting
-  read, a free slot available) is picked as a new read, gets a slot and
-  enters the window in the same cycle,
+* at most one non-matching head (its bank not that of a waiting read, a free
+  slot available) is picked as a new read, gets a slot and enters the window
+  in the same cycle,
 * a head leaves its register in the cycle that it is joined or picked.
+
+Among the ports whose heads can be picked, the port with the fewest pending
+slots is picked first, and the one picked least recently among equals. The
+order is registered from the previous cycle's counts.
 
 A picked read waits in a six-entry read queue until the scheduler takes it,
 and no head is picked while all six entries are full. The scheduler may take

@@ -99,7 +99,12 @@ module pbm_matcher #(
   logic [3:0]        front_live;
   logic [3:0][6:0]   pending;
   logic [3:0]        port_full;
-  logic [1:0]        pick_rr;
+  logic [3:0][3:0]   fewer;
+  logic [3:0][3:0]   level;
+  logic [3:0][3:0]   older;
+  logic [3:0][3:0]   older_next;
+  logic [3:0][3:0]   favour;
+  logic [3:0]        outranked;
 
   logic [3:0][W-1:0] hit;
   logic [W-1:0]      joinable;
@@ -201,18 +206,20 @@ module pbm_matcher #(
       front_overlap[p] = (front_bank[p] & queue_banks) != 8'd0;
       candidate[p]     = front_live[p] && !matched[p] && !port_full[p] && (!front_overlap[p] || double_ok_q);
     end
-    pick      = 1'b0;
-    pick_port = pick_rr;
-    for (int k = 3; k >= 0; k--) begin
-      if (candidate[2'(pick_rr + 2'(k))]) begin
-        pick      = pick_allowed;
-        pick_port = 2'(pick_rr + 2'(k));
+    for (int p = 0; p < 4; p++) begin
+      outranked[p] = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        if (q != p) begin
+          outranked[p] = outranked[p] | (candidate[q] & favour[q][p]);
+        end
       end
     end
+    pick = pick_allowed && (candidate != 4'd0);
     for (int p = 0; p < 4; p++) begin
-      picked[p] = pick && (pick_port == 2'(p));
+      picked[p] = pick_allowed && candidate[p] && !outranked[p];
       pop[p]    = join_now[p] || picked[p];
     end
+    pick_port = {picked[3] | picked[2], picked[3] | picked[1]};
   end
 
   // head registers
@@ -505,12 +512,43 @@ module pbm_matcher #(
     end
   end
 
-  // pick round robin
+  // Rank the ports for the next pick
+  // The port with the fewest pending slots comes first, the least recently picked among equals, so
+  // a port that reads alone behind the others gets the picks that bring it back to their reads.
+  // The ranking is registered, and the pick only checks each candidate against it. The counts in
+  // it are a cycle old. No port starves, because a pick raises the picked port's count while a
+  // waiting port's count only falls as its slots are taken, down to zero, where only a port at
+  // zero that was picked less recently still comes first.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        fewer[p][q]      = 1'b0;
+        level[p][q]      = 1'b0;
+        older_next[p][q] = 1'b0;
+        if (q != p) begin
+          fewer[p][q]      = pending[p] < pending[q];
+          level[p][q]      = pending[p] == pending[q];
+          older_next[p][q] = (older[p][q] && !picked[p]) || picked[q];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge mclk) begin
     if (!mrst_unit_n) begin
-      pick_rr <= 2'd0;
-    end else if (pick) begin
-      pick_rr <= pick_port + 2'd1;
+      for (int p = 0; p < 4; p++) begin
+        for (int q = 0; q < 4; q++) begin
+          older[p][q]  <= p < q;
+          favour[p][q] <= p < q;
+        end
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        for (int q = 0; q < 4; q++) begin
+          older[p][q]  <= older_next[p][q];
+          favour[p][q] <= fewer[p][q] || (level[p][q] && older_next[p][q]);
+        end
+      end
     end
   end
 

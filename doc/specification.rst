@@ -244,9 +244,11 @@ it does the following:
   in the same cycle,
 * a head leaves its register in the cycle that it is joined or picked.
 
-Among the ports whose heads can be picked, the port with the fewest pending
-slots is picked first, and the one picked least recently among equals. The
-order is registered from the previous cycle's counts.
+Among the ports whose heads can be picked, the port that lags furthest behind
+the port with the most joined and picked heads is picked first, and the one
+picked least recently among equals, so a port that fell behind the others'
+reads catches up and joins them again. The lag saturates at 63, and the order
+is registered from the previous cycle's lags.
 
 A picked read waits in a six-entry read queue until the scheduler takes it,
 and no head is picked while all six entries are full. The scheduler may take

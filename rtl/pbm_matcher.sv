@@ -52,6 +52,8 @@ module pbm_matcher #(
   localparam int PORT_LIMIT = 64;
   localparam int DOUBLES = READS - 4;
   localparam int RB = $clog2(READS + 1);
+  localparam int LAG_MAX = 63;
+  localparam int LB = $clog2(LAG_MAX + 1);
 
   // head registers
   logic [3:0]        front_valid;
@@ -99,7 +101,9 @@ module pbm_matcher #(
   logic [3:0]        front_live;
   logic [3:0][6:0]   pending;
   logic [3:0]        port_full;
-  logic [3:0][3:0]   fewer;
+  logic [3:0][LB-1:0] lag;
+  logic              leader_pop;
+  logic [3:0][3:0]   further;
   logic [3:0][3:0]   level;
   logic [3:0][3:0]   older;
   logic [3:0][3:0]   older_next;
@@ -512,22 +516,45 @@ module pbm_matcher #(
     end
   end
 
+  // Track each port's lag behind the port that has popped most heads
+  // A lag saturates at LAG_MAX, one below a port's limit of pending slots, so a port back from
+  // idle comes first for about LAG_MAX picks at most.
+  always_comb begin
+    leader_pop = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      leader_pop = leader_pop | (pop[p] && (lag[p] == '0));
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_unit_n) begin
+      lag <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (leader_pop && !pop[p] && (lag[p] != LB'(LAG_MAX))) begin
+          lag[p] <= lag[p] + 1'b1;
+        end else if (!leader_pop && pop[p]) begin
+          lag[p] <= lag[p] - 1'b1;
+        end
+      end
+    end
+  end
+
   // Rank the ports for the next pick
-  // The port with the fewest pending slots comes first, the least recently picked among equals, so
-  // a port that reads alone behind the others gets the picks that bring it back to their reads.
-  // The ranking is registered, and the pick only checks each candidate against it. The counts in
-  // it are a cycle old. No port starves, because a pick raises the picked port's count while a
-  // waiting port's count only falls as its slots are taken, down to zero, where only a port at
-  // zero that was picked less recently still comes first.
+  // The port that lags most comes first, the least recently picked among equals, so a port that
+  // reads alone behind the others gets the picks that bring it back to their reads. The ranking is
+  // registered, and the pick only checks each candidate against it. The lags in it are a cycle
+  // old. No port starves: each pick that goes ahead of a waiting port brings the two lags one
+  // closer, and at equal lags the waiting port comes first after at most three picks.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int q = 0; q < 4; q++) begin
-        fewer[p][q]      = 1'b0;
+        further[p][q]    = 1'b0;
         level[p][q]      = 1'b0;
         older_next[p][q] = 1'b0;
         if (q != p) begin
-          fewer[p][q]      = pending[p] < pending[q];
-          level[p][q]      = pending[p] == pending[q];
+          further[p][q]    = lag[p] > lag[q];
+          level[p][q]      = lag[p] == lag[q];
           older_next[p][q] = (older[p][q] && !picked[p]) || picked[q];
         end
       end
@@ -546,7 +573,7 @@ module pbm_matcher #(
       for (int p = 0; p < 4; p++) begin
         for (int q = 0; q < 4; q++) begin
           older[p][q]  <= older_next[p][q];
-          favour[p][q] <= fewer[p][q] || (level[p][q] && older_next[p][q]);
+          favour[p][q] <= further[p][q] || (level[p][q] && older_next[p][q]);
         end
       end
     end

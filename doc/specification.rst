@@ -84,12 +84,13 @@ Command order.
 With all four ports on the same flows, each burst should be read once, so
 reads per 1000 written bursts must stay at or below 1000. This is not met.
 In the ``multicast`` run every ingress port sends at line rate, each bundle to
-one queue of all four ports, and one port pops a cycle before the others while
-an enqueue arrives in between, so it serves two bundles in the other order.
-The ports then serve the same bundles again, but the port that read alone has
-fallen further behind than the window reaches, gets about a third of the
-picks on the full channel and never catches up. The run measures 2346
-(``FIGURE reads_per_kburst``), and 2142 with ``WINDOW_DEPTH`` 32.
+one queue of all four ports. Early in the run one port's queue manager pops a
+bundle that the other three pop ten bundles later, so for those ten bundles
+the port is one bundle out of step with them and reads each of their bursts
+again. The matcher keeps the ports level in heads (see Matching and return
+slots), so they share every read again once they pop the same bundles. The
+run measures 1036 (``FIGURE reads_per_kburst``), and 1031 with
+``WINDOW_DEPTH`` 32.
 
 A port starts at most one bundle every 4 mclk cycles. A 64-byte bundle takes
 4.97 ns at line rate, so 64-byte bundles hold line rate. Bundles of one beat
@@ -318,9 +319,9 @@ pclk cycles, or 20 to 22 ns. Four credits cover 4 x 4.97 = 19.9 ns of line
 rate, so the loop was expected to hold a port whose queues stay full at about
 90 to 100% of its line rate. The ``multicast`` run measures each port's beats
 per 1000 pclk cycles over 4,000 mclk cycles in which every port has a backlog
-of at least 4 bundles. Its lowest port sends 377
-(``FIGURE egress_beats_per_kpclk 377``), because the reads of the port that
-fell behind take the channel (see Rates). The channel, not this loop, limits
+of at least 4 bundles. Its lowest port sends 866
+(``FIGURE egress_beats_per_kpclk 866``), because the second reads of the
+bundles that one port pops out of step take the channel (see Rates). The channel, not this loop, limits
 the sustained workload.
 
 The fan-out reads one slot per cycle from the return buffer, and only a slot

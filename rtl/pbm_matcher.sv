@@ -52,6 +52,8 @@ module pbm_matcher #(
   localparam int PORT_LIMIT = 64;
   localparam int DOUBLES = READS - 4;
   localparam int RB = $clog2(READS + 1);
+  localparam int LAG_MAX = 63;
+  localparam int LB = $clog2(LAG_MAX + 1);
 
   // head registers
   logic [3:0]        front_valid;
@@ -99,7 +101,14 @@ module pbm_matcher #(
   logic [3:0]        front_live;
   logic [3:0][6:0]   pending;
   logic [3:0]        port_full;
-  logic [1:0]        pick_rr;
+  logic [3:0][LB-1:0] lag;
+  logic              leader_pop;
+  logic [3:0][3:0]   further;
+  logic [3:0][3:0]   level;
+  logic [3:0][3:0]   older;
+  logic [3:0][3:0]   older_next;
+  logic [3:0][3:0]   favour;
+  logic [3:0]        outranked;
 
   logic [3:0][W-1:0] hit;
   logic [W-1:0]      joinable;
@@ -201,18 +210,20 @@ module pbm_matcher #(
       front_overlap[p] = (front_bank[p] & queue_banks) != 8'd0;
       candidate[p]     = front_live[p] && !matched[p] && !port_full[p] && (!front_overlap[p] || double_ok_q);
     end
-    pick      = 1'b0;
-    pick_port = pick_rr;
-    for (int k = 3; k >= 0; k--) begin
-      if (candidate[2'(pick_rr + 2'(k))]) begin
-        pick      = pick_allowed;
-        pick_port = 2'(pick_rr + 2'(k));
+    for (int p = 0; p < 4; p++) begin
+      outranked[p] = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        if (q != p) begin
+          outranked[p] = outranked[p] | (candidate[q] & favour[q][p]);
+        end
       end
     end
+    pick = pick_allowed && (candidate != 4'd0);
     for (int p = 0; p < 4; p++) begin
-      picked[p] = pick && (pick_port == 2'(p));
+      picked[p] = pick_allowed && candidate[p] && !outranked[p];
       pop[p]    = join_now[p] || picked[p];
     end
+    pick_port = {picked[3] | picked[2], picked[3] | picked[1]};
   end
 
   // head registers
@@ -505,12 +516,66 @@ module pbm_matcher #(
     end
   end
 
-  // pick round robin
+  // Track each port's lag behind the port that has popped most heads
+  // A lag saturates at LAG_MAX, one below a port's limit of pending slots, so a port back from
+  // idle comes first for about LAG_MAX picks at most.
+  always_comb begin
+    leader_pop = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      leader_pop = leader_pop | (pop[p] && (lag[p] == '0));
+    end
+  end
+
   always_ff @(posedge mclk) begin
     if (!mrst_unit_n) begin
-      pick_rr <= 2'd0;
-    end else if (pick) begin
-      pick_rr <= pick_port + 2'd1;
+      lag <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (leader_pop && !pop[p] && (lag[p] != LB'(LAG_MAX))) begin
+          lag[p] <= lag[p] + 1'b1;
+        end else if (!leader_pop && pop[p]) begin
+          lag[p] <= lag[p] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // Rank the ports for the next pick
+  // The port that lags most comes first, the least recently picked among equals, so a port that
+  // reads alone behind the others gets the picks that bring it back to their reads. The ranking is
+  // registered, and the pick only checks each candidate against it. The lags in it are a cycle
+  // old. No port starves: each pick that goes ahead of a waiting port brings the two lags one
+  // closer, and at equal lags the waiting port comes first after at most three picks.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        further[p][q]    = 1'b0;
+        level[p][q]      = 1'b0;
+        older_next[p][q] = 1'b0;
+        if (q != p) begin
+          further[p][q]    = lag[p] > lag[q];
+          level[p][q]      = lag[p] == lag[q];
+          older_next[p][q] = (older[p][q] && !picked[p]) || picked[q];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (!mrst_unit_n) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int q = 0; q < 4; q++) begin
+          older[p][q]  <= p < q;
+          favour[p][q] <= p < q;
+        end
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        for (int q = 0; q < 4; q++) begin
+          older[p][q]  <= older_next[p][q];
+          favour[p][q] <= further[p][q] || (level[p][q] && older_next[p][q]);
+        end
+      end
     end
   end
 

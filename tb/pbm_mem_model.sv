@@ -86,6 +86,7 @@ module pbm_mem_model (
                          pending_list[i]));
 
       memory[int'(cmd_addr)] = cmd_wdata;
+      mc_last_write_addr = int'(cmd_addr);
       mc_writes_total++;
       mc_writes++;
     end else begin

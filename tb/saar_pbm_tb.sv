@@ -1219,18 +1219,22 @@ module saar_pbm_tb;
   endtask
 
   // run: reset_each, first part
-  // Port 1 sends a bundle to queue 0 of port 0, and prst0_n comes while its reads are outstanding (reads take 200
-  // to 300 cycles). Port 1 then sends three 64-byte bundles to queues 3, 6 and 7 of port 2, which must send exactly
-  // these, each with its own bytes. With held set, the controller is not ready from the bundle's last write until
-  // 100 cycles after the reset, so its two reads still wait in the block when the drain starts, and five bundles
-  // follow. Port 1 has used only its descriptors 0 to 4 by then and a new bundle takes the lowest free one, so one
-  // of the five can be given the drained bundle's descriptor.
+  // Port 1 sends a bundle to queue 0 of port 0, and prst0_n comes while its reads are outstanding. Port 1 then
+  // sends 64-byte bundles to queues 3, 6 and 7 of port 2, which must send exactly these, each with its own bytes.
+  // A port takes its descriptors in turn, so the drained bundle's descriptor can go to a new bundle only after the
+  // port's allocation pointer has gone round. Without held, the bundle's read takes 2000 cycles, and port 1 first
+  // sends 254 bundles with a zero mask, so the second of the three bundles for port 2 is the first that may take
+  // that descriptor. With held, the controller is not ready from the bundle's last write until 100 cycles after the
+  // reset, so its two reads still wait in the block when the drain starts, and five bundles follow.
   task automatic drain_read_outstanding(input bit held);
     int drained_flow;
+    int filler_flow;
     int flow [3];
     int first;
     int count;
     int sent;
+    int descriptor;
+    int fillers;
     longint reads;
     longint writes;
     int guard;
@@ -1238,11 +1242,12 @@ module saar_pbm_tb;
     real start;
     clear_flows();
     drained_flow = add_flow(1, 32'h0000_0001);
+    filler_flow = add_flow(1, 32'h0000_0000);
     flow[0] = add_flow(1, 32'h0008_0000);
     flow[1] = add_flow(1, 32'h0040_0000);
     flow[2] = add_flow(1, 32'h0080_0000);
-    mc_lat_min = 200;
-    mc_lat_max = 300;
+    mc_lat_min = held ? 200 : 2000;
+    mc_lat_max = held ? 300 : 2100;
     reads = mc_reads_total;
     writes = mc_writes_total;
     push_directed(1, drained_flow, held ? 128 : 64, KIND_GOOD);
@@ -1253,22 +1258,50 @@ module saar_pbm_tb;
       wait_mclk(1);
       guard++;
     end
+    descriptor = (mc_last_write_addr >> 8) & 16'hffff;
     if (held) begin
       mc_ready_pct = 0;
       if (mc_writes_total < writes + 2)
         fail("drain_read: the bundle for port 0 was not written within 2000 cycles");
-      $display("t=%0.1f ns: bundle %0d written, controller held not ready, prst0_n follows", $realtime,
-               bundle_count - 1);
+      $display("t=%0.1f ns: bundle %0d written to descriptor %03h, controller held not ready, prst0_n follows",
+               $realtime, bundle_count - 1, descriptor);
       wait_mclk(20);
     end else begin
       if (mc_reads_total == reads)
         fail("drain_read: the bundle for port 0 was not read within 2000 cycles");
-      $display("t=%0.1f ns: read of bundle %0d accepted, prst0_n follows", $realtime, bundle_count - 1);
+      $display("t=%0.1f ns: read of bundle %0d (descriptor %03h) accepted, prst0_n follows", $realtime,
+               bundle_count - 1, descriptor);
       wait_mclk(7);
     end
+    mc_lat_min = 200;
+    mc_lat_max = 300;
     pulse_prst(0);
 
-    // send three bundles for port 2 while the reads are outstanding
+    // walk port 1's allocation pointer round to just before the drained descriptor
+    if (!held) begin
+      fillers = 254;
+      writes = mc_writes_total;
+      for (int k = 0; k < fillers; k++) begin
+        while (dir_tail[1] - dir_head[1] >= 32)
+          wait_mclk(4);
+        push_directed(1, filler_flow, 64, KIND_ZERO_MASK);
+      end
+      guard = 0;
+      while (mc_writes_total < writes + fillers && guard < 4000) begin
+        wait_mclk(1);
+        guard++;
+      end
+      if (mc_writes_total < writes + fillers)
+        fail("drain_read: the bundles with a zero mask were not written within 4000 cycles");
+      else if (((mc_last_write_addr >> 8) & 16'hff) != ((descriptor - 2) & 16'hff))
+        fail($sformatf("drain_read: the last bundle with a zero mask took descriptor %03h, not %03h",
+                       (mc_last_write_addr >> 8) & 16'hffff, (descriptor & 16'h300) | ((descriptor - 2) & 16'hff)));
+      else
+        $display("t=%0.1f ns: %0d bundles with a zero mask written, last to descriptor %03h, %0d reads outstanding",
+                 $realtime, fillers, (mc_last_write_addr >> 8) & 16'hffff, mc_outstanding);
+    end
+
+    // send bundles for port 2 while the reads are outstanding
     first = bundle_count;
     count = held ? 5 : 3;
     sent = sink_bundles[2];
@@ -1285,7 +1318,7 @@ module saar_pbm_tb;
     end
     start = $realtime;
     while ((b_recv[first][2] < 1 || b_recv[first + 1][2] < 1 || b_recv[first + 2][2] < 1 ||
-            b_recv[first + count - 1][2] < 1 || mc_outstanding > 0) && $realtime - start < 2000.0)
+            b_recv[first + count - 1][2] < 1 || mc_outstanding > 0) && $realtime - start < 3000.0)
       #(5.0);
     wait_mclk(100);
     ok = 1;

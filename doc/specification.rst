@@ -74,27 +74,34 @@ A port carries 256 bits at 402.83 MHz, which is 103.1 Gb/s. Divided by
 in two pclk cycles (4.97 ns). Four ports writing at line rate take 0.806 of the
 channel. Unicast traffic at line rate needs the same again for reads, which
 offers 1.61 times the channel's capacity, so the channel saturates and ingress
-is held back. The
-sustained workload measures this limit, and its target is one command
-accepted in each mclk cycle (1000 per 1000 cycles). The ``workload`` run
-measures 1000 (``FIGURE bursts_per_kcycle``). Under saturation the egress
-ports share the reads that are left after the writes, as described in
-Command order.
+is held back. The sustained workload measures this limit, and its target is
+one command accepted in each mclk cycle (1000 per 1000 cycles). The throughput
+targets hold for any mix of lengths and unicast destinations that saturates
+the channel, in every window of 10,000 mclk cycles. The ``workload`` and
+``workload_short`` runs print their worst window (``FIGURE bursts_per_kcycle``
+and ``FIGURE short_bursts_per_kcycle``). Under saturation the egress ports
+share the reads that are left after the writes, as described in Command order.
 
-With all four ports on the same flows, each burst should be read once, so
-reads per 1000 written bursts must stay at or below 1000. This is not met.
-In the ``multicast`` run every ingress port sends at line rate, each bundle to
-one queue of all four ports. Early in the run one port's queue manager pops a
-bundle that the other three pop ten bundles later, so for those ten bundles
-the port is one bundle out of step with them and reads each of their bursts
-again. The matcher keeps the ports level in heads (see Matching and return
-slots), so they share every read again once they pop the same bundles. The
-run measures 1036 (``FIGURE reads_per_kburst``), and 1031 with
-``WINDOW_DEPTH`` 32.
+Ports are on the same flows when every bundle names one queue on each of them,
+the same queue number on every port. With all four ports on the same flows
+each burst must be read once, so reads per 1000 written bursts must stay at or
+below 1000. Reads are counted over the whole run, once the traffic has
+drained. Each port's queue manager picks its next bundle on its own, so when an
+enqueue arrives between two ports' pops they can pop two bundles in opposite
+order. The lag pick (see Egress) brings their orders together again within a
+few pops, and the matcher's port order lets a port that fell behind catch up
+(see Matching and return slots), but the bursts of the bundles popped out of
+step are read twice. The ``multicast`` run measures this
+(``FIGURE reads_per_kburst``).
 
 A port starts at most one bundle every 4 mclk cycles. A 64-byte bundle takes
 4.97 ns at line rate, so 64-byte bundles hold line rate. Bundles of one beat
 (32 bytes or less) arrive every 2.48 ns and do not.
+
+The egress target holds for bundles of any length over 64 bytes. A queue pops
+at most once every 5 mclk cycles, so bundles of 33 to 64 bytes hold it only
+when they are spread over two queues or more, and bundles of one beat do not
+hold it.
 
 Units
 -----

@@ -118,6 +118,19 @@ package pbm_tb_pkg;
   bit port_window_on[4];
   real port_window_end[4];
 
+  // pick order at one egress port
+  localparam int PICK_WAIT_BOUND = 33;
+  localparam int PICK_SETTLE = 24;
+  int pick_port;
+  int pick_first_id;
+  int pick_count;
+  int pick_last_queue;
+  int pick_run;
+  bit pick_round_robin;
+  int pick_wait[8];
+  int pick_longest_wait;
+  string pick_sequence;
+
   function automatic real now();
     return $realtime;
   endfunction
@@ -164,6 +177,7 @@ package pbm_tb_pkg;
     mrst_active = 0;
     mrst_assert_time = 0.0;
     mrst_cut_end = 0.0;
+    pick_port = -1;
     for (int p = 0; p < 4; p++) begin
       gen_on[p] = 0;
       gen_len_min[p] = 256;
@@ -413,11 +427,94 @@ package pbm_tb_pkg;
     return mrst_active || now() < mrst_cut_end;
   endfunction
 
+  // pick order at one egress port
+  function automatic void pick_order_start(int port, int first_id);
+    pick_port = port;
+    pick_first_id = first_id;
+    pick_count = 0;
+    pick_last_queue = 0;
+    pick_run = 1;
+    pick_round_robin = 0;
+    pick_longest_wait = 0;
+    pick_sequence = "";
+    for (int q = 0; q < 8; q++)
+      pick_wait[q] = 0;
+  endfunction
+
+  function automatic void pick_order_stop();
+    pick_port = -1;
+  endfunction
+
+  // queue of a port that holds a bundle, -1 unless exactly one does
+  function automatic int bundle_queue(int id, int port);
+    bit [7:0] queues = b_mask[id][8*port +: 8];
+    if (popcount8(queues) != 1)
+      return -1;
+    for (int q = 0; q < 8; q++)
+      if (queues[q])
+        return q;
+    return -1;
+  endfunction
+
+  // Check one delivery against the lag pick. Every bundle of the phase is enqueued before the MAC is released and
+  // bundles leave in pop order, so once the first PICK_SETTLE have left, a queue with a bundle still to leave was
+  // non-empty when this one was popped. PICK_SETTLE covers the bundles popped while the MAC is held.
+  function automatic void pick_order_note(int id, int port);
+    bit [7:0] waiting = 8'h0;
+    int queue = bundle_queue(id, port);
+    int next;
+    if (queue < 0) begin
+      fail($sformatf("port %0d: bundle %0d of the pick order check goes to more than one queue", port, id));
+      return;
+    end
+    for (int other = pick_first_id; other < bundle_count; other++)
+      if (b_status[other][port] == REQUIRED && b_recv[other][port] < b_expect[other][port] &&
+          bundle_queue(other, port) >= 0)
+        waiting[bundle_queue(other, port)] = 1;
+
+    // count the bundles that leave ahead of each waiting queue
+    for (int q = 0; q < 8; q++) begin
+      if (q == queue || !waiting[q]) begin
+        pick_wait[q] = 0;
+      end else begin
+        pick_wait[q]++;
+        if (pick_wait[q] > pick_longest_wait)
+          pick_longest_wait = pick_wait[q];
+        if (pick_wait[q] == PICK_WAIT_BOUND + 1)
+          fail($sformatf("port %0d: queue %0d holds bundles while %0d others left, above the bound of %0d", port, q,
+                         pick_wait[q], PICK_WAIT_BOUND));
+      end
+    end
+
+    // follow the queues that hold bundles in turn, where there is a choice
+    if (pick_count >= PICK_SETTLE && popcount8(waiting) > 1) begin
+      next = pick_last_queue;
+      do
+        next = (next + 1) % 8;
+      while (!waiting[next]);
+      if (queue == next) begin
+        pick_run++;
+        if (pick_run >= 8)
+          pick_round_robin = 1;
+      end else begin
+        if (pick_round_robin)
+          fail($sformatf("port %0d: bundle %0d left from queue %0d in round robin, where queue %0d was next", port,
+                         id, queue, next));
+        pick_run = 1;
+      end
+    end
+    pick_sequence = {pick_sequence, $sformatf("%0d", queue)};
+    pick_last_queue = queue;
+    pick_count++;
+  endfunction
+
   // delivery of one complete copy at a port
   function automatic void delivered(int id, int port);
     int copy;
     int prior;
     int steps;
+    if (port == pick_port)
+      pick_order_note(id, port);
     b_recv[id][port]++;
     copy = b_recv[id][port];
     sink_bundles[port]++;

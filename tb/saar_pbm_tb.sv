@@ -1243,6 +1243,51 @@ module saar_pbm_tb;
     drain(30000.0);
   endtask
 
+  // run: stall, second part
+  // Ports 1 and 2 send ten 512-byte bundles to each queue of port 0 while mac0_tx_tready is held low. Once it is
+  // released, the bundles must leave in round robin over the queues that hold bundles, and no such queue may wait
+  // for more than 33 others. Shorter bundles would mostly be popped as they arrive, before the queues fill.
+  task automatic run_pick_order();
+    int flows [2][8];
+    int first_id;
+    bit [31:0] fill;
+    real start_ns;
+    clear_flows();
+    for (int s = 0; s < 2; s++)
+      for (int q = 0; q < 8; q++)
+        flows[s][q] = add_flow(s + 1, 32'h1 << q);
+
+    // fill the eight queues of port 0
+    first_id = bundle_count;
+    sink_hold[0] = 1;
+    $display("t=%0.1f ns: mac0_tx_tready held low, 80 bundles for the queues of port 0", $realtime);
+    for (int k = 0; k < 5; k++)
+      for (int q = 0; q < 8; q++)
+        for (int s = 0; s < 2; s++)
+          push_directed(s + 1, flows[s][q], 512, KIND_GOOD);
+    wait_sources(5000.0);
+    wait_mclk(200);
+    ring_read(0, 5, fill);
+    $display("t=%0.1f ns: port 0 QUEUE_FILL = %0d", $realtime, fill);
+    if (fill < 72)
+      fail($sformatf("pick_order: QUEUE_FILL of port 0 is %0d with its MAC held, expected 72 or more", fill));
+
+    // release the MAC and follow the pick order
+    pick_order_start(0, first_id);
+    sink_hold[0] = 0;
+    $display("t=%0.1f ns: mac0_tx_tready released", $realtime);
+    start_ns = $realtime;
+    while (missing_copies() > 0 && $realtime - start_ns < 5000.0)
+      #(20.0);
+    $display("pick_order: queues of the %0d bundles in leaving order %s", pick_count, pick_sequence);
+    $display("pick_order: %s round robin, longest wait %0d bundles (bound %0d)",
+             pick_round_robin ? "in" : "NOT in", pick_longest_wait, PICK_WAIT_BOUND);
+    if (!pick_round_robin)
+      fail("pick_order: bundles of port 0 never left in round robin over its backlogged queues");
+    pick_order_stop();
+    drain(10000.0);
+  endtask
+
   // run: reset_each, first part
   // Port 1 sends a bundle to queue 0 of port 0, and prst0_n comes while its reads are outstanding. Port 1 then
   // sends 64-byte bundles to queues 3, 6 and 7 of port 2, which must send exactly these, each with its own bytes.
@@ -1751,7 +1796,10 @@ module saar_pbm_tb;
         run_release_backlog();
         run_odd_beats();
       end
-      "stall":           run_stall();
+      "stall": begin
+        run_stall();
+        run_pick_order();
+      end
       "reset_each":      run_reset_each();
       "reset_random":    run_reset_random();
       "mrst_reads":      run_mrst_reads();

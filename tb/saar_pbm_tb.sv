@@ -1066,6 +1066,37 @@ module saar_pbm_tb;
     check_counters();
   endtask
 
+  // 64-byte bundles from every port to one queue of every port for 200 cycles, then until all are delivered
+  task automatic small_multicast_one_queue(input int queue);
+    int most [4];
+    real start_ns;
+    clear_flows();
+    for (int p = 0; p < 4; p++) begin
+      void'(add_flow(p, {4{8'h1 << queue}}));
+      gen_len_min[p] = 64;
+      gen_len_max[p] = 64;
+      most[p] = 0;
+    end
+    set_generators(1);
+    for (int step = 0; step < 10; step++) begin
+      wait_mclk(20);
+      for (int p = 0; p < 4; p++)
+        if (port_backlog(p) > most[p])
+          most[p] = port_backlog(p);
+    end
+    set_generators(0);
+    wait_sources(5000.0);
+    start_ns = $realtime;
+    while (missing_copies() > 0 && $realtime - start_ns < 10000.0)
+      #(100.0);
+    for (int p = 0; p < 4; p++) begin
+      $display("small_multicast: port %0d had up to %0d bundles waiting, all for queue %0d", p, most[p], queue);
+      if (most[p] < 8)
+        fail($sformatf("small_multicast: port %0d had only up to %0d bundles waiting for queue %0d", p, most[p],
+                       queue));
+    end
+  endtask
+
   // run: small_multicast
   task automatic run_small_multicast();
     int flow;
@@ -1080,6 +1111,12 @@ module saar_pbm_tb;
     rate_check(0, 0.99, "small_multicast");
     gen_on[0] = 0;
     wait_sources(5000.0);
+
+    // send from every port to queue 5 of every port
+    // Each egress port gets four times what its MAC takes, all in one queue, so that queue alone builds a backlog
+    // while its egress runs and is popped back to back. Every such pop must wait for the link of the pop before.
+    $display("t=%0.1f ns: 64-byte bundles from all ports to queue 5 of every port", $realtime);
+    small_multicast_one_queue(5);
 
     // short bundles from every port
     $display("t=%0.1f ns: short bundles from all ports", $realtime);

@@ -627,3 +627,62 @@ covers each fix.
      - clock slew 63.9 ps at TT, hold -7.5 ps at FF (sign-off run of commit
        9e15b23): open; the layout of the flow at commit 2e99227 has not been
        signed off yet
+   * - 44
+     - A pclk-reset drain released at once every bundle whose bursts were
+       already requested, while the top still held the port's slot, window
+       entry and read. The freed descriptor went to a new bundle, which was
+       written while the old read was outstanding, and its head joined the
+       old slot and took the old data.
+     - serious
+     - During a drain the queue manager releases requested bundles only
+       after ``egr_empty``, and the drain lasts until no bundle is left
+       partly requested.
+     - ``reset_each`` (drain with the read outstanding, the drained
+       descriptor reached by the allocation pointer); the controller model
+       fails a write to a burst under an outstanding read
+     - fails on the RTL of commit 61f34fa, passes on the frozen RTL: met
+   * - 45
+     - Four ports on the same flows read each burst two to three times once
+       their queues held a backlog: each queue manager's round-robin
+       pointer parted from the others' when an enqueue landed between two
+       ports' pops, and stayed apart for the whole backlog.
+     - serious
+     - The queue manager pops the queue that lags most behind its most
+       served queue, and the matcher picks first the port that lags most in
+       heads, so the ports pick alike again and a port that fell behind
+       catches up.
+     - ``multicast`` (every bundle to one queue of all four ports, with
+       backlogs), seed 27
+     - 3063 reads per 1000 bursts on the RTL of commit 61f34fa, 1000 on the
+       frozen RTL; over seeds 1 to 100, 7 seeds still read 1001 to 1011
+       (bundles popped out of step are read twice): open
+   * - 46
+     - The egress stream lost one pclk cycle per bundle with an odd number
+       of beats, popping the unused half of a short last burst on its own.
+     - minor
+     - The unused beat is not written into the egress FIFO, and its place
+       counts as freed in the credits.
+     - ``small_multicast`` (backlogs of 3, 5 and 47-beat bundles)
+     - 750 to 979 beats per 1000 pclk cycles on the RTL of commit 61f34fa,
+       1000 on the frozen RTL: met
+   * - 47
+     - A reservation grant and a dropped bundle's credit return shared one
+       credit operation a cycle, so four ports of dropped 64-byte bundles
+       ran at 62% of line rate.
+     - minor
+     - Grants and returns have registers of their own and are applied in
+       the same cycle.
+     - ``drops`` (64-byte bundles back to back on all four MACs, zero mask
+       and bad bundles), ``QUEUE_FILL`` read back
+     - 62% on the RTL of commit 61f34fa, 99.8 to 100% on the frozen RTL: met
+   * - 48
+     - The saturated 64-byte workload missed a command in some cycles: the
+       ports took their lowest free descriptors, so their banks moved
+       together, and their front heads gathered in the bank of the waiting
+       reads.
+     - minor
+     - Descriptors are taken in turn from a pointer per port, a read in a
+       crowded bank goes first, and the read queue holds eight reads.
+     - ``workload_short``, worst of five 10,000-cycle windows
+     - 999.8 on the RTL of commit 61f34fa, 1000.0 on the frozen RTL; 5 of
+       128 windows at 9,999 over 16 seeds: open

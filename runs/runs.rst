@@ -608,6 +608,9 @@ Records
 * ``2026-12-28-command-windows-and-banks.rst``: the throughput figures
   measured over consecutive windows, the causes of the idle cycles of the
   64-byte workload, and the three changes made for them.
+* ``2026-12-28-port-faults-and-freeze.rst``: the drain's descriptor reuse,
+  read sharing under backlogs, odd-beat egress and dropped-bundle credits,
+  their tests, the RTL freeze of commit 9b6b49c and the layouts built on it.
 
 Layout pictures
 ---------------
@@ -629,6 +632,36 @@ commit de59463. ``pbm_port_place.png`` is the partition's placed database of com
 Known weaknesses
 ----------------
 
+* Read sharing with four ports on the same flows is not exact. Each port's
+  queue manager picks on its own, so an enqueue that lands between two ports'
+  pops can make them pop two bundles in opposite order, and those bundles'
+  bursts are read twice. The ``multicast`` run reads 1000 per 1000 written
+  bursts at its seed, but over seeds 1 to 100 (probe build of commit 9b6b49c)
+  7 seeds read 1001 to 1011, and three of them send 955 to 984 beats per 1000
+  pclk cycles on one port. Serving bundles in enqueue order across queues
+  would avoid the race at the cost of the queues' round robin.
+* The egress target is not held by bundles of 64 bytes or less in one queue: a
+  queue pops at most once every 5 mclk cycles, so 33 to 64-byte bundles on one
+  queue reach 975 to 977 beats per 1000 pclk cycles and one-beat bundles about
+  486 (776 on two queues). Probe on the RTL of the odd-beat change, not in the
+  bench.
+* The drain test's case with the controller held no longer reaches a queued
+  read of a reused descriptor on its own, since a freed descriptor comes back
+  only after its port's allocation pointer has gone round; that form of the
+  fault is caught through the same early release as the first case.
+* A queue back from idle or a port back from a drain goes first for a while:
+  up to four bundles in a row in the queue manager, and in the matcher up to
+  about 63 picks while its head lag is the largest. No run measures the
+  second.
+* The reference model (``model/pbm_model.py``) still picks round robin in the
+  queue manager and the matcher; it does not model the lag pick or the
+  matcher's port order.
+* A register write that meets ``mrst_n`` can be acknowledged to the ring
+  master and then undone by the reset (interface, Concurrent requests); the
+  ``reset_each`` run checks only the outcome where the access waits.
+* ``pbm_queue_mgr`` holds queues whose link is being read (``queue_busy``);
+  the ``small_multicast`` phase that pops one queue back to back covers
+  queue 5 only.
 * The top's own logic is about 90,800 cells (less buffers and ties) against a
   bar of 54,000 (1.5 times the locked 36,000); see ``signoff/pending``.
 * Under saturation the egress ports share only the reads left after full

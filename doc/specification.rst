@@ -647,8 +647,8 @@ throughput, 999 of 1000 on commit a866494) and whose 512-entry front-slot
 reads take their select from a register copy for each group of 32 slots (the
 top's worst setup path in sign-off, -90.0 ps at SS on commit 019f7f0), and
 again at commit 9b6b49c, with the mends of the faults found at the top's
-ports and of the 64-byte workload's idle cycles (113,231 cells at the top's
-synthesis, against 110,453 before). The outline follows from the utilization targets applied to the frozen RTL's
+ports and of the 64-byte workload's idle cycles (113,231 cells in the top's
+synthesis report). The outline follows from the utilization targets applied to the frozen RTL's
 synthesis: 58% in the partition, 52% at the top, an aspect of about 1.6 and
 channels of at most 12 um between the partitions.
 

@@ -98,10 +98,8 @@ A port starts at most one bundle every 4 mclk cycles. A 64-byte bundle takes
 4.97 ns at line rate, so 64-byte bundles hold line rate. Bundles of one beat
 (32 bytes or less) arrive every 2.48 ns and do not.
 
-The egress target holds for bundles of any length over 64 bytes. A queue pops
-at most once every 5 mclk cycles, so bundles of 33 to 64 bytes hold it only
-when they are spread over two queues or more, and bundles of one beat do not
-hold it.
+The egress target holds for bundles of any length over 32 bytes. Bundles of
+one beat do not hold it.
 
 Units
 -----

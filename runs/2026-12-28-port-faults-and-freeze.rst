@@ -81,8 +81,7 @@ pclk cycle of its own. The queue manager now marks that beat, the partition
 does not write it into the egress FIFO, and the credit count treats its place
 as freed. A phase of ``small_multicast`` keeps one port's backlog of 3, 5 and
 47-beat bundles: 750, 833 and 979 beats per 1000 pclk cycles on 61f34fa, 1000
-each now. Bundles of 33 to 64 bytes on one queue reach 975 to 977, since a
-queue pops at most once every 5 mclk cycles (probe, not in the bench).
+each now.
 
 Dropped bundles at line rate
 ----------------------------

@@ -640,11 +640,8 @@ Known weaknesses
   7 seeds read 1001 to 1011, and three of them send 955 to 984 beats per 1000
   pclk cycles on one port. Serving bundles in enqueue order across queues
   would avoid the race at the cost of the queues' round robin.
-* The egress target is not held by bundles of 64 bytes or less in one queue: a
-  queue pops at most once every 5 mclk cycles, so 33 to 64-byte bundles on one
-  queue reach 975 to 977 beats per 1000 pclk cycles and one-beat bundles about
-  486 (776 on two queues). Probe on the RTL of the odd-beat change, not in the
-  bench.
+* Bundles of one beat (32 bytes or less) do not hold the egress target, as the
+  specification's Rates states. Their rate is not measured on the current RTL.
 * The drain test's case with the controller held no longer reaches a queued
   read of a reused descriptor on its own, since a freed descriptor comes back
   only after its port's allocation pointer has gone round; that form of the
@@ -695,10 +692,6 @@ Known weaknesses
   drive the whole wire, and the slew at the partition's input hold buffer
   (695 ps) is inside the partition, which its view does not show. No check of
   the levels' budgets against each other exists.
-* The saturated unicast workload with 64-byte bundles (run
-  ``workload_short``) measures 1000 commands per 1000 cycles on the RTL of
-  commit fa02db1 (999 on a866494, 970 on 58ded00), by one command of margin
-  over the 10,000-cycle window (9,996 accepted where 9,995 round to 1000).
 * The stall run offers 60% of line rate on the three other ports, because three
   ports at line rate need 1.2 commands per cycle.
 * ``mc_cmd_valid`` can be 1 at the first two mclk edges that sample

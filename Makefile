@@ -31,10 +31,10 @@ SDC_FILES = $(sort $(foreach f,flow $(FLOW_SDC_PARTS) memories,$(CONSTRAINTS)/sa
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL
 
-# Database that the final stage fills: the routed one, or the timing ECO on it (the partition: the slew
-# repair on the routed wires, after the last slew and hold fixes that follow its ECO)
+# Database that the final stage fills: the timing ECO on the routed wires at the top, and at the
+# partition the slew repair on the routed wires that follows its ECO and its last slew and hold fixes
 PORT_FINAL_SOURCE ?= 5_slew
-TOP_FINAL_SOURCE ?= 5_route
+TOP_FINAL_SOURCE ?= 5_eco
 
 # The top repairs setup after the tree in a stage of its own (flow/saar_pbm/repair_setup.tcl), at the
 # slow corner and in the functional mode, with this margin in ps for what global routing adds; the
@@ -384,8 +384,6 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route.md5
 	$(call openroad_stage,$(TOP_ENV) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),flow/route_detail.tcl,5_route,$(TOP_ROUTE_CORES))
 
 # Top: timing ECO after detailed routing (flow/eco_top.tcl)
-# It is not in the chain to the final stage yet (TOP_FINAL_SOURCE is 5_route): its detailed route has
-# not yet run to the end on the top (see the run record of the new floorplan). make eco-top runs it.
 # The top's ECO repairs slew and load, hold at FF and setup at SS in the functional mode, with these
 # margins in ps, on the routed wires. Only the nets that the edits change lose their wires; every other
 # wire stands. The router then takes TOP_ECO_DROUTE_END_ITER rounds after its first pass, on its own

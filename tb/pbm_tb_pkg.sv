@@ -44,6 +44,7 @@ package pbm_tb_pkg;
   int b_flow[MAX_BUNDLES];
   int b_seq[MAX_BUNDLES];
   int b_prev[MAX_BUNDLES];
+  int b_src_prev[MAX_BUNDLES][4];
   int b_kind[MAX_BUNDLES];
   bit b_last_done[MAX_BUNDLES];
   longint b_last_beat_number[MAX_BUNDLES];
@@ -83,6 +84,7 @@ package pbm_tb_pkg;
   longint src_wait_cycles[4];
   int src_bundles_done[4];
   int src_bad_done[4];
+  int src_last[4][4];
 
   // sink controls and counts
   int sink_ready_pct[4];
@@ -118,17 +120,11 @@ package pbm_tb_pkg;
   bit port_window_on[4];
   real port_window_end[4];
 
-  // pick order at one egress port
-  localparam int PICK_WAIT_BOUND = 33;
-  localparam int PICK_SETTLE = 24;
+  // leaving order at one egress port
   int pick_port;
-  int pick_first_id;
   int pick_count;
   int pick_last_queue;
-  int pick_run;
-  bit pick_round_robin;
-  int pick_wait[8];
-  int pick_longest_wait;
+  int pick_changes;
   string pick_sequence;
 
   function automatic real now();
@@ -197,6 +193,8 @@ package pbm_tb_pkg;
       src_wait_cycles[p] = 0;
       src_bundles_done[p] = 0;
       src_bad_done[p] = 0;
+      for (int d = 0; d < 4; d++)
+        src_last[p][d] = -1;
       sink_ready_pct[p] = 100;
       sink_hold[p] = 0;
       sink_open[p] = 0;
@@ -269,6 +267,11 @@ package pbm_tb_pkg;
       b_expect[id][p] = good ? popcount8(b_mask[id][8*p +: 8]) : 0;
       b_recv[id][p] = 0;
       b_status[id][p] = (b_expect[id][p] > 0) ? REQUIRED : FORBIDDEN;
+      b_src_prev[id][p] = -1;
+      if (b_expect[id][p] > 0) begin
+        b_src_prev[id][p] = src_last[src][p];
+        src_last[src][p] = id;
+      end
     end
     return id;
   endfunction
@@ -427,18 +430,13 @@ package pbm_tb_pkg;
     return mrst_active || now() < mrst_cut_end;
   endfunction
 
-  // pick order at one egress port
-  function automatic void pick_order_start(int port, int first_id);
+  // leaving order at one egress port
+  function automatic void pick_order_start(int port);
     pick_port = port;
-    pick_first_id = first_id;
     pick_count = 0;
-    pick_last_queue = 0;
-    pick_run = 1;
-    pick_round_robin = 0;
-    pick_longest_wait = 0;
+    pick_last_queue = -1;
+    pick_changes = 0;
     pick_sequence = "";
-    for (int q = 0; q < 8; q++)
-      pick_wait[q] = 0;
   endfunction
 
   function automatic void pick_order_stop();
@@ -456,53 +454,15 @@ package pbm_tb_pkg;
     return -1;
   endfunction
 
-  // Check one delivery against the lag pick. Every bundle of the phase is enqueued before the MAC is released and
-  // bundles leave in pop order, so once the first PICK_SETTLE have left, a queue with a bundle still to leave was
-  // non-empty when this one was popped. PICK_SETTLE covers the bundles popped while the MAC is held.
+  // Record the queue of each bundle that leaves. The order itself is checked at every delivery.
   function automatic void pick_order_note(int id, int port);
-    bit [7:0] waiting = 8'h0;
     int queue = bundle_queue(id, port);
-    int next;
     if (queue < 0) begin
-      fail($sformatf("port %0d: bundle %0d of the pick order check goes to more than one queue", port, id));
+      fail($sformatf("port %0d: bundle %0d of the leaving order check goes to more than one queue", port, id));
       return;
     end
-    for (int other = pick_first_id; other < bundle_count; other++)
-      if (b_status[other][port] == REQUIRED && b_recv[other][port] < b_expect[other][port] &&
-          bundle_queue(other, port) >= 0)
-        waiting[bundle_queue(other, port)] = 1;
-
-    // count the bundles that leave ahead of each waiting queue
-    for (int q = 0; q < 8; q++) begin
-      if (q == queue || !waiting[q]) begin
-        pick_wait[q] = 0;
-      end else begin
-        pick_wait[q]++;
-        if (pick_wait[q] > pick_longest_wait)
-          pick_longest_wait = pick_wait[q];
-        if (pick_wait[q] == PICK_WAIT_BOUND + 1)
-          fail($sformatf("port %0d: queue %0d holds bundles while %0d others left, above the bound of %0d", port, q,
-                         pick_wait[q], PICK_WAIT_BOUND));
-      end
-    end
-
-    // follow the queues that hold bundles in turn, where there is a choice
-    if (pick_count >= PICK_SETTLE && popcount8(waiting) > 1) begin
-      next = pick_last_queue;
-      do
-        next = (next + 1) % 8;
-      while (!waiting[next]);
-      if (queue == next) begin
-        pick_run++;
-        if (pick_run >= 8)
-          pick_round_robin = 1;
-      end else begin
-        if (pick_round_robin)
-          fail($sformatf("port %0d: bundle %0d left from queue %0d in round robin, where queue %0d was next", port,
-                         id, queue, next));
-        pick_run = 1;
-      end
-    end
+    if (pick_last_queue >= 0 && queue != pick_last_queue)
+      pick_changes++;
     pick_sequence = {pick_sequence, $sformatf("%0d", queue)};
     pick_last_queue = queue;
     pick_count++;
@@ -526,6 +486,22 @@ package pbm_tb_pkg;
         fail($sformatf("port %0d: bundle %0d (flow %0d seq %0d) copy %0d arrived before bundle %0d (seq %0d)",
                        port, id, b_flow[id], b_seq[id], copy, prior, b_seq[prior]));
       prior = b_prev[prior];
+      steps++;
+    end
+
+    // A port sends its bundles in enqueue order across its queues, and one ingress port's bundles are enqueued
+    // in arrival order. The walk stops at the first earlier bundle that the port must deliver, because the ones
+    // before it were checked when that one left.
+    prior = b_src_prev[id][port];
+    steps = 0;
+    while (copy == 1 && prior >= 0 && steps < 64) begin
+      if (b_status[prior][port] == REQUIRED) begin
+        if (b_recv[prior][port] < b_expect[prior][port])
+          fail($sformatf("port %0d: bundle %0d from port %0d left before bundle %0d, which arrived earlier", port, id,
+                         b_src[id], prior));
+        break;
+      end
+      prior = b_src_prev[prior][port];
       steps++;
     end
   endfunction

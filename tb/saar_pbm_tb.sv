@@ -920,10 +920,46 @@ module saar_pbm_tb;
     reads = mc_reads_total;
     writes = mc_writes_total;
     $display("multicast: %0d bursts written, %0d bursts read", writes, reads);
+    if (reads > writes)
+      fail($sformatf("multicast: %0d bursts read for %0d written", reads, writes));
+    check_counters();
+  endtask
+
+  // run: multicast, second part
+  // From idle, the four ports send at line rate for 3,000 mclk cycles, each bundle to one queue drawn afresh, and
+  // the traffic drains, four times over. An enqueue that lands between two ports' pops must not send them
+  // different bundles, which would then be read twice.
+  task automatic run_multicast_episodes();
+    int episodes = 4;
+    longint reads;
+    longint writes;
+    void'($value$plusargs("episodes=%d", episodes));
+    watchdog_ns += 15000.0 * episodes;
+    flows_every_queue();
+    set_lengths(64, 1536, 64);
+    for (int e = 0; e < episodes; e++) begin
+      reads = mc_reads_total;
+      writes = mc_writes_total;
+      $display("t=%0.1f ns: multicast episode %0d from idle", $realtime, e);
+      set_generators(1);
+      wait_mclk(3000);
+      drain(20000.0);
+      reads = mc_reads_total - reads;
+      writes = mc_writes_total - writes;
+      $display("multicast: episode %0d, %0d bursts written, %0d read (%0d per 1000)", e, writes, reads,
+               (reads * 1000 + writes / 2) / writes);
+      if (reads > writes)
+        fail($sformatf("multicast: episode %0d read %0d bursts for %0d written", e, reads, writes));
+    end
+
+    // count the whole run, rounded up, so that one extra read shows
+    reads = mc_reads_total;
+    writes = mc_writes_total;
+    $display("multicast: %0d bursts written, %0d bursts read in the whole run", writes, reads);
     if (writes == 0)
       fail("multicast: no bursts written");
     else
-      $display("FIGURE reads_per_kburst %0d", (reads * 1000 + writes / 2) / writes);
+      $display("FIGURE reads_per_kburst %0d", (reads * 1000 + writes - 1) / writes);
     check_counters();
   endtask
 
@@ -1114,7 +1150,7 @@ module saar_pbm_tb;
 
     // send from every port to queue 5 of every port
     // Each egress port gets four times what its MAC takes, all in one queue, so that queue alone builds a backlog
-    // while its egress runs and is popped back to back. Every such pop must wait for the link of the pop before.
+    // while its egress runs and is popped back to back.
     $display("t=%0.1f ns: 64-byte bundles from all ports to queue 5 of every port", $realtime);
     small_multicast_one_queue(5);
 
@@ -1281,12 +1317,11 @@ module saar_pbm_tb;
   endtask
 
   // run: stall, second part
-  // Ports 1 and 2 send ten 512-byte bundles to each queue of port 0 while mac0_tx_tready is held low. Once it is
-  // released, the bundles must leave in round robin over the queues that hold bundles, and no such queue may wait
-  // for more than 33 others. Shorter bundles would mostly be popped as they arrive, before the queues fill.
+  // Ports 1 and 2 send forty 512-byte bundles each to port 0 while mac0_tx_tready is held low, each to a queue
+  // drawn afresh. Once it is released, each port's bundles must leave in the order in which they arrived, across
+  // the queues. Shorter bundles would mostly be popped as they arrive, before the queues fill.
   task automatic run_pick_order();
     int flows [2][8];
-    int first_id;
     bit [31:0] fill;
     real start_ns;
     clear_flows();
@@ -1294,14 +1329,12 @@ module saar_pbm_tb;
       for (int q = 0; q < 8; q++)
         flows[s][q] = add_flow(s + 1, 32'h1 << q);
 
-    // fill the eight queues of port 0
-    first_id = bundle_count;
+    // fill the queues of port 0
     sink_hold[0] = 1;
     $display("t=%0.1f ns: mac0_tx_tready held low, 80 bundles for the queues of port 0", $realtime);
-    for (int k = 0; k < 5; k++)
-      for (int q = 0; q < 8; q++)
-        for (int s = 0; s < 2; s++)
-          push_directed(s + 1, flows[s][q], 512, KIND_GOOD);
+    for (int k = 0; k < 40; k++)
+      for (int s = 0; s < 2; s++)
+        push_directed(s + 1, flows[s][$urandom_range(7, 0)], 512, KIND_GOOD);
     wait_sources(5000.0);
     wait_mclk(200);
     ring_read(0, 5, fill);
@@ -1309,18 +1342,17 @@ module saar_pbm_tb;
     if (fill < 72)
       fail($sformatf("pick_order: QUEUE_FILL of port 0 is %0d with its MAC held, expected 72 or more", fill));
 
-    // release the MAC and follow the pick order
-    pick_order_start(0, first_id);
+    // release the MAC and follow the leaving order
+    pick_order_start(0);
     sink_hold[0] = 0;
     $display("t=%0.1f ns: mac0_tx_tready released", $realtime);
     start_ns = $realtime;
     while (missing_copies() > 0 && $realtime - start_ns < 5000.0)
       #(20.0);
-    $display("pick_order: queues of the %0d bundles in leaving order %s", pick_count, pick_sequence);
-    $display("pick_order: %s round robin, longest wait %0d bundles (bound %0d)",
-             pick_round_robin ? "in" : "NOT in", pick_longest_wait, PICK_WAIT_BOUND);
-    if (!pick_round_robin)
-      fail("pick_order: bundles of port 0 never left in round robin over its backlogged queues");
+    $display("pick_order: queues of the %0d bundles in leaving order %s, %0d changes of queue", pick_count,
+             pick_sequence, pick_changes);
+    if (pick_count != 80)
+      fail($sformatf("pick_order: %0d of the 80 bundles left port 0", pick_count));
     pick_order_stop();
     drain(10000.0);
   endtask
@@ -1825,7 +1857,10 @@ module saar_pbm_tb;
     case (test_name)
       "workload":        run_workload();
       "workload_short":  run_workload_short();
-      "multicast":       run_multicast();
+      "multicast": begin
+        run_multicast();
+        run_multicast_episodes();
+      end
       "join_offsets":    run_join_offsets();
       "drops":           run_drops();
       "small_multicast": begin

@@ -39,64 +39,25 @@ module pbm_queue_mgr (
   output logic [8:0]  queue_fill
 );
 
-  // Queue state
-  logic [7:0][8:0]  queue_count;
-  logic [7:0][7:0]  queue_head;
-  logic [7:0][7:0]  queue_tail;
-  logic [7:0][23:0] queue_tail_data;
-  logic [7:0]       queue_busy;
+  // Entry ring
+  logic [7:0]  ring_head;
+  logic [7:0]  ring_tail;
+  logic [8:0]  ring_count;
 
   // Enqueue command
   logic        enq_busy;
   logic [7:0]  enq_mask;
   logic [23:0] enq_content;
-  logic [2:0]  enq_queue;
   logic [7:0]  enq_mask_next;
   logic        enq_want;
   logic        enq_go;
-  logic [23:0] enq_tail_data;
-
-  // Free entries
-  logic [255:0]     free_map;
-  logic             scan_half;
-  logic [7:0]       scan_any;
-  logic [7:0][3:0]  scan_first;
-  logic             scan_half_q;
-  logic [7:0]       scan_any_q;
-  logic [7:0][3:0]  scan_first_q;
-  logic [127:0]     half_map;
-  logic             claim;
-  logic [7:0]       claim_entry;
-  logic             release_entry;
-  logic [7:0]       released_entry;
-  logic [3:0][7:0]  pool_entry;
-  logic [1:0]       pool_wr;
-  logic [1:0]       pool_rd;
-  logic [2:0]       pool_count;
-  logic [7:0]       alloc_entry;
 
   // Pop pipeline
-  localparam int LAG_MAX = 3;
-  localparam int LAG_WIDTH = $clog2(LAG_MAX + 1);
-  logic [7:0][LAG_WIDTH-1:0] queue_lag;
-  logic [7:0]  lag_bit;
-  logic [7:0]  pick_set;
-  logic [7:0]  pop_filled;
-  logic [7:0]  pop_eligible;
   logic        pop_want;
   logic        pop_go;
-  logic [2:0]  pop_pick;
-  logic        pop_found;
-  logic [2:0]  pop_queue;
-  logic        pop_candidate;
-  logic        pop_from_tail;
   logic        prio_pop;
   logic [2:0]  pop_valid;
-  logic [2:0][2:0]  pop_queue_q;
-  logic [2:0]       pop_tail_q;
-  logic [2:0][23:0] pop_data_q;
-  logic [31:0] qram_rdata_q;
-  logic [23:0] pop_result;
+  logic [23:0] qram_rdata_q;
 
   // Popped bundles
   logic [3:0][23:0] bundle_entry;
@@ -155,21 +116,9 @@ module pbm_queue_mgr (
   logic        credit_send;
 
   // Accept enqueue command
-  always_comb begin
-    enq_queue = 3'd0;
-    for (int q = 7; q >= 0; q--) begin
-      if (enq_mask[q]) begin
-        enq_queue = 3'(q);
-      end
-    end
-  end
-
-  always_comb begin
-    enq_mask_next = enq_mask;
-    enq_mask_next[enq_queue] = 1'b0;
-  end
-
-  assign enq_want = enq_busy && (pool_count != 3'd0);
+  // The command takes one entry for each queue bit, lowest queue first.
+  assign enq_mask_next = enq_mask & (enq_mask - 8'd1);
+  assign enq_want = enq_busy;
 
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
@@ -194,73 +143,11 @@ module pbm_queue_mgr (
     end
   end
 
-  // Pick a queue to pop
-  always_comb begin
-    for (int q = 0; q < 8; q++) begin
-      pop_filled[q] = (queue_count[q] != 9'd0);
-      pop_eligible[q] = pop_filled[q] && !queue_busy[q];
-    end
-  end
-
-  // Pick the non-empty queue that lags most, the lowest number among equals
-  // A queue whose link is still being read is picked too and waited for, so
-  // that the link read of one port's earlier pop can't make it skip a queue
-  // that another port serves.
-  always_comb begin
-    pick_set = pop_filled;
-    for (int b = LAG_WIDTH - 1; b >= 0; b--) begin
-      for (int q = 0; q < 8; q++) begin
-        lag_bit[q] = queue_lag[q][b];
-      end
-      if ((pick_set & lag_bit) != 8'd0) begin
-        pick_set = pick_set & lag_bit;
-      end
-    end
-    pop_pick = 3'd0;
-    for (int q = 7; q >= 0; q--) begin
-      if (pick_set[q]) begin
-        pop_pick = 3'(q);
-      end
-    end
-  end
-
-  assign pop_found = (pop_filled != 8'd0);
-
-  // Register the pick
-  // The pick is one cycle old, so it is checked again against the current
-  // queue state before it is used. No pop follows a pop directly, so the lags
-  // behind a pick are never stale.
-  always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
-      pop_candidate <= 1'b0;
-    end else begin
-      pop_candidate <= pop_found;
-    end
-    pop_queue <= pop_pick;
-  end
-
-  assign pop_want = pop_candidate && pop_eligible[pop_queue] && !pop_valid[0] && (bundle_reserved != 3'd4);
-
-  // Track each queue's lag behind the most served queue
-  // A lag saturates at LAG_MAX, which bounds the bundles that a queue back
-  // from idle takes in a row to LAG_MAX + 1.
-  always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
-      queue_lag <= '0;
-    end else if (pop_go) begin
-      for (int q = 0; q < 8; q++) begin
-        if (3'(q) == pop_queue) begin
-          if (queue_lag[q] != '0) begin
-            queue_lag[q] <= queue_lag[q] - 1'b1;
-          end
-        end else if ((queue_lag[pop_queue] == '0) && (queue_lag[q] != LAG_WIDTH'(LAG_MAX))) begin
-          queue_lag[q] <= queue_lag[q] + 1'b1;
-        end
-      end
-    end
-  end
-
-  assign pop_from_tail = (queue_count[pop_queue] == 9'd1);
+  // Pop in enqueue order
+  // All eight queues share one ring of entries, so ports that receive the same enqueue commands pop the same
+  // bundles in the same order, however far apart their pops fall. The ring has no full check: the top grants at
+  // most 256 entries to the port, and an entry's credit returns only with its release, after its pop.
+  assign pop_want = (ring_count != 9'd0) && (bundle_reserved != 3'd4);
 
   // Share the SRAM port
   assign pop_go = pop_want && (prio_pop || !enq_want);
@@ -276,22 +163,20 @@ module pbm_queue_mgr (
     end
   end
 
-  // Update queue lists
+  // Move the ring pointers
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
-      queue_count <= '0;
-      queue_busy <= '0;
+      ring_head <= 8'd0;
+      ring_tail <= 8'd0;
+      ring_count <= 9'd0;
     end else begin
       if (pop_go) begin
-        queue_count[pop_queue] <= queue_count[pop_queue] - 9'd1;
-        queue_busy[pop_queue] <= !pop_from_tail;
+        ring_head <= ring_head + 8'd1;
       end
       if (enq_go) begin
-        queue_count[enq_queue] <= queue_count[enq_queue] + 9'd1;
+        ring_tail <= ring_tail + 8'd1;
       end
-      if (pop_valid[2] && !pop_tail_q[2]) begin
-        queue_busy[pop_queue_q[2]] <= 1'b0;
-      end
+      ring_count <= ring_count + {8'd0, enq_go} - {8'd0, pop_go};
     end
   end
 
@@ -306,24 +191,9 @@ module pbm_queue_mgr (
     end
   end
 
-  always_ff @(posedge mclk) begin
-    if (enq_go) begin
-      queue_tail[enq_queue] <= alloc_entry;
-      queue_tail_data[enq_queue] <= enq_content;
-    end
-    if (enq_go && (queue_count[enq_queue] == 9'd0)) begin
-      queue_head[enq_queue] <= alloc_entry;
-    end
-    if (pop_valid[2] && !pop_tail_q[2]) begin
-      queue_head[pop_queue_q[2]] <= qram_rdata_q[17:10];
-    end
-  end
-
   // Drive the SRAM
-  assign enq_tail_data = queue_tail_data[enq_queue];
-
-  // The tail entry lives in flops, so linking a new entry writes the old
-  // tail once with its final link and never needs a read.
+  // An entry is written in the cycle after its enqueue, so a pop of it in the
+  // next cycle reads it only after the write.
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
       qram_ce <= 1'b0;
@@ -331,15 +201,15 @@ module pbm_queue_mgr (
       qram_addr <= 8'd0;
       qram_wdata <= 32'd0;
     end else begin
-      qram_ce <= (pop_go && !pop_from_tail) || (enq_go && (queue_count[enq_queue] != 9'd0));
+      qram_ce <= pop_go || enq_go;
       qram_we <= enq_go;
       if (pop_go) begin
-        qram_addr <= queue_head[pop_queue];
+        qram_addr <= ring_head;
       end else if (enq_go) begin
-        qram_addr <= queue_tail[enq_queue];
+        qram_addr <= ring_tail;
       end
       if (enq_go) begin
-        qram_wdata <= {enq_tail_data[23:10], alloc_entry, enq_tail_data[9:0]};
+        qram_wdata <= {8'd0, enq_content};
       end
     end
   end
@@ -354,93 +224,7 @@ module pbm_queue_mgr (
   end
 
   always_ff @(posedge mclk) begin
-    pop_queue_q[0] <= pop_queue;
-    pop_tail_q[0] <= pop_from_tail;
-    pop_data_q[0] <= queue_tail_data[pop_queue];
-    pop_queue_q[2:1] <= pop_queue_q[1:0];
-    pop_tail_q[2:1] <= pop_tail_q[1:0];
-    pop_data_q[2:1] <= pop_data_q[1:0];
-    qram_rdata_q <= qram_rdata;
-  end
-
-  assign pop_result = pop_tail_q[2] ? pop_data_q[2] : {qram_rdata_q[31:18], qram_rdata_q[9:0]};
-
-  // Search free map in alternating halves
-  // Each half is searched every other cycle, so a claim has reached the
-  // map before that half is searched again.
-  assign half_map = scan_half ? free_map[255:128] : free_map[127:0];
-
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      scan_any[g] = |half_map[16*g +: 16];
-      scan_first[g] = 4'd0;
-      for (int b = 15; b >= 0; b--) begin
-        if (half_map[16*g + b]) begin
-          scan_first[g] = 4'(b);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    claim = 1'b0;
-    claim_entry = 8'd0;
-    for (int g = 7; g >= 0; g--) begin
-      if (scan_any_q[g]) begin
-        claim = 1'b1;
-        claim_entry = {scan_half_q, 3'(g), scan_first_q[g]};
-      end
-    end
-    if (pool_count == 3'd4) begin
-      claim = 1'b0;
-    end
-  end
-
-  assign release_entry = pop_go;
-  assign released_entry = queue_head[pop_queue];
-
-  always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
-      free_map <= '1;
-      scan_half <= 1'b0;
-      scan_any_q <= 8'd0;
-    end else begin
-      scan_half <= !scan_half;
-      scan_half_q <= scan_half;
-      scan_any_q <= scan_any;
-      scan_first_q <= scan_first;
-      if (claim) begin
-        free_map[claim_entry] <= 1'b0;
-      end
-      if (release_entry) begin
-        free_map[released_entry] <= 1'b1;
-      end
-    end
-  end
-
-  // Hold claimed entries
-  assign alloc_entry = pool_entry[pool_rd];
-
-  always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
-      pool_wr <= 2'd0;
-      pool_rd <= 2'd0;
-      pool_count <= 3'd0;
-    end else begin
-      if (claim) begin
-        pool_wr <= pool_wr + 2'd1;
-      end
-      if (enq_go) begin
-        pool_rd <= pool_rd + 2'd1;
-      end
-      pool_count <= pool_count + {2'd0, claim} - {2'd0, enq_go};
-    end
-  end
-
-  always_ff @(posedge mclk) begin
-    if (claim) begin
-      pool_entry[pool_wr] <= claim_entry;
-    end
+    qram_rdata_q <= qram_rdata[23:0];
   end
 
   // Queue popped bundles
@@ -466,7 +250,7 @@ module pbm_queue_mgr (
 
   always_ff @(posedge mclk) begin
     if (pop_valid[2]) begin
-      bundle_entry[bundle_wr] <= pop_result;
+      bundle_entry[bundle_wr] <= qram_rdata_q;
     end
   end
 

@@ -308,10 +308,9 @@ class Block:
         self.queue_credits = [QUEUE_ENTRIES] * PORTS
 
         # queue managers
-        self.queues = [[deque() for _ in range(QUEUES)] for _ in range(PORTS)]
+        self.queues = [deque() for _ in range(PORTS)]
         self.serving = [None] * PORTS
         self.serve_burst = [0] * PORTS
-        self.queue_pointer = [QUEUES - 1] * PORTS
         self.head_reg = [deque() for _ in range(PORTS)]
         self.outstanding = [deque() for _ in range(PORTS)]
 
@@ -449,7 +448,7 @@ class Block:
             return
         self.desc_count[bundle.index] = popcount(parsed.mask)
         for port, queue in subscribers(parsed.mask):
-            self.queues[port][queue].append(Entry(bundle, queue))
+            self.queues[port].append(Entry(bundle, queue))
 
     def release(self, port, entry):
         self.queue_credits[port] += 1
@@ -457,17 +456,12 @@ class Block:
         if self.desc_count[entry.index] == 0:
             self.free_descriptor(entry.index)
 
-    # queue manager: round robin over queues, one bundle at a time
+    # queue manager: all queues of a port in enqueue order, one bundle at a time
 
     def step_queue(self, port):
-        if self.serving[port] is None:
-            for offset in range(1, QUEUES + 1):
-                queue = (self.queue_pointer[port] + offset) % QUEUES
-                if self.queues[port][queue]:
-                    self.serving[port] = self.queues[port][queue].popleft()
-                    self.serve_burst[port] = 0
-                    self.queue_pointer[port] = queue
-                    break
+        if self.serving[port] is None and self.queues[port]:
+            self.serving[port] = self.queues[port].popleft()
+            self.serve_burst[port] = 0
         entry = self.serving[port]
         if entry is None:
             return
@@ -647,7 +641,7 @@ class Block:
 
     def busy(self):
         return (any(self.pending) or any(b is not None for b in self.mac_bundle) or any(self.rx_fifo)
-                or any(self.writes) or any(self.uncommitted) or any(any(q) for q in self.queues)
+                or any(self.writes) or any(self.uncommitted) or any(self.queues)
                 or any(s is not None for s in self.serving) or any(self.head_reg) or any(self.outstanding)
                 or any(self.egress_fifo) or self.read_reg is not None or self.command is not None
                 or self.responses)

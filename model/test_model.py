@@ -59,18 +59,18 @@ block = model.Block()
 indices = [block.allocate(2, 0x01) for _ in range(3)]
 check("first allocations of port 2", indices, [0x200, 0x201, 0x202])
 
-# round robin over queues: A and B on queue 0, C on queue 2, all waiting
+# enqueue order across queues: A on queue 2, B and C on queue 0, all waiting
 block = model.Block()
-for seq, queue in ((1, 0), (2, 0), (3, 2)):
+for seq, queue in ((1, 2), (2, 0), (3, 0)):
     bundle = model.Bundle(seq, 0, model.make_beats(1 << queue, seq, 64))
     bundle.index = seq
-    block.queues[0][queue].append(model.Entry(bundle, queue))
+    block.queues[0].append(model.Entry(bundle, queue))
 order = []
 for _ in range(3):
     block.step_queue(0)
     order.append(block.outstanding[0][-1][0].bundle.parsed.seq)
     block.head_reg[0].clear()
-check("round robin A, C, B", order, [1, 3, 2])
+check("enqueue order A, B, C", order, [1, 2, 3])
 
 # matcher: two heads on one address in one cycle
 matcher = model.Matcher(window_depth=2, ports=2)

@@ -190,19 +190,17 @@ on the last beat, ``tuser`` 0 and ``tlast`` on the last beat. Bytes outside
 interleaved with another bundle. ``tvalid`` may drop between the beats of a
 bundle.
 
-Within one queue, bundles leave in the order in which they were enqueued. Two
+A port sends its bundles in the order in which they were enqueued, across all
+its queues. A bundle for several queues of one port is enqueued once for each
+of them, lowest queue first, and its copies leave one after the other. Two
 bundles from one ingress port are enqueued in the order in which they arrived.
-The order between bundles from different ingress ports is free.
+The order between bundles from different ingress ports is free, but it is the
+same at every egress port, because every port receives its enqueue commands
+in the order in which the top commits the bundles.
 
-The queue manager serves one bundle at a time. It pops the non-empty queue
-that lags furthest behind the port's most served queue, the lowest number
-among equals. The lag is counted in popped bundles and saturates at 3, so
-with every queue non-empty the order is round robin from queue 0 to 7, and a
-queue back from idle takes at most four bundles in a row. Bundles leave the
-port in the order in which they are popped, and up to four are popped ahead
-of the one whose bursts are being requested. Once a queue is non-empty, at
-most 33 other bundles leave the port before its head: the bundle being
-requested, the four popped ahead of it and at most 28 (7 x 4) popped after.
+Once a bundle is enqueued, at most 255 other bundles (each copy counted) leave
+the port before it. The port has 256 queue entries, and every bundle that
+leaves ahead of it holds one of them from its enqueue until its release.
 
 When ``mrst_n`` is asserted while an egress bundle is open, the bundle is
 closed by one extra beat with ``tlast`` 1, ``tuser`` 1 and ``tkeep``
@@ -310,8 +308,9 @@ These interfaces run on mclk between the partition and the top.
   The partition's queue-entry SRAM (``fakeram7_256x32`` at the top). A read
   returns ``qram_rdata`` one cycle after ``qram_ce`` with ``qram_we`` 0. Read
   data is undefined after a cycle without ``qram_ce``. The entry is ``[9:0]``
-  index, ``[17:10]`` link, ``[25:18]`` length in bursts minus 1 and
-  ``[31:26]`` last-burst bytes.
+  index, ``[17:10]`` length in bursts minus 1, ``[23:18]`` last-burst bytes
+  and ``[31:24]`` zero. The partition keeps the entries of all its queues in
+  the SRAM as one ring, in enqueue order.
 
 
 Stream bus

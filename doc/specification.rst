@@ -40,10 +40,10 @@ A bundle moves through the block in these steps:
    committed. A good bundle gets its descriptor word and one enqueue command
    for each egress port that subscribes. A bad bundle, or one with a zero
    mask, is dropped and its descriptor and reservations are returned.
-4. ``pbm_queue_mgr`` (mclk, in the partition) links the enqueued bundle into
-   its queues. It serves one bundle at a time, from the non-empty queue that
-   lags most in popped bundles (interface, Egress), and requests the bundle's
-   bursts in order on ``head_``.
+4. ``pbm_queue_mgr`` (mclk, in the partition) writes one queue entry for
+   each subscribing queue into a ring that all its queues share. It serves one
+   bundle at a time, in enqueue order across its queues (interface, Egress),
+   and requests the bundle's bursts in order on ``head_``.
 5. ``pbm_matcher`` compares the front head of each port with a window of
    recent reads. A matching head joins the read that is already under way. At
    most one other head per cycle becomes a new read, with a return slot of its
@@ -86,13 +86,13 @@ Ports are on the same flows when every bundle names one queue on each of them,
 the same queue number on every port. With all four ports on the same flows
 each burst must be read once, so reads per 1000 written bursts must stay at or
 below 1000. Reads are counted over the whole run, once the traffic has
-drained. Each port's queue manager picks its next bundle on its own, so when an
-enqueue arrives between two ports' pops they can pop two bundles in opposite
-order. The lag pick (see Egress) brings their orders together again within a
-few pops, and the matcher's port order lets a port that fell behind catch up
-(see Matching and return slots), but the bursts of the bundles popped out of
-step are read twice. The ``multicast`` run measures this
-(``FIGURE reads_per_kburst``).
+drained. Every port receives its enqueue commands in the order in which the
+top commits the bundles, and sends its bundles in that order across all its
+queues. Ports on the same flows therefore request the same bundles in the same
+order, however far apart in time they pop them, and a port that fell behind
+catches up through the matcher's port order (see Matching and return slots).
+The ``multicast`` run measures the reads over a backlog and four episodes from
+idle (``FIGURE reads_per_kburst``).
 
 A port starts at most one bundle every 4 mclk cycles. A 64-byte bundle takes
 4.97 ns at line rate, so 64-byte bundles hold line rate. Bundles of one beat
@@ -110,8 +110,8 @@ unit                   level     clock  job
 ``pbm_rx_stream``      partition pclk   AXI4-Stream ingress, bundle checks, bad flag
 ``pbm_async_fifo``     partition both   8-beat crossing, placed twice (``u_ing_fifo``,
                                         ``u_egr_fifo``)
-``pbm_queue_mgr``      partition mclk   eight linked-list queues, ``head_`` and
-                                        ``rel_``, drain during a pclk reset
+``pbm_queue_mgr``      partition mclk   eight queues in one entry ring, ``head_``
+                                        and ``rel_``, drain during a pclk reset
 ``pbm_tx_stream``      partition pclk   AXI4-Stream egress, closing beat after
                                         ``mrst_n``
 ``pbm_port_regs``      partition mclk   ID, scratch and counters
@@ -172,13 +172,16 @@ most once per cycle and no update is lost. When a bank is busy, ``rel_ready``
 goes low for that cycle.
 
 Each partition keeps its queues in a 256-entry queue-entry SRAM at the
-top. The entry is 32 bits: ``[9:0]`` index, ``[17:10]`` link, ``[25:18]``
-length in bursts minus 1, ``[31:26]`` last-burst bytes. ``pbm_desc_mgr``
-keeps a credit count of 256 for each egress port and reserves one entry for
-each subscribing queue of a bundle. The credit of an entry returns with its
-release. One reservation is granted in each cycle, and the entries of a
-dropped bundle are returned in the same cycle as a grant, so dropped 64-byte
-bundles hold line rate on all four ports.
+top, as one ring in enqueue order. The entry is 32 bits: ``[9:0]`` index,
+``[17:10]`` length in bursts minus 1, ``[23:18]`` last-burst bytes and
+``[31:24]`` zero. ``pbm_desc_mgr`` keeps a credit count of 256 for each
+egress port and reserves one entry for each subscribing queue of a bundle. The
+credit of an entry returns with its release. An entry leaves the ring when it
+is popped, before its release, so the ring never holds more than the 256
+entries that the credits allow and has no full check of its own. One
+reservation is granted in each cycle, and the entries of a dropped bundle are
+returned in the same cycle as a grant, so dropped 64-byte bundles hold line
+rate on all four ports.
 
 ``ing_ready`` comes from a flip-flop, so the header is taken before its
 queue entries are counted. The reservation is made a few cycles later, and
@@ -285,11 +288,13 @@ the oldest, and an entry is cleared when its slot is freed. At one pick per
 cycle an entry stays in the window for 8 picks, so ports on the same flow share
 reads as long as they drift apart by fewer than about 8 new reads.
 
-The window is set to 8, the smallest depth allowed. A deeper window does not
-bridge ports that serve bundles in different orders (see Rates), and each entry
-costs about 380 cells. The figures below come from a synthesis of the matcher
-alone, on the frozen RTL of commit fa02db1, by the ORFS Yosys script with the
-top's settings. It maps to ASAP7 LVT, RVT and SLVT cells at the slow corner for
+The window is set to 8, the smallest depth allowed. Ports on the same flows
+request the same bundles in the same order (see Rates), and in a probe build
+of the bench at commit b2ddb85, 16 series of 16 ``multicast`` episodes from
+idle read exactly 1000 bursts per 1000 written in every episode at depths 8
+and 32 alike. Each entry costs about 380 cells. The figures below come from a
+synthesis of the matcher alone, on the frozen RTL of commit fa02db1, by the
+ORFS Yosys script with the top's settings. It maps to ASAP7 LVT, RVT and SLVT cells at the slow corner for
 a 1 ns clock and leaves out the flow's excluded cells.
 
 ======= ======= ========== ===========
@@ -355,8 +360,9 @@ pclk cycles, or 20 to 22 ns. Four credits cover 4 x 4.97 = 19.9 ns of line
 rate, so the loop was expected to hold a port whose queues stay full at about
 90 to 100% of its line rate. The ``multicast`` run measures each port's beats
 per 1000 pclk cycles over 4,000 mclk cycles in which every port has a backlog
-of at least 4 bundles, and all four ports send one beat in every pclk cycle
-(``FIGURE egress_beats_per_kpclk 1000``). The ``small_multicast`` run checks
+of at least 4 bundles, and the lowest port sends 999 beats per 1000 pclk
+cycles at commit b2ddb85 (``FIGURE egress_beats_per_kpclk``, port 2 with 1611
+beats in 1612 pclk cycles). The ``small_multicast`` run checks
 one port with a backlog of bundles of 3, 5 and 47 beats, whose last burst is
 short, and the port sends one beat in every pclk cycle. The channel, not this
 loop, limits the sustained workload.
@@ -1075,7 +1081,8 @@ Verification runs
 
 The self-checking top-level testbench is written from this specification and
 the interface. It records every bundle that it sends and checks each delivered
-copy byte for byte, its order within its flow and the number of copies. The
+copy byte for byte, its order within its flow, its order behind the earlier
+bundles of its ingress port at that egress port, and the number of copies. The
 bench's memory-controller model enforces the controller contract and reports
 a broken bank rule, and a write to a burst whose read is outstanding, as an
 error.
@@ -1091,12 +1098,16 @@ run                 content
                     for power
 ``workload_short``  the same with 64-byte bundles only, over five windows.
                     Prints ``FIGURE short_bursts_per_kcycle`` (at least 1000)
-``multicast``       four ports on the same flows. Prints ``FIGURE
-                    reads_per_kburst`` (DRAM reads per 1000 bursts written, at
-                    most 1000), each subscriber gets each burst once. Prints
+``multicast``       four ports on the same flows. Prints
                     ``FIGURE egress_beats_per_kpclk``, the lowest port's
                     transmit beats per 1000 pclk cycles while every port keeps
-                    a backlog, at least 990
+                    a backlog, at least 990. Then four episodes from idle:
+                    line rate on all four ports for 3,000 mclk cycles with
+                    bundles of 64 to 1,536 bytes, each for one queue drawn
+                    afresh, then a drain. Each episode and the backlog must
+                    read at most 1000 bursts per 1000 written, and the run
+                    prints ``FIGURE reads_per_kburst`` over all of them,
+                    rounded up
 ``join_offsets``    two ports on one flow, offset by 0 to 20 cycles
 ``drops``           a bad 47-beat bundle at line rate, a zero-mask bundle and a
                     257-burst bundle. Then 64-byte bundles on all four ports,
@@ -1114,7 +1125,9 @@ run                 content
 ``stall``           one MAC stalled for 20,000 mclk cycles, then a pclk reset,
                     while the other three offer 60% of line rate each (three
                     unicast ports at line rate would need 1.2 commands per
-                    cycle)
+                    cycle). Then 80 bundles from two ports for queues of port
+                    0 drawn afresh, with its MAC held. Once it is released,
+                    each ingress port's bundles leave in arrival order
 ``reset_each``      a pclk reset of a port whose only read is outstanding at
                     the controller (reads take 200 to 300 cycles), then three
                     bundles for another port, which sends exactly these. The

@@ -632,38 +632,40 @@ commit de59463. ``pbm_port_place.png`` is the partition's placed database of com
 Known weaknesses
 ----------------
 
-* Read sharing with four ports on the same flows is not exact. Each port's
-  queue manager picks on its own, so an enqueue that lands between two ports'
-  pops can make them pop two bundles in opposite order, and those bundles'
-  bursts are read twice. The ``multicast`` run reads 1000 per 1000 written
-  bursts at its seed, but over seeds 1 to 100 (probe build of commit 9b6b49c)
-  7 seeds read 1001 to 1011, and three of them send 955 to 984 beats per 1000
-  pclk cycles on one port. Serving bundles in enqueue order across queues
-  would avoid the race at the cost of the queues' round robin.
+* A port serves its queues in enqueue order, not in turn, so a run of bundles
+  for one queue delays the port's other queues by up to 255 bundles
+  (interface, Egress).
+* The testbench checks the leaving order at each egress port against each
+  ingress port's arrival order only. The order between ingress ports, which
+  the top's commits set, is not visible at the ports, so that every port
+  receives its enqueue commands in commit order is checked only through the
+  ``multicast`` run's reads.
+* The queue-entry ring has no full check and relies on the top's credit count
+  of 256. No run observes the ring's own occupancy. The ``fill_qram`` run
+  reaches a ``QUEUE_FILL`` of 254 with popped bundles among them.
 * Bundles of one beat (32 bytes or less) do not hold the egress target, as the
   specification's Rates states. Their rate is not measured on the current RTL.
 * The drain test's case with the controller held no longer reaches a queued
   read of a reused descriptor on its own, since a freed descriptor comes back
   only after its port's allocation pointer has gone round; that form of the
   fault is caught through the same early release as the first case.
-* A queue back from idle or a port back from a drain goes first for a while:
-  up to four bundles in a row in the queue manager, and in the matcher up to
-  about 63 picks while its head lag is the largest. No run measures the
-  second.
+* A port back from a drain goes first in the matcher for up to about 63 picks
+  while its head lag is the largest. No run measures this.
 * The reference model (``model/pbm_model.py``) still picks round robin in the
-  queue manager and the matcher; it does not model the lag pick or the
-  matcher's port order.
+  matcher; it does not model the matcher's port order.
 * A register write that meets ``mrst_n`` can be acknowledged to the ring
   master and then undone by the reset (interface, Concurrent requests); the
   ``reset_each`` run checks only the outcome where the access waits.
-* ``pbm_queue_mgr`` holds queues whose link is being read (``queue_busy``);
-  the ``small_multicast`` phase that pops one queue back to back covers
-  queue 5 only.
 * The top's own logic is about 90,800 cells (less buffers and ties) against a
   bar of 54,000 (1.5 times the locked 36,000); see ``signoff/pending``.
 * Under saturation the egress ports share only the reads left after full
   gather buffers, so a saturated unicast workload runs the MACs' transmit side
-  well below line rate.
+  well below line rate. Four ingress ports at line rate on the same flows need
+  0.806 of the channel for writes and 0.201 for the shared reads; in a probe
+  build of the bench at commit b2ddb85 (16 series of 16 ``multicast``
+  episodes), the ports sent 986 to 989 beats per 1000 pclk cycles over the
+  episode's line-rate window in 4 of the 256 episodes, with at least 23
+  bundles waiting, at window depths 8 and 32 alike.
 * A ring frame that reaches a node while the node is busy with another access
   is forwarded with node 0 and can be taken by the next node. Only the rule of
   one access at a time on the ring prevents this.

@@ -855,12 +855,12 @@ module saar_pbm_tb;
   endfunction
 
   // Transmit beats per pclk cycle of each port over a window in which every port keeps a backlog, against the
-  // MAC's rate of one beat per pclk cycle.
-  task automatic egress_rate(input int cycles, input real bound);
+  // MAC's rate of one beat per pclk cycle. Gives the lowest port's figure.
+  task automatic egress_rate(input int cycles, input real bound, input string what, output int worst);
     longint beats [4];
     longint pclk_cycles [4];
     int least [4];
-    int worst = 1000;
+    worst = 1000;
     for (int p = 0; p < 4; p++) begin
       beats[p] = sink_beats[p];
       pclk_cycles[p] = sink_cycles[p];
@@ -877,26 +877,68 @@ module saar_pbm_tb;
       beats[p] = sink_beats[p] - beats[p];
       pclk_cycles[p] = sink_cycles[p] - pclk_cycles[p];
       rate = int'((1000 * beats[p] + pclk_cycles[p] / 2) / pclk_cycles[p]);
-      $display("egress: port %0d sent %0d beats in %0d pclk cycles (%0d per 1000), at least %0d bundles waiting", p,
+      $display("%s: port %0d sent %0d beats in %0d pclk cycles (%0d per 1000), at least %0d bundles waiting", what, p,
                beats[p], pclk_cycles[p], rate, least[p]);
       if (least[p] < 4)
-        fail($sformatf("egress: port %0d ran down to %0d waiting bundles in the window", p, least[p]));
+        fail($sformatf("%s: port %0d ran down to %0d waiting bundles in the window", what, p, least[p]));
       if (real'(rate) < 1000.0 * bound)
-        fail($sformatf("egress: mac%0d_tx sent %0d beats per 1000 pclk cycles, below %0.0f", p, rate, 1000.0 * bound));
+        fail($sformatf("%s: mac%0d_tx sent %0d beats per 1000 pclk cycles, below %0.0f", what, p, rate,
+                       1000.0 * bound));
       if (rate < worst)
         worst = rate;
     end
-    $display("FIGURE egress_beats_per_kpclk %0d", worst);
+  endtask
+
+  // Reads per 1000 written bursts since the given counts, over traffic that has drained
+  function automatic int reads_per_kburst(input string what, input longint reads_before, input longint writes_before);
+    longint reads = mc_reads_total - reads_before;
+    longint writes = mc_writes_total - writes_before;
+    $display("%s: %0d bursts written, %0d bursts read", what, writes, reads);
+    if (writes == 0) begin
+      fail($sformatf("%s: no bursts written", what));
+      return 0;
+    end
+    if (reads > writes)
+      fail($sformatf("%s: %0d reads for %0d written bursts", what, reads, writes));
+    return int'((reads * 1000 + writes / 2) / writes);
+  endfunction
+
+  // One flow from the first ingress ports to queue 3 of every port
+  // Every bundle of a flow goes to all four egress ports, which must read each burst once and keep line rate
+  // from backlogs of about 250 bundles. Bundles longer than a burst whose last burst is short leave the egress
+  // FIFO faster than whole bursts do.
+  task automatic one_flow_backlog(input int sources, input int len_min, input int len_max, input int fill,
+                                  output int rate, output int reads);
+    longint reads_before = mc_reads_total;
+    longint writes_before = mc_writes_total;
+    string what = $sformatf("one_flow %0d sources %0d-%0d bytes", sources, len_min, len_max);
+    clear_flows();
+    for (int p = 0; p < sources; p++) begin
+      void'(add_flow(p, 32'h0808_0808));
+      gen_len_min[p] = len_min;
+      gen_len_max[p] = len_max;
+      gen_len_step[p] = 1;
+      gen_on[p] = 1;
+    end
+    $display("t=%0.1f ns: %s to queue 3 of every port", $realtime, what);
+    wait_mclk(fill);
+    egress_rate(6000, 0.99, what, rate);
+    drain(30000.0);
+    reads = reads_per_kburst(what, reads_before, writes_before);
   endtask
 
   // run: multicast
   // Every ingress port sends at line rate to all four ports, each bundle to one queue drawn afresh, so the ports
-  // build their backlogs while their queues are still sparse.
+  // build their backlogs while their queues are still sparse. Then one flow of mixed lengths from three ingress
+  // ports, and one of 65 to 96-byte bundles from two and then from three. The figures are the worst of the phases.
   task automatic run_multicast();
-    longint reads;
-    longint writes;
     int least;
     int waited;
+    int rate;
+    int worst_rate;
+    int reads;
+    int worst_reads;
+    watchdog_ns = 160000.0;
     flows_every_queue();
     set_lengths(64, 1472, 64);
     mc_lat_min = 8;
@@ -915,15 +957,22 @@ module saar_pbm_tb;
           least = port_backlog(p);
     end
     $display("t=%0.1f ns: every port has at least %0d bundles waiting after %0d cycles", $realtime, least, waited);
-    egress_rate(4000, 0.99);
+    egress_rate(4000, 0.99, "egress", worst_rate);
     drain(20000.0);
-    reads = mc_reads_total;
-    writes = mc_writes_total;
-    $display("multicast: %0d bursts written, %0d bursts read", writes, reads);
-    if (writes == 0)
-      fail("multicast: no bursts written");
-    else
-      $display("FIGURE reads_per_kburst %0d", (reads * 1000 + writes / 2) / writes);
+    worst_reads = reads_per_kburst("multicast", 0, 0);
+
+    one_flow_backlog(3, 64, 1500, 8000, rate, reads);
+    worst_rate = (rate < worst_rate) ? rate : worst_rate;
+    worst_reads = (reads > worst_reads) ? reads : worst_reads;
+    one_flow_backlog(2, 65, 96, 4000, rate, reads);
+    worst_rate = (rate < worst_rate) ? rate : worst_rate;
+    worst_reads = (reads > worst_reads) ? reads : worst_reads;
+    one_flow_backlog(3, 65, 96, 4000, rate, reads);
+    worst_rate = (rate < worst_rate) ? rate : worst_rate;
+    worst_reads = (reads > worst_reads) ? reads : worst_reads;
+
+    $display("FIGURE egress_beats_per_kpclk %0d", worst_rate);
+    $display("FIGURE reads_per_kburst %0d", worst_reads);
     check_counters();
   endtask
 

@@ -64,6 +64,8 @@ module pbm_fanout (
 
   logic [3:0][2:0]   credit;
   logic [3:0]        eligible;
+  logic [3:0]        credit_short;
+  logic [3:0]        partner_wait;
   logic [3:0]        drain_q;
   logic [1:0]        serve_rr;
   logic              serve;
@@ -203,6 +205,26 @@ module pbm_fanout (
     end
   end
 
+  // Hold a port back for a partner on the same slot
+  // A slot served to only some of its ports must be served again for the others, and four ports on one flow
+  // that are served apart need more than one serve per cycle. A port with a single credit left, whose FIFO is
+  // well filled, therefore waits while another port whose front is the same ready slot lacks only a credit.
+  // The flag comes from registers alone and adds one gate in front of the choice.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      credit_short[p] = front_valid[p] && front_ready[p] && !drain_q[p] && (credit[p] == 3'd0);
+    end
+    for (int p = 0; p < 4; p++) begin
+      partner_wait[p] = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        if ((q != p) && front_same[p][q] && credit_short[q]) begin
+          partner_wait[p] = 1'b1;
+        end
+      end
+      partner_wait[p] = partner_wait[p] && !drain_q[p] && (credit[p] == 3'd1);
+    end
+  end
+
   // choose one slot
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -212,7 +234,7 @@ module pbm_fanout (
     serve      = 1'b0;
     serve_port = serve_rr;
     for (int k = 3; k >= 0; k--) begin
-      if (eligible[2'(serve_rr + 2'(k))]) begin
+      if (eligible[2'(serve_rr + 2'(k))] && !partner_wait[2'(serve_rr + 2'(k))]) begin
         serve      = 1'b1;
         serve_port = 2'(serve_rr + 2'(k));
       end

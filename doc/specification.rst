@@ -345,25 +345,51 @@ Egress credits
 The egress FIFO holds 8 beats, which is 4 bursts. The top keeps a credit
 counter for each port, 4 after reset and while ``egr_drain`` is 1, and starts
 a burst only with a credit. The partition returns one credit for every two
-beats that leave its FIFO. The queue manager does not write the unused second
-beat of a short last burst (32 bytes or fewer) and counts its place as free at
-once, so a short last burst leaves the FIFO in one pclk cycle. The credit loop
-runs through the fan-out read, two ``egr_`` beats, the write pointer's
-synchronizer into pclk, two pclk reads and the read pointer's synchronizer
-back into mclk. That is about 10 mclk and 5
-pclk cycles, or 20 to 22 ns. Four credits cover 4 x 4.97 = 19.9 ns of line
-rate, so the loop was expected to hold a port whose queues stay full at about
-90 to 100% of its line rate. The ``multicast`` run measures each port's beats
-per 1000 pclk cycles over 4,000 mclk cycles in which every port has a backlog
-of at least 4 bundles, and all four ports send one beat in every pclk cycle
-(``FIGURE egress_beats_per_kpclk 1000``). The ``small_multicast`` run checks
-one port with a backlog of bundles of 3, 5 and 47 beats, whose last burst is
-short, and the port sends one beat in every pclk cycle. The channel, not this
-loop, limits the sustained workload.
+FIFO places that are read or not written. The queue manager does not write the
+unused second beat of a short last burst (32 bytes or fewer) and counts its
+place as free when that beat arrives, so a short last burst leaves the FIFO in
+one pclk cycle.
+
+The credit loop runs through the fan-out read, two ``egr_`` beats, the write
+pointer's synchronizer into pclk, the pclk read and the read pointer's
+synchronizer back into mclk. A port at line rate reads one place in each pclk
+cycle, so it needs as many places as pclk cycles fit into the loop. The four
+credits give 8 places, which cover 8 x 2.48 = 19.9 ns. The shortest loop, from
+a take into an empty FIFO until its credit counts at the top, is 12 mclk
+cycles (12 ns), which leaves 7.9 ns. The unused place of a short last burst
+comes back a few mclk cycles after the take, so such a burst holds one place
+for the loop and its credit covers the same time as that of a whole burst.
+With a backlog a port is therefore often without a credit while its FIFO
+stays full. In a probe of one flow of 64 to 1,500-byte bundles on commit
+8de7188, a port was without a credit in 43 to 76% of 6,000 cycles and sent
+999 to 1000 beats per 1000 pclk cycles, and the shortest loop was measured
+there.
 
 The fan-out reads one slot per cycle from the return buffer, and only a slot
-whose data has returned. A port takes a slot at most every three cycles,
-which is 0.33 bursts per cycle against the 0.201 that a port needs.
+whose data has returned. A port takes a slot at most every three cycles, which
+is 0.33 bursts per cycle. A port needs 0.201 bursts per cycle with whole
+bursts. A short last burst leaves in one pclk cycle, so a bundle of n whole
+bursts and a short last burst needs n + 1 bursts in 2n + 1 pclk cycles, and
+65 to 96-byte bundles (n = 1) need 2 / 7.45 ns = 0.268 bursts per cycle. Four
+such ports served one at a time would need 1.07 serves per cycle, more than
+the fan-out has, so ports on the same flows must be served together. A serve
+takes every eligible port whose front is the served slot. A port with a single
+credit left, and so a well filled FIFO, is not chosen while another port whose
+front is the same ready slot lacks only a credit. It waits for the partner's
+credit and both are taken in one serve. A port in a drain neither waits nor is
+waited for, and a port with two or more credits never waits, so a partner
+whose MAC is stalled holds the others back only until their second credit
+returns.
+
+The ``multicast`` run measures each port's beats per 1000 pclk cycles while
+every port has a backlog, first with every queue in use, then with one flow
+of mixed lengths and one of 65 to 96-byte bundles (see Verification runs).
+On commit 8de7188 every port sends 998 to 1000 beats per 1000 pclk cycles in
+every phase, and each phase reads each burst once (``FIGURE
+egress_beats_per_kpclk 998``, ``FIGURE reads_per_kburst 1000``). The
+``small_multicast`` run checks one port with a backlog of bundles of 3, 5 and
+47 beats, whose last burst is short, and the port sends one beat in every pclk
+cycle. The channel, not this loop, limits the sustained workload.
 
 The ingress FIFO needs no credits. Its pointer round trip is 1 pclk + 3 mclk +
 1 mclk + 3 pclk, about 13.9 ns or 5.6 pclk cycles, which 8 entries cover.
@@ -1091,12 +1117,19 @@ run                 content
                     for power
 ``workload_short``  the same with 64-byte bundles only, over five windows.
                     Prints ``FIGURE short_bursts_per_kcycle`` (at least 1000)
-``multicast``       four ports on the same flows. Prints ``FIGURE
+``multicast``       four ports on the same flows, first with every ingress
+                    port sending to one queue of every port drawn afresh for
+                    each bundle. Then one flow to queue 3 of every port, with
+                    64 to 1,500-byte bundles from three ingress ports (8,000
+                    mclk cycles of fill) and with 65 to 96-byte bundles from
+                    two and then three (4,000 cycles). Each phase measures
+                    every port over 6,000 mclk cycles (4,000 in the first),
+                    drains and counts its reads. Prints ``FIGURE
                     reads_per_kburst`` (DRAM reads per 1000 bursts written, at
-                    most 1000), each subscriber gets each burst once. Prints
-                    ``FIGURE egress_beats_per_kpclk``, the lowest port's
-                    transmit beats per 1000 pclk cycles while every port keeps
-                    a backlog, at least 990
+                    most 1000 in every phase), each subscriber gets each burst
+                    once. Prints ``FIGURE egress_beats_per_kpclk``, the lowest
+                    port's transmit beats per 1000 pclk cycles while every
+                    port keeps a backlog, at least 990, worst of the phases
 ``join_offsets``    two ports on one flow, offset by 0 to 20 cycles
 ``drops``           a bad 47-beat bundle at line rate, a zero-mask bundle and a
                     257-burst bundle. Then 64-byte bundles on all four ports,

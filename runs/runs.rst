@@ -667,11 +667,21 @@ Known weaknesses
 * A ring frame that reaches a node while the node is busy with another access
   is forwarded with node 0 and can be taken by the next node. Only the rule of
   one access at a time on the ring prevents this.
-* The egress credit loop is about as long as the 8-beat FIFO. The
-  ``multicast`` run measures 1000 transmit beats per 1000 pclk cycles on every
-  port with a backlog (commit 292fb91), but with one MAC 3% slow the reads per
-  1000 bursts rose to 1756 in a probe: one slow port breaks read sharing at a
-  window depth of 8.
+* One slow MAC breaks read sharing. With one flow from two ingress ports and
+  port 3's MAC ready in 97% of its cycles, a probe of commit 8de7188 read 1,919
+  to 1,933 bursts per 1000 written, and the three other ports sent 989 to 990
+  beats per 1000 pclk cycles with 65 to 96-byte bundles (999 to 1000 with 64
+  to 1,500 bytes), just under the target. The fan-out's wait for a partner
+  without a credit is not shown to cost these ports nothing.
+* With one flow the lowest port sends 997 to 999 beats per 1000 pclk cycles
+  with 65 to 96-byte bundles and 999 with 64 to 1,500 bytes, not 1000 (probes
+  of commit 8de7188, window depths 8 and 32). The loss of the last few beats
+  was not traced.
+* The ``multicast`` run's mixed-length phase fails on the RTL of commit
+  9b6b49c at the bench's draw (7,943 reads for 6,305 written bursts), but that
+  RTL read each burst once in 3 of 8 probe seeds with the same 8,000 cycles of
+  fill, and in 10 of 16 with 4,000. The phase finds that fault only by its
+  draw. Its 65 to 96-byte phases fail on that RTL at every seed probed.
 * Mutant survivors (sign-off runs on commit d7f332e): at the top, the reset value
   of the scheduler's bank history (closes bank 0 for two cycles after reset)
   and the flow sequence of the descriptor word (never read back); in the

@@ -647,15 +647,20 @@ covers each fix.
        pointer parted from the others' when an enqueue landed between two
        ports' pops, and stayed apart for the whole backlog.
      - serious
-     - The queue manager pops the queue that lags most behind its most
-       served queue, and the matcher picks first the port that lags most in
-       heads, so the ports pick alike again and a port that fell behind
-       catches up.
-     - ``multicast`` (every bundle to one queue of all four ports, with
-       backlogs), seed 27
-     - 3063 reads per 1000 bursts on the RTL of commit 61f34fa, 1000 on the
-       frozen RTL; over seeds 1 to 100, 7 seeds still read 1001 to 1011
-       (bundles popped out of step are read twice): open
+     - Each port's queue entries form one ring in the queue-entry SRAM,
+       popped in enqueue order across the port's queues, so ports on the
+       same flows pop the same bundles in the same order whatever their
+       timing. The matcher picks first the port that lags most in heads, so
+       a port that fell behind catches up.
+     - ``multicast`` (backlog phase and four episodes from idle, every
+       bundle to one queue of all four ports drawn afresh), and the order
+       check on every delivery
+     - 3063 reads per 1000 bursts on the RTL of commit 61f34fa; on the RTL
+       of commit 9b6b49c one episode read 2434 bursts for 2399 written, and
+       in a probe of 16 series of 16 episodes 17 of 256 episodes read more
+       than they wrote (worst 2921 per 1000). Since commit b2ddb85 every
+       episode of that probe reads 1000 per 1000 at window depths 8 and 32:
+       met
    * - 46
      - The egress stream lost one pclk cycle per bundle with an odd number
        of beats, popping the unused half of a short last burst on its own.
@@ -684,5 +689,23 @@ covers each fix.
      - Descriptors are taken in turn from a pointer per port, a read in a
        crowded bank goes first, and the read queue holds eight reads.
      - ``workload_short``, worst of five 10,000-cycle windows
-     - 999.8 on the RTL of commit 61f34fa, 1000.0 on the frozen RTL; 5 of
-       128 windows at 9,999 over 16 seeds: open
+     - 999.8 on the RTL of commit 61f34fa, 1000.0 on the RTL of commit
+       9b6b49c at the bench's seed; 5 of 128 windows at 9,999 over 16
+       seeds, so the target is missed: open
+   * - 49
+     - With one flow of 65 to 96-byte bundles the short last burst leaves
+       the egress FIFO in one pclk cycle, so each port needs 0.268 bursts
+       per mclk cycle. The fan-out served the four ports apart (411 of
+       4,865 serves shared in 6,000 cycles), they fell below line rate by
+       different amounts, drifted out of the window and read each burst
+       again.
+     - serious
+     - A port with one credit left waits for a port whose front is the same
+       ready slot and which lacks only a credit, and both are taken in one
+       serve.
+     - ``multicast`` (one flow of 64 to 1,500-byte bundles from three
+       ingress ports, and of 65 to 96-byte bundles from two and three)
+     - 767 to 819 beats per 1000 pclk cycles and up to 7,650 reads for
+       2,790 written bursts on the RTL of commit 9b6b49c; 997 to 1000 beats
+       and one read per burst since commit 8de7188, at window depths 8 and
+       32: met

@@ -561,12 +561,13 @@ module saar_pbm #(
   );
 
   // Queue entry SRAMs
+  // Tie the entries' unused top byte at the SRAMs, so that the partitions' constant outputs time no pin
   pbm_sram_256x32 u_qram0 (
     .clk   (mclk),
     .ce    (qram_ce[0]),
     .we    (qram_we[0]),
     .addr  (qram_addr[0]),
-    .wdata (qram_wdata[0]),
+    .wdata ({8'd0, qram_wdata[0][23:0]}),
     .rdata (qram_rdata[0])
   );
 
@@ -575,7 +576,7 @@ module saar_pbm #(
     .ce    (qram_ce[1]),
     .we    (qram_we[1]),
     .addr  (qram_addr[1]),
-    .wdata (qram_wdata[1]),
+    .wdata ({8'd0, qram_wdata[1][23:0]}),
     .rdata (qram_rdata[1])
   );
 
@@ -584,7 +585,7 @@ module saar_pbm #(
     .ce    (qram_ce[2]),
     .we    (qram_we[2]),
     .addr  (qram_addr[2]),
-    .wdata (qram_wdata[2]),
+    .wdata ({8'd0, qram_wdata[2][23:0]}),
     .rdata (qram_rdata[2])
   );
 
@@ -593,7 +594,7 @@ module saar_pbm #(
     .ce    (qram_ce[3]),
     .we    (qram_we[3]),
     .addr  (qram_addr[3]),
-    .wdata (qram_wdata[3]),
+    .wdata ({8'd0, qram_wdata[3][23:0]}),
     .rdata (qram_rdata[3])
   );
 

@@ -171,7 +171,13 @@ Not done or not checked
 * The 64-byte workload still has windows of 9,999 commands; no mend of it has
   landed.
 * The RTL of commit 349053c is not frozen and not laid out. Its partition
-  layout was started from synthesis in a build folder of its own.
+  layout ran from synthesis to detailed routing in a build folder of its
+  own, and none of its stages was read.
+* The queue manager now writes the entries' top byte as zero, which the
+  partition drives from a constant. The top's placement check then stopped
+  on the 32 queue-entry SRAM data pins that no clocked path reached, in the
+  landing checks' top placement. The top ties those SRAM pins itself since
+  commit 7c87f24.
 * With one MAC ready 97% of the time, the other ports of a 65 to 96-byte flow
   send 989 to 990 beats and reads reach 1,919 to 1,933 per 1000 (probe).
 * The order of bundles from different ingress ports is checked only through

@@ -126,7 +126,7 @@ Open, each with its figure in `signoff/pending` or the table above and its cause
 * Flat timing and the other own checks were not run on the layouts of the frozen RTL.
 * The 64-byte workload: 9,999 commands in about 1 window in 20 to 100 (target 10,000 in every window); missed.
 * The RTL of commit 349053c (enqueue-order ring, fan-out serves of one flow) is not frozen, laid out or signed off.
-  Its partition layout has been started from synthesis.
+  Its partition layout ran from synthesis to detailed routing; that run was not timed or checked.
 
 `runs/2026-12-29-routed-eco-and-port-order.rst` gives the latest pass: the routed ECO, both levels' sign-off on the
 frozen RTL, the enqueue-order ring and the fan-out's serves of one flow. `runs/2026-12-28-port-faults-and-freeze.rst`

@@ -826,10 +826,10 @@ module saar_pbm_tb;
 
   // run: workload_short
   // The saturated unicast workload with 64-byte bundles, so each bundle is one burst and its bank is the low bits
-  // of its descriptor index.
+  // of its descriptor index. A single idle cycle in any window is a miss, so twelve windows are run.
   task automatic run_workload_short();
     longint worst;
-    int windows = 5;
+    int windows = 12;
     void'($value$plusargs("windows=%d", windows));
     watchdog_ns = 40000.0 + 10000.0 * windows;
     flows_unicast();
@@ -841,6 +841,8 @@ module saar_pbm_tb;
     $display("t=%0.1f ns: measurement windows open", $realtime);
     command_windows(windows, worst);
     $display("FIGURE short_bursts_per_kcycle %0.1f", real'(worst) / 10.0);
+    if (worst < 10000)
+      fail($sformatf("workload_short: a window accepted %0d commands in 10000 mclk cycles", worst));
     drain(20000.0);
     check_counters();
   endtask

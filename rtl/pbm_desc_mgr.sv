@@ -27,7 +27,8 @@ module pbm_desc_mgr (
   input  logic [3:0]        wr_take,
   input  logic [3:0]        wr_done,
   output logic              drop_pulse,
-  output logic [10:0]       desc_used
+  output logic [10:0]       desc_used,
+  output logic [3:0]        credit_low
 );
 
   // Local mclk reset register
@@ -547,5 +548,12 @@ module pbm_desc_mgr (
 
   assign desc_used  = used_q;
   assign drop_pulse = drop_free_valid_q;
+
+  // Flag each egress port with fewer than 16 queue-entry credits
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      credit_low[q] = ~credit_ge_q[q][16];
+    end
+  end
 
 endmodule

@@ -29,6 +29,7 @@ module pbm_matcher #(
   input  logic [1:0]       serve_port,
 
   input  logic [3:0]       egr_drain,
+  input  logic [3:0]       credit_low,
   output logic [3:0]       egr_empty,
 
   output logic [2:0]       join_count,
@@ -104,6 +105,8 @@ module pbm_matcher #(
   logic [3:0][LB-1:0] lag;
   logic              leader_pop;
   logic [3:0][3:0]   further;
+  logic [3:0][3:0]   fuller;
+  logic [3:0][3:0]   alike;
   logic [3:0][3:0]   level;
   logic [3:0][3:0]   older;
   logic [3:0][3:0]   older_next;
@@ -541,18 +544,26 @@ module pbm_matcher #(
   end
 
   // Rank the ports for the next pick
-  // The port that lags most comes first, the least recently picked among equals, so a port that
-  // reads alone behind the others gets the picks that bring it back to their reads. The ranking is
-  // registered, and the pick only checks each candidate against it. The lags in it are a cycle
-  // old. No port starves: each pick that goes ahead of a waiting port brings the two lags one
-  // closer, and at equal lags the waiting port comes first after at most three picks.
+  // A port whose egress queue has fewer than 16 free entries comes first, because the ingress ports
+  // wait for its reservations. Served by lag alone, such a port kept its full queue while the
+  // others ran empty, and the channel then lacked both writes and reads. Among ports alike in
+  // that, the port that lags most comes first, the least recently picked among equals, so a port
+  // that reads alone behind the others gets the picks that bring it back to their reads. The
+  // ranking is registered, and the pick only checks each candidate against it. The lags and flags
+  // in it are a cycle old. Among ports alike in credits no port starves: each pick that goes ahead
+  // of a waiting port brings the two lags one closer, and at equal lags the waiting port comes
+  // first after at most three picks.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int q = 0; q < 4; q++) begin
+        fuller[p][q]     = 1'b0;
+        alike[p][q]      = 1'b0;
         further[p][q]    = 1'b0;
         level[p][q]      = 1'b0;
         older_next[p][q] = 1'b0;
         if (q != p) begin
+          fuller[p][q]     = credit_low[p] && !credit_low[q];
+          alike[p][q]      = credit_low[p] == credit_low[q];
           further[p][q]    = lag[p] > lag[q];
           level[p][q]      = lag[p] == lag[q];
           older_next[p][q] = (older[p][q] && !picked[p]) || picked[q];
@@ -573,7 +584,7 @@ module pbm_matcher #(
       for (int p = 0; p < 4; p++) begin
         for (int q = 0; q < 4; q++) begin
           older[p][q]  <= older_next[p][q];
-          favour[p][q] <= further[p][q] || (level[p][q] && older_next[p][q]);
+          favour[p][q] <= fuller[p][q] || (alike[p][q] && (further[p][q] || (level[p][q] && older_next[p][q])));
         end
       end
     end

@@ -211,6 +211,7 @@ module saar_pbm #(
   logic [2:0]        join_count;
   logic              drop_pulse;
   logic [10:0]       desc_used;
+  logic [3:0]        credit_low;
   logic [9:0]        slots_used;
 
   // Scan chains
@@ -626,7 +627,8 @@ module saar_pbm #(
     .wr_take    (wr_take),
     .wr_done    (wr_done),
     .drop_pulse (drop_pulse),
-    .desc_used  (desc_used)
+    .desc_used  (desc_used),
+    .credit_low (credit_low)
   );
 
   // Read coalescing
@@ -655,6 +657,7 @@ module saar_pbm #(
     .front_next  (fanout_front_next),
     .serve_port  (fanout_serve_port),
     .egr_drain   (egr_drain),
+    .credit_low  (credit_low),
     .egr_empty   (port_egr_empty),
     .join_count  (join_count),
     .slots_used  (slots_used)

@@ -169,7 +169,7 @@ module saar_pbm #(
   logic [4:0][31:0]  ring_data;
 
   // Engine links
-  localparam int READS = 8;
+  localparam int READS = 16;
 
   logic [3:0]        wr_valid;
   logic [3:0]        wr_urgent;

@@ -47,7 +47,7 @@ A bundle moves through the block in these steps:
 5. ``pbm_matcher`` compares the front head of each port with a window of
    recent reads. A matching head joins the read that is already under way. At
    most one other head per cycle becomes a new read, with a return slot of its
-   own, and waits in an eight-entry read queue.
+   own, and waits in a sixteen-entry read queue.
 6. ``pbm_scheduler`` sends reads and writes to the memory controller, one per
    cycle, under the controller's bank rule.
 7. Responses are written into ``pbm_return_buffer`` by tag. ``pbm_fanout``
@@ -214,7 +214,7 @@ When its command register is empty or accepted, ``pbm_scheduler`` loads one
 command whose bank is open, in this order:
 
 1. a write of a port whose gather buffer holds two full bursts,
-2. a read, any of the eight in the matcher's read queue. A read whose bank
+2. a read, any of the sixteen in the matcher's read queue. A read whose bank
    another waiting read shares goes first, and the oldest one first among
    equals,
 3. any other write, round robin over the ports.
@@ -227,28 +227,31 @@ buffer is full, so ingress keeps line rate and the backlog does not run dry.
 With 64-byte bundles each bundle is one burst, and its bank is the low bits of
 its descriptor index. Under the saturated load the egress queues fill, and the
 ingress ports then wait for reservations on the fullest queue, so writes come
-only as that queue releases entries and reads must fill most cycles. The read
-stream gathers in a few banks: a port whose front head wants the bank of the
-waiting reads cannot be picked, while the other ports move on until their
-front heads want that bank too. A cycle stays idle when every write and read
-waits for one of the three closed banks. Three measures keep that rare:
+only as that queue releases entries and reads must fill most cycles. A cycle
+stays idle when there is no write and no read, or when every write and read
+waits for one of the three closed banks. These measures prevent both:
 
+* A port whose egress queue has fewer than 16 free entries is picked first
+  (see Matching and return slots). With an equal share of reads for every
+  port, one queue could stay full while the others ran nearly empty, and the
+  channel then had neither reads nor writes in some cycles.
 * A port takes its descriptors in turn. Taking the lowest free index reused
   the descriptor just freed, so the banks of the four ports' writes moved with
   those of their reads and with each other.
-* The read queue holds eight reads, and a pick may share the bank of a waiting
-  read as long as at most four waiting reads do. A full queue still holds four
-  different banks, so at least one of its reads is outside the three closed
-  banks, and the port whose front head wants a crowded bank moves its next
-  head to the front.
+* The read queue holds sixteen reads, and a pick may share the bank of a
+  waiting read as long as at most twelve waiting reads do. A full queue still
+  holds four different banks, so at least one of its reads is outside the
+  three closed banks. A port whose front head wants the bank of the waiting
+  reads can't be picked while the limit is reached, and the other ports move
+  on until their front heads want that bank too.
 * The scheduler takes a read in a crowded bank ahead of the other reads, so
   that bank is served each time it opens.
 
 The limit on shared banks is judged on a flag registered from the previous
 cycle's queue, which can only be too strict, so that no bank count sits in
 front of the pick. The ``workload_short`` run measures 1000 commands per 1000
-cycles in each of its five windows. Over 16 seeds of eight windows each, 5 of
-the 128 windows held 9,999 commands, in cycles of the kind described above.
+cycles in each of its twelve windows. A probe build of the bench over 64 seeds
+of twelve windows each found 10,000 commands in each of the 768 windows.
 
 Matching and return slots
 =========================
@@ -263,16 +266,19 @@ it does the following:
   in the same cycle,
 * a head leaves its register in the cycle that it is joined or picked.
 
-Among the ports whose heads can be picked, the port that lags furthest behind
-the port with the most joined and picked heads is picked first, and the one
-picked least recently among equals, so a port that fell behind the others'
-reads catches up and joins them again. The lag saturates at 63, and the order
-is registered from the previous cycle's lags.
+Among the ports whose heads can be picked, a port whose egress queue has fewer
+than 16 free entries (fewer than 16 queue-entry credits in ``pbm_desc_mgr``)
+is picked first, because the ingress ports wait for its reservations. Among
+ports alike in that, the port that lags furthest behind the port with the most
+joined and picked heads is picked first, and the one picked least recently
+among equals, so a port that fell behind the others' reads catches up and
+joins them again. The lag saturates at 63, and the order is registered from
+the previous cycle's credits and lags.
 
-A picked read waits in an eight-entry read queue until the scheduler takes it,
-and no head is picked while all eight entries are full. The scheduler may take
+A picked read waits in a sixteen-entry read queue until the scheduler takes it,
+and no head is picked while all sixteen entries are full. The scheduler may take
 any entry, and the reads behind it move up, so the queue stays in age order.
-A pick avoids the banks of the reads that wait, except that up to four of them
+A pick avoids the banks of the reads that wait, except that up to twelve of them
 may share a bank with an older read (see Command order). It does not avoid the banks that are closed in the scheduler,
 because a read picked now reaches the scheduler a cycle later and can wait in
 the queue until its bank opens. A head joins a slot only while the
@@ -1089,8 +1095,9 @@ run                 content
                     fewest per 1000 cycles, unrounded, as ``FIGURE
                     bursts_per_kcycle`` (at least 1000). Gives the activity
                     for power
-``workload_short``  the same with 64-byte bundles only, over five windows.
+``workload_short``  the same with 64-byte bundles only, over twelve windows.
                     Prints ``FIGURE short_bursts_per_kcycle`` (at least 1000)
+                    and fails when a window holds fewer than 10,000 commands
 ``multicast``       four ports on the same flows. Prints ``FIGURE
                     reads_per_kburst`` (DRAM reads per 1000 bursts written, at
                     most 1000), each subscriber gets each burst once. Prints

@@ -746,9 +746,17 @@ Known weaknesses
 * The partition's hold chains at the MAC inputs fill the rows by the west edge,
   so legalization stretches some hops, and the routed slew of such a hop reads
   1.47 times or more its global-route estimate.
-* The saturated 64-byte workload still leaves an idle cycle now and then. Over
-  16 seeds of eight 10,000-cycle windows (a probe build of the bench on commit
-  5a4229e), 5 of 128 windows held 9,999 commands. In each such cycle an
-  egress queue was full, the ingress ports waited for its reservations, and
-  every write and waiting read stood in one of the three closed banks. The
-  bench's own ``workload_short`` run, one seed, measures 1000.0.
+* The saturated 64-byte workload held 10,000 commands in each of 768 windows
+  over 64 seeds in a probe build of the bench, and the bench's own
+  ``workload_short`` run covers one seed of twelve windows. Both rest on
+  random traffic. A full read queue spans four banks, but nothing rules out a
+  cycle in which the queue is not full and every write and waiting read
+  stands in the three closed banks.
+* The matcher picks a port whose egress queue has fewer than 16 free entries
+  ahead of the others, so a port with more free entries can wait while such
+  ports have heads to pick. The wait is bounded only by the other ports'
+  pending-slot limit and by its own queue filling up; no run measures it.
+* The sixteen-entry read queue and the matcher's credit ranking have not been
+  synthesized or timed yet. They lengthen the scheduler's read select
+  (16 entries instead of 8) and the queue's take chain, which starts at
+  ``mc_cmd_ready``.

@@ -169,7 +169,7 @@ module saar_pbm #(
   logic [4:0][31:0]  ring_data;
 
   // Engine links
-  localparam int READS = 8;
+  localparam int READS = 16;
 
   logic [3:0]        wr_valid;
   logic [3:0]        wr_urgent;
@@ -211,6 +211,7 @@ module saar_pbm #(
   logic [2:0]        join_count;
   logic              drop_pulse;
   logic [10:0]       desc_used;
+  logic [3:0]        credit_low;
   logic [9:0]        slots_used;
 
   // Scan chains
@@ -627,7 +628,8 @@ module saar_pbm #(
     .wr_take    (wr_take),
     .wr_done    (wr_done),
     .drop_pulse (drop_pulse),
-    .desc_used  (desc_used)
+    .desc_used  (desc_used),
+    .credit_low (credit_low)
   );
 
   // Read coalescing
@@ -656,6 +658,7 @@ module saar_pbm #(
     .front_next  (fanout_front_next),
     .serve_port  (fanout_serve_port),
     .egr_drain   (egr_drain),
+    .credit_low  (credit_low),
     .egr_empty   (port_egr_empty),
     .join_count  (join_count),
     .slots_used  (slots_used)

@@ -689,9 +689,13 @@ covers each fix.
      - Descriptors are taken in turn from a pointer per port, a read in a
        crowded bank goes first, and the read queue holds eight reads.
      - ``workload_short``, worst of five 10,000-cycle windows
-     - 999.8 on the RTL of commit 61f34fa, 1000.0 on the RTL of commit
-       9b6b49c at the bench's seed; 5 of 128 windows at 9,999 over 16
-       seeds, so the target is missed: open
+     - 999.8 on the RTL of commit 61f34fa; 15 of 192 windows below 10,000
+       on the RTL of commit 9b6b49c (worst 9,910), because one egress queue
+       stayed full while the others ran empty and five reads of one bank
+       filled the read queue's share. Since commit 2759e6b the matcher picks
+       first a port with fewer than 16 queue-entry credits and the read
+       queue holds sixteen reads, and all 768 windows over 64 seeds hold
+       10,000 (probe); ``workload_short`` judges twelve windows: met
    * - 49
      - With one flow of 65 to 96-byte bundles the short last burst leaves
        the egress FIFO in one pclk cycle, so each port needs 0.268 bursts

@@ -3,7 +3,7 @@ Routed ECO at the top, port order and one-flow serves
 
 The top was laid out on the RTL frozen at commit 9b6b49c, by the flow of the
 long-wire and clock-leaf pass, and for the first time its timing ECO on the
-routed wires ran to the end and fed the final stage. Two read-sharing faults
+routed wires ran to the end and fed the final stage. Two read-sharing faults and the idle cycles of the 64-byte workload
 of that RTL were mended after it, and their RTL is not laid out yet.
 
 Top layout of the RTL of commit 9b6b49c
@@ -165,13 +165,34 @@ bursts, 997 egress beats and 1000 reads per 1000 written bursts; top lines
 99.7% and branches 98.5%, mutants 30 of 30 and 19 of 20 (``commit_load``);
 partition 99.1% and 97.3%, 27 of 30 and 20 of 20 (the known survivors).
 
+Idle cycles of the 64-byte workload
+-----------------------------------
+
+A probe logged the scheduler's candidates, closed banks, read queue, the
+matcher's fronts and the queue credits at every idle cycle of 16 seeds of
+twelve windows on the RTL of 9b6b49c: 113 idle cycles, 15 windows below
+10,000, worst 9,910. In 44 of them there was no candidate at all: the matcher
+gave every port with a head the same share of reads, so one egress queue
+stayed full while the others ran nearly empty, and the ingress ports waited
+for that queue's reservations. In the other 69 every candidate sat in the
+three closed banks, after five reads of one bank had used the read queue's
+whole share of one bank.
+
+The matcher now picks first a port with fewer than 16 queue-entry credits,
+and the read queue holds sixteen reads, of which twelve may share a bank with
+an older one. Each change alone left idle cycles (21 and 154); together they
+leave none in 768 windows over 64 seeds. ``workload_short`` now runs twelve
+windows and fails on any window below 10,000: 999.9 and FAIL on 9b6b49c,
+1000.0 after the change (commit 2759e6b).
+
 Not done or not checked
 -----------------------
 
-* The 64-byte workload still has windows of 9,999 commands; no mend of it has
-  landed.
-* The RTL of commit 349053c is not frozen and not laid out. Its partition
-  layout ran from synthesis to detailed routing in a build folder of its
+* The sixteen-entry read queue and the credit ranking have not been
+  synthesized or timed; the matcher's take chain, which starts at
+  ``mc_cmd_ready``, grows by about one OR level.
+* The RTL of commit 2759e6b is not frozen and not laid out. The partition
+  layout of commit 349053c ran from synthesis to detailed routing in a build folder of its
   own, and none of its stages was read.
 * The queue manager now writes the entries' top byte as zero, which the
   partition drives from a constant. The top's placement check then stopped

@@ -12,8 +12,9 @@ simulation and, for the first time, every slew, capacitance and clock item. It f
 `mc_cmd_ready` input), hold (-23.0 ps from the `mrst_n` input) and the MAC outputs' shift hold (a conflict with a
 locked budget). These misses stand in `signoff/pending`, keyed to their items. The RTL has changed since the
 freeze: ports on the same flows now pop their bundles in enqueue order, and the fan-out serves ports on one flow
-together (commit 349053c). Those mends pass the function checks of both levels and are not laid out yet. The
-64-byte workload still misses its target in some windows.
+together (commit 349053c), and a sixteen-entry read queue with a matcher that picks first the ports short of
+queue-entry credits holds the 64-byte workload at 10,000 commands in every window (commit 2759e6b). Those mends pass
+the function checks of both levels and are not laid out or timed yet.
 
 ![saar_pbm routed, with the partitions and SRAMs framed and fill left out](runs/saar_pbm_final.png)
 
@@ -26,7 +27,7 @@ Figures come from the runs named in the last column, on the commit given there. 
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | throughput, saturated unicast workload, every 10,000-cycle window | 1000 bursts per 1000 cycles | 1000.0, worst of two windows | 349053c, sign-off's function checks of both levels (bench `workload`) |
-| throughput with 64-byte bundles, every 10,000-cycle window | at least 1000 | 1000.0, worst of the bench's five windows; 9,999 in 5 of 128 windows over 16 seeds (probe of 9b6b49c): missed | 349053c, sign-off's function checks (bench `workload_short`); probe in `runs/2026-12-28-command-windows-and-banks.rst` |
+| throughput with 64-byte bundles, every 10,000-cycle window | at least 1000 | 1000.0, worst of the bench's twelve windows (999.9 on 9b6b49c, which fails); 10,000 in all 768 windows over 64 seeds (probe; 15 of 192 windows below on 9b6b49c, worst 9,910) | 2759e6b, bench `workload_short`; probe in `runs/2026-12-29-routed-eco-and-port-order.rst` |
 | egress beats per 1000 pclk cycles, every port with a backlog | at least 990, any bundle length over 32 bytes | 997, the lowest port over the `multicast` run's phases (one flow of 65 to 96-byte bundles: 767 to 819 on 9b6b49c); one beat in every pclk cycle with 3, 5 and 47-beat bundles (`small_multicast`); 989 to 990 with one MAC ready 97% of the time (probe): open | 349053c, sign-off's function checks (bench `multicast`, `small_multicast`); probe in the known weaknesses of `runs/runs.rst` |
 | reads with four ports on the same flows, window depth 8 | at most 1000 per 1000 bursts written | 1000 in every phase and episode of `multicast` (on 9b6b49c 7,650 for 2,790 with one flow of short bundles); 1000 in all 256 episodes of a probe at depths 8 and 32 (17 of 256 above 1000 on 9b6b49c); 1,919 to 1,933 with one MAC 97% ready (probe): open | 349053c, sign-off's function checks (bench `multicast`); probes in `runs/2026-12-29-routed-eco-and-port-order.rst` |
 | testbench, twelve runs | all pass | all pass at both levels (20 and 17 items); 24 of 24 on the top's final netlist of the RTL of 9b6b49c | 349053c, sign-off's function checks; 2c502ca top sign-off run (gatesim) |
@@ -62,7 +63,7 @@ Figures come from the runs named in the last column, on the commit given there. 
 | scan chains shift intact with lockups | every chain | 10 of 10 chains, lockups at 64 of 64 domain boundaries | 024f253 final netlists, `checks/scan_shift.py` |
 | unknown control outputs after reset | none | 0 of 25 | 024f253 final netlists, `checks/x_after_reset.sh` |
 | front-slot select copies equal `front_slot` | from the first mclk edge, any start | 672 of 672 copy bits proved by induction on the RTL (fails on a changed copy in either unit) | 12167aa, `checks/select_copies.sh` (`make ci`) |
-| RTL freeze | declared | frozen at commit 9b6b49c; the RTL of commit 349053c (enqueue-order ring, fan-out serves of one flow) is newer and not yet frozen | 9b6b49c |
+| RTL freeze | declared | frozen at commit 9b6b49c; the RTL of commit 2759e6b (enqueue-order ring, fan-out serves of one flow, sixteen-entry read queue) is newer and not yet frozen | 9b6b49c |
 
 The sign-off figures of both levels come from their layouts of the RTL frozen at commit 9b6b49c: the top by the
 flow at commit 2c502ca (wide clock leaves, long wires buffered on the global routes, the timing ECO on the routed
@@ -124,8 +125,9 @@ Open, each with its figure in `signoff/pending` or the table above and its cause
   the fix stage had left +9.2 and +5.7 ps. A last stage that repairs timing on the routed wires and routes only the
   nets it touches, as the top's ECO does, is planned.
 * Flat timing and the other own checks were not run on the layouts of the frozen RTL.
-* The 64-byte workload: 9,999 commands in about 1 window in 20 to 100 (target 10,000 in every window); missed.
-* The RTL of commit 349053c (enqueue-order ring, fan-out serves of one flow) is not frozen, laid out or signed off.
+* The RTL of commit 2759e6b (enqueue-order ring, fan-out serves of one flow, sixteen-entry read queue and credit
+  ranking) is not frozen, laid out or signed off. The deeper read queue lengthens the matcher's take chain, which
+  starts at `mc_cmd_ready`; it has not been synthesized or timed.
   Its partition layout ran from synthesis to detailed routing; that run was not timed or checked.
 
 `runs/2026-12-29-routed-eco-and-port-order.rst` gives the latest pass: the routed ECO, both levels' sign-off on the

@@ -99,6 +99,6 @@ macro_mw.fakeram_256x128 = 0.2
 
 # Supply bumps
 # One feed point under each bump, on the M9 strap of its rail. Each rail's bumps are 50 um apart
-# along its straps, which the grid sets 50 um apart (VDD at x = 38.796 + 50k, VSS at 13.796 + 50k).
-sources.VDD = [["M9", 38.796, 25.0], ["M9", 38.796, 75.0], ["M9", 38.796, 125.0], ["M9", 38.796, 175.0], ["M9", 38.796, 225.0], ["M9", 38.796, 275.0], ["M9", 38.796, 325.0], ["M9", 38.796, 375.0], ["M9", 88.796, 25.0], ["M9", 88.796, 75.0], ["M9", 88.796, 125.0], ["M9", 88.796, 175.0], ["M9", 88.796, 225.0], ["M9", 88.796, 275.0], ["M9", 88.796, 325.0], ["M9", 88.796, 375.0], ["M9", 138.796, 25.0], ["M9", 138.796, 75.0], ["M9", 138.796, 125.0], ["M9", 138.796, 175.0], ["M9", 138.796, 225.0], ["M9", 138.796, 275.0], ["M9", 138.796, 325.0], ["M9", 138.796, 375.0], ["M9", 188.796, 25.0], ["M9", 188.796, 75.0], ["M9", 188.796, 125.0], ["M9", 188.796, 175.0], ["M9", 188.796, 225.0], ["M9", 188.796, 275.0], ["M9", 188.796, 325.0], ["M9", 188.796, 375.0], ["M9", 238.796, 25.0], ["M9", 238.796, 75.0], ["M9", 238.796, 125.0], ["M9", 238.796, 175.0], ["M9", 238.796, 225.0], ["M9", 238.796, 275.0], ["M9", 238.796, 325.0], ["M9", 238.796, 375.0]]
-sources.VSS = [["M9", 13.796, 25.0], ["M9", 13.796, 75.0], ["M9", 13.796, 125.0], ["M9", 13.796, 175.0], ["M9", 13.796, 225.0], ["M9", 13.796, 275.0], ["M9", 13.796, 325.0], ["M9", 13.796, 375.0], ["M9", 63.796, 25.0], ["M9", 63.796, 75.0], ["M9", 63.796, 125.0], ["M9", 63.796, 175.0], ["M9", 63.796, 225.0], ["M9", 63.796, 275.0], ["M9", 63.796, 325.0], ["M9", 63.796, 375.0], ["M9", 113.796, 25.0], ["M9", 113.796, 75.0], ["M9", 113.796, 125.0], ["M9", 113.796, 175.0], ["M9", 113.796, 225.0], ["M9", 113.796, 275.0], ["M9", 113.796, 325.0], ["M9", 113.796, 375.0], ["M9", 163.796, 25.0], ["M9", 163.796, 75.0], ["M9", 163.796, 125.0], ["M9", 163.796, 175.0], ["M9", 163.796, 225.0], ["M9", 163.796, 275.0], ["M9", 163.796, 325.0], ["M9", 163.796, 375.0], ["M9", 213.796, 25.0], ["M9", 213.796, 75.0], ["M9", 213.796, 125.0], ["M9", 213.796, 175.0], ["M9", 213.796, 225.0], ["M9", 213.796, 275.0], ["M9", 213.796, 325.0], ["M9", 213.796, 375.0]]
+# along its straps, which the grid sets 50 um apart (VDD at x = 28.796 + 50k, VSS at 3.796 + 50k).
+sources.VDD = [["M9", 28.796, 25.0], ["M9", 28.796, 75.0], ["M9", 28.796, 125.0], ["M9", 28.796, 175.0], ["M9", 28.796, 225.0], ["M9", 28.796, 275.0], ["M9", 28.796, 325.0], ["M9", 28.796, 375.0], ["M9", 78.796, 25.0], ["M9", 78.796, 75.0], ["M9", 78.796, 125.0], ["M9", 78.796, 175.0], ["M9", 78.796, 225.0], ["M9", 78.796, 275.0], ["M9", 78.796, 325.0], ["M9", 78.796, 375.0], ["M9", 128.796, 25.0], ["M9", 128.796, 75.0], ["M9", 128.796, 125.0], ["M9", 128.796, 175.0], ["M9", 128.796, 225.0], ["M9", 128.796, 275.0], ["M9", 128.796, 325.0], ["M9", 128.796, 375.0], ["M9", 178.796, 25.0], ["M9", 178.796, 75.0], ["M9", 178.796, 125.0], ["M9", 178.796, 175.0], ["M9", 178.796, 225.0], ["M9", 178.796, 275.0], ["M9", 178.796, 325.0], ["M9", 178.796, 375.0], ["M9", 228.796, 25.0], ["M9", 228.796, 75.0], ["M9", 228.796, 125.0], ["M9", 228.796, 175.0], ["M9", 228.796, 225.0], ["M9", 228.796, 275.0], ["M9", 228.796, 325.0], ["M9", 228.796, 375.0]]
+sources.VSS = [["M9", 3.796, 25.0], ["M9", 3.796, 75.0], ["M9", 3.796, 125.0], ["M9", 3.796, 175.0], ["M9", 3.796, 225.0], ["M9", 3.796, 275.0], ["M9", 3.796, 325.0], ["M9", 3.796, 375.0], ["M9", 53.796, 25.0], ["M9", 53.796, 75.0], ["M9", 53.796, 125.0], ["M9", 53.796, 175.0], ["M9", 53.796, 225.0], ["M9", 53.796, 275.0], ["M9", 53.796, 325.0], ["M9", 53.796, 375.0], ["M9", 103.796, 25.0], ["M9", 103.796, 75.0], ["M9", 103.796, 125.0], ["M9", 103.796, 175.0], ["M9", 103.796, 225.0], ["M9", 103.796, 275.0], ["M9", 103.796, 325.0], ["M9", 103.796, 375.0], ["M9", 153.796, 25.0], ["M9", 153.796, 75.0], ["M9", 153.796, 125.0], ["M9", 153.796, 175.0], ["M9", 153.796, 225.0], ["M9", 153.796, 275.0], ["M9", 153.796, 325.0], ["M9", 153.796, 375.0], ["M9", 203.796, 25.0], ["M9", 203.796, 75.0], ["M9", 203.796, 125.0], ["M9", 203.796, 175.0], ["M9", 203.796, 225.0], ["M9", 203.796, 275.0], ["M9", 203.796, 325.0], ["M9", 203.796, 375.0]]

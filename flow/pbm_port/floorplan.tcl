@@ -7,11 +7,11 @@ set block [ord::get_db_block]
 
 
 # Size the core
-# The scan netlist holds 4,754 um2 of cells, so 58% asks for 8,197 um2 of core. The height follows from
-# stacking four copies along the top's 380 um west edge with 8.6 um channels. Widths are multiples of
-# 0.432 um (sites and M5 tracks), heights of 0.27 um (rows), and the thin margin keeps the edge rails
-# inside the die.
-set core_width 93.744
+# The scan netlist holds 4,098 um2 of cells, so 58% asks for 7,065 um2 of core. The height follows from
+# stacking four copies along the top's 386.64 um west edge with channels of at most 12 um. Widths are
+# multiples of 0.432 um (sites and M5 tracks), heights of 0.27 um (rows), and the thin margin keeps the
+# edge rails inside the die.
+set core_width 80.784
 set core_height 87.48
 set margin_x 0.432
 set margin_y 0.54

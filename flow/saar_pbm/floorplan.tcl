@@ -9,18 +9,15 @@ set dbu [$block getDbUnitsPerMicron]
 
 
 # Size the core
-# The scan netlist holds about 14,500 um2 of the top's own cells and 15,449 um2 of SRAM, so 52% asks for
-# 57,600 um2 beside the partitions. With the four partitions stacked along the west edge behind a 4.32 um
-# strip of rows for the MAC port buffers, 386.64 x 244.08 um was sized for that at an aspect of 1.58, with
-# 10.8 um channels between the partitions. The core less the partitions came out at 60,857 um2, and the
-# floorplan stage started at 48.8% (commit ac7c964), under the 49% that 52% +/- 3 allows. The core is
-# 3.888 um narrower, 240.192 um (50.0% by the same count, aspect 1.61): the east column of VDD bumps at
-# x = 238.796 um stays over the core, which a core of 233.9 um for the full 52% would not. Partition
-# origins sit on multiples of 2.16 um up (rows and M4 tracks) and 0.432 um across (sites and M5 tracks),
-# and the width moves by a multiple of 0.432 um, so the east macros keep their grid.
+# The scan netlist holds 15,784 um2 of the top's own cells and 15,449 um2 of SRAM, so 52% asks for 60,064 um2
+# beside the partitions. With the four partitions stacked along the west edge behind a 4.32 um strip of rows
+# for the MAC port buffers, and 10.8 um channels between them, a core 386.64 um tall and 230.256 um wide
+# gives that (aspect 1.68). Partition origins sit on multiples of 2.16 um up (rows and M4 tracks) and
+# 0.432 um across (sites and M5 tracks), and the width is a multiple of 0.432 um, so the east macros keep
+# their grid.
 set margin_x 1.296
 set margin_y 2.16
-set core_width 240.192
+set core_width 230.256
 set core_height 386.64
 set port_strip 4.32
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -15,7 +15,8 @@ set_voltage_domain -power VDD -ground VSS
 # Both nets' bumps stand in rows at y = 25 + 50k um. M8 runs in VSS/VDD pairs, 1 um apart, under each row
 # and halfway between rows, so that the M8/M9 vias of each rail sit under its bump (the offset counts from
 # the core's edge at y = 2.16 um). With M8 between the rows instead, each bump reached its vias over 15 to
-# 40 um of M9 (0.25 ohm/um), and that was most of the drop.
+# 40 um of M9 (0.25 ohm/um), and that was most of the drop. The first VSS strap stands 2.5 um inside the
+# core's west edge, so that each rail's outer strap is within 30 um of the core's edge.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -24,7 +25,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.312 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.352 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.736 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 21.54
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}

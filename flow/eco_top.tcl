@@ -134,6 +134,42 @@ proc legalize_only {block changed} {
   }
 }
 
+# Put a delay cell in front of each hold endpoint that repair left
+# repair_timing -hold gave RSZ-0064 and left the two refcount reset registers behind mrst_n 22.6 ps short
+# at SS on the routed top of the RTL of commit 9b6b49c. Each endpoint still short, with setup slack to
+# spare, gets an HB4xp67 (about 34 ps at FF) at its own pin in each round.
+proc mend_hold_leftovers {block} {
+  set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+  set mended 0
+  for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port] || [get_property $pin slack_max] < 100.0} {
+        puts "hold endpoint [get_full_name $pin] left as it is"
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set name hold_mend_[incr mended]
+      set delay [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_out]
+      $iterm disconnect
+      $iterm connect $output
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $output
+      set box [[$iterm getInst] getBBox]
+      $delay setLocation [$box xMin] [$box yMin]
+      $delay setPlacementStatus PLACED
+      incr added
+    }
+    puts "hold mend round $round: $added delay cells"
+    if {$added == 0} {
+      break
+    }
+  }
+}
+
 if {$step eq "edit"} {
   escape_bracketed_names $block
 
@@ -174,6 +210,7 @@ if {$step eq "edit"} {
   repair_design -slew_margin 10 -cap_margin 5
   allow_hold_delay_cells
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+  mend_hold_leftovers $block
   set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   repair_design -slew_margin 10 -cap_margin 5
   if {$::env(ECO_SETUP_REPAIR)} {
@@ -198,7 +235,7 @@ if {$step eq "edit"} {
     set master [[$inst getMaster] getName]
     if {![dict exists $masters_before $name]} {
       lappend changed $inst
-      if {[regexp {^hold[0-9]+$} $name]} {
+      if {[regexp {^hold(_mend_)?[0-9]+$} $name]} {
         incr hold_count
         set cell [$inst getMaster]
         set hold_area [expr {$hold_area + double([$cell getWidth]) * [$cell getHeight] / $dbu / $dbu}]

@@ -273,6 +273,7 @@ proc balance_top_mclk {block held} {
     settle_placement
   }
   adjust_root $block $held $partition_latency $target_mean
+  lag_command_registers $block [expr {50.0 * 1.05}]
 
   # Report the sinks of both levels
   set top_mean [top_register_mean]
@@ -336,4 +337,62 @@ proc remove_last_delay {block inst_name pin_name} {
   }
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
+}
+
+# Clock the controller's command registers late
+# mc_cmd_ready arrives 450 ps into the cycle and reaches every command register through its load enable,
+# while the registers' outputs leave by ports with 500 ps of budget. On the routed top of the RTL of commit
+# 9b6b49c they were the 59 setup misses (-20.5 ps at SS, clocked 88 ps before the input's reference). Only
+# registers whose outputs reach nothing but ports and their own inputs are moved, so that no path between
+# registers loses the lag.
+proc lag_command_registers {block lag} {
+  set ports [get_ports mc_* -filter "direction == output"]
+  set groups [dict create]
+  set pins {}
+  foreach cell [get_fanin -to $ports -startpoints_only -only_cells] {
+    if {![string match SDFH* [get_property $cell ref_name]]} {
+      continue
+    }
+    set own [get_full_name $cell]
+    set alone 1
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach endpoint [get_fanout -from $output -endpoints_only] {
+        if {![get_property $endpoint is_port] && [get_full_name [get_cells -of_objects $endpoint]] ne $own} {
+          set alone 0
+        }
+      }
+    }
+    if {$alone} {
+      set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+      dict lappend groups [[$iterm getNet] getName] $iterm
+      lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+  }
+  puts "command registers to clock late: [llength $pins] on [dict size $groups] leaf nets"
+  if {[llength $pins] == 0} {
+    error "no command register found behind the mc_* outputs"
+  }
+
+  # Hang each leaf's command registers behind delay buffers until their mean reaches the lag
+  set target [expr {[top_register_mean] + $lag}]
+  for {set round 0} {$round < 4} {incr round} {
+    set figures [arrival_figures_of $pins arrival_max_rise]
+    set mean [dict get $figures mean]
+    puts [format "command registers round %d: mean %.1f ps at SS (%.1f to %.1f), target %.1f" $round \
+      $mean [dict get $figures min] [dict get $figures max] $target]
+    if {$mean >= $target - 10.0} {
+      break
+    }
+    set buffers [expr {max(1, round(($target - $mean) / 34.0))}]
+    dict for {net_name iterms} $groups {
+      set net [[lindex $iterms 0] getNet]
+      set location [iterm_location [lindex $iterms 0]]
+      for {set index 0} {$index < $buffers} {incr index} {
+        set buffer [insert_clock_buffer $block $net $iterms BUFx4_ASAP7_75t_R \
+          "clock_delay_command_[incr ::clock_delay_count]" $location]
+        set net [[$buffer findITerm Y] getNet]
+      }
+    }
+    settle_placement
+  }
 }

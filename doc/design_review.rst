@@ -464,13 +464,13 @@ covers each fix.
        sized for a free core of 57,600 um2, and the core less the partitions
        is 60,857 um2.
      - minor
-     - A core 233.9 um wide would start at 52% but moves the east VDD bump
-       column off the die. The core is 3.888 um narrower (240.192 um), which
-       keeps every bump column over it. The checks judge the starting figure
-       at the floorplan stage.
+     - Each outline is sized from its level's scan netlist at the RTL
+       freeze, and the top's M9 straps start 2.5 um inside the core, so that
+       the bump columns stay over a narrower core. The checks judge the
+       starting figure at the floorplan stage.
      - ``make check-floorplan``, ``checks/floorplan_use.tcl``
-     - 50.0% at the floorplan stage, check-floorplan passes (flow of commit
-       e131bb5)
+     - 57.98% in the partition and 52.51% at the top on the floorplans of
+       the RTL frozen at commit 2759e6b
    * - 35
      - Sign-off's routing check and the router's 64 rounds left 2 markers,
        M4 spacing between the read-data pin ``rd_out[0]`` at the foot of the

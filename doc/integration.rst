@@ -14,8 +14,9 @@ are derived in the Saar-PBM specification.
 The block is not signed off. The partition passes its sign-off, and the top's
 sign-off fails on the items listed under Open items at the end of this document.
 The views described here are those of the routed layouts of commit de59463, and
-you should treat them as preliminary until the top passes. The top's core became
-3.888 um narrower at commit e131bb5 (the outline below). ``make views`` was run
+you should treat them as preliminary until the top passes. Both outlines became
+smaller at the RTL freeze of commit 2759e6b (the outline below), and no views
+have been written for them yet. ``make views`` was run
 again on the top's layout of the flow at commit 024f253 (RTL of commit fa02db1)
 and the partition's of commit da0ccda: every view was read back by its consumer
 and passed (outline 242.784 x 390.96 um, 4,037 pin names agree between GDS and
@@ -40,14 +41,14 @@ east.
 ============================ ==================================================
 item                         value
 ============================ ==================================================
-die outline                  242.784 x 390.96 um (the floorplan of the flow
-                             at commit e131bb5; the views of commit de59463
-                             were 246.672 um wide)
-core                         240.192 x 386.64 um, its lower left corner at
+die outline                  232.848 x 390.96 um (the floorplan of the RTL
+                             frozen at commit 2759e6b; the views of commit
+                             de59463 were 246.672 um wide)
+core                         230.256 x 386.64 um, its lower left corner at
                              (1.296, 2.16) um
 partitions                   ``u_port0`` to ``u_port3`` at x 5.616 um and
                              y 300.24, 200.88, 101.52 and 2.16 um, R0
-                             (93.744 x 87.48 um cores, 94.608 x 88.56 um dies)
+                             (80.784 x 87.48 um cores, 81.648 x 88.56 um dies)
 routing blockage             every layer from M1 to M9 over the whole outline,
                              apart from the pins
 ============================ ==================================================
@@ -300,8 +301,8 @@ Power
 
 The block's supply pins are ``VDD`` and ``VSS``. Each is five M9 straps
 1.6 um wide running the full height (y 2.151 to 388.809 um): ``VDD`` at
-x 38.8, 88.8, 138.8, 188.8 and 238.8 um, ``VSS`` at x 13.8, 63.8, 113.8,
-163.8 and 213.8 um (strap centres). The top's grid adds straps on M6 and M7 and
+x 28.8, 78.8, 128.8, 178.8 and 228.8 um, ``VSS`` at x 3.8, 53.8, 103.8,
+153.8 and 203.8 um (strap centres). The top's grid adds straps on M6 and M7 and
 the mesh on M8 and M9, joined to each partition's M5 pins and each SRAM's M4
 pins.
 

@@ -647,120 +647,56 @@ aspect                        321 / 200.5 = 1.60
 The top starts at 52.8%, within a percent of its 52% target, and the
 partition at 58.0%. Both are re-derived from the first synthesis.
 
-Outline after the first synthesis
----------------------------------
+Outline at the RTL freeze
+-------------------------
 
-The first synthesis gave 29,409 cells (4,185 um2) for the partition and
-100,256 cells (12,450 um2) for the top's own logic, far more than planned,
-mostly register state: gather buffers, fan-out slot lists, slot counts and the
-free-slot map. Scan adds about 13.6% to the partition's cell area, so its core
-is sized from the scan netlist:
+The RTL is frozen as it stands at commit 2759e6b, with the enqueue-order ring
+of each port's queue entries, the fan-out's joint serves of ports on one flow,
+the sixteen-entry read queue and the matcher's credit ranking. Each outline is
+sized from its level's scan netlist for the starting utilization target, on the
+kit's grid: widths are multiples of 0.432 um (sites and M5 tracks) and heights
+of 0.27 um (rows).
 
 ============================= ==================================================
 item                          derivation
 ============================= ==================================================
-partition cells with scan     4,754 um2
-partition core                4,754 / 0.58 = 8,197 um2, built as 93.744 x 87.48
-                              um (rows and tracks of the kit), die 94.608 x 88.56
-top core                      240.192 x 386.64 um, aspect 1.61, with a 4.32 um
-                              strip of rows for the MAC port buffers west of
-                              the partitions, channels of 10.8 um between them
-                              and a 14 um stream-bus channel
-top utilization               own cells, taps and SRAMs over the core less the
-                              four partitions: 52.7% after placement
+partition cells with scan     4,097.6 um2
+partition core                4,097.6 / 0.58 = 7,065 um2, built as
+                              80.784 x 87.48 um, die 81.648 x 88.56 um
+top core height               four partition dies of 88.56 um and three
+                              channels of 10.8 um, 386.64 um
+top cells with scan           16,113.0 um2, and 15,449.3 um2 of SRAM
+top core width                (16,113.0 + 15,449.3) / 0.52 = 60,697 um2 beside
+                              four partition dies of 7,230.7 um2, so
+                              89,620 um2 over 386.64 um, built as 230.256 um
 ============================= ==================================================
 
-Die outline at the RTL freeze
------------------------------
-
-The RTL was frozen as it stood at commit 58ded00, again at commit 292fb91 after
-the changes that the first layouts called for, again at commit a866494,
-whose matcher reads each port front's slot count ahead of the fan-out's choice
-(the top's worst setup path in sign-off, -96.3 ps at SS on commit e131bb5), and
-again at commit fa02db1, whose read queue holds six reads (the 64-byte
-throughput, 999 of 1000 on commit a866494) and whose 512-entry front-slot
-reads take their select from a register copy for each group of 32 slots (the
-top's worst setup path in sign-off, -90.0 ps at SS on commit 019f7f0), and
-again at commit 9b6b49c, with the mends of the faults found at the top's
-ports and of the 64-byte workload's idle cycles (113,231 cells in the top's
-synthesis report). The outline follows from the utilization targets applied to the frozen RTL's
-synthesis: 58% in the partition, 52% at the top, an aspect of about 1.6 and
-channels of at most 12 um between the partitions.
-
 =============== ========================= ========================= ===========
 level           core (um)                 die (um)                  die area
 =============== ========================= ========================= ===========
-``pbm_port``    93.744 x 87.48            94.608 x 88.56            8,378.5 um2
-``saar_pbm``    244.08 x 386.64           246.672 x 390.96          96,438.9 um2
+``pbm_port``    80.784 x 87.48            81.648 x 88.56            7,230.7 um2
+``saar_pbm``    230.256 x 386.64          232.848 x 390.96          91,034.2 um2
 =============== ========================= ========================= ===========
 
-The top's core holds the four partitions with 10.8 um channels behind a
-4.32 um strip of rows for the MAC port buffers, and its aspect was
-386.64 / 244.08 = 1.58. The die may shrink from this outline but not grow.
-Since the top started under its utilization target at this size (below), its
-core is now 3.888 um narrower:
+The top's aspect is 386.64 / 230.256 = 1.68. Across its width, the
+port-buffer strip west of the partitions, a partition, the stream-bus channel
+and a return-buffer row take 4.32 + 81.648 + 14 + 86.88 = 186.8 um, and the
+other 43.4 um hold the top's logic beside the rows. The top's M9 straps start
+2.5 um inside the core's west edge, so that each rail has a strap within 30 um
+of both edges of the core.
 
-=============== ========================= ========================= ===========
-level           core (um)                 die (um)                  die area
-=============== ========================= ========================= ===========
-``saar_pbm``    240.192 x 386.64          242.784 x 390.96          94,918.8 um2
-=============== ========================= ========================= ===========
-
-Its aspect is 386.64 / 240.192 = 1.61. The width moved by a multiple of
-0.432 um, so the macros flush with the east edge keep their placement grid.
-
-The figures below come from the databases of the rebuild recorded at commit
-de59463, read by ``make check-floorplan`` and by the ``floorplan_use`` check.
-The starting figure is taken from the floorplan stage, the placed figure after
-detailed placement and the routed figure from the final database.
-
-=============== ============ =============== ========== ======== ========
-level           free core    scan cells and  starting   placed   routed
-                (um2)        SRAMs (um2)
-=============== ============ =============== ========== ======== ========
-``pbm_port``    8,200.7      4,760.3         58.0%      61.4%    67.3%
-``saar_pbm``    60,857.2     29,600.5        48.6%      52.4%    53.8%
-=============== ============ =============== ========== ======== ========
-
-On the RTL of commit 292fb91 and the floorplan of the flow at commit ac7c964 the
-top started at 48.8% (29,694.5 um2 of scan cells and SRAMs over 60,857.2 um2),
-placed at 52.2% and was routed at 53.5%.
-
-The taps and end caps would add 0.4 points in the partition (33.2 um2) and
-0.6 points at the top (356.4 um2).
-
-The top started under its 52% target, outside the 3 points allowed. Its
-outline was sized after the first synthesis for 52% of a free core of
-57,600 um2, while the core less the four partition dies came out at
-60,857 um2. The height is set by the partition stack, four dies of 88.56 um
-with three 10.8 um channels. Across the width, the port-buffer strip, a
-partition, the stream-bus channel and a return-buffer row need
-4.32 + 94.608 + 14 + 86.88 = 199.8 um, and the rest holds the top's logic
-beside the rows. At this height a core that started at 52% would be 233.9 um
-wide, which moves the east column of VDD bumps (x = 238.796 um) off the die, so
-the grid and the bump map would change with it. The core is therefore
-240.192 um wide, the narrowest width at a multiple of 0.432 um that keeps
-every bump column over the core with room for its 1.6 um strap: the free core
-is 59,353.9 um2 and the top starts at 50.0% (14,245.2 um2 of scan cells and
-15,449.3 um2 of SRAM), within the target's 3 points, and places at 53.7%
-(``make check-floorplan`` on the floorplan and placement databases of the flow
-at the commit that made the core narrower). The middle band between the
-partitions' stream-bus channel and the return-buffer rows is 3.9 um narrower.
-The matcher's front-slot counts of the RTL frozen at commit a866494 added 9,193
-cells at synthesis (the top started at 51.4%, placed at 55.3% and was routed
-at 57.4%, flow of commit ae15d83). The read queue and the front-slot select
-copies of the RTL frozen at commit fa02db1 added 2,213 more, and the top now
-starts at 52.0%, places at 55.8% and is routed at 57.9%
-(``checks/floorplan_use.tcl`` on the databases of the flow at commit
-024f253).
+``make check-floorplan`` reads the floorplan databases of the flow at the
+freeze: the partition starts at 57.98% (4,097.6 um2 over 7,067.0 um2) and the
+top at 52.51% (31,562.3 um2 over 60,103.2 um2). Taps and end caps would add
+0.5 points in either (33.2 and 318.8 um2).
 
 The rest of this section keeps the plan's arrangement, which the flow builds at
-this larger size.
+the larger size above.
 
 From west to east the core holds three columns:
 
 * The partitions are stacked along the west edge, ``u_port0`` at the north
-  and ``u_port3`` at the south, all in R0, with 8 um channels between them
+  and ``u_port3`` at the south, all in R0, with 10.8 um channels between them
   (the limit is 12 um). The channels carry the ring hop from one partition to
   the next and a row of top cells. At the built size a strip of rows 4.32 um
   wide runs west of the partitions and holds one buffer for each MAC port,

@@ -10,11 +10,12 @@ sign-off whole. The partition (commit 6cb1a85) fails on slack alone: setup -1.5 
 each. The top (commit 2c502ca) passes 25 checks, among them routing, DRC, LVS, IR, power, equivalence, gate-level
 simulation and, for the first time, every slew, capacitance and clock item. It fails on setup (-20.5 ps from the
 `mc_cmd_ready` input), hold (-23.0 ps from the `mrst_n` input) and the MAC outputs' shift hold (a conflict with a
-locked budget). These misses stand in `signoff/pending`, keyed to their items. The RTL has changed since the
-freeze: ports on the same flows now pop their bundles in enqueue order, and the fan-out serves ports on one flow
-together (commit 349053c), and a sixteen-entry read queue with a matcher that picks first the ports short of
-queue-entry credits holds the 64-byte workload at 10,000 commands in every window (commit 2759e6b). Those mends pass
-the function checks of both levels and are not laid out or timed yet.
+locked budget). These misses stand in `signoff/pending`, keyed to their items. The RTL is now frozen again at commit 2759e6b:
+ports on the same flows pop their bundles in enqueue order, the fan-out serves ports on one flow together, and a
+sixteen-entry read queue with a matcher that picks first the ports short of queue-entry credits holds the 64-byte
+workload at 10,000 commands in every window. That RTL passes the function checks of both levels, and its smaller
+outlines pass the floorplan check. Its layouts are not finished, so the layout and sign-off figures below are still
+those of the RTL of 9b6b49c.
 
 ![saar_pbm routed, with the partitions and SRAMs framed and fill left out](runs/saar_pbm_final.png)
 
@@ -33,7 +34,7 @@ Figures come from the runs named in the last column, on the commit given there. 
 | testbench, twelve runs | all pass | all pass at both levels (20 and 17 items); 24 of 24 on the top's final netlist of the RTL of 9b6b49c | 349053c, sign-off's function checks; 2c502ca top sign-off run (gatesim) |
 | coverage and mutants, both levels | sign-off's bars | pass; lines 99.7% and branches 98.5% at the top, 99.1% and 97.3% in the partition; survivors: top `u_desc.commit_load` (reaches no output), partition `ing_first`, the ring's output data while idle and one FIFO entry's clock gate (known weaknesses) | 349053c, sign-off's function checks |
 | top size | at most 180,000 cells of the top's own | size check passes (113,211 cells at synthesis, 102,590 without buffers and ties) | 2c502ca top sign-off run |
-| outline, partition / top | at most 8,400 / 96,500 um2 | 8,378.5 / 94,918.8 um2 (top 242.784 x 390.96 um) | 6cb1a85 partition and 2c502ca top sign-off runs (goals) |
+| outline, partition / top | at most 8,400 / 96,500 um2 | 8,378.5 / 94,918.8 um2 (top 242.784 x 390.96 um) on the layouts of 9b6b49c; 7,230.7 / 91,034.2 um2 (top 232.848 x 390.96 um) in the floorplans of the freeze at 2759e6b, not yet signed off | 6cb1a85 partition and 2c502ca top sign-off runs (goals); `make check-floorplan` |
 | partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF FAIL on slack alone, 26 checks pass (electrical, clocks, bench, gatesim, DRC, LVS, power and equivalence among them); SIGNOFF PASS on the layout of the RTL of fa02db1 (7b270f1) | 6cb1a85 (RTL of 9b6b49c), `signoff run signoff/pbm_port.toml --record` |
 | partition setup and hold, worst corner | met | setup -1.5 ps (func, SS, 1 endpoint), hold -0.4 ps (func and shift, FF, 1 scan input): open; the slew stage's full reroute took them from +9.2 and +5.7 ps | 6cb1a85, partition sign-off run |
 | partition slew | 320 ps | met (266.7 ps worst) | 6cb1a85, partition sign-off run |
@@ -56,14 +57,14 @@ Figures come from the runs named in the last column, on the commit given there. 
 | Gray-pointer skew and delay | 150 ps, 800 ps | 27.4 ps, 123.6 ps (SS); 14.8 ps, 62.6 ps (FF) | 024f253 final databases, `checks/gray_skew.tcl` |
 | hold-buffer area, partition / top | 8% / 10% | 4.29% / 1.67% | 024f253 final databases, `checks/hold_buffers.tcl` |
 | SLVT share, partition / top | at most 32% of cells | 2.87% / 6.89% | 024f253 final databases, `checks/slvt_share.tcl` |
-| starting utilization, partition / top | 58% / 52% (+/- 3) | 58.0% / 52.0% (placed 61.4% / 55.8%, routed 67.3% / 57.9%, reported only) | 024f253 floorplan databases, `checks/floorplan_use.tcl` |
+| starting utilization, partition / top | 58% / 52% (+/- 3) | 57.98% / 52.51% (placed partition 61.69%, reported only) | floorplans of the RTL of 2759e6b, `make check-floorplan` |
 | channels between partitions | at most 12 um | 10.8 um | `checks/floorplan_use.tcl` |
-| outline | about 1.6 tall to 1 wide | core 240.192 x 386.64 um (1.61 to 1); partition core 93.744 x 87.48 um | `make place-top` |
+| outline | about 1.6 tall to 1 wide | core 230.256 x 386.64 um (1.68 to 1); partition core 80.784 x 87.48 um | floorplans of the RTL of 2759e6b, `make floorplan-top` |
 | signal layers, partition / top | M1-M5 / M1-M7 | M2-M5 routed / M2-M7 routed | `make all` |
 | scan chains shift intact with lockups | every chain | 10 of 10 chains, lockups at 64 of 64 domain boundaries | 024f253 final netlists, `checks/scan_shift.py` |
 | unknown control outputs after reset | none | 0 of 25 | 024f253 final netlists, `checks/x_after_reset.sh` |
 | front-slot select copies equal `front_slot` | from the first mclk edge, any start | 672 of 672 copy bits proved by induction on the RTL (fails on a changed copy in either unit) | 12167aa, `checks/select_copies.sh` (`make ci`) |
-| RTL freeze | declared | frozen at commit 9b6b49c; the RTL of commit 2759e6b (enqueue-order ring, fan-out serves of one flow, sixteen-entry read queue) is newer and not yet frozen | 9b6b49c |
+| RTL freeze | declared | frozen at commit 2759e6b (enqueue-order ring, fan-out serves of one flow, sixteen-entry read queue, credit ranking); the layouts and sign-off figures above are of the freeze before, at 9b6b49c | 2759e6b |
 
 The sign-off figures of both levels come from their layouts of the RTL frozen at commit 9b6b49c: the top by the
 flow at commit 2c502ca (wide clock leaves, long wires buffered on the global routes, the timing ECO on the routed
@@ -108,7 +109,7 @@ clock trees, scan stitching with lockup latches kept as DLLx1, both levels route
 written one corner a session with their extracted wires read, whole sign-off runs on both levels, the own checks of
 `make own-checks` (last run on the layouts of commit 024f253), the hand-off views (`make views`, run on the layouts
 of commit 024f253 at the top and da0ccda in the partition: every view read back by its consumer, all pass), and the
-RTL freeze (commit 9b6b49c). The top's ECO on its routed wires runs to the end in the chain, and the top's layout of
+RTL freeze (commit 2759e6b). The top's ECO on its routed wires runs to the end in the chain, and the top's layout of
 the frozen RTL meets routing, DRC, LVS trace, static drop (VDD 1.83%, VSS 1.67%), every slew, capacitance and clock
 item, its crossings and its goals.
 
@@ -116,7 +117,7 @@ Open, each with its figure in `signoff/pending` or the table above and its cause
 
 * Top setup: -20.5 ps in sign-off (func, SS, 59 endpoints), from the `mc_cmd_ready` input through the load enable
   of the scheduler's 512 write-data registers, which are clocked 87.5 ps before the mean arrival that the input's
-  budget counts from. The ECO does not repair setup. A later clock for those registers is the likely fix; not tried.
+  budget counts from. The ECO does not repair setup. The tree now clocks those registers later (see the last item).
 * Top hold: -23.0 ps (func, SS; -19.4 ps at FF), 2 endpoints, from the `mrst_n` input into two reference-count
   banks' `mrst_unit_n` registers, left by the routed ECO's hold repair; shift-mode hold at the MAC outputs
   (-208.2 ps), whose budgets count from test_clk's mean arrival over mclk's tree; measuring them from the pclk pin is
@@ -125,10 +126,11 @@ Open, each with its figure in `signoff/pending` or the table above and its cause
   the fix stage had left +9.2 and +5.7 ps. A last stage that repairs timing on the routed wires and routes only the
   nets it touches, as the top's ECO does, is planned.
 * Flat timing and the other own checks were not run on the layouts of the frozen RTL.
-* The RTL of commit 2759e6b (enqueue-order ring, fan-out serves of one flow, sixteen-entry read queue and credit
-  ranking) is not frozen, laid out or signed off. The deeper read queue lengthens the matcher's take chain, which
-  starts at `mc_cmd_ready`; it has not been synthesized or timed.
-  Its partition layout ran from synthesis to detailed routing; that run was not timed or checked.
+* The RTL frozen at commit 2759e6b (enqueue-order ring, fan-out serves of one flow, sixteen-entry read queue and
+  credit ranking) is not laid out to the end or signed off. The deeper read queue lengthens the matcher's take
+  chain, which starts at `mc_cmd_ready`. The top's tree now clocks the controller's command registers about 50 ps
+  late, and its routed ECO puts a delay cell in front of each hold endpoint that repair leaves; neither has reached
+  a routed layout yet.
 
 `runs/2026-12-29-routed-eco-and-port-order.rst` gives the latest pass: the routed ECO, both levels' sign-off on the
 frozen RTL, the enqueue-order ring and the fan-out's serves of one flow. `runs/2026-12-28-port-faults-and-freeze.rst`

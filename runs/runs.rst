@@ -547,6 +547,46 @@ compared by its check ``record``; the README names their commits.
      - 0 markers
      - 18,596
      - read queue and select copies (sign-off -8.8)
+   * - 2c502ca
+     - saar_pbm
+     - placement (RTL of 9b6b49c)
+     - -9.8
+     - -0.06
+     - +23.6
+     - not run
+     - not run
+     - 17,702
+     - routed ECO
+   * - 2c502ca
+     - saar_pbm
+     - repair
+     - -10.6
+     - -0.05
+     - +8.1
+     - not run
+     - not run
+     - 18,575
+     - routed ECO
+   * - 2c502ca
+     - saar_pbm
+     - global route, after its timing repair
+     - -23.0
+     - -0.81
+     - -14.6
+     - 5
+     - not run
+     - 19,834
+     - routed ECO
+   * - 2c502ca
+     - saar_pbm
+     - final, after the routed ECO (routed 8 rounds to 0 markers, ECO 3 attempts to 0)
+     - -20.3
+     - -0.39
+     - -23.1
+     - 5 (first pass)
+     - 0 markers
+     - 19,851
+     - routed ECO (sign-off -20.5)
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
@@ -611,18 +651,20 @@ Records
 * ``2026-12-28-port-faults-and-freeze.rst``: the drain's descriptor reuse,
   read sharing under backlogs, odd-beat egress and dropped-bundle credits,
   their tests, the RTL freeze of commit 9b6b49c and the layouts built on it.
+* ``2026-12-29-routed-eco.rst``: the top's ECO on its routed
+  wires run to the end, and both levels' sign-off on the RTL of commit 9b6b49c.
 
 Layout pictures
 ---------------
 
 ``saar_pbm_final.png`` is the top's final database of the flow at commit
-024f253 (RTL of commit fa02db1; routed to zero markers), drawn by
+2c502ca (RTL of commit 9b6b49c; routed to zero markers, then its ECO), drawn by
 ``flow/layout_image.py`` from ``build/saar_pbm/6_final.def`` with fill, decap and
 taps left out and the partitions and SRAMs framed, and reduced with ``convert
 -resize 700x700 -colors 64``. ``pbm_port_final.png`` is the partition's final
 database (the layout of the flow at commit da0ccda), drawn and reduced the same
 way. ``saar_pbm_place.png`` and ``saar_pbm_place_small.png`` are the top's
-placed database of the same build. ``saar_pbm_congestion.png`` is its global
+placed database of the flow at commit 024f253. ``saar_pbm_congestion.png`` is its global
 route's track use (``make congestion-top``), and ``saar_pbm_ir_VDD.png`` and
 ``saar_pbm_ir_VSS.png`` its static drop in the sign-off run of commit 9e15b23
 (``flow/ir_map.py``, 0 to 90 mV); the ``_before`` maps are those of the run of

@@ -3,33 +3,33 @@ pbm_port,bench_bursts_per_kcycle,1000
 pbm_port,bench_egress_beats_per_kpclk,1000
 pbm_port,bench_reads_per_kburst,1000
 pbm_port,bench_short_bursts_per_kcycle,1000
-pbm_port,cell_area_um2,5489.41
+pbm_port,cell_area_um2,5500.25
 pbm_port,core_area_um2,8200.73
 pbm_port,die_area_um2,8378.48
-pbm_port,excepted_endpoints,9196
+pbm_port,excepted_endpoints,9190
 pbm_port,exceptions,11
-pbm_port,hold_slack_ns,0.006189
+pbm_port,hold_slack_ns,-0.000432
 pbm_port,max_delays_ns,0.8
 pbm_port,period_ns,1
-pbm_port,power_mw,8.55752
-pbm_port,setup_slack_ns,0.01648
-pbm_port,synth_cells,29435
-pbm_port,timed_endpoints,24826
-pbm_port,wire_length_um,209664
+pbm_port,power_mw,8.50161
+pbm_port,setup_slack_ns,-0.001527
+pbm_port,synth_cells,29842
+pbm_port,timed_endpoints,24874
+pbm_port,wire_length_um,209822
 saar_pbm,bench_bursts_per_kcycle,1000
 saar_pbm,bench_egress_beats_per_kpclk,1000
 saar_pbm,bench_reads_per_kburst,1000
 saar_pbm,bench_short_bursts_per_kcycle,1000
-saar_pbm,cell_area_um2,18595.9
+saar_pbm,cell_area_um2,19851.1
 saar_pbm,core_area_um2,92867.8
 saar_pbm,die_area_um2,94918.8
-saar_pbm,excepted_endpoints,19631
+saar_pbm,excepted_endpoints,19799
 saar_pbm,exceptions,7
-saar_pbm,hold_slack_ns,-0.206212
+saar_pbm,hold_slack_ns,-0.208155
 saar_pbm,max_delays_ns,0.8
 saar_pbm,period_ns,1
-saar_pbm,power_mw,136.063
-saar_pbm,setup_slack_ns,-0.008844
-saar_pbm,synth_cells,110453
-saar_pbm,timed_endpoints,70659
-saar_pbm,wire_length_um,1.73617e+06
+saar_pbm,power_mw,139.541
+saar_pbm,setup_slack_ns,-0.020513
+saar_pbm,synth_cells,113211
+saar_pbm,timed_endpoints,71163
+saar_pbm,wire_length_um,1.7809e+06

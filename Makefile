@@ -33,7 +33,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 
 # Database that the final stage fills: the timing ECO on the routed wires at the top, and at the
 # partition the slew repair on the routed wires that follows its ECO and its last slew and hold fixes
-PORT_FINAL_SOURCE ?= 5_slew
+PORT_FINAL_SOURCE ?= 5_tune
 TOP_FINAL_SOURCE ?= 5_eco
 
 # The top repairs setup after the tree in a stage of its own (flow/saar_pbm/repair_setup.tcl), at the
@@ -383,21 +383,60 @@ $(TOP)/stamps/route.md5: $(TOP)/5_grt.odb flow/route_detail.tcl $(COMMON_TCL) FO
 $(TOP)/5_route.odb: $(TOP)/stamps/route.md5
 	$(call openroad_stage,$(TOP_ENV) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),flow/route_detail.tcl,5_route,$(TOP_ROUTE_CORES))
 
-# Top: timing ECO after detailed routing (flow/eco_top.tcl)
-# The top's ECO repairs slew and load, hold at FF and setup at SS in the functional mode, with these
+# Timing ECO on a routed database (flow/eco_routed.tcl)
+# The ECO repairs slew and load, hold at FF and, where asked, setup at SS in the functional mode, with
 # margins in ps, on the routed wires. Only the nets that the edits change lose their wires; every other
-# wire stands. The router then takes TOP_ECO_DROUTE_END_ITER rounds after its first pass, on its own
-# pinned thread count. A run that stops with DRT-1231 (a pin without access point, on a net that keeps
-# its old wire) records that pin and exits with status 3, and the route runs again with the net's wire
-# taken out, up to TOP_ECO_ATTEMPTS times.
+# wire stands. The router then takes ECO_DROUTE_END_ITER rounds after its first pass, on its own pinned
+# thread count. A run that stops with DRT-1231 (a pin without access point, on a net that keeps its old
+# wire) records that pin and exits with status 3, and the route runs again with the net's wire taken out,
+# up to ECO_ATTEMPTS times. Arguments: environment, build folder, ECO stage name, attempts, threads.
+ECO_ATTEMPTS := 4
+ECO_CORES := 8
+define eco_route_attempts
+	@mkdir -p $(2)/logs
+	rm -f $(2)/reports/$(3)_access.txt
+	status=3; for attempt in $$(seq $(4)); do \
+	  status=0; \
+	  $(1) ECO_STEP=route openroad -threads $(5) -no_init -exit flow/eco_routed.tcl 2>&1 \
+	    | tee $(2)/logs/$(3)_route_$$attempt.log || status=$$?; \
+	  if [ $$status -ne 3 ]; then break; fi; \
+	done; exit $$status
+endef
+
+# Partition: timing ECO after the slew stage
+# The slew stage routes every net again from its guides, and on the layout of the RTL of 9b6b49c that
+# took setup from +9.2 to -1.5 ps and hold from +5.7 to -0.4 ps. This stage repairs both on its wires,
+# with both modes loaded as in the partition's other stages, so that the shift paths are repaired too.
+PORT_TUNE_HOLD_MARGIN := 5
+PORT_TUNE_SETUP_MARGIN := 5
+PORT_TUNE_DROUTE_END_ITER := 10
+PORT_TUNE_ENV = $(PORT_ENV) ECO_SOURCE=5_slew ECO_NAME=5_tune ECO_SDC_FILE=$(CONSTRAINTS)/pbm_port.flow.sdc \
+  ECO_HOLD_MARGIN=$(PORT_TUNE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(PORT_TUNE_SETUP_MARGIN) ECO_SETUP_REPAIR=1 \
+  ECO_DROUTE_END_ITER=$(PORT_TUNE_DROUTE_END_ITER)
+
+$(PORT)/stamps/tune_spef.md5: $(PORT)/5_slew.odb flow/eco_routed.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,)
+$(PORT)/5_slew.spef: $(PORT)/stamps/tune_spef.md5
+	$(call openroad_stage,$(PORT_TUNE_ENV) ECO_STEP=extract,flow/eco_routed.tcl,5_slew_spef,$(ECO_CORES))
+
+$(PORT)/stamps/tune.md5: $(PORT)/5_slew.odb $(PORT)/5_slew.spef flow/eco_routed.tcl flow/clock_balance.tcl \
+  flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
+	$(call record_inputs,$(PORT_TUNE_HOLD_MARGIN) $(PORT_TUNE_SETUP_MARGIN))
+$(PORT)/5_tune_edit.odb: $(PORT)/stamps/tune.md5
+	$(call openroad_stage,$(PORT_TUNE_ENV) ECO_STEP=edit,flow/eco_routed.tcl,5_tune_edit,$(ECO_CORES))
+
+$(PORT)/stamps/tune_route.md5: $(PORT)/5_tune_edit.odb flow/eco_routed.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,$(PORT_TUNE_DROUTE_END_ITER) $(ECO_ATTEMPTS) $(ECO_CORES))
+$(PORT)/5_tune.odb: $(PORT)/stamps/tune_route.md5
+	$(call eco_route_attempts,$(PORT_TUNE_ENV),$(PORT),5_tune,$(ECO_ATTEMPTS),$(ECO_CORES))
+
+# Top: timing ECO after detailed routing
 TOP_ECO_HOLD_MARGIN := 8
 TOP_ECO_SETUP_MARGIN := 5
 # Setup repair in the ECO (1) or not (0): slew and hold alone change few cells
 TOP_ECO_SETUP_REPAIR := 0
 TOP_ECO_DROUTE_END_ITER := 10
-TOP_ECO_ATTEMPTS := 4
-TOP_ECO_CORES := 8
-TOP_ECO_ENV = $(TOP_ROUTED_ENV) ECO_SDC_FILE=$(CONSTRAINTS)/saar_pbm.func.sdc \
+TOP_ECO_ENV = $(TOP_ROUTED_ENV) ECO_SOURCE=5_route ECO_NAME=5_eco ECO_SDC_FILE=$(CONSTRAINTS)/saar_pbm.func.sdc \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   ECO_SETUP_REPAIR=$(TOP_ECO_SETUP_REPAIR) ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER)
 
@@ -405,30 +444,23 @@ TOP_ECO_ENV = $(TOP_ROUTED_ENV) ECO_SDC_FILE=$(CONSTRAINTS)/saar_pbm.func.sdc \
 eco-top: $(TOP)/5_eco.odb
 
 # Extract the routed top in a session of its own, which saves no database
-$(TOP)/stamps/eco_spef.md5: $(TOP)/5_route.odb flow/eco_top.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) FORCE
+$(TOP)/stamps/eco_spef.md5: $(TOP)/5_route.odb flow/eco_routed.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) FORCE
 	$(call record_inputs,)
 $(TOP)/5_route.spef: $(TOP)/stamps/eco_spef.md5
-	$(call openroad_stage,$(TOP_ECO_ENV) ECO_STEP=extract,flow/eco_top.tcl,5_route_spef,$(TOP_ECO_CORES))
+	$(call openroad_stage,$(TOP_ECO_ENV) ECO_STEP=extract,flow/eco_routed.tcl,5_route_spef,$(ECO_CORES))
 
 # Repair on the routed wires, legalize the changed cells and route their nets globally
 $(TOP)/stamps/eco.md5: $(TOP)/5_route.odb $(TOP)/5_route.spef $(PORT_VIEW_FILES) $(PORT)/pbm_port_FF.lib \
-  flow/eco_top.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) $(CONSTRAINTS)/saar_pbm.func.sdc FORCE
+  flow/eco_routed.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) $(CONSTRAINTS)/saar_pbm.func.sdc FORCE
 	$(call record_inputs,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_REPAIR))
 $(TOP)/5_eco_edit.odb: $(TOP)/stamps/eco.md5
-	$(call openroad_stage,$(TOP_ECO_ENV) ECO_STEP=edit,flow/eco_top.tcl,5_eco_edit,$(TOP_ECO_CORES))
+	$(call openroad_stage,$(TOP_ECO_ENV) ECO_STEP=edit,flow/eco_routed.tcl,5_eco_edit,$(ECO_CORES))
 
 # Route the changed nets in detail around the standing wires, again after each DRT-1231 stop
-$(TOP)/stamps/eco_route.md5: $(TOP)/5_eco_edit.odb flow/eco_top.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) FORCE
-	$(call record_inputs,$(TOP_ECO_DROUTE_END_ITER) $(TOP_ECO_ATTEMPTS) $(TOP_ECO_CORES))
+$(TOP)/stamps/eco_route.md5: $(TOP)/5_eco_edit.odb flow/eco_routed.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,$(TOP_ECO_DROUTE_END_ITER) $(ECO_ATTEMPTS) $(ECO_CORES))
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco_route.md5
-	@mkdir -p $(TOP)/logs
-	rm -f $(TOP)/reports/5_eco_access.txt
-	status=3; for attempt in $$(seq $(TOP_ECO_ATTEMPTS)); do \
-	  status=0; \
-	  $(TOP_ECO_ENV) ECO_STEP=route openroad -threads $(TOP_ECO_CORES) -no_init -exit flow/eco_top.tcl 2>&1 \
-	    | tee $(TOP)/logs/5_eco_route_$$attempt.log || status=$$?; \
-	  if [ $$status -ne 3 ]; then break; fi; \
-	done; exit $$status
+	$(call eco_route_attempts,$(TOP_ECO_ENV),$(TOP),5_eco,$(ECO_ATTEMPTS),$(ECO_CORES))
 $(TOP)/5_eco.spef: $(TOP)/5_eco.odb
 
 $(TOP)/stamps/final.md5: $(TOP)/$(TOP_FINAL_SOURCE).odb $(PORT_VIEW_FILES) flow/final.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE

@@ -57,7 +57,7 @@ proc is_state {master} {
 }
 
 proc is_hold_buffer {inst} {
-  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
+  return [regexp {(^|/)hold(_mend_)?[0-9]+$} [$inst getName]]
 }
 
 proc pin_net {inst pin} {

@@ -371,7 +371,7 @@ covers each fix.
      - serious
      - None yet at its cause. On the layout of the new floorplan that path
        no longer misses, for reasons not analysed. Slew repair on the
-       top's routed wires (ECO stage ``flow/eco_top.tcl``) is to keep every
+       top's routed wires (ECO stage ``flow/eco_routed.tcl``) is to keep every
        pin within the model's range; it is not in the chain yet.
      - ``checks/flat_timing.tcl`` on the final netlists of both levels
      - flat setup -136.0 ps, the top's own worst path; the egress words no longer lead (sign-off runs of commits 4d1a243 and f0373fd)

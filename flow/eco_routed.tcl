@@ -1,11 +1,13 @@
-# Top: timing ECO on the routed database
+# Timing ECO on a routed database
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_balance.tcl
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "edit"}]
-set routed_spef $build/5_route.spef
-set access_list $build/reports/5_eco_access.txt
+set source $::env(ECO_SOURCE)
+set stage_name $::env(ECO_NAME)
+set routed_spef $build/$source.spef
+set access_list $build/reports/${stage_name}_access.txt
 file mkdir $build/reports
 
 # Escape the brackets of the names that the stitcher and the port buffers made
@@ -39,7 +41,7 @@ proc escape_bracketed_names {block} {
 # Extraction drops the router's patches from the wires it reads, and this stage keeps every wire that it
 # does not touch. The run with ECO_STEP=extract writes the SPEF that the edits read and saves no database.
 if {$step eq "extract"} {
-  open_stage $build/5_route.odb
+  open_stage $build/$source.odb
   escape_bracketed_names [ord::get_db_block]
   extract_routed_parasitics
   write_spef $routed_spef
@@ -47,25 +49,28 @@ if {$step eq "extract"} {
   exit
 }
 
-# Load the functional constraints at both corners
-# Setup is judged at SS and hold at FF in the func mode. With both modes on the same roots, setup repair
-# at the top had not finished its first 49 moves in half an hour (see the setup stage).
+# Load the level's ECO constraints at both corners
+# The top loads the func mode alone: with both modes on the same roots, its setup repair had not finished
+# its first 49 moves in half an hour (see the setup stage). The partition loads both modes.
 set ::env(SDC_FILE) $::env(ECO_SDC_FILE)
 if {$step eq "edit"} {
-  load_stage_corners $build/5_route.odb
+  load_stage_corners $build/$source.odb
 } else {
-  load_stage_corners $build/5_eco_edit.odb
+  load_stage_corners $build/${stage_name}_edit.odb
 }
 set block [ord::get_db_block]
 set_disable_timing -from D -to Q [get_cells scan_lockup_*]
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.15
-set_global_routing_layer_adjustment M2 0.40
-set_global_routing_layer_adjustment M3 0.30
+set top_layer [expr {$design eq "pbm_port" ? "M5" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.15
+if {$design eq "saar_pbm"} {
+  set_global_routing_layer_adjustment M2 0.40
+  set_global_routing_layer_adjustment M3 0.30
+}
 
 # Slack, slew and load figures of both corners
 proc report_eco_figures {label} {
-  global build
+  global build stage_name
   foreach corner {SS FF} {
     set scene [sta::find_scene $corner]
     foreach {check min_max} {setup max hold min} {
@@ -78,9 +83,9 @@ proc report_eco_figures {label} {
   puts "$label hold violators [sta::endpoint_violation_count min]"
   puts "$label slew violators [sta::max_slew_violation_count]"
   puts "$label capacitance violators [sta::max_capacitance_violation_count]"
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_eco_$label.electrical.rpt
-  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/5_eco_$label.paths_max.rpt
-  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/5_eco_$label.paths_min.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage_name}_$label.electrical.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/${stage_name}_$label.paths_max.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/${stage_name}_$label.paths_min.rpt
 }
 
 # Placed cells in the same row that touch any of the given cells' outlines, the given cells left out
@@ -290,9 +295,9 @@ if {$step eq "edit"} {
   # and every other net keeps its guide. An incremental route (global_route -start_incremental before
   # the edits) of the same nets was still in its maze routing after 17 minutes.
   global_route -verbose -allow_congestion -congestion_iterations 5 \
-    -congestion_report_file $build/reports/5_eco_congestion.rpt
+    -congestion_report_file $build/reports/${stage_name}_congestion.rpt
   file delete $access_list
-  save_stage 5_eco_edit
+  save_stage ${stage_name}_edit
   exit
 }
 
@@ -322,9 +327,9 @@ foreach pin $access_pins {
 # Route the new and the unrouted nets around the standing wires
 # The router's error carries only its number, so its log is kept to find the pins that stopped it.
 set end_iter $::env(ECO_DROUTE_END_ITER)
-set router_log $build/logs/5_eco_router.log
+set router_log $build/logs/${stage_name}_router.log
 file mkdir $build/logs
-set route_command [list detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $end_iter -verbose 1]
+set route_command [list detailed_route -output_drc $build/reports/${stage_name}_drc.rpt -droute_end_iter $end_iter -verbose 1]
 if {[catch {tee -file $router_log $route_command} message]} {
   set file [open $router_log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
@@ -343,13 +348,13 @@ if {[catch {tee -file $router_log $route_command} message]} {
 set markers [detailed_route_num_drvs]
 puts "router markers $markers"
 # Extraction drops the router's patches, so the database is written first.
-save_stage 5_eco
+save_stage $stage_name
 
 # Report slack on the routed wires
 extract_routed_parasitics
-write_spef $build/5_eco.spef
-read_spef -corner SS $build/5_eco.spef
-read_spef -corner FF $build/5_eco.spef
+write_spef $build/$stage_name.spef
+read_spef -corner SS $build/$stage_name.spef
+read_spef -corner FF $build/$stage_name.spef
 propagate_clocks
 set_disable_timing -from D -to Q [get_cells scan_lockup_*]
 report_eco_figures after

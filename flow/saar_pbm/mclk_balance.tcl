@@ -273,7 +273,7 @@ proc balance_top_mclk {block held} {
     settle_placement
   }
   adjust_root $block $held $partition_latency $target_mean
-  lag_command_registers $block [expr {50.0 * 1.05}]
+  lag_controller_captures $block
 
   # Report the sinks of both levels
   set top_mean [top_register_mean]
@@ -339,60 +339,75 @@ proc remove_last_delay {block inst_name pin_name} {
   odb::dbNet_destroy $net
 }
 
-# Clock the controller's command registers late
-# mc_cmd_ready arrives 450 ps into the cycle and reaches every command register through its load enable,
-# while the registers' outputs leave by ports with 500 ps of budget. On the routed top of the RTL of commit
-# 9b6b49c they were the 59 setup misses (-20.5 ps at SS, clocked 88 ps before the input's reference). Only
-# registers whose outputs reach nothing but ports and their own inputs are moved, so that no path between
-# registers loses the lag.
-proc lag_command_registers {block lag} {
-  set ports [get_ports mc_* -filter "direction == output"]
-  set groups [dict create]
-  set pins {}
-  foreach cell [get_fanin -to $ports -startpoints_only -only_cells] {
-    if {![string match SDFH* [get_property $cell ref_name]]} {
-      continue
+# Clock the registers behind the controller's inputs late where their outputs have time to spare
+# mc_cmd_ready arrives 450 ps into the cycle and reaches the command registers through their load enable
+# and the matcher's read queue through its pop. On the routed top of the RTL of commit 9b6b49c the command
+# registers were the 59 setup misses (-20.5 ps at SS, clocked 88 ps before the input's reference), and the
+# sixteen-entry read queue of 2759e6b adds its own misses there. Each such register whose worst input
+# misses by more than it would lend to its outputs hangs behind one or two delay buffers (about 36 ps
+# each) on its own leaf, as far as its output slack allows after a 15 ps margin. The hold that this costs
+# is repaired after the tree.
+proc lag_controller_captures {block} {
+  set step 36.0
+  set margin 15.0
+  set inputs [get_ports mc_* -filter "direction == input"]
+  set cells [dict create]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      dict set cells [get_full_name $cell] $cell
     }
-    set own [get_full_name $cell]
-    set alone 1
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      foreach endpoint [get_fanout -from $output -endpoints_only] {
-        if {![get_property $endpoint is_port] && [get_full_name [get_cells -of_objects $endpoint]] ne $own} {
-          set alone 0
+  }
+  set groups [dict create]
+  set lagged {}
+  set counts {0 0 0}
+  dict for {name cell} $cells {
+    set input_slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "CLK"} {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $input_slack} {
+          set input_slack $slack
         }
       }
     }
-    if {$alone} {
-      set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
-      dict lappend groups [[$iterm getNet] getName] $iterm
-      lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set output_slack [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max]
+    if {$output_slack eq "INF"} {
+      set output_slack 1e9
     }
+    set buffers 0
+    while {$buffers < 2 && $input_slack + $buffers * $step < $margin && \
+        $output_slack - ($buffers + 1) * $step >= $margin} {
+      incr buffers
+    }
+    lset counts $buffers [expr {[lindex $counts $buffers] + 1}]
+    if {$buffers == 0} {
+      continue
+    }
+    set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+    dict lappend groups [list [[$iterm getNet] getName] $buffers] $iterm
+    lappend lagged [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   }
-  puts "command registers to clock late: [llength $pins] on [dict size $groups] leaf nets"
-  if {[llength $pins] == 0} {
-    error "no command register found behind the mc_* outputs"
+  puts [format "controller captures: %d registers, %d left, %d behind one buffer, %d behind two" \
+    [dict size $cells] {*}$counts]
+  if {[llength $lagged] == 0} {
+    return
   }
+  set before [dict get [arrival_figures_of $lagged arrival_max_rise] mean]
 
-  # Hang each leaf's command registers behind delay buffers until their mean reaches the lag
-  set target [expr {[top_register_mean] + $lag}]
-  for {set round 0} {$round < 4} {incr round} {
-    set figures [arrival_figures_of $pins arrival_max_rise]
-    set mean [dict get $figures mean]
-    puts [format "command registers round %d: mean %.1f ps at SS (%.1f to %.1f), target %.1f" $round \
-      $mean [dict get $figures min] [dict get $figures max] $target]
-    if {$mean >= $target - 10.0} {
-      break
+  # Hang each leaf's registers of one lag behind their own chain of delay buffers
+  dict for {key iterms} $groups {
+    lassign $key net_name buffers
+    set net [[lindex $iterms 0] getNet]
+    set location [iterm_location [lindex $iterms 0]]
+    for {set index 0} {$index < $buffers} {incr index} {
+      set buffer [insert_clock_buffer $block $net $iterms BUFx4_ASAP7_75t_R \
+        "clock_delay_capture_[incr ::clock_delay_count]" $location]
+      set net [[$buffer findITerm Y] getNet]
     }
-    set buffers [expr {max(1, round(($target - $mean) / 34.0))}]
-    dict for {net_name iterms} $groups {
-      set net [[lindex $iterms 0] getNet]
-      set location [iterm_location [lindex $iterms 0]]
-      for {set index 0} {$index < $buffers} {incr index} {
-        set buffer [insert_clock_buffer $block $net $iterms BUFx4_ASAP7_75t_R \
-          "clock_delay_command_[incr ::clock_delay_count]" $location]
-        set net [[$buffer findITerm Y] getNet]
-      }
-    }
-    settle_placement
   }
+  settle_placement
+  set after [dict get [arrival_figures_of $lagged arrival_max_rise] mean]
+  puts [format "lagged registers: mean clock %.1f ps at SS, %.1f before" $after $before]
 }

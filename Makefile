@@ -31,8 +31,7 @@ SDC_FILES = $(sort $(foreach f,flow $(FLOW_SDC_PARTS) memories,$(CONSTRAINTS)/sa
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL
 
-# Database that the final stage fills: the timing ECO on the routed wires at the top, and at the
-# partition the slew repair on the routed wires that follows its ECO and its last slew and hold fixes
+# Database that the final stage fills: the timing ECO on the routed wires at both levels
 PORT_FINAL_SOURCE ?= 5_tune
 TOP_FINAL_SOURCE ?= 5_eco
 
@@ -403,23 +402,24 @@ define eco_route_attempts
 	done; exit $$status
 endef
 
-# Partition: timing ECO after the slew stage
-# The slew stage routes every net again from its guides, and on the layout of the RTL of 9b6b49c that
-# took setup from +9.2 to -1.5 ps and hold from +5.7 to -0.4 ps. This stage repairs both on its wires,
-# with both modes loaded as in the partition's other stages, so that the shift paths are repaired too.
-PORT_TUNE_HOLD_MARGIN := 5
+# Partition: timing ECO on the routed database, the source of its final stage
+# The chain before it (flow/eco.tcl, eco_fix.tcl and eco_slew.tcl, last run on the layout of commit
+# 6cb1a85) routed the whole block again at each stage, and its slew stage took setup from +9.2 to -1.5 ps
+# and hold from +5.7 to -0.4 ps. This stage routes only the nets that its edits touch, with both modes
+# loaded as in the partition's other stages, so that the shift paths are repaired too.
+PORT_TUNE_HOLD_MARGIN := 8
 PORT_TUNE_SETUP_MARGIN := 5
 PORT_TUNE_DROUTE_END_ITER := 10
-PORT_TUNE_ENV = $(PORT_ENV) ECO_SOURCE=5_slew ECO_NAME=5_tune ECO_SDC_FILE=$(CONSTRAINTS)/pbm_port.flow.sdc \
+PORT_TUNE_ENV = $(PORT_ENV) ECO_SOURCE=5_route ECO_NAME=5_tune ECO_SDC_FILE=$(CONSTRAINTS)/pbm_port.flow.sdc \
   ECO_HOLD_MARGIN=$(PORT_TUNE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(PORT_TUNE_SETUP_MARGIN) ECO_SETUP_REPAIR=1 \
   ECO_DROUTE_END_ITER=$(PORT_TUNE_DROUTE_END_ITER)
 
-$(PORT)/stamps/tune_spef.md5: $(PORT)/5_slew.odb flow/eco_routed.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) FORCE
+$(PORT)/stamps/tune_spef.md5: $(PORT)/5_route.odb flow/eco_routed.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) FORCE
 	$(call record_inputs,)
-$(PORT)/5_slew.spef: $(PORT)/stamps/tune_spef.md5
-	$(call openroad_stage,$(PORT_TUNE_ENV) ECO_STEP=extract,flow/eco_routed.tcl,5_slew_spef,$(ECO_CORES))
+$(PORT)/5_route.spef: $(PORT)/stamps/tune_spef.md5
+	$(call openroad_stage,$(PORT_TUNE_ENV) ECO_STEP=extract,flow/eco_routed.tcl,5_route_spef,$(ECO_CORES))
 
-$(PORT)/stamps/tune.md5: $(PORT)/5_slew.odb $(PORT)/5_slew.spef flow/eco_routed.tcl flow/clock_balance.tcl \
+$(PORT)/stamps/tune.md5: $(PORT)/5_route.odb $(PORT)/5_route.spef flow/eco_routed.tcl flow/clock_balance.tcl \
   flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
 	$(call record_inputs,$(PORT_TUNE_HOLD_MARGIN) $(PORT_TUNE_SETUP_MARGIN))
 $(PORT)/5_tune_edit.odb: $(PORT)/stamps/tune.md5

@@ -66,13 +66,6 @@ if {$design eq "pbm_port"} {
   set_output_delay {*}[at_mean_arrival test_clk] -min -15 -add_delay [get_ports rring_out_*]
 }
 repair_timing -hold -hold_margin 6 -max_buffer_percent 10
-# Take the routed database's guides off every net first
-# Rebuffering builds its trees from the guides where a net has them, and the guides of a net that hold
-# repair had split no longer reached its loads: repair_design stopped with RSZ-0074 on the partition of
-# the RTL of commit 2759e6b. The block is routed again from a fresh global route below.
-foreach net [$block getNets] {
-  $net clearGuides
-}
 # Repair slew with 15% to spare after hold repair
 # The weak delay cells that hold repair strings left 47 pins over the slew limit after the reroute with
 # 5% (commit 41c76eb).

@@ -212,12 +212,29 @@ if {$step eq "edit"} {
   # With ECO_SETUP_REPAIR = 0 the setup repair is left out: on the layout of commit ac7c964 it changed
   # most of the 1,896 cells, and the route of their nets did not finish (see the run record of the
   # repair on the global routes).
+  # The wires of the nets that each step splits are taken out before the next, since the resizer builds
+  # a routed net's buffer tree from its wire: the partition's design repair after hold repair stopped
+  # with RSZ-0074 on a net whose wire no longer reached its new loads (RTL of commit 2759e6b).
+  proc drop_split_wires {block pins_before} {
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net getWire] ne "NULL" && (![dict exists $pins_before [$net getName]] \
+          || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    puts "wires of $count split nets taken out"
+  }
   repair_design -slew_margin 10 -cap_margin 5
+  drop_split_wires $block $pins_before
   allow_hold_delay_cells
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
   mend_hold_leftovers $block
+  drop_split_wires $block $pins_before
   set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   repair_design -slew_margin 10 -cap_margin 5
+  drop_split_wires $block $pins_before
   if {$::env(ECO_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
   } else {

@@ -345,7 +345,7 @@ $(TOP)/4_scan.odb: $(TOP)/stamps/stitch.md5
 	$(call openroad_stage,$(TOP_ENV),flow/saar_pbm/scan_stitch.tcl,4_scan)
 $(TOP)/4_scan.v: $(TOP)/4_scan.odb
 
-$(TOP)/stamps/setup.md5: $(TOP)/4_scan.odb $(PLAN_VIEW_FILES) flow/saar_pbm/repair_setup.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(TOP)/stamps/setup.md5: $(TOP)/4_scan.odb $(PLAN_VIEW_FILES) flow/saar_pbm/repair_setup.tcl flow/saar_pbm/mclk_balance.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(call record_inputs,$(TOP_SETUP_MARGIN))
 $(TOP)/4_setup.odb: $(TOP)/stamps/setup.md5
 	$(call openroad_stage,$(TOP_ENV) SETUP_SDC_FILE=$(CONSTRAINTS)/saar_pbm.func.sdc SETUP_MARGIN=$(TOP_SETUP_MARGIN),flow/saar_pbm/repair_setup.tcl,4_setup)

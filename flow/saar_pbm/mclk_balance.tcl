@@ -273,7 +273,7 @@ proc balance_top_mclk {block held} {
     settle_placement
   }
   adjust_root $block $held $partition_latency $target_mean
-  lag_controller_captures $block
+  lag_late_registers $block capture 15.0 -from [get_ports mc_* -filter "direction == input"]
 
   # Report the sinks of both levels
   set top_mean [top_register_mean]
@@ -339,20 +339,19 @@ proc remove_last_delay {block inst_name pin_name} {
   odb::dbNet_destroy $net
 }
 
-# Clock the registers behind the controller's inputs late where their outputs have time to spare
+# Clock late the registers whose inputs miss where their outputs have time to spare
 # mc_cmd_ready arrives 450 ps into the cycle and reaches the command registers through their load enable
 # and the matcher's read queue through its pop. On the routed top of the RTL of commit 9b6b49c the command
 # registers were the 59 setup misses (-20.5 ps at SS, clocked 88 ps before the input's reference), and the
-# sixteen-entry read queue of 2759e6b adds its own misses there. Each such register whose worst input
-# misses by more than it would lend to its outputs hangs behind one or two delay buffers (about 36 ps
-# each) on its own leaf, as far as its output slack allows after a 15 ps margin. The hold that this costs
-# is repaired after the tree.
-proc lag_controller_captures {block} {
+# sixteen-entry read queue of 2759e6b adds its own misses there. Each register on the paths chosen (by the
+# options given to find_timing_paths) whose worst input slack is under the margin hangs behind one or two
+# delay buffers (about 36 ps each) on its own leaf, as far as its output slack allows with the same
+# margin. The tree does this for the controller's inputs, and the setup stage again for every endpoint
+# that its repair left. The hold that this costs is repaired after the tree.
+proc lag_late_registers {block tag margin args} {
   set step 36.0
-  set margin 15.0
-  set inputs [get_ports mc_* -filter "direction == input"]
   set cells [dict create]
-  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
+  foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
       -slack_max $margin] {
     set cell [get_cells -of_objects [get_property $path endpoint]]
     if {[string match SDFH* [get_property $cell ref_name]]} {
@@ -389,8 +388,8 @@ proc lag_controller_captures {block} {
     dict lappend groups [list [[$iterm getNet] getName] $buffers] $iterm
     lappend lagged [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   }
-  puts [format "controller captures: %d registers, %d left, %d behind one buffer, %d behind two" \
-    [dict size $cells] {*}$counts]
+  puts [format "late registers (%s): %d found, %d left, %d behind one buffer, %d behind two" \
+    $tag [dict size $cells] {*}$counts]
   if {[llength $lagged] == 0} {
     return
   }
@@ -403,11 +402,11 @@ proc lag_controller_captures {block} {
     set location [iterm_location [lindex $iterms 0]]
     for {set index 0} {$index < $buffers} {incr index} {
       set buffer [insert_clock_buffer $block $net $iterms BUFx4_ASAP7_75t_R \
-        "clock_delay_capture_[incr ::clock_delay_count]" $location]
+        "clock_delay_${tag}_[incr ::clock_delay_count]" $location]
       set net [[$buffer findITerm Y] getNet]
     }
   }
   settle_placement
   set after [dict get [arrival_figures_of $lagged arrival_max_rise] mean]
-  puts [format "lagged registers: mean clock %.1f ps at SS, %.1f before" $after $before]
+  puts [format "lagged registers (%s): mean clock %.1f ps at SS, %.1f before" $tag $after $before]
 }

@@ -55,6 +55,15 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
+
+# Lend clock time to the endpoints that repair left, and repair again
+# On the RTL of commit 2759e6b the repair left -46.8 ps on 676 endpoints, most of them in the matcher's
+# read queue behind mc_cmd_ready, whose registers came out up to 65 ps before the tree's mean.
+source [file dirname [info script]]/mclk_balance.tcl
+estimate_parasitics -placement
+lag_late_registers $block setup 0.0
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -85,7 +85,7 @@ OpenROAD with OpenSTA, Yosys, KLayout, Verilator and Icarus Verilog, and `rumur`
 | `make signoff` | `make all`, then `signoff run` on the partition and on the top, then the own checks (`make own-checks`) |
 | `make own-checks` | the project's own checks of what `signoff` does not measure: flat timing and clock trees across both levels, Gray-pointer skew, scan shift, unknown outputs after reset, hold buffers by cause, SLVT share, floorplan use and the front-slot select copies (a proof on the RTL); each miss must stand in `signoff/pending` |
 | `make views` | after `make signoff`: the hand-off views of both levels under `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, both modes' SDC, the hold report by cause and the scan lockup report), each read back by its consumer, with a manifest |
-| `make eco-top` | the top's timing ECO on its routed database (`flow/eco_routed.tcl`), the source of its final stage; the partition's final stage reads the same ECO run on its slew stage (`5_tune`) |
+| `make eco-top` | the top's timing ECO on its routed database (`flow/eco_routed.tcl`), the source of its final stage; the partition's final stage reads the same ECO run on its detailed route (`5_tune`) |
 | `make congestion-top` | the top's global-route track use from its guides, as a picture |
 | `make checks-self-test` | each own check run once on a bad input, where it must fail |
 | `make model` | the reference model's cases and the two Murphi models (outside CI) |

@@ -32,7 +32,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL
 
 # Database that the final stage fills: the timing ECO on the routed wires at both levels
-PORT_FINAL_SOURCE ?= 5_tune
+PORT_FINAL_SOURCE ?= 5_hold
 TOP_FINAL_SOURCE ?= 5_eco
 
 # The top repairs setup after the tree in a stage of its own (flow/saar_pbm/repair_setup.tcl), at the
@@ -429,6 +429,24 @@ $(PORT)/stamps/tune_route.md5: $(PORT)/5_tune_edit.odb flow/eco_routed.tcl flow/
 	$(call record_inputs,$(PORT_TUNE_DROUTE_END_ITER) $(ECO_ATTEMPTS) $(ECO_CORES))
 $(PORT)/5_tune.odb: $(PORT)/stamps/tune_route.md5
 	$(call eco_route_attempts,$(PORT_TUNE_ENV),$(PORT),5_tune,$(ECO_ATTEMPTS),$(ECO_CORES))
+$(PORT)/5_tune.spef: $(PORT)/5_tune.odb
+
+# Partition: a second round for the hold that the first round's routes leave
+# On the layout of the RTL of commit 2759e6b the first round's wires left one scan input 2.4 ps short of
+# hold at FF (u_ing_fifo.u_rstop_sync.q to u_rx.in_data[97] SI), which its estimate had met. This round
+# reads those wires, repairs hold and design rules only, and routes the nets that it touches.
+PORT_HOLD_ENV = $(PORT_ENV) ECO_SOURCE=5_tune ECO_NAME=5_hold ECO_SDC_FILE=$(CONSTRAINTS)/pbm_port.flow.sdc \
+  ECO_HOLD_MARGIN=$(PORT_TUNE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(PORT_TUNE_SETUP_MARGIN) ECO_SETUP_REPAIR=0 \
+  ECO_DROUTE_END_ITER=$(PORT_TUNE_DROUTE_END_ITER)
+$(PORT)/stamps/hold.md5: $(PORT)/5_tune.odb $(PORT)/5_tune.spef flow/eco_routed.tcl flow/clock_balance.tcl \
+  flow/reports.tcl $(COMMON_TCL) $(PORT_SDC_FILES) FORCE
+	$(call record_inputs,$(PORT_TUNE_HOLD_MARGIN))
+$(PORT)/5_hold_edit.odb: $(PORT)/stamps/hold.md5
+	$(call openroad_stage,$(PORT_HOLD_ENV) ECO_STEP=edit,flow/eco_routed.tcl,5_hold_edit,$(ECO_CORES))
+$(PORT)/stamps/hold_route.md5: $(PORT)/5_hold_edit.odb flow/eco_routed.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON_TCL) FORCE
+	$(call record_inputs,$(PORT_TUNE_DROUTE_END_ITER) $(ECO_ATTEMPTS) $(ECO_CORES))
+$(PORT)/5_hold.odb: $(PORT)/stamps/hold_route.md5
+	$(call eco_route_attempts,$(PORT_HOLD_ENV),$(PORT),5_hold,$(ECO_ATTEMPTS),$(ECO_CORES))
 
 # Top: timing ECO after detailed routing
 TOP_ECO_HOLD_MARGIN := 8

@@ -172,5 +172,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches after the last register of each clock domain on every scan chain, transparent while their clock is low"
 
+# Queue-entry SRAM's top byte
+[[allow]]
+what = "constant_output"
+names = ["qram_wdata[24]", "qram_wdata[25]", "qram_wdata[26]", "qram_wdata[27]", "qram_wdata[28]", "qram_wdata[29]", "qram_wdata[30]", "qram_wdata[31]"]
+reason = "the queue-entry SRAM is 32 bits wide and a ring entry takes 24, so the top byte of its write data is driven low"
+
+[[allow]]
+what = "unread_input"
+names = ["qram_rdata[24]", "qram_rdata[25]", "qram_rdata[26]", "qram_rdata[27]", "qram_rdata[28]", "qram_rdata[29]", "qram_rdata[30]", "qram_rdata[31]"]
+reason = "the queue-entry SRAM is 32 bits wide and a ring entry takes 24, so the top byte of its read data is not used"
+
 [power]
 workload = "test=workload"

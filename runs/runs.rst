@@ -588,6 +588,47 @@ compared by its check ``record``; the README names their commits.
      - 19,851
      - routed ECO and port order (sign-off -20.5)
 
+   * - c1ff9e0
+     - pbm_port
+     - placement (RTL of commit 2759e6b, core 80.784 x 87.48 um)
+     - +30.9
+     - 0.00
+     - +26.8
+     - not run
+     - not run
+     - 4,326
+     - freeze and routed ECO rounds
+   * - c1ff9e0
+     - pbm_port
+     - repair
+     - +2.9
+     - 0.00
+     - +3.6
+     - not run
+     - not run
+     - 4,687
+     - freeze and routed ECO rounds
+   * - c1ff9e0
+     - pbm_port
+     - global route
+     - -12.9
+     - -0.07
+     - -14.1
+     - 0
+     - not run
+     - 4,687
+     - freeze and routed ECO rounds
+   * - c1ff9e0
+     - pbm_port
+     - final, after two routed ECO rounds (routed 7 rounds to 0 markers; ECO rounds 8 and 4 rounds to 0)
+     - +9.1
+     - 0.00
+     - +7.3
+     - 0
+     - 0 markers
+     - 4,754
+     - freeze and routed ECO rounds (sign-off +6.3 and +7.4, PASS)
+
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
 3dc5017 top row, read again in the ``func`` constraints alone, gives +12.0 ps at the
@@ -654,6 +695,10 @@ Records
 * ``2026-12-29-routed-eco-and-port-order.rst``: the top's ECO on its routed
   wires run to the end, both levels' sign-off on the RTL of commit 9b6b49c,
   the enqueue-order ring and the fan-out's serves of ports on one flow.
+* ``2026-12-30-freeze-and-routed-eco-rounds.rst``: the freeze of commit
+  2759e6b, the smaller outlines and the bump columns, the partition's routed
+  ECO rounds and its sign-off, and the top's clock lag for the registers
+  behind the controller's inputs.
 
 Layout pictures
 ---------------
@@ -663,8 +708,8 @@ Layout pictures
 ``flow/layout_image.py`` from ``build/saar_pbm/6_final.def`` with fill, decap and
 taps left out and the partitions and SRAMs framed, and reduced with ``convert
 -resize 700x700 -colors 64``. ``pbm_port_final.png`` is the partition's final
-database (the layout of the flow at commit da0ccda), drawn and reduced the same
-way. ``saar_pbm_place.png`` and ``saar_pbm_place_small.png`` are the top's
+database (RTL of commit 2759e6b, flow at commit c1ff9e0), drawn and reduced the
+same way. ``saar_pbm_place.png`` and ``saar_pbm_place_small.png`` are the top's
 placed database of the flow at commit 024f253. ``saar_pbm_congestion.png`` is its global
 route's track use (``make congestion-top``), and ``saar_pbm_ir_VDD.png`` and
 ``saar_pbm_ir_VSS.png`` its static drop in the sign-off run of commit 9e15b23

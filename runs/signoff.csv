@@ -1,21 +1,21 @@
 name,figure,value
 pbm_port,bench_bursts_per_kcycle,1000
-pbm_port,bench_egress_beats_per_kpclk,1000
+pbm_port,bench_egress_beats_per_kpclk,998
 pbm_port,bench_reads_per_kburst,1000
 pbm_port,bench_short_bursts_per_kcycle,1000
-pbm_port,cell_area_um2,5500.25
-pbm_port,core_area_um2,8200.73
-pbm_port,die_area_um2,8378.48
-pbm_port,excepted_endpoints,9190
+pbm_port,cell_area_um2,4753.9
+pbm_port,core_area_um2,7066.98
+pbm_port,die_area_um2,7230.75
+pbm_port,excepted_endpoints,8358
 pbm_port,exceptions,11
-pbm_port,hold_slack_ns,-0.000432
+pbm_port,hold_slack_ns,0.007388
 pbm_port,max_delays_ns,0.8
 pbm_port,period_ns,1
-pbm_port,power_mw,8.50161
-pbm_port,setup_slack_ns,-0.001527
-pbm_port,synth_cells,29842
-pbm_port,timed_endpoints,24874
-pbm_port,wire_length_um,209822
+pbm_port,power_mw,6.75888
+pbm_port,setup_slack_ns,0.006328
+pbm_port,synth_cells,24862
+pbm_port,timed_endpoints,22362
+pbm_port,wire_length_um,175151
 saar_pbm,bench_bursts_per_kcycle,1000
 saar_pbm,bench_egress_beats_per_kpclk,1000
 saar_pbm,bench_reads_per_kburst,1000

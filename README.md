@@ -4,18 +4,16 @@ Saar-PBM is the multicast packet buffer manager of one 400G quadrant of a broadc
 ports write each bundle once into the quadrant's DDR5-8000 channel, and every egress queue that subscribes to it
 reads it back, with reads that several ports want at about the same time coalesced into one. It is built in ASAP7 at
 a 1.0 GHz memory clock as two levels: the partition `pbm_port`, hardened once and placed four times, and the top
-`saar_pbm` with the shared logic and 16 SRAMs. The design is **not signed off**. Both levels were laid out on
-the RTL frozen at commit 9b6b49c, the top for the first time with its timing ECO on the routed wires, and run through
-sign-off whole. The partition (commit 6cb1a85) fails on slack alone: setup -1.5 ps and hold -0.4 ps at one endpoint
-each. The top (commit 2c502ca) passes 25 checks, among them routing, DRC, LVS, IR, power, equivalence, gate-level
-simulation and, for the first time, every slew, capacitance and clock item. It fails on setup (-20.5 ps from the
-`mc_cmd_ready` input), hold (-23.0 ps from the `mrst_n` input) and the MAC outputs' shift hold (a conflict with a
-locked budget). These misses stand in `signoff/pending`, keyed to their items. The RTL is now frozen again at commit 2759e6b:
+`saar_pbm` with the shared logic and 16 SRAMs. The design is **not signed off**. The RTL is frozen at commit 2759e6b:
 ports on the same flows pop their bundles in enqueue order, the fan-out serves ports on one flow together, and a
 sixteen-entry read queue with a matcher that picks first the ports short of queue-entry credits holds the 64-byte
-workload at 10,000 commands in every window. That RTL passes the function checks of both levels, and its smaller
-outlines pass the floorplan check. Its layouts are not finished, so the layout and sign-off figures below are still
-those of the RTL of 9b6b49c.
+workload at 10,000 commands in every window. On that RTL the partition is laid out in its smaller outline and passes
+its whole sign-off (SIGNOFF PASS, commit c1ff9e0). The top's layout of it is under way and has not reached routing,
+so the top's layout and sign-off figures below are still those of the RTL frozen before, at commit 9b6b49c (commit
+2c502ca): 25 checks pass, among them routing, DRC, LVS, IR, power, equivalence, gate-level simulation and every
+slew, capacitance and clock item, and it fails on setup (-20.5 ps from the `mc_cmd_ready` input), hold (-23.0 ps from
+the `mrst_n` input) and the MAC outputs' shift hold (a conflict with a locked budget). These misses stand in
+`signoff/pending`, keyed to their items.
 
 ![saar_pbm routed, with the partitions and SRAMs framed and fill left out](runs/saar_pbm_final.png)
 
@@ -31,16 +29,16 @@ Figures come from the runs named in the last column, on the commit given there. 
 | throughput with 64-byte bundles, every 10,000-cycle window | at least 1000 | 1000.0, worst of the bench's twelve windows (999.9 on 9b6b49c, which fails); 10,000 in all 768 windows over 64 seeds (probe; 15 of 192 windows below on 9b6b49c, worst 9,910) | 2759e6b, bench `workload_short`; probe in `runs/2026-12-29-routed-eco-and-port-order.rst` |
 | egress beats per 1000 pclk cycles, every port with a backlog | at least 990, any bundle length over 32 bytes | 997, the lowest port over the `multicast` run's phases (one flow of 65 to 96-byte bundles: 767 to 819 on 9b6b49c); one beat in every pclk cycle with 3, 5 and 47-beat bundles (`small_multicast`); 989 to 990 with one MAC ready 97% of the time (probe): open | 349053c, sign-off's function checks (bench `multicast`, `small_multicast`); probe in the known weaknesses of `runs/runs.rst` |
 | reads with four ports on the same flows, window depth 8 | at most 1000 per 1000 bursts written | 1000 in every phase and episode of `multicast` (on 9b6b49c 7,650 for 2,790 with one flow of short bundles); 1000 in all 256 episodes of a probe at depths 8 and 32 (17 of 256 above 1000 on 9b6b49c); 1,919 to 1,933 with one MAC 97% ready (probe): open | 349053c, sign-off's function checks (bench `multicast`); probes in `runs/2026-12-29-routed-eco-and-port-order.rst` |
-| testbench, twelve runs | all pass | all pass at both levels (20 and 17 items); 24 of 24 on the top's final netlist of the RTL of 9b6b49c | 349053c, sign-off's function checks; 2c502ca top sign-off run (gatesim) |
-| coverage and mutants, both levels | sign-off's bars | pass; lines 99.7% and branches 98.5% at the top, 99.1% and 97.3% in the partition; survivors: top `u_desc.commit_load` (reaches no output), partition `ing_first`, the ring's output data while idle and one FIFO entry's clock gate (known weaknesses) | 349053c, sign-off's function checks |
+| testbench, twelve runs | all pass | all pass at both levels (20 and 17 items); 24 of 24 on the partition's final netlist of the RTL of 2759e6b, and on the top's of 9b6b49c | 9ac0f09 (CI run of `.ci/run`); c1ff9e0 partition and 2c502ca top sign-off runs (gatesim) |
+| coverage and mutants, both levels | sign-off's bars | pass; lines 99.7% and branches 98.5% at the top, 99.1% and 97.3% in the partition; survivors: top `u_desc.commit_load` (reaches no output), partition `ing_first`, the ring's output data while idle and one FIFO entry's clock gate (known weaknesses) | 349053c, sign-off's function checks; partition figures again in the c1ff9e0 sign-off run |
 | top size | at most 180,000 cells of the top's own | size check passes (113,211 cells at synthesis, 102,590 without buffers and ties) | 2c502ca top sign-off run |
-| outline, partition / top | at most 8,400 / 96,500 um2 | 8,378.5 / 94,918.8 um2 (top 242.784 x 390.96 um) on the layouts of 9b6b49c; 7,230.7 / 91,034.2 um2 (top 232.848 x 390.96 um) in the floorplans of the freeze at 2759e6b, not yet signed off | 6cb1a85 partition and 2c502ca top sign-off runs (goals); `make check-floorplan` |
-| partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF FAIL on slack alone, 26 checks pass (electrical, clocks, bench, gatesim, DRC, LVS, power and equivalence among them); SIGNOFF PASS on the layout of the RTL of fa02db1 (7b270f1) | 6cb1a85 (RTL of 9b6b49c), `signoff run signoff/pbm_port.toml --record` |
-| partition setup and hold, worst corner | met | setup -1.5 ps (func, SS, 1 endpoint), hold -0.4 ps (func and shift, FF, 1 scan input): open; the slew stage's full reroute took them from +9.2 and +5.7 ps | 6cb1a85, partition sign-off run |
-| partition slew | 320 ps | met (266.7 ps worst) | 6cb1a85, partition sign-off run |
-| partition DRC, routing, LVS trace, antenna | clean | 0 violations, 0 markers, pass, no rules in the kit | 6cb1a85, partition sign-off run |
-| partition static IR drop | 0.5% | VDD 0.15%, VSS 0.16% | 6cb1a85, partition sign-off run |
-| partition power | reported | 8.50 mW (TT, activity of the `workload` run) | 6cb1a85, partition sign-off run |
+| outline, partition / top | at most 8,400 / 96,500 um2 | partition 7,230.7 um2 (81.648 x 88.56 um); top 91,034.2 um2 (232.848 x 390.96 um) in the floorplan of the freeze, 94,918.8 um2 on the top's layout of 9b6b49c | c1ff9e0 partition sign-off run (goals); top floorplan of 2759e6b and 2c502ca top sign-off run |
+| partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (RTL frozen at 2759e6b) | c1ff9e0, `signoff run signoff/pbm_port.toml --record` |
+| partition setup and hold, worst corner | met | met: setup +6.3 ps (func, SS, `ing_ready` to the ingress clock gate), hold +7.4 ps (FF) | c1ff9e0, partition sign-off run |
+| partition slew | 320 ps | met (288.5 ps worst, SS) | c1ff9e0, partition sign-off run |
+| partition DRC, routing, LVS trace, antenna | clean | 0 violations (258 rules), 0 opens and shorts, pass, no rules in the kit | c1ff9e0, partition sign-off run |
+| partition static IR drop | 0.5% | VDD 0.16%, VSS 0.15% | c1ff9e0, partition sign-off run |
+| partition power | reported | 6.76 mW (TT, activity of the `workload` run) | c1ff9e0, partition sign-off run |
 | top sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (LVS, DRC, routing, IR, equivalence, gate-level simulation and the constraint audits among them); slack open; electrical and clocks pass every item and failed only on their pending rows, which named whole checks and are keyed to items since; levels fails on the partition's run | 2c502ca, top sign-off run (RTL of 9b6b49c) |
 | top global route | no overflow | 5 overflows after the shared stage's first pass, cleared by the detailed router | 2c502ca, `make final-top` |
 | top detailed routing | no markers | 0 markers after 8 rounds (52,493 after the first pass; 83 min at 14 threads, 36.1 GB peak); the routed ECO to 0 in three attempts (two DRT-1231 stops) | 2c502ca, `make final-top` |
@@ -66,10 +64,10 @@ Figures come from the runs named in the last column, on the commit given there. 
 | front-slot select copies equal `front_slot` | from the first mclk edge, any start | 672 of 672 copy bits proved by induction on the RTL (fails on a changed copy in either unit) | 12167aa, `checks/select_copies.sh` (`make ci`) |
 | RTL freeze | declared | frozen at commit 2759e6b (enqueue-order ring, fan-out serves of one flow, sixteen-entry read queue, credit ranking); the layouts and sign-off figures above are of the freeze before, at 9b6b49c | 2759e6b |
 
-The sign-off figures of both levels come from their layouts of the RTL frozen at commit 9b6b49c: the top by the
-flow at commit 2c502ca (wide clock leaves, long wires buffered on the global routes, the timing ECO on the routed
-wires), the partition by the flow at commit 6cb1a85. The rows that name commit 024f253 or 9e15b23 are the own checks
-and pictures of the top's layout before it (RTL of commit fa02db1), which were not run again.
+The partition's rows come from its layout of the RTL frozen at commit 2759e6b, by the flow at commit c1ff9e0 (two
+rounds of the routed ECO after its detailed route). The top's layout and sign-off rows come from its layout of the RTL
+frozen before, at commit 9b6b49c, by the flow at commit 2c502ca. The rows that name commit 024f253 or 9e15b23 are the
+own checks and pictures of the top's layout before that (RTL of commit fa02db1), which were not run again.
 
 ## Running it
 
@@ -109,9 +107,9 @@ clock trees, scan stitching with lockup latches kept as DLLx1, both levels route
 written one corner a session with their extracted wires read, whole sign-off runs on both levels, the own checks of
 `make own-checks` (last run on the layouts of commit 024f253), the hand-off views (`make views`, run on the layouts
 of commit 024f253 at the top and da0ccda in the partition: every view read back by its consumer, all pass), and the
-RTL freeze (commit 2759e6b). The top's ECO on its routed wires runs to the end in the chain, and the top's layout of
-the frozen RTL meets routing, DRC, LVS trace, static drop (VDD 1.83%, VSS 1.67%), every slew, capacitance and clock
-item, its crossings and its goals.
+RTL freeze (commit 2759e6b) with outlines sized from it, and the partition's layout of that RTL, which passes its
+whole sign-off. The top's layout of the RTL frozen before meets routing, DRC, LVS trace, static drop (VDD 1.83%,
+VSS 1.67%), every slew, capacitance and clock item, its crossings and its goals.
 
 Open, each with its figure in `signoff/pending` or the table above and its cause in the run records:
 
@@ -122,18 +120,18 @@ Open, each with its figure in `signoff/pending` or the table above and its cause
   banks' `mrst_unit_n` registers, left by the routed ECO's hold repair; shift-mode hold at the MAC outputs
   (-208.2 ps), whose budgets count from test_clk's mean arrival over mclk's tree; measuring them from the pclk pin is
   refused by the lock.
-* Partition slack: setup -1.5 ps and hold -0.4 ps at one endpoint each, lost in the slew stage's full reroute after
-  the fix stage had left +9.2 and +5.7 ps. A last stage that repairs timing on the routed wires and routes only the
-  nets it touches, as the top's ECO does, is planned.
-* Flat timing and the other own checks were not run on the layouts of the frozen RTL.
-* The RTL frozen at commit 2759e6b (enqueue-order ring, fan-out serves of one flow, sixteen-entry read queue and
-  credit ranking) is not laid out to the end or signed off. The deeper read queue lengthens the matcher's take
-  chain, which starts at `mc_cmd_ready`. The top's tree now clocks the controller's command registers about 50 ps
-  late, and its routed ECO puts a delay cell in front of each hold endpoint that repair leaves; neither has reached
-  a routed layout yet.
+* The top's layout of the RTL frozen at commit 2759e6b has not reached routing, so that RTL is not signed off at the
+  top. Its read queue lengthens the matcher's pop from `mc_cmd_ready`: -22.1 ps at placement, and -46.8 ps on 676
+  endpoints after the setup stage's repair. The tree now clocks 807 registers behind the controller's inputs one or
+  two delay buffers late (mean +65.7 ps), the setup stage lends clock time again to the endpoints that its repair
+  leaves, and the top's routed ECO puts a delay cell in front of each hold endpoint that repair leaves. None of these
+  has reached a routed top yet.
+* Flat timing and the other own checks were not run on the layouts of either freeze.
 
-`runs/2026-12-29-routed-eco-and-port-order.rst` gives the latest pass: the routed ECO, both levels' sign-off on the
-frozen RTL, the enqueue-order ring and the fan-out's serves of one flow. `runs/2026-12-28-port-faults-and-freeze.rst`
+`runs/2026-12-30-freeze-and-routed-eco-rounds.rst` gives the latest pass: the freeze of 2759e6b, the smaller
+outlines, the partition's routed ECO rounds and sign-off, and the top's clock lag. `runs/2026-12-29-routed-eco-and-port-order.rst`
+gives the routed ECO at the top, both levels' sign-off on the RTL of 9b6b49c, the enqueue-order ring and the fan-out's
+serves of one flow. `runs/2026-12-28-port-faults-and-freeze.rst`
 gives the faults at the ports and the freeze, and `runs/2026-12-28-long-wires-and-clock-leaves.rst` and
 `runs/2026-12-28-read-queue-and-select-copies.rst` the passes before. The earlier records give the causes and fixes
 of each pass before, and the known weaknesses are listed at the end of `runs/runs.rst`.

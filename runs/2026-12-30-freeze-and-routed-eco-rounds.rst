@@ -117,8 +117,24 @@ gate enables of the gather units first) to -46.8 ps on 676, most of them in
 the read queue, whose registers the tree clocks up to 65 ps before its mean
 (``u_match.rd_bank[94]`` at 540.6 ps against the input's reference of
 605.6 ps). The stage now lends clock time to the endpoints that its repair
-leaves and repairs again. That run and the stages after it had not finished
-when this record was written, and the top is not routed on this RTL.
+leaves and repairs again, which gained little:
+
+.. code-block:: text
+
+   late registers (setup): 160 found, 22 left, 138 behind one buffer, 0 behind two
+   lagged registers (setup): mean clock 684.3 ps at SS, 647.0 before
+   final | ... | -42.237 | -1147.9 | -1164.9 | 669 | u_match.rd_bank[83]$_DFFE_PP_/D
+
+The registers of the read queue feed the next command's address and the
+queue's own next entries, so their outputs have no time to lend. The pop
+itself is the cause: ``load`` (``!cmd_valid || mc_cmd_ready``) enters the
+take of each entry, and from there the shift, the valid bits and the load of
+every entry, about ten levels of logic in front of the queue's registers. A
+queue whose next state is formed both for a take and for none, with ``load``
+selecting between them at the registers, would leave ``mc_cmd_ready`` one
+level of logic and its fan-out. That is an RTL change, and it was not made.
+The stages after the setup stage had not finished when this record was
+written, and the top is not routed on this RTL.
 
 Not run
 -------

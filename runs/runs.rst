@@ -629,6 +629,27 @@ compared by its check ``record``; the README names their commits.
      - 4,754
      - freeze and routed ECO rounds (sign-off +6.3 and +7.4, PASS)
 
+   * - d40a799
+     - saar_pbm
+     - placement (RTL of commit 2759e6b, core 230.256 x 386.64 um)
+     - -22.1
+     - -1.06
+     - +20.9
+     - not run
+     - not run
+     - 18,109
+     - freeze and routed ECO rounds
+   * - d40a799
+     - saar_pbm
+     - setup stage, after its repair, the clock lag and a second repair
+     - -42.2
+     - -1.15
+     - not read
+     - not run
+     - not run
+     - not read
+     - freeze and routed ECO rounds
+
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
 3dc5017 top row, read again in the ``func`` constraints alone, gives +12.0 ps at the

@@ -121,11 +121,13 @@ Open, each with its figure in `signoff/pending` or the table above and its cause
   (-208.2 ps), whose budgets count from test_clk's mean arrival over mclk's tree; measuring them from the pclk pin is
   refused by the lock.
 * The top's layout of the RTL frozen at commit 2759e6b has not reached routing, so that RTL is not signed off at the
-  top. Its read queue lengthens the matcher's pop from `mc_cmd_ready`: -22.1 ps at placement, and -46.8 ps on 676
-  endpoints after the setup stage's repair. The tree now clocks 807 registers behind the controller's inputs one or
-  two delay buffers late (mean +65.7 ps), the setup stage lends clock time again to the endpoints that its repair
-  leaves, and the top's routed ECO puts a delay cell in front of each hold endpoint that repair leaves. None of these
-  has reached a routed top yet.
+  top. Its read queue lengthens the matcher's pop from `mc_cmd_ready`: -22.1 ps at placement, and -42.2 ps on 669
+  endpoints after the setup stage, although the tree clocks 807 registers behind the controller's inputs one or two
+  delay buffers late (mean +65.7 ps) and the setup stage lends clock time to 138 more. The cause is in the RTL:
+  `mc_cmd_ready` enters every entry's take, shift and load, about ten levels in front of the queue's registers. A
+  queue that forms its next state for a take and for none, with the scheduler's load selecting at the registers, is
+  the fix in view; it is not made. The top's routed ECO now also puts a delay cell in front of each hold endpoint
+  that repair leaves, which has not reached a routed top yet.
 * Flat timing and the other own checks were not run on the layouts of either freeze.
 
 `runs/2026-12-30-freeze-and-routed-eco-rounds.rst` gives the latest pass: the freeze of 2759e6b, the smaller

@@ -114,7 +114,8 @@
       "+test=reset_random",
       "+test=mrst_reads",
       "+test=ring",
-      "+test=fill_qram"
+      "+test=fill_qram",
+      "+test=slow_mac"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,6 +11,7 @@ module pbm_fanout (
 
   input  logic              rsp_valid,
   input  logic [8:0]        rsp_tag,
+  input  logic              wr_busy,
   input  logic              wr_bank,
   output logic              rd_en,
   output logic [8:0]        rd_slot,
@@ -226,10 +227,12 @@ module pbm_fanout (
   end
 
   // choose one slot
+  // A port's front slot must not be in the bank that the return buffer's held response writes in this
+  // cycle (wr_busy, wr_bank). A new response yields its bank to the read instead.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       eligible[p] = front_valid[p] && front_ready[p]
-                    && (drain_q[p] || ((credit[p] != 3'd0) && !(rsp_valid && (wr_bank == front_slot[p][0]))));
+                    && (drain_q[p] || ((credit[p] != 3'd0) && !(wr_busy && (wr_bank == front_slot[p][0]))));
     end
     serve      = 1'b0;
     serve_port = serve_rr;

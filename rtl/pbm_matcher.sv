@@ -14,7 +14,8 @@ module pbm_matcher #(
   output logic [READS-1:0][17:0] rd_addr,
   output logic [READS-1:0][8:0]  rd_slot,
   output logic [READS-1:0][7:0]  rd_bank,
-  input  logic [READS-1:0]       rd_take,
+  input  logic [READS-1:0]       rd_offer,
+  input  logic                   rd_load,
 
   output logic [3:0]       push_valid,
   output logic [3:0][8:0]  push_slot,
@@ -90,9 +91,16 @@ module pbm_matcher #(
   logic [READS-1:0][8:0]  queue_slot;
   logic [READS-1:0][7:0]  queue_bank;
   logic [7:0]             queue_banks;
-  logic [READS-1:0]       queue_shift;
-  logic [READS-1:0]       queue_left;
-  logic [READS-1:0]       queue_load;
+  logic [READS-1:0]       offer_shift;
+  logic [READS-1:0]       take_left;
+  logic [READS-1:0]       take_load;
+  logic [READS-1:0]       stay_load;
+  logic [READS-1:0][17:0] take_addr;
+  logic [READS-1:0][8:0]  take_slot_next;
+  logic [READS-1:0][7:0]  take_bank;
+  logic [READS-1:0][17:0] stay_addr;
+  logic [READS-1:0][8:0]  stay_slot;
+  logic [READS-1:0][7:0]  stay_bank;
   logic [RB-1:0]          queue_count;
   logic [3:0]             bank_count;
   logic [RB-1:0]          queue_doubled;
@@ -593,13 +601,41 @@ module pbm_matcher #(
   // read queue towards the scheduler
   // The scheduler may take any waiting read. The reads behind it move up to close the gap, and a pick
   // joins behind the reads that stay, so the queue stays in age order with the oldest in entry 0.
+  // The scheduler offers one read (rd_offer) and says whether its command register loads in this
+  // cycle (rd_load), which follows mc_cmd_ready. The queue forms its next state both for the offered
+  // read taken (take_*) and for no read taken (stay_*), and rd_load chooses between them at the
+  // registers, so mc_cmd_ready meets one select in front of them instead of each entry's shift, fill
+  // and load decision.
   always_comb begin
     for (int r = 0; r < READS; r++) begin
-      queue_shift[r] = (rd_take & READS'((1 << (r + 1)) - 1)) != '0;
-      queue_left[r]  = queue_shift[r] ? (r < READS - 1) && queue_valid[(r + 1) % READS] : queue_valid[r];
+      offer_shift[r] = (rd_offer & READS'((1 << (r + 1)) - 1)) != '0;
+      take_left[r]   = offer_shift[r] ? (r < READS - 1) && queue_valid[(r + 1) % READS] : queue_valid[r];
     end
     for (int r = 0; r < READS; r++) begin
-      queue_load[r] = pick && !queue_left[r] && ((r == 0) || queue_left[(r + READS - 1) % READS]);
+      take_load[r] = pick && !take_left[r] && ((r == 0) || take_left[(r + READS - 1) % READS]);
+      stay_load[r] = pick && !queue_valid[r] && ((r == 0) || queue_valid[(r + READS - 1) % READS]);
+    end
+    for (int r = 0; r < READS; r++) begin
+      take_addr[r]      = queue_addr[r];
+      take_slot_next[r] = queue_slot[r];
+      take_bank[r]      = queue_bank[r];
+      if (take_load[r]) begin
+        take_addr[r]      = front_addr[pick_port];
+        take_slot_next[r] = new_slot;
+        take_bank[r]      = front_bank[pick_port];
+      end else if (offer_shift[r]) begin
+        take_addr[r]      = queue_addr[(r + 1) % READS];
+        take_slot_next[r] = queue_slot[(r + 1) % READS];
+        take_bank[r]      = queue_bank[(r + 1) % READS];
+      end
+      stay_addr[r] = queue_addr[r];
+      stay_slot[r] = queue_slot[r];
+      stay_bank[r] = queue_bank[r];
+      if (stay_load[r]) begin
+        stay_addr[r] = front_addr[pick_port];
+        stay_slot[r] = new_slot;
+        stay_bank[r] = front_bank[pick_port];
+      end
     end
   end
 
@@ -607,19 +643,11 @@ module pbm_matcher #(
     if (!mrst_unit_n) begin
       queue_valid <= '0;
     end else begin
-      queue_valid <= queue_left | queue_load;
+      queue_valid <= rd_load ? (take_left | take_load) : (queue_valid | stay_load);
     end
-    for (int r = 0; r < READS; r++) begin
-      if (queue_load[r]) begin
-        queue_addr[r] <= front_addr[pick_port];
-        queue_slot[r] <= new_slot;
-        queue_bank[r] <= front_bank[pick_port];
-      end else if (queue_shift[r]) begin
-        queue_addr[r] <= queue_addr[(r + 1) % READS];
-        queue_slot[r] <= queue_slot[(r + 1) % READS];
-        queue_bank[r] <= queue_bank[(r + 1) % READS];
-      end
-    end
+    queue_addr <= rd_load ? take_addr : stay_addr;
+    queue_slot <= rd_load ? take_slot_next : stay_slot;
+    queue_bank <= rd_load ? take_bank : stay_bank;
   end
 
   assign rd_valid = queue_valid;

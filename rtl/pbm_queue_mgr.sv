@@ -402,7 +402,11 @@ module pbm_queue_mgr (
   end
 
   // Return egress credits
-  // A skipped beat frees its FIFO place at once, so it counts as read.
+  // A skipped beat frees its FIFO place at once, so it counts as read. The credit leaves the partition
+  // in the cycle that it is found, from the read pointer's synchronizer through a few gates (within the
+  // half-cycle budget of the egr_ outputs), and the top registers it. A register here made the loop a
+  // cycle longer than the eight FIFO places cover when other delays add up: beside a MAC that holds
+  // tready low at times, the other ports on the same flow fell to 987 beats per 1000 pclk cycles.
   assign credit_gap = egr_read_count - credit_ptr;
   assign credit_send = egr_run && !drain_next && (credit_gap >= 4'd2);
 
@@ -414,12 +418,9 @@ module pbm_queue_mgr (
     end
   end
 
+  assign egr_credit = credit_send;
+
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
-      egr_credit <= 1'b0;
-    end else begin
-      egr_credit <= credit_send;
-    end
     egr_drain <= drain_next;
   end
 

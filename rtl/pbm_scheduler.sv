@@ -17,7 +17,8 @@ module pbm_scheduler #(
   input  logic [READS-1:0][17:0]  rd_addr,
   input  logic [READS-1:0][8:0]   rd_slot,
   input  logic [READS-1:0][7:0]   rd_bank,
-  output logic [READS-1:0]        rd_take,
+  output logic [READS-1:0]        rd_offer,
+  output logic                    rd_load,
 
   output logic              mc_cmd_valid,
   input  logic              mc_cmd_ready,
@@ -126,11 +127,15 @@ module pbm_scheduler #(
   assign load       = !cmd_valid || mc_cmd_ready;
   assign accept     = cmd_valid && mc_cmd_ready;
 
+  // Offer the picked read and the load apart: the read queue forms its next state for both outcomes
+  // and lets the load, which follows mc_cmd_ready, choose at its registers.
   always_comb begin
     for (int r = 0; r < READS; r++) begin
-      rd_take[r] = load && pick_read && (read_entry == RB'(r));
+      rd_offer[r] = pick_read && (read_entry == RB'(r));
     end
   end
+
+  assign rd_load = load;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin

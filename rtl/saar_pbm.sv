@@ -182,7 +182,8 @@ module saar_pbm #(
   logic [READS-1:0][17:0]  rd_addr;
   logic [READS-1:0][8:0]   rd_slot;
   logic [READS-1:0][7:0]   rd_bank;
-  logic [READS-1:0]        rd_take;
+  logic [READS-1:0]        rd_offer;
+  logic                    rd_load;
   logic [3:0]        push_valid;
   logic [3:0][8:0]   push_slot;
   logic              alloc_valid;
@@ -192,6 +193,7 @@ module saar_pbm #(
   logic [3:0]        take_ports;
   logic              rsp_valid;
   logic [8:0]        rsp_tag;
+  logic              rsp_busy;
   logic              rsp_bank;
   logic              buffer_rd_en;
   logic [8:0]        buffer_rd_slot;
@@ -646,7 +648,8 @@ module saar_pbm #(
     .rd_addr     (rd_addr),
     .rd_slot     (rd_slot),
     .rd_bank     (rd_bank),
-    .rd_take     (rd_take),
+    .rd_offer    (rd_offer),
+    .rd_load     (rd_load),
     .push_valid  (push_valid),
     .push_slot   (push_slot),
     .alloc_valid (alloc_valid),
@@ -681,7 +684,8 @@ module saar_pbm #(
     .rd_addr       (rd_addr),
     .rd_slot       (rd_slot),
     .rd_bank       (rd_bank),
-    .rd_take       (rd_take),
+    .rd_offer      (rd_offer),
+    .rd_load       (rd_load),
     .mc_cmd_valid  (mc_cmd_valid),
     .mc_cmd_ready  (mc_cmd_ready),
     .mc_cmd_write  (mc_cmd_write),
@@ -696,11 +700,13 @@ module saar_pbm #(
   pbm_return_buffer u_retbuf (
     .mclk         (mclk),
     .mrst_n       (mrst_n),
+    .scan_en      (scan_en),
     .mc_rsp_valid (mc_rsp_valid),
     .mc_rsp_tag   (mc_rsp_tag),
     .mc_rsp_data  (mc_rsp_data),
     .rsp_valid    (rsp_valid),
     .rsp_tag      (rsp_tag),
+    .wr_busy      (rsp_busy),
     .wr_bank      (rsp_bank),
     .rd_en        (buffer_rd_en),
     .rd_slot      (buffer_rd_slot),
@@ -718,6 +724,7 @@ module saar_pbm #(
     .alloc_slot  (alloc_slot),
     .rsp_valid   (rsp_valid),
     .rsp_tag     (rsp_tag),
+    .wr_busy     (rsp_busy),
     .wr_bank     (rsp_bank),
     .rd_en       (buffer_rd_en),
     .rd_slot     (buffer_rd_slot),

@@ -858,8 +858,10 @@ module saar_pbm_tb;
   endfunction
 
   // Transmit beats per pclk cycle of each port over a window in which every port keeps a backlog, against the
-  // MAC's rate of one beat per pclk cycle. Gives the lowest port's figure.
-  task automatic egress_rate(input int cycles, input real bound, input string what, output int worst);
+  // MAC's rate of one beat per pclk cycle. Gives the lowest port's figure. The port named slow (none if -1) has a
+  // MAC that holds tready low at times: its figure is shown and its backlog checked, and the bound is not applied
+  // to it.
+  task automatic egress_rate(input int cycles, input real bound, input string what, input int slow, output int worst);
     longint beats [4];
     longint pclk_cycles [4];
     int least [4];
@@ -884,6 +886,8 @@ module saar_pbm_tb;
                beats[p], pclk_cycles[p], rate, least[p]);
       if (least[p] < 4)
         fail($sformatf("%s: port %0d ran down to %0d waiting bundles in the window", what, p, least[p]));
+      if (p == slow)
+        continue;
       if (real'(rate) < 1000.0 * bound)
         fail($sformatf("%s: mac%0d_tx sent %0d beats per 1000 pclk cycles, below %0.0f", what, p, rate,
                        1000.0 * bound));
@@ -925,9 +929,47 @@ module saar_pbm_tb;
     end
     $display("t=%0.1f ns: %s to queue 3 of every port", $realtime, what);
     wait_mclk(fill);
-    egress_rate(6000, 0.99, what, rate);
+    egress_rate(6000, 0.99, what, -1, rate);
     drain(30000.0);
     reads = reads_per_kburst(what, reads_before, writes_before);
+  endtask
+
+  // run: slow_mac
+  // From idle, ingress ports 0 and 1 send one flow of 65 to 96-byte bundles at line rate to one queue of every
+  // port, while one egress MAC takes a beat in 97% of its pclk cycles (AXI4-Stream lets a MAC hold tready low in
+  // any cycle). The slow port falls behind the others and reads its own copies. The other three must keep the
+  // egress target from their backlogs. Each egress port is the slow one in turn, each time on another queue.
+  task automatic run_slow_mac();
+    int rate;
+    int worst_rate = 1000;
+    watchdog_ns = 40000.0 + 4 * 45000.0;
+    mc_lat_min = 8;
+    mc_lat_max = 40;
+    for (int slow = 0; slow < 4; slow++) begin
+      string what = $sformatf("slow_mac port %0d slow", slow);
+      clear_flows();
+      for (int p = 0; p < 2; p++) begin
+        void'(add_flow(p, 32'h0101_0101 << (7 - 2 * slow)));
+        gen_len_min[p] = 65;
+        gen_len_max[p] = 96;
+        gen_len_step[p] = 1;
+      end
+      sink_ready_pct[slow] = 97;
+      $display("t=%0.1f ns: %s, 65 to 96-byte bundles from ports 0 and 1 to queue %0d of every port", $realtime,
+               what, 7 - 2 * slow);
+      for (int p = 0; p < 2; p++)
+        gen_on[p] = 1;
+      wait_mclk(4000);
+      egress_rate(6000, 0.99, what, slow, rate);
+      worst_rate = (rate < worst_rate) ? rate : worst_rate;
+      gen_on[0] = 0;
+      gen_on[1] = 0;
+      wait_sources(5000.0);
+      sink_ready_pct[slow] = 100;
+      drain(30000.0);
+    end
+    $display("FIGURE slow_mac_beats_per_kpclk %0d", worst_rate);
+    check_counters();
   endtask
 
   // run: multicast
@@ -960,7 +1002,7 @@ module saar_pbm_tb;
           least = port_backlog(p);
     end
     $display("t=%0.1f ns: every port has at least %0d bundles waiting after %0d cycles", $realtime, least, waited);
-    egress_rate(4000, 0.99, "egress", worst_rate);
+    egress_rate(4000, 0.99, "egress", -1, worst_rate);
     drain(20000.0);
     worst_reads = reads_per_kburst("multicast", 0, 0);
 
@@ -1927,6 +1969,7 @@ module saar_pbm_tb;
       "mrst_reads":      run_mrst_reads();
       "ring":            run_ring();
       "fill_qram":       run_fill_qram();
+      "slow_mac":        run_slow_mac();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 

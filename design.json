@@ -114,8 +114,7 @@
       "+test=reset_random",
       "+test=mrst_reads",
       "+test=ring",
-      "+test=fill_qram",
-      "+test=slow_mac"
+      "+test=fill_qram"
     ]
   },
   "spec": "doc/specification.rst",

@@ -713,3 +713,23 @@ covers each fix.
        2,790 written bursts on the RTL of commit 9b6b49c; 997 to 1000 beats
        and one read per burst since commit 8de7188, at window depths 8 and
        32: met
+   * - 50
+     - Beside a MAC that holds ``tready`` low at times, its port reads its
+       own copy of each burst and the responses come twice as often. With
+       one flow of 65 to 96-byte bundles, the other ports' reads met a
+       response write in their front slot's bank in about 700 of 6,000
+       cycles and lost each such cycle, and with 8 FIFO places they could
+       not make them up.
+     - serious
+     - The return buffer holds a response whose bank the fan-out reads and
+       writes it first in the next cycle; the fan-out avoids only the held
+       response's bank. ``egr_credit`` leaves the partition without an
+       output register, a cycle shorter credit loop.
+     - ``multicast``, last part (each egress port slow in turn at 97%
+       ``tready``, ports 0 and 1 sending 65 to 96-byte bundles to one queue
+       of every port)
+     - 985 to 991 beats per 1000 pclk cycles on the other three ports on the
+       RTL of commit 2759e6b (every seed below 990 on some port); 998 to 999
+       on the RTL of commit d9bc58d in ``multicast`` at seeds 1 to 8 at
+       window depths 8 and 32 (probe builds), 998 in the bench's own run
+       (``FIGURE slow_mac_beats_per_kpclk``): met

@@ -286,7 +286,9 @@ These interfaces run on mclk between the partition and the top.
   the port after reset and while ``egr_drain`` is 1, and starts a burst only
   with a credit. The partition does not write the second beat of a last burst
   of 32 bytes or fewer into its 8-beat egress FIFO, and it pulses
-  ``egr_credit`` once for every two FIFO places that are read or not written.
+  ``egr_credit`` once for every two FIFO places that are read or not written,
+  from its read pointer's synchronizer through logic, within the half-cycle
+  budget of the ``egr_`` outputs.
   While ``egr_drain`` is 1 the partition ignores
   ``egr_valid`` and sends no credit. From the cycle after it registers
   ``egr_drain`` at 1, the top sends the port nothing, drops the

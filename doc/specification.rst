@@ -281,6 +281,10 @@ the previous cycle's credits and lags.
 A picked read waits in a sixteen-entry read queue until the scheduler takes it,
 and no head is picked while all sixteen entries are full. The scheduler may take
 any entry, and the reads behind it move up, so the queue stays in age order.
+The scheduler offers one entry (``rd_offer``) and says whether its command
+register loads (``rd_load``, which follows ``mc_cmd_ready``). The queue forms
+its next state both for the offered read taken and for none, and ``rd_load``
+chooses at the queue's registers.
 A pick avoids the banks of the reads that wait, except that up to twelve of them
 may share a bank with an older read (see Command order). It does not avoid the banks that are closed in the scheduler,
 because a read picked now reaches the scheduler a cycle later and can wait in
@@ -356,7 +360,10 @@ Egress credits
 The egress FIFO holds 8 beats, which is 4 bursts. The top keeps a credit
 counter for each port, 4 after reset and while ``egr_drain`` is 1, and starts
 a burst only with a credit. The partition returns one credit for every two
-FIFO places that are read or not written. The queue manager does not write the
+FIFO places that are read or not written. ``egr_credit`` leaves the partition
+in the cycle that the read pointer's synchronizer shows the places, through a
+few gates and within the half-cycle budget of the ``egr_`` outputs, and the top
+registers it. The queue manager does not write the
 unused second beat of a short last burst (32 bytes or fewer) and counts its
 place as free when that beat arrives, so a short last burst leaves the FIFO in
 one pclk cycle.
@@ -367,7 +374,8 @@ synchronizer back into mclk. A port at line rate reads one place in each pclk
 cycle, so it needs as many places as pclk cycles fit into the loop. The four
 credits give 8 places, which cover 8 x 2.48 = 19.9 ns. The shortest loop, from
 a take into an empty FIFO until its credit counts at the top, is 12 mclk
-cycles (12 ns), which leaves 7.9 ns. The unused place of a short last burst
+cycles (12 ns) before ``egr_credit`` lost its output register (commit
+d9bc58d), 11 mclk cycles since, which leaves 8.9 ns. The unused place of a short last burst
 comes back a few mclk cycles after the take, so such a burst holds one place
 for the loop and its credit covers the same time as that of a whole burst.
 With a backlog a port is therefore often without a credit while its FIFO
@@ -391,6 +399,16 @@ credit and both are taken in one serve. A port in a drain neither waits nor is
 waited for, and a port with two or more credits never waits, so a partner
 whose MAC is stalled holds the others back only until their second credit
 returns.
+
+Beside a MAC that holds ``tready`` low at times, its port falls behind the
+window and reads its own copy of each burst, about two reads per written
+burst, and the responses come twice as often. A port's read then met the
+write of a response in its front slot's bank in about 700 of 6,000 cycles,
+and with writes first it lost each of those cycles. Its FIFO's 8 places leave
+no room to make them up: at a take every three cycles a port has 0.33 bursts
+per cycle for the 0.268 that it needs. Since commit d9bc58d the read goes
+first and the response waits a cycle (see Memories), and the last part of the
+``multicast`` run measures the other three ports.
 
 The ``multicast`` run measures each port's beats per 1000 pclk cycles while
 every port has a backlog, first with every queue in use, then with one flow
@@ -606,8 +624,12 @@ read return buffer ``fakeram_256x128``  8     ``u_retbuf.u_bank0_ram0`` to
 
 The macros read synchronously, one cycle after ``ce``, and write only with
 ``ce`` and ``we``. Their read data is undefined after a cycle without ``ce``.
-In the return buffer the response write has priority, and the fan-out reads
-only from the other bank in that cycle. The macros have typical-corner views
+In the return buffer a bank serves, in this order, the response held from the
+previous cycle, the fan-out's read and the new response. A new response whose
+bank is taken waits one cycle in the buffer's hold register and is written
+first in the next cycle, so one register is enough. The fan-out keeps out of
+the held response's bank only. It sees a slot's data as ready two cycles after
+the response is registered, a cycle after a held response is written. The macros have typical-corner views
 only, so SRAM timing carries a 10% derate and the figures that rest on it are
 estimates.
 
@@ -650,12 +672,14 @@ partition at 58.0%. Both are re-derived from the first synthesis.
 Outline at the RTL freeze
 -------------------------
 
-The RTL is frozen as it stands at commit 2759e6b, with the enqueue-order ring
+The RTL is frozen as it stands at commit d9bc58d, with the enqueue-order ring
 of each port's queue entries, the fan-out's joint serves of ports on one flow,
-the sixteen-entry read queue and the matcher's credit ranking. Each outline is
-sized from its level's scan netlist for the starting utilization target, on the
-kit's grid: widths are multiples of 0.432 um (sites and M5 tracks) and heights
-of 0.27 um (rows).
+the sixteen-entry read queue and the matcher's credit ranking (all since commit
+2759e6b), the read queue's next state selected by ``rd_load`` at its registers,
+the return buffer's hold register and the partition's unregistered
+``egr_credit``. Each outline is sized from its level's scan netlist at commit
+2759e6b for the starting utilization target, on the kit's grid: widths are
+multiples of 0.432 um (sites and M5 tracks) and heights of 0.27 um (rows).
 
 ============================= ==================================================
 item                          derivation
@@ -1081,7 +1105,15 @@ run                 content
                     in the worst phase or episode, rounded up (at most 1000),
                     and ``FIGURE egress_beats_per_kpclk``, the lowest port's
                     transmit beats per 1000 pclk cycles while every port
-                    keeps a backlog, worst of the phases (at least 990)
+                    keeps a backlog, worst of the phases (at least 990).
+                    Then, from idle, ingress ports 0 and 1 send one flow of
+                    65 to 96-byte bundles at line rate to one queue of every
+                    port while one egress MAC takes a beat in 97% of its
+                    pclk cycles, each port in turn. After 4,000 mclk cycles
+                    the other three must send at least 990 beats per 1000
+                    pclk cycles over 6,000 mclk cycles. Prints ``FIGURE
+                    slow_mac_beats_per_kpclk``, the lowest of them over the
+                    four turns
 ``join_offsets``    two ports on one flow, offset by 0 to 20 cycles
 ``drops``           a bad 47-beat bundle at line rate, a zero-mask bundle and a
                     257-burst bundle. Then 64-byte bundles on all four ports,

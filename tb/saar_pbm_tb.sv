@@ -934,7 +934,7 @@ module saar_pbm_tb;
     reads = reads_per_kburst(what, reads_before, writes_before);
   endtask
 
-  // run: slow_mac
+  // run: multicast, third part
   // From idle, ingress ports 0 and 1 send one flow of 65 to 96-byte bundles at line rate to one queue of every
   // port, while one egress MAC takes a beat in 97% of its pclk cycles (AXI4-Stream lets a MAC hold tready low in
   // any cycle). The slow port falls behind the others and reads its own copies. The other three must keep the
@@ -942,7 +942,7 @@ module saar_pbm_tb;
   task automatic run_slow_mac();
     int rate;
     int worst_rate = 1000;
-    watchdog_ns = 40000.0 + 4 * 45000.0;
+    watchdog_ns += 4 * 45000.0;
     mc_lat_min = 8;
     mc_lat_max = 40;
     for (int slow = 0; slow < 4; slow++) begin
@@ -1952,6 +1952,7 @@ module saar_pbm_tb;
       "multicast": begin
         run_multicast();
         run_multicast_episodes();
+        run_slow_mac();
       end
       "join_offsets":    run_join_offsets();
       "drops":           run_drops();
@@ -1969,7 +1970,6 @@ module saar_pbm_tb;
       "mrst_reads":      run_mrst_reads();
       "ring":            run_ring();
       "fill_qram":       run_fill_qram();
-      "slow_mac":        run_slow_mac();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 

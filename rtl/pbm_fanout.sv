@@ -13,6 +13,7 @@ module pbm_fanout (
   input  logic [8:0]        rsp_tag,
   input  logic              wr_busy,
   input  logic              wr_bank,
+  output logic [1:0]        rd_may,
   output logic              rd_en,
   output logic [8:0]        rd_slot,
   output logic [3:0][8:0]   front_slot,
@@ -244,6 +245,17 @@ module pbm_fanout (
     end
     for (int p = 0; p < 4; p++) begin
       taken[p] = serve && eligible[p] && front_same[serve_port][p];
+    end
+  end
+
+  // Banks that a read may use in this cycle: those of the eligible ports' front slots, a superset of
+  // the bank that the choice below reads. The return buffer keeps new responses out of them.
+  always_comb begin
+    rd_may = 2'b00;
+    for (int p = 0; p < 4; p++) begin
+      if (eligible[p]) begin
+        rd_may[front_slot[p][0]] = 1'b1;
+      end
     end
   end
 

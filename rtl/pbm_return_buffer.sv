@@ -13,6 +13,7 @@ module pbm_return_buffer (
   output logic         wr_busy,
   output logic         wr_bank,
 
+  input  logic [1:0]   rd_may,
   input  logic         rd_en,
   input  logic [8:0]   rd_slot,
   output logic [511:0] rd_data
@@ -58,9 +59,13 @@ module pbm_return_buffer (
 
   // Bank use: a held response, then the fan-out's read, then the new response
   // Each bank is one single-port SRAM, and a slot's bank is its lowest bit. A new response whose bank
-  // the fan-out reads in the same cycle, or whose bank the held response writes, waits one cycle in the
-  // hold register, and a held response always writes in the next cycle, so one register is enough:
-  // whenever a response is held, the one held before leaves. The fan-out reads only a bank that no held
+  // the fan-out may read in the same cycle (rd_may: a port there is eligible), or whose bank the held
+  // response writes, waits one cycle in the hold register, and a held response always writes in the
+  // next cycle, so one register is enough: whenever a response is held, the one held before leaves.
+  // rd_may comes from the fan-out's registers through a few gates, so the write and the address
+  // select are known early, and the read slot, which comes at the end of the fan-out's choice, meets
+  // one mux in front of the SRAMs. Choosing with the read enable itself put the choice's last levels
+  // in front of that select too: -42.6 ps into the SRAMs' addresses after the top's setup stage. The fan-out reads only a bank that no held
   // response writes (wr_busy, wr_bank), and it learns that a slot's data is ready from the registered
   // response (rsp_valid, rsp_tag) two cycles before it can read the slot, so a held response is written
   // first. Writing each response at once and keeping the fan-out out of its bank cost a port a cycle
@@ -75,12 +80,12 @@ module pbm_return_buffer (
       hold_write[b] = hold_valid && (hold_tag[0] == b[0]);
       read_bank[b]  = rd_en && (rd_slot[0] == b[0]);
     end
-    rsp_direct = rsp_valid && !hold_write[rsp_tag[0]] && !read_bank[rsp_tag[0]];
+    rsp_direct = rsp_valid && !hold_write[rsp_tag[0]] && !rd_may[rsp_tag[0]];
     rsp_defer  = rsp_valid && !rsp_direct;
     for (int b = 0; b < 2; b++) begin
       bank_write[b] = hold_write[b] || (rsp_direct && (rsp_tag[0] == b[0]));
       bank_ce[b]    = bank_write[b] || read_bank[b];
-      bank_addr[b]  = hold_write[b] ? hold_tag[8:1] : (read_bank[b] ? rd_slot[8:1] : rsp_tag[8:1]);
+      bank_addr[b]  = bank_write[b] ? (hold_write[b] ? hold_tag[8:1] : rsp_tag[8:1]) : rd_slot[8:1];
       bank_wdata[b] = hold_write[b] ? hold_data : rsp_data;
     end
   end

@@ -194,6 +194,7 @@ module saar_pbm #(
   logic              rsp_valid;
   logic [8:0]        rsp_tag;
   logic              rsp_busy;
+  logic [1:0]        buffer_rd_may;
   logic              rsp_bank;
   logic              buffer_rd_en;
   logic [8:0]        buffer_rd_slot;
@@ -708,6 +709,7 @@ module saar_pbm #(
     .rsp_tag      (rsp_tag),
     .wr_busy      (rsp_busy),
     .wr_bank      (rsp_bank),
+    .rd_may       (buffer_rd_may),
     .rd_en        (buffer_rd_en),
     .rd_slot      (buffer_rd_slot),
     .rd_data      (buffer_rd_data)
@@ -726,6 +728,7 @@ module saar_pbm #(
     .rsp_tag     (rsp_tag),
     .wr_busy     (rsp_busy),
     .wr_bank     (rsp_bank),
+    .rd_may      (buffer_rd_may),
     .rd_en       (buffer_rd_en),
     .rd_slot     (buffer_rd_slot),
     .front_slot  (fanout_front_slot),

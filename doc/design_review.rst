@@ -721,9 +721,9 @@ covers each fix.
        cycles and lost each such cycle, and with 8 FIFO places they could
        not make them up.
      - serious
-     - The return buffer holds a response whose bank the fan-out reads and
-       writes it first in the next cycle; the fan-out avoids only the held
-       response's bank. ``egr_credit`` leaves the partition without an
+     - The return buffer holds a response whose bank an eligible port's
+       front slot is in and writes it first in the next cycle; the fan-out
+       avoids only the held response's bank. ``egr_credit`` leaves the partition without an
        output register, a cycle shorter credit loop.
      - ``multicast``, last part (each egress port slow in turn at 97%
        ``tready``, ports 0 and 1 sending 65 to 96-byte bundles to one queue
@@ -731,5 +731,8 @@ covers each fix.
      - 985 to 991 beats per 1000 pclk cycles on the other three ports on the
        RTL of commit 2759e6b (every seed below 990 on some port); 998 to 999
        on the RTL of commit d9bc58d in ``multicast`` at seeds 1 to 8 at
-       window depths 8 and 32 (probe builds), 998 in the bench's own run
-       (``FIGURE slow_mac_beats_per_kpclk``): met
+       window depths 8 and 32 (probe builds). The frozen RTL of commit
+       2d3c60a, which holds a response whenever an eligible port's front
+       slot is in its bank: 996 to 998 at seeds 1 to 8 and 27 (probe
+       builds), 997 in the bench's own run (``FIGURE
+       slow_mac_beats_per_kpclk``): met

@@ -373,10 +373,11 @@ pointer's synchronizer into pclk, the pclk read and the read pointer's
 synchronizer back into mclk. A port at line rate reads one place in each pclk
 cycle, so it needs as many places as pclk cycles fit into the loop. The four
 credits give 8 places, which cover 8 x 2.48 = 19.9 ns. The shortest loop, from
-a take into an empty FIFO until its credit counts at the top, is 12 mclk
-cycles (12 ns) before ``egr_credit`` lost its output register (commit
-d9bc58d), 11 mclk cycles since, which leaves 8.9 ns. The unused place of a short last burst
-comes back a few mclk cycles after the take, so such a burst holds one place
+a take into an empty FIFO until its credit counts at the top, was 12 mclk
+cycles (12 ns), measured on commit 8de7188, which left 7.9 ns. Since commit
+d9bc58d ``egr_credit`` has no output register, which takes one mclk cycle
+from the loop (by construction; not measured again). The unused place of a
+short last burst comes back a few mclk cycles after the take, so such a burst holds one place
 for the loop and its credit covers the same time as that of a whole burst.
 With a backlog a port is therefore often without a credit while its FIFO
 stays full. In a probe of one flow of 64 to 1,500-byte bundles on commit
@@ -406,8 +407,9 @@ burst, and the responses come twice as often. A port's read then met the
 write of a response in its front slot's bank in about 700 of 6,000 cycles,
 and with writes first it lost each of those cycles. Its FIFO's 8 places leave
 no room to make them up: at a take every three cycles a port has 0.33 bursts
-per cycle for the 0.268 that it needs. Since commit d9bc58d the read goes
-first and the response waits a cycle (see Memories), and the last part of the
+per cycle for the 0.268 that it needs. Since commit 2d3c60a a response waits a
+cycle whenever a port that is eligible for a serve has its front slot in the
+response's bank (see Memories), and the last part of the
 ``multicast`` run measures the other three ports.
 
 The ``multicast`` run measures each port's beats per 1000 pclk cycles while
@@ -626,8 +628,10 @@ The macros read synchronously, one cycle after ``ce``, and write only with
 ``ce`` and ``we``. Their read data is undefined after a cycle without ``ce``.
 In the return buffer a bank serves, in this order, the response held from the
 previous cycle, the fan-out's read and the new response. A new response whose
-bank is taken waits one cycle in the buffer's hold register and is written
-first in the next cycle, so one register is enough. The fan-out keeps out of
+bank the held response writes, or whose bank holds the front slot of a port
+that is eligible for a serve (``rd_may``, from the fan-out's registers), waits
+one cycle in the buffer's hold register and is written first in the next
+cycle, so one register is enough. The fan-out keeps out of
 the held response's bank only. It sees a slot's data as ready two cycles after
 the response is registered, a cycle after a held response is written. The macros have typical-corner views
 only, so SRAM timing carries a 10% derate and the figures that rest on it are
@@ -672,7 +676,7 @@ partition at 58.0%. Both are re-derived from the first synthesis.
 Outline at the RTL freeze
 -------------------------
 
-The RTL is frozen as it stands at commit d9bc58d, with the enqueue-order ring
+The RTL is frozen as it stands at commit 2d3c60a, with the enqueue-order ring
 of each port's queue entries, the fan-out's joint serves of ports on one flow,
 the sixteen-entry read queue and the matcher's credit ranking (all since commit
 2759e6b), the read queue's next state selected by ``rd_load`` at its registers,

@@ -1,21 +1,22 @@
 name,figure,value
 pbm_port,bench_bursts_per_kcycle,1000
-pbm_port,bench_egress_beats_per_kpclk,998
+pbm_port,bench_egress_beats_per_kpclk,999
 pbm_port,bench_reads_per_kburst,1000
 pbm_port,bench_short_bursts_per_kcycle,1000
-pbm_port,cell_area_um2,4753.9
+pbm_port,bench_slow_mac_beats_per_kpclk,998
+pbm_port,cell_area_um2,4754.9
 pbm_port,core_area_um2,7066.98
 pbm_port,die_area_um2,7230.75
-pbm_port,excepted_endpoints,8358
+pbm_port,excepted_endpoints,8357
 pbm_port,exceptions,11
-pbm_port,hold_slack_ns,0.007388
+pbm_port,hold_slack_ns,0.004583
 pbm_port,max_delays_ns,0.8
 pbm_port,period_ns,1
-pbm_port,power_mw,6.75888
-pbm_port,setup_slack_ns,0.006328
-pbm_port,synth_cells,24862
-pbm_port,timed_endpoints,22362
-pbm_port,wire_length_um,175151
+pbm_port,power_mw,6.77762
+pbm_port,setup_slack_ns,0.005835
+pbm_port,synth_cells,24871
+pbm_port,timed_endpoints,22359
+pbm_port,wire_length_um,173614
 saar_pbm,bench_bursts_per_kcycle,1000
 saar_pbm,bench_egress_beats_per_kpclk,1000
 saar_pbm,bench_reads_per_kburst,1000

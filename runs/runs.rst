@@ -650,6 +650,98 @@ compared by its check ``record``; the README names their commits.
      - not read
      - freeze and routed ECO rounds
 
+   * - d9bc58d
+     - pbm_port
+     - placement (RTL of commit d9bc58d, the same at 2d3c60a)
+     - +4.0
+     - 0.00
+     - +26.8
+     - not run
+     - not run
+     - 4,324
+     - late load and response hold
+   * - d9bc58d
+     - pbm_port
+     - repair
+     - +1.9
+     - 0.00
+     - +4.0
+     - not run
+     - not run
+     - 4,693
+     - late load and response hold
+   * - d9bc58d
+     - pbm_port
+     - global route
+     - -43.2
+     - -0.40
+     - -6.3
+     - 0
+     - not run
+     - 4,693
+     - late load and response hold
+   * - d9bc58d
+     - pbm_port
+     - final, after two routed ECO rounds (routed to 0 violations; first ECO round clean in its second attempt after DRT-1231)
+     - +5.8
+     - 0.00
+     - +4.5
+     - 0
+     - 0 markers
+     - 4,755
+     - late load and response hold (sign-off +5.8 and +4.6, PASS)
+
+   * - d9bc58d
+     - saar_pbm
+     - placement, untimed after GPL-0307 (RTL of commit d9bc58d)
+     - -73.3
+     - -24.83
+     - +22.7
+     - not run
+     - not run
+     - not read
+     - late load and response hold
+   * - d9bc58d
+     - saar_pbm
+     - setup stage, after its repair, the clock lag and a second repair
+     - -42.6
+     - -2.07
+     - not read
+     - not run
+     - not run
+     - not read
+     - late load and response hold
+   * - 096627e
+     - saar_pbm
+     - placement (RTL of commit 2d3c60a)
+     - -56.9
+     - -1.71
+     - +23.3
+     - not run
+     - not run
+     - 18,551
+     - late load and response hold
+   * - 096627e
+     - saar_pbm
+     - setup stage, after its repair and a second repair (no register left for the lag)
+     - +4.1
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - late load and response hold
+   * - 096627e
+     - saar_pbm
+     - repair (hold repair stopped at -33.7 ps into ``u_sched.mc_cmd_wdata``)
+     - -0.6
+     - 0.00
+     - -34.1
+     - not run
+     - not run
+     - 19,663
+     - late load and response hold
+
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
 3dc5017 top row, read again in the ``func`` constraints alone, gives +12.0 ps at the
@@ -720,6 +812,11 @@ Records
   2759e6b, the smaller outlines and the bump columns, the partition's routed
   ECO rounds and its sign-off, and the top's clock lag for the registers
   behind the controller's inputs.
+* ``2026-12-31-late-load-and-response-hold.rst``: the freeze of commit
+  2d3c60a (the read queue's late load, the return buffer's hold register and
+  the unregistered ``egr_credit``), the slow-MAC case and its probes, the
+  partition's layout and sign-off on it, and the top's layout up to the stage
+  it reached.
 
 Layout pictures
 ---------------
@@ -729,9 +826,10 @@ Layout pictures
 ``flow/layout_image.py`` from ``build/saar_pbm/6_final.def`` with fill, decap and
 taps left out and the partitions and SRAMs framed, and reduced with ``convert
 -resize 700x700 -colors 64``. ``pbm_port_final.png`` is the partition's final
-database (RTL of commit 2759e6b, flow at commit c1ff9e0), drawn and reduced the
-same way. ``saar_pbm_place.png`` and ``saar_pbm_place_small.png`` are the top's
-placed database of the flow at commit 024f253. ``saar_pbm_congestion.png`` is its global
+database (RTL of commit 2d3c60a, flow as at commit c1ff9e0), drawn and reduced
+the same way. ``saar_pbm_place.png`` is the top's placed database of the RTL frozen at
+commit 2d3c60a (flow of commit 096627e, ``build/saar_pbm/3_place.def``), and
+``saar_pbm_place_small.png`` that of the flow at commit 024f253. ``saar_pbm_congestion.png`` is its global
 route's track use (``make congestion-top``), and ``saar_pbm_ir_VDD.png`` and
 ``saar_pbm_ir_VSS.png`` its static drop in the sign-off run of commit 9e15b23
 (``flow/ir_map.py``, 0 to 90 mV); the ``_before`` maps are those of the run of
@@ -778,12 +876,21 @@ Known weaknesses
 * A ring frame that reaches a node while the node is busy with another access
   is forwarded with node 0 and can be taken by the next node. Only the rule of
   one access at a time on the ring prevents this.
-* One slow MAC breaks read sharing. With one flow from two ingress ports and
-  port 3's MAC ready in 97% of its cycles, a probe of commit 8de7188 read 1,919
-  to 1,933 bursts per 1000 written, and the three other ports sent 989 to 990
-  beats per 1000 pclk cycles with 65 to 96-byte bundles (999 to 1000 with 64
-  to 1,500 bytes), just under the target. The fan-out's wait for a partner
-  without a credit is not shown to cost these ports nothing.
+* Beside a slow MAC its port falls behind the window and reads its own copy
+  of each burst (1,919 to 1,933 reads per 1000 written in a probe of commit
+  8de7188), which the requirements allow once ports drift apart. Since commit
+  2d3c60a the three other ports keep 996 to 998 beats per 1000 pclk cycles
+  with 65 to 96-byte bundles (probe builds, seeds 1 to 8 and 27; 985 to 991
+  before); the margin over 990 rests on the return buffer's hold register and
+  the partition's unregistered ``egr_credit``, with the egress FIFO's 8 places
+  unchanged. The slow port itself sent 964 to 972 with a MAC that takes 970
+  (probe of commit d9bc58d, seed 26), and is not judged. Other MAC rates than 97% were not probed.
+* Partition mutant survivor on the RTL of commit 2d3c60a (its sign-off run):
+  ``credit_gap >= 2`` inverted in ``credit_send``. The mutant sends the first
+  credit after a restart at once and each later one two FIFO places early;
+  the first lands while the top still holds the port's count at 4 for the
+  drain, so the count stays right. It passes all twelve runs in a probe build,
+  and is taken as equivalent by that reasoning, not by a proof.
 * With one flow the lowest port sends 997 to 999 beats per 1000 pclk cycles
   with 65 to 96-byte bundles and 999 with 64 to 1,500 bytes, not 1000 (probes
   of commit 8de7188, window depths 8 and 32). The loss of the last few beats

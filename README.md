@@ -4,16 +4,16 @@ Saar-PBM is the multicast packet buffer manager of one 400G quadrant of a broadc
 ports write each bundle once into the quadrant's DDR5-8000 channel, and every egress queue that subscribes to it
 reads it back, with reads that several ports want at about the same time coalesced into one. It is built in ASAP7 at
 a 1.0 GHz memory clock as two levels: the partition `pbm_port`, hardened once and placed four times, and the top
-`saar_pbm` with the shared logic and 16 SRAMs. The design is **not signed off**. The RTL is frozen at commit 2759e6b:
-ports on the same flows pop their bundles in enqueue order, the fan-out serves ports on one flow together, and a
-sixteen-entry read queue with a matcher that picks first the ports short of queue-entry credits holds the 64-byte
-workload at 10,000 commands in every window. On that RTL the partition is laid out in its smaller outline and passes
-its whole sign-off (SIGNOFF PASS, commit c1ff9e0). The top's layout of it is under way and has not reached routing,
-so the top's layout and sign-off figures below are still those of the RTL frozen before, at commit 9b6b49c (commit
-2c502ca): 25 checks pass, among them routing, DRC, LVS, IR, power, equivalence, gate-level simulation and every
-slew, capacitance and clock item, and it fails on setup (-20.5 ps from the `mc_cmd_ready` input), hold (-23.0 ps from
-the `mrst_n` input) and the MAC outputs' shift hold (a conflict with a locked budget). These misses stand in
-`signoff/pending`, keyed to their items.
+`saar_pbm` with the shared logic and 16 SRAMs. The design is **not signed off**. The RTL is frozen at commit 2d3c60a:
+it keeps the mends of the freeze of 2759e6b (enqueue-order ring, joint serves of one flow, sixteen-entry read queue,
+credit ranking) and adds the read queue's late load from `mc_cmd_ready`, the return buffer's hold register, which
+keeps the other ports of a flow at the egress target beside a slow MAC, and an unregistered `egr_credit`. On that RTL
+the partition is laid out and passes its whole sign-off (SIGNOFF PASS, run started on commit 1972050, same partition
+files). The top's layout of it has not reached routing (after its hold-repair stage: setup -0.6 ps, hold -34.1 ps at FF), so the top's layout and sign-off figures
+below are still those of the RTL frozen at commit 9b6b49c, by the flow at commit 2c502ca: 25 checks pass, among them
+routing, DRC, LVS, IR, power, equivalence, gate-level simulation and every slew, capacitance and clock item, and it
+fails on setup (-20.5 ps from the `mc_cmd_ready` input), hold (-23.0 ps from the `mrst_n` input) and the MAC outputs'
+shift hold (a conflict with a locked budget). These misses stand in `signoff/pending`, keyed to their items.
 
 ![saar_pbm routed, with the partitions and SRAMs framed and fill left out](runs/saar_pbm_final.png)
 
@@ -27,18 +27,18 @@ Figures come from the runs named in the last column, on the commit given there. 
 |---|---|---|---|
 | throughput, saturated unicast workload, every 10,000-cycle window | 1000 bursts per 1000 cycles | 1000.0, worst of two windows | 349053c, sign-off's function checks of both levels (bench `workload`) |
 | throughput with 64-byte bundles, every 10,000-cycle window | at least 1000 | 1000.0, worst of the bench's twelve windows (999.9 on 9b6b49c, which fails); 10,000 in all 768 windows over 64 seeds (probe; 15 of 192 windows below on 9b6b49c, worst 9,910) | 2759e6b, bench `workload_short`; probe in `runs/2026-12-29-routed-eco-and-port-order.rst` |
-| egress beats per 1000 pclk cycles, every port with a backlog | at least 990, any bundle length over 32 bytes | 997, the lowest port over the `multicast` run's phases (one flow of 65 to 96-byte bundles: 767 to 819 on 9b6b49c); one beat in every pclk cycle with 3, 5 and 47-beat bundles (`small_multicast`); 989 to 990 with one MAC ready 97% of the time (probe): open | 349053c, sign-off's function checks (bench `multicast`, `small_multicast`); probe in the known weaknesses of `runs/runs.rst` |
-| reads with four ports on the same flows, window depth 8 | at most 1000 per 1000 bursts written | 1000 in every phase and episode of `multicast` (on 9b6b49c 7,650 for 2,790 with one flow of short bundles); 1000 in all 256 episodes of a probe at depths 8 and 32 (17 of 256 above 1000 on 9b6b49c); 1,919 to 1,933 with one MAC 97% ready (probe): open | 349053c, sign-off's function checks (bench `multicast`); probes in `runs/2026-12-29-routed-eco-and-port-order.rst` |
-| testbench, twelve runs | all pass | all pass at both levels (20 and 17 items); 24 of 24 on the partition's final netlist of the RTL of 2759e6b, and on the top's of 9b6b49c | 9ac0f09 (CI run of `.ci/run`); c1ff9e0 partition and 2c502ca top sign-off runs (gatesim) |
-| coverage and mutants, both levels | sign-off's bars | pass; lines 99.7% and branches 98.5% at the top, 99.1% and 97.3% in the partition; survivors: top `u_desc.commit_load` (reaches no output), partition `ing_first`, the ring's output data while idle and one FIFO entry's clock gate (known weaknesses) | 349053c, sign-off's function checks; partition figures again in the c1ff9e0 sign-off run |
+| egress beats per 1000 pclk cycles, every port with a backlog | at least 990, any bundle length over 32 bytes | 999, the lowest port over the `multicast` run's phases; one beat in every pclk cycle with 3, 5 and 47-beat bundles (`small_multicast`); beside a MAC ready 97% of the time, the other three ports on one flow of 65 to 96-byte bundles: 997 (985 to 991 on 2759e6b), 996 to 998 at seeds 1 to 8 and 27 (probe) | 096627e, CI run of `.ci/run` (bench `multicast`, `small_multicast`); probes in `runs/2026-12-31-late-load-and-response-hold.rst` |
+| reads with four ports on the same flows, window depth 8 | at most 1000 per 1000 bursts written | 1000 in every phase and episode of `multicast`; 1000 in all 256 episodes of a probe at depths 8 and 32 (17 of 256 above 1000 on 9b6b49c); beside a MAC 97% ready the slow port reads its own copy of each burst (1,919 to 1,933 per 1000 in a probe of 8de7188), which the requirements allow once ports drift apart | 096627e, CI run of `.ci/run` (bench `multicast`); probes in `runs/2026-12-29-routed-eco-and-port-order.rst` |
+| testbench, twelve runs | all pass | all pass at both levels (20 and 17 items); 24 of 24 on the partition's final netlist of the RTL of 2d3c60a, and on the top's of 9b6b49c | 096627e (CI run of `.ci/run`); partition sign-off run of 1972050 and 2c502ca top sign-off run (gatesim) |
+| coverage and mutants, both levels | sign-off's bars | pass; top lines 99.75% and branches 98.53%, mutants 96.7% (95% control); partition lines 99.13% and branches 97.27%, mutants 90% (95% control); survivors: top `u_desc.commit_load` (reaches no output) and the bank history's reset value (proved equivalent), partition `ing_first`, the ring's output data while idle, one FIFO entry's clock gate and `credit_send`'s threshold inverted (equivalent, see the run record) | 096627e CI run (top), partition sign-off run of 1972050 |
 | top size | at most 180,000 cells of the top's own | size check passes (113,211 cells at synthesis, 102,590 without buffers and ties) | 2c502ca top sign-off run |
-| outline, partition / top | at most 8,400 / 96,500 um2 | partition 7,230.7 um2 (81.648 x 88.56 um); top 91,034.2 um2 (232.848 x 390.96 um) in the floorplan of the freeze, 94,918.8 um2 on the top's layout of 9b6b49c | c1ff9e0 partition sign-off run (goals); top floorplan of 2759e6b and 2c502ca top sign-off run |
-| partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (RTL frozen at 2759e6b) | c1ff9e0, `signoff run signoff/pbm_port.toml --record` |
-| partition setup and hold, worst corner | met | met: setup +6.3 ps (func, SS, `ing_ready` to the ingress clock gate), hold +7.4 ps (FF) | c1ff9e0, partition sign-off run |
-| partition slew | 320 ps | met (288.5 ps worst, SS) | c1ff9e0, partition sign-off run |
-| partition DRC, routing, LVS trace, antenna | clean | 0 violations (258 rules), 0 opens and shorts, pass, no rules in the kit | c1ff9e0, partition sign-off run |
-| partition static IR drop | 0.5% | VDD 0.16%, VSS 0.15% | c1ff9e0, partition sign-off run |
-| partition power | reported | 6.76 mW (TT, activity of the `workload` run) | c1ff9e0, partition sign-off run |
+| outline, partition / top | at most 8,400 / 96,500 um2 | partition 7,230.7 um2 (81.648 x 88.56 um); top 91,034.2 um2 (232.848 x 390.96 um) in the floorplan of the freeze, 94,918.8 um2 on the top's layout of 9b6b49c | partition sign-off run of 1972050 (goals); top floorplan of 2d3c60a and 2c502ca top sign-off run |
+| partition sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (RTL frozen at 2d3c60a; the partition's files are those of d9bc58d) | 1972050, `signoff run signoff/pbm_port.toml --record` |
+| partition setup and hold, worst corner | met | met: setup +5.8 ps (func, SS), hold +4.6 ps (func, FF) | partition sign-off run of 1972050 |
+| partition slew | 320 ps | met (278.8 ps worst, SS) | partition sign-off run of 1972050 |
+| partition DRC, routing, LVS trace, antenna | clean | 0 violations, 0 opens and shorts, pass, no rules in the kit | partition sign-off run of 1972050 |
+| partition static IR drop | 0.5% | VDD 0.14%, VSS 0.19% | partition sign-off run of 1972050 |
+| partition power | reported | 6.78 mW (TT, activity of the `workload` run) | partition sign-off run of 1972050 |
 | top sign-off, whole, func and shift at SS, TT, FF | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (LVS, DRC, routing, IR, equivalence, gate-level simulation and the constraint audits among them); slack open; electrical and clocks pass every item and failed only on their pending rows, which named whole checks and are keyed to items since; levels fails on the partition's run | 2c502ca, top sign-off run (RTL of 9b6b49c) |
 | top global route | no overflow | 5 overflows after the shared stage's first pass, cleared by the detailed router | 2c502ca, `make final-top` |
 | top detailed routing | no markers | 0 markers after 8 rounds (52,493 after the first pass; 83 min at 14 threads, 36.1 GB peak); the routed ECO to 0 in three attempts (two DRT-1231 stops) | 2c502ca, `make final-top` |
@@ -48,6 +48,7 @@ Figures come from the runs named in the last column, on the commit given there. 
 | top static IR drop | 2.5% | VDD 1.83%, VSS 1.67%; maps in `runs/saar_pbm_ir_*.png` are of the run of 9e15b23 | 2c502ca, top sign-off run |
 | top power | reported | 139.5 mW (TT, activity of the `workload` run, partitions by their views) | 2c502ca, top sign-off run (`runs/signoff.csv`) |
 | top setup, flow | met | -9.8 ps at placement, -10.6 ps after hold repair, -60.1 ps at global route before its repair and -23.0 ps after it, -20.3 ps after the routed ECO: open | 2c502ca, `make final-top` and the stages' reports |
+| top setup and hold, flow, RTL of 2d3c60a | met | placement -56.9 ps (ideal clocks); setup stage +4.1 ps (SS, 2,174 endpoints repaired from -141.7 ps); after hold repair setup -0.6 ps and hold -34.1 ps (FF, gather buffers into `u_sched.mc_cmd_wdata`); not routed: open | 096627e, `make route-top` stages 3_place to 4_repair (stopped in global route) |
 | flat timing across both levels | met | not run on the layouts of 9b6b49c; on 9e15b23 setup -73.5 ps (func, SS), hold -7.5 ps (func, FF), -204.4 ps (shift, SS): open | 9e15b23 and 7b270f1 sign-off runs' netlists and parasitics, `checks/flat_timing.tcl` |
 | mclk mean insertion, both levels | 590 +/- 25 ps | 603.4 ps at SS, flat; SRAMs 19.5 ps early (aimed 16 ps) | 9e15b23, `checks/clock_tree.tcl` |
 | mclk window, all sinks of both levels | 100 ps | 98.6 ps at SS and 82.0 ps at FF: met. From the earliest SRAM clock pin (`u_retbuf.u_bank1_ram2`); 108.1 ps and 94.5 ps on 019f7f0 | 9e15b23, `checks/clock_tree.tcl` |
@@ -55,19 +56,20 @@ Figures come from the runs named in the last column, on the commit given there. 
 | Gray-pointer skew and delay | 150 ps, 800 ps | 27.4 ps, 123.6 ps (SS); 14.8 ps, 62.6 ps (FF) | 024f253 final databases, `checks/gray_skew.tcl` |
 | hold-buffer area, partition / top | 8% / 10% | 4.29% / 1.67% | 024f253 final databases, `checks/hold_buffers.tcl` |
 | SLVT share, partition / top | at most 32% of cells | 2.87% / 6.89% | 024f253 final databases, `checks/slvt_share.tcl` |
-| starting utilization, partition / top | 58% / 52% (+/- 3) | 57.98% / 52.51% (placed partition 61.69%, reported only) | floorplans of the RTL of 2759e6b, `make check-floorplan` |
+| starting utilization, partition / top | 58% / 52% (+/- 3) | 58.00% / 53.29% (placed partition 61.65%, reported only) | floorplans of the RTL of 2d3c60a, `make check-floorplan` in the CI run of 096627e |
 | channels between partitions | at most 12 um | 10.8 um | `checks/floorplan_use.tcl` |
-| outline | about 1.6 tall to 1 wide | core 230.256 x 386.64 um (1.68 to 1); partition core 80.784 x 87.48 um | floorplans of the RTL of 2759e6b, `make floorplan-top` |
+| outline | about 1.6 tall to 1 wide | core 230.256 x 386.64 um (1.68 to 1); partition core 80.784 x 87.48 um | floorplans of the RTL of 2d3c60a, `make floorplan-top` |
 | signal layers, partition / top | M1-M5 / M1-M7 | M2-M5 routed / M2-M7 routed | `make all` |
 | scan chains shift intact with lockups | every chain | 10 of 10 chains, lockups at 64 of 64 domain boundaries | 024f253 final netlists, `checks/scan_shift.py` |
 | unknown control outputs after reset | none | 0 of 25 | 024f253 final netlists, `checks/x_after_reset.sh` |
 | front-slot select copies equal `front_slot` | from the first mclk edge, any start | 672 of 672 copy bits proved by induction on the RTL (fails on a changed copy in either unit) | 12167aa, `checks/select_copies.sh` (`make ci`) |
-| RTL freeze | declared | frozen at commit 2759e6b (enqueue-order ring, fan-out serves of one flow, sixteen-entry read queue, credit ranking); the layouts and sign-off figures above are of the freeze before, at 9b6b49c | 2759e6b |
+| RTL freeze | declared | frozen at commit 2d3c60a (the mends of 2759e6b, the read queue's late load, the return buffer's hold register, unregistered `egr_credit`); the top's layout and sign-off figures above are of the freeze of 9b6b49c | 2d3c60a |
 
-The partition's rows come from its layout of the RTL frozen at commit 2759e6b, by the flow at commit c1ff9e0 (two
-rounds of the routed ECO after its detailed route). The top's layout and sign-off rows come from its layout of the RTL
-frozen before, at commit 9b6b49c, by the flow at commit 2c502ca. The rows that name commit 024f253 or 9e15b23 are the
-own checks and pictures of the top's layout before that (RTL of commit fa02db1), which were not run again.
+The partition's rows come from its layout of the RTL frozen at commit 2d3c60a (partition files as at d9bc58d), by the
+flow as at commit c1ff9e0 (two rounds of the routed ECO after its detailed route). The top's layout and sign-off rows
+come from its layout of the RTL frozen at commit 9b6b49c, by the flow at commit 2c502ca. The rows that name commit
+024f253 or 9e15b23 are the own checks and pictures of the top's layout before that (RTL of commit fa02db1), which
+were not run again.
 
 ## Running it
 
@@ -106,34 +108,28 @@ passing run, constraints for both modes, synthesis, floorplans, power grids, sca
 clock trees, scan stitching with lockup latches kept as DLLx1, both levels routed to GDS, the partition's views
 written one corner a session with their extracted wires read, whole sign-off runs on both levels, the own checks of
 `make own-checks` (last run on the layouts of commit 024f253), the hand-off views (`make views`, run on the layouts
-of commit 024f253 at the top and da0ccda in the partition: every view read back by its consumer, all pass), and the
-RTL freeze (commit 2759e6b) with outlines sized from it, and the partition's layout of that RTL, which passes its
-whole sign-off. The top's layout of the RTL frozen before meets routing, DRC, LVS trace, static drop (VDD 1.83%,
-VSS 1.67%), every slew, capacitance and clock item, its crossings and its goals.
+of commit 024f253 at the top and da0ccda in the partition: every view read back by its consumer, all pass), the
+RTL freeze (commit 2d3c60a) with outlines sized for it, and the partition's layout of that RTL, which passes its
+whole sign-off. The top's layout of the RTL frozen at 9b6b49c meets routing, DRC, LVS trace, static drop (VDD
+1.83%, VSS 1.67%), every slew, capacitance and clock item, its crossings and its goals.
 
 Open, each with its figure in `signoff/pending` or the table above and its cause in the run records:
 
-* Top setup: -20.5 ps in sign-off (func, SS, 59 endpoints), from the `mc_cmd_ready` input through the load enable
-  of the scheduler's 512 write-data registers, which are clocked 87.5 ps before the mean arrival that the input's
-  budget counts from. The ECO does not repair setup. The tree now clocks those registers later (see the last item).
-* Top hold: -23.0 ps (func, SS; -19.4 ps at FF), 2 endpoints, from the `mrst_n` input into two reference-count
-  banks' `mrst_unit_n` registers, left by the routed ECO's hold repair; shift-mode hold at the MAC outputs
-  (-208.2 ps), whose budgets count from test_clk's mean arrival over mclk's tree; measuring them from the pclk pin is
-  refused by the lock.
-* The top's layout of the RTL frozen at commit 2759e6b has not reached routing, so that RTL is not signed off at the
-  top. Its read queue lengthens the matcher's pop from `mc_cmd_ready`: -22.1 ps at placement, and -42.2 ps on 669
-  endpoints after the setup stage, although the tree clocks 807 registers behind the controller's inputs one or two
-  delay buffers late (mean +65.7 ps) and the setup stage lends clock time to 138 more. The cause is in the RTL:
-  `mc_cmd_ready` enters every entry's take, shift and load, about ten levels in front of the queue's registers. A
-  queue that forms its next state for a take and for none, with the scheduler's load selecting at the registers, is
-  the fix in view; it is not made. The top's routed ECO now also puts a delay cell in front of each hold endpoint
-  that repair leaves, which has not reached a routed top yet.
-* Flat timing and the other own checks were not run on the layouts of either freeze.
+* The top's layout of the RTL frozen at commit 2d3c60a has not reached routing, so that RTL is not signed off at the
+  top and the top's figures above are of the freeze of 9b6b49c. After its setup stage the top met setup (+4.1 ps at SS on the placement estimate; -42.2 ps on 669 endpoints on the RTL of 2759e6b), and after hold repair it reads setup -0.6 ps and hold -34.1 ps at FF, from the gather buffers into the scheduler's write-data registers, which the tree clocks 117 ps late because `mc_cmd_ready` loads them. The `mc_cmd_ready` paths that held
+  the layout of 2759e6b at -42.2 ps after the setup stage are gone: the read queue forms its next state for a take and
+  for none and the load selects at its registers (proved equivalent to the queue before). The top's routed ECO now
+  also puts a delay cell in front of each hold endpoint that repair leaves, which has not reached a routed top yet.
+* Top sign-off misses of the layout of 9b6b49c (`signoff/pending`): setup -20.5 ps (func, SS, 59 endpoints, from
+  `mc_cmd_ready` into the scheduler's write data); hold -23.0 ps (func, SS; -19.4 ps at FF), 2 endpoints, from the
+  `mrst_n` input into two reference-count banks; shift-mode hold at the MAC outputs (-208.2 ps), whose budgets count
+  from test_clk's mean arrival over mclk's tree; measuring them from the pclk pin is refused by the lock.
+* Flat timing and the other own checks were not run on the layouts of either of the last two freezes.
 
-`runs/2026-12-30-freeze-and-routed-eco-rounds.rst` gives the latest pass: the freeze of 2759e6b, the smaller
-outlines, the partition's routed ECO rounds and sign-off, and the top's clock lag. `runs/2026-12-29-routed-eco-and-port-order.rst`
-gives the routed ECO at the top, both levels' sign-off on the RTL of 9b6b49c, the enqueue-order ring and the fan-out's
-serves of one flow. `runs/2026-12-28-port-faults-and-freeze.rst`
-gives the faults at the ports and the freeze, and `runs/2026-12-28-long-wires-and-clock-leaves.rst` and
-`runs/2026-12-28-read-queue-and-select-copies.rst` the passes before. The earlier records give the causes and fixes
-of each pass before, and the known weaknesses are listed at the end of `runs/runs.rst`.
+`runs/2026-12-31-late-load-and-response-hold.rst` gives the latest pass: the freeze of 2d3c60a, the slow-MAC case
+and its probes, the partition's layout and sign-off, and the top's layout up to the stage it reached.
+`runs/2026-12-30-freeze-and-routed-eco-rounds.rst` gives the freeze of 2759e6b, the smaller outlines, the
+partition's routed ECO rounds and the top's clock lag. `runs/2026-12-29-routed-eco-and-port-order.rst` gives the
+routed ECO at the top, both levels' sign-off on the RTL of 9b6b49c, the enqueue-order ring and the fan-out's serves
+of one flow. The earlier records give the causes and fixes of each pass before, and the known weaknesses are listed
+at the end of `runs/runs.rst`.

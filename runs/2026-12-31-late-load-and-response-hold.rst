@@ -32,8 +32,9 @@ A Yosys equivalence run (``equiv_make``, ``equiv_simple -seq 2``,
      Equivalence successfully proven!
 
 The script and its wrapper are not in the tree; the run is recorded here. On
-the top's layout of commit d9bc58d no path from ``mc_cmd_ready`` is among the
-placement's or the setup stage's misses.
+the top's layout of commit d9bc58d the worst paths read at placement and after
+the setup stage start at registers, not at ``mc_cmd_ready`` (not every miss was
+read), and on the layout of commit 2d3c60a the setup stage meets setup.
 
 Beside a slow MAC
 -----------------

@@ -741,6 +741,26 @@ compared by its check ``record``; the README names their commits.
      - not run
      - 19,663
      - late load and response hold
+   * - c924507
+     - saar_pbm
+     - placement, rebuilt from an empty build folder (same as 096627e)
+     - -56.9
+     - -1.71
+     - +23.3
+     - not run
+     - not run
+     - not read
+     - top rebuild and two slow MACs
+   * - c924507
+     - saar_pbm
+     - hold repair alone on the tree's database, scratch session (setup -192.7 ps left)
+     - not read
+     - not read
+     - +10.0
+     - not run
+     - not run
+     - not read
+     - top rebuild and two slow MACs
 
 The first two rows exclude paths from ``scan_en``, which the flow constraints
 then timed at mclk speed although both sign-off modes hold it constant. The
@@ -817,6 +837,10 @@ Records
   the unregistered ``egr_credit``), the slow-MAC case and its probes, the
   partition's layout and sign-off on it, and the top's layout up to the stage
   it reached.
+* ``2026-12-31-top-rebuild-and-two-slow-macs.rst``: the rebuild of both
+  levels of the freeze of 2d3c60a, why the top's hold repair after the setup
+  stage stops at ``u_sched.mc_cmd_wdata``, and the egress rate beside two slow
+  MACs with the trials that did not mend it.
 
 Layout pictures
 ---------------
@@ -885,6 +909,15 @@ Known weaknesses
   the partition's unregistered ``egr_credit``, with the egress FIFO's 8 places
   unchanged. The slow port itself sent 964 to 972 with a MAC that takes 970
   (probe of commit d9bc58d, seed 26), and is not judged. Other MAC rates than 97% were not probed.
+* Beside two MACs that each take a beat in 97% of their pclk cycles, the two
+  other ports on one flow of 65 to 96-byte bundles send 984 and 985 beats per
+  1000 pclk cycles at the bench's seed, and 978 to 996 over seeds 1 to 16 at
+  window depths 8 and 32 where the channel is not near saturation (probe
+  builds of the RTL of 2d3c60a), below the egress target. Both slow ports read
+  their own copies, and the fast ports lose cycles to response writes in
+  their front slots' banks, to missing credits and to other ports' serves.
+  The trials tried fall short (run record of the top rebuild and two slow
+  MACs), and the case is not in the bench.
 * Partition mutant survivor on the RTL of commit 2d3c60a (its sign-off run):
   ``credit_gap >= 2`` inverted in ``credit_send``. The mutant sends the first
   credit after a restart at once and each later one two FIFO places early;

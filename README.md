@@ -9,11 +9,14 @@ it keeps the mends of the freeze of 2759e6b (enqueue-order ring, joint serves of
 credit ranking) and adds the read queue's late load from `mc_cmd_ready`, the return buffer's hold register, which
 keeps the other ports of a flow at the egress target beside a slow MAC, and an unregistered `egr_credit`. On that RTL
 the partition is laid out and passes its whole sign-off (SIGNOFF PASS, run started on commit 1972050, same partition
-files). The top's layout of it has not reached routing (after its hold-repair stage: setup -0.6 ps, hold -34.1 ps at FF), so the top's layout and sign-off figures
-below are still those of the RTL frozen at commit 9b6b49c, by the flow at commit 2c502ca: 25 checks pass, among them
+files). The top's layout of it has not reached routing (after its hold-repair stage: setup -0.6 ps, hold -34.1 ps at FF;
+built again from an empty folder on commit c924507 with the same figures up to its setup stage), so the top's last
+finished layout, and the layout and sign-off figures below, are still those of the RTL frozen at commit 9b6b49c, by the flow at commit 2c502ca: 25 checks pass, among them
 routing, DRC, LVS, IR, power, equivalence, gate-level simulation and every slew, capacitance and clock item, and it
 fails on setup (-20.5 ps from the `mc_cmd_ready` input), hold (-23.0 ps from the `mrst_n` input) and the MAC outputs'
-shift hold (a conflict with a locked budget). These misses stand in `signoff/pending`, keyed to their items.
+shift hold (a conflict with a locked budget). These misses stand in `signoff/pending`, keyed to their items. Beside
+two slow MACs the other ports on one flow fall below the egress target (984 and 985 at the bench's seed, probe), which
+no RTL in the tree mends.
 
 ![saar_pbm routed, with the partitions and SRAMs framed and fill left out](runs/saar_pbm_final.png)
 
@@ -27,7 +30,7 @@ Figures come from the runs named in the last column, on the commit given there. 
 |---|---|---|---|
 | throughput, saturated unicast workload, every 10,000-cycle window | 1000 bursts per 1000 cycles | 1000.0, worst of two windows | 349053c, sign-off's function checks of both levels (bench `workload`) |
 | throughput with 64-byte bundles, every 10,000-cycle window | at least 1000 | 1000.0, worst of the bench's twelve windows (999.9 on 9b6b49c, which fails); 10,000 in all 768 windows over 64 seeds (probe; 15 of 192 windows below on 9b6b49c, worst 9,910) | 2759e6b, bench `workload_short`; probe in `runs/2026-12-29-routed-eco-and-port-order.rst` |
-| egress beats per 1000 pclk cycles, every port with a backlog | at least 990, any bundle length over 32 bytes | 999, the lowest port over the `multicast` run's phases; one beat in every pclk cycle with 3, 5 and 47-beat bundles (`small_multicast`); beside a MAC ready 97% of the time, the other three ports on one flow of 65 to 96-byte bundles: 997 (985 to 991 on 2759e6b), 996 to 998 at seeds 1 to 8 and 27 (probe) | 096627e, CI run of `.ci/run` (bench `multicast`, `small_multicast`); probes in `runs/2026-12-31-late-load-and-response-hold.rst` |
+| egress beats per 1000 pclk cycles, every port with a backlog | at least 990, any bundle length over 32 bytes | 999, the lowest port over the `multicast` run's phases; one beat in every pclk cycle with 3, 5 and 47-beat bundles (`small_multicast`); beside a MAC ready 97% of the time, the other three ports on one flow of 65 to 96-byte bundles: 997 (985 to 991 on 2759e6b), 996 to 998 at seeds 1 to 8 and 27 (probe); beside two MACs ready 97% of the time, the other two ports: 984 and 985 at the bench's seed, 978 to 996 over seeds 1 to 16 at depths 8 and 32 (probe, not in the bench): open | 096627e, CI run of `.ci/run` (bench `multicast`, `small_multicast`); probes in `runs/2026-12-31-late-load-and-response-hold.rst` and `runs/2026-12-31-top-rebuild-and-two-slow-macs.rst` (RTL of 2d3c60a) |
 | reads with four ports on the same flows, window depth 8 | at most 1000 per 1000 bursts written | 1000 in every phase and episode of `multicast`; 1000 in all 256 episodes of a probe at depths 8 and 32 (17 of 256 above 1000 on 9b6b49c); beside a MAC 97% ready the slow port reads its own copy of each burst (1,919 to 1,933 per 1000 in a probe of 8de7188), which the requirements allow once ports drift apart | 096627e, CI run of `.ci/run` (bench `multicast`); probes in `runs/2026-12-29-routed-eco-and-port-order.rst` |
 | testbench, twelve runs | all pass | all pass at both levels (20 and 17 items); 24 of 24 on the partition's final netlist of the RTL of 2d3c60a, and on the top's of 9b6b49c | 096627e (CI run of `.ci/run`); partition sign-off run of 1972050 and 2c502ca top sign-off run (gatesim) |
 | coverage and mutants, both levels | sign-off's bars | pass; top lines 99.75% and branches 98.53%, mutants 96.7% (95% control); partition lines 99.13% and branches 97.27%, mutants 90% (95% control); survivors: top `u_desc.commit_load` (reaches no output) and the bank history's reset value (proved equivalent), partition `ing_first`, the ring's output data while idle, one FIFO entry's clock gate and `credit_send`'s threshold inverted (equivalent, see the run record) | 096627e CI run (top), partition sign-off run of 1972050 |
@@ -48,7 +51,7 @@ Figures come from the runs named in the last column, on the commit given there. 
 | top static IR drop | 2.5% | VDD 1.83%, VSS 1.67%; maps in `runs/saar_pbm_ir_*.png` are of the run of 9e15b23 | 2c502ca, top sign-off run |
 | top power | reported | 139.5 mW (TT, activity of the `workload` run, partitions by their views) | 2c502ca, top sign-off run (`runs/signoff.csv`) |
 | top setup, flow | met | -9.8 ps at placement, -10.6 ps after hold repair, -60.1 ps at global route before its repair and -23.0 ps after it, -20.3 ps after the routed ECO: open | 2c502ca, `make final-top` and the stages' reports |
-| top setup and hold, flow, RTL of 2d3c60a | met | placement -56.9 ps (ideal clocks); setup stage +4.1 ps (SS, 2,174 endpoints repaired from -141.7 ps); after hold repair setup -0.6 ps and hold -34.1 ps (FF, gather buffers into `u_sched.mc_cmd_wdata`); not routed: open | 096627e, `make route-top` stages 3_place to 4_repair (stopped in global route) |
+| top setup and hold, flow, RTL of 2d3c60a | met | placement -56.9 ps (ideal clocks); setup stage +4.1 ps (SS, 2,174 endpoints repaired from -141.7 ps); after hold repair setup -0.6 ps and hold -34.1 ps (FF, gather buffers into `u_sched.mc_cmd_wdata`); not routed: open. The same hold repair run on the tree's database before the setup stage ends at +10.0 ps (3,742 buffers; scratch session) | 096627e, `make route-top` stages 3_place to 4_repair (stopped in global route); c924507 rebuild to the setup stage, same placement and tree figures (`runs/2026-12-31-top-rebuild-and-two-slow-macs.rst`) |
 | flat timing across both levels | met | not run on the layouts of 9b6b49c; on 9e15b23 setup -73.5 ps (func, SS), hold -7.5 ps (func, FF), -204.4 ps (shift, SS): open | 9e15b23 and 7b270f1 sign-off runs' netlists and parasitics, `checks/flat_timing.tcl` |
 | mclk mean insertion, both levels | 590 +/- 25 ps | 603.4 ps at SS, flat; SRAMs 19.5 ps early (aimed 16 ps) | 9e15b23, `checks/clock_tree.tcl` |
 | mclk window, all sinks of both levels | 100 ps | 98.6 ps at SS and 82.0 ps at FF: met. From the earliest SRAM clock pin (`u_retbuf.u_bank1_ram2`); 108.1 ps and 94.5 ps on 019f7f0 | 9e15b23, `checks/clock_tree.tcl` |
@@ -93,6 +96,10 @@ OpenROAD with OpenSTA, Yosys, KLayout, Verilator and Icarus Verilog, and `rumur`
 Build results go to `build/`, which may be a link to a cache folder. Each flow stage records the content of its
 inputs and reruns only when they change.
 
+The partition's earlier ECO chain (`flow/eco.tcl`, `flow/eco_fix.tcl` and `flow/eco_slew.tcl`, stages `5_eco`,
+`5_fix` and `5_slew`) stays in the tree outside the final chain and outside CI. It last ran on the layout of commit
+6cb1a85; the final stage reads the routed ECO (`flow/eco_routed.tcl`) in its place.
+
 ## Where things are
 
 `rtl/` the design, one module per file; `tb/` the top-level testbench, which also tests the partition where it
@@ -120,13 +127,22 @@ Open, each with its figure in `signoff/pending` or the table above and its cause
   the layout of 2759e6b at -42.2 ps after the setup stage are gone: the read queue forms its next state for a take and
   for none and the load selects at its registers (proved equivalent to the queue before). The top's routed ECO now
   also puts a delay cell in front of each hold endpoint that repair leaves, which has not reached a routed top yet.
+  On the write-data registers that cell would cost the `mc_cmd_ready` path, which shares their D pin with 9.7 ps of
+  setup. The hold repair clears every endpoint when it runs on the tree's database before the setup stage (+10.0 ps,
+  3,742 buffers, scratch session); after the setup stage it stops, and which of its checks stops it is not yet read.
+* Beside two MACs that each take a beat in 97% of their pclk cycles, the other two ports on one flow of 65 to
+  96-byte bundles send 984 and 985 beats per 1000 pclk cycles at the bench's seed (978 to 996 over seeds 1 to 16,
+  probe builds of the RTL of 2d3c60a), below the egress target. Two trials in the top (a held response that waits
+  while its bank is in use, and urgent ports served first) left windows at 986 to 988 at depth 32, so neither is in
+  the RTL, and the case is not in the bench. The run record of the top rebuild and two slow MACs has the counts.
 * Top sign-off misses of the layout of 9b6b49c (`signoff/pending`): setup -20.5 ps (func, SS, 59 endpoints, from
   `mc_cmd_ready` into the scheduler's write data); hold -23.0 ps (func, SS; -19.4 ps at FF), 2 endpoints, from the
   `mrst_n` input into two reference-count banks; shift-mode hold at the MAC outputs (-208.2 ps), whose budgets count
   from test_clk's mean arrival over mclk's tree; measuring them from the pclk pin is refused by the lock.
 * Flat timing and the other own checks were not run on the layouts of either of the last two freezes.
 
-`runs/2026-12-31-late-load-and-response-hold.rst` gives the latest pass: the freeze of 2d3c60a, the slow-MAC case
+`runs/2026-12-31-top-rebuild-and-two-slow-macs.rst` gives the latest pass: the rebuild of both levels, the top's hold
+repair and the two-slow-MAC case. `runs/2026-12-31-late-load-and-response-hold.rst` gives the pass before: the freeze of 2d3c60a, the slow-MAC case
 and its probes, the partition's layout and sign-off, and the top's layout up to the stage it reached.
 `runs/2026-12-30-freeze-and-routed-eco-rounds.rst` gives the freeze of 2759e6b, the smaller outlines, the
 partition's routed ECO rounds and the top's clock lag. `runs/2026-12-29-routed-eco-and-port-order.rst` gives the

@@ -13,10 +13,11 @@ Rebuild
 -------
 
 The partition ran from synthesis through detailed routing and its views for
-the top's plan (``views_plan``), then through its routed ECO rounds; its final
-stage and views were still running when work stopped. Its sign-off was not
-run again on this build (the run of commit 1972050 stands, with the same
-partition files and flow).
+the top's plan (``views_plan``), then through its routed ECO rounds, final
+stage and views. Its final report reads setup +5.8 ps and hold +4.5 ps
+(28,970 cells, 4,754.9 um2), as in the build that was signed off. Its sign-off
+was not run again on this build (the run of commit 1972050 stands, with the
+same partition files and flow).
 
 The top repeated the earlier build of commit 096627e exactly where it reached:
 
@@ -34,6 +35,9 @@ mclk at SS / FF, top registers     mean 622.9 ps               mean 622.9 ps (56
                                                                716.4); FF mean 325.0 ps
 setup stage start                  -141.7 ps, 2,174 endpoints  -141.7 ps, 2,174 endpoints
 ================================== =========================== ============================
+
+The setup stage was still running 85 minutes after it started, when work
+stopped, so neither it nor any later stage has figures from this build.
 
 The first attempt ran the partition's stages from two ``make`` commands at
 once (``make scan-top`` also builds the partition's plan views), so the
@@ -81,7 +85,8 @@ stage's slew repair), and the repair took 86 buffers and stopped. The repair
 backs out a buffer whenever the design's worst setup slack falls and is under
 its setup margin (0 ps), and it also refuses a buffer that raises its
 driver's slew; which of the two stopped it was not established. The next step
-is to read that with the repair's own trace on the setup stage's database;
+is to read that with the repair's own trace (``set_debug_level RSZ
+repair_hold 3``) on the setup stage's database, which this build did not reach;
 repairing hold before the setup stage, which clears it here, is the other
 choice. Neither is in the flow yet.
 
